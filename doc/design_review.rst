@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by reviewers who had no part in it. Each pass worked concrete cases
+through the plan and reported only faults it could show. A second pass, also
+from the plan and the requirements, added cases S1 to S5. The table keeps the
+failing case, its severity, the fix now in the specification (or the reason for
+none) and the test or run that covers it. Bench runs are named by their
+``+test`` value in the top-level testbench.
+
+First pass
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - The copies have their own idle cycles (100G fills 73.5% of cycles).
+       Aligned cycle by cycle, working carries slot 5 where protect carries
+       slot 6, and every group selected on protect is garbled.
+     - Alignment in pairs. Each buffer stores valid pairs only, both queues pop
+       together when the later copy's pair is due.
+     - bench ``skew`` and ``workload``
+   * - R2
+     - serious
+     - Groups of one slice with different skews. One delay leaves one group
+       300 ns out and its switch drops or repeats blocks.
+     - No per-group delay: the memories give each copy one read of two pairs
+       per two cycles, and per-slot offsets would need about 2,600 holding
+       flops per copy. All groups ride one calendar per copy, and a group whose
+       own BAS matches give another offset raises an alignment defect.
+     - bench ``defects`` (group offset case)
+   * - R3
+     - serious
+     - A path's OAM block in the first block on working and the second on
+       protect. Pairs differ by one block, and a switch repeats or drops one.
+     - A path's OAM block is always the first of its pair. One in the second
+       block is counted (``LANE_ERRORS``) and is loss of OAM on that path.
+     - bench ``defects`` (second-block OAM case)
+   * - R4
+     - serious
+     - ``aps_*`` through plain registers at the slice boundary and the top: a
+       message is lost or taken twice when ``aps_ready`` changes in flight.
+     - Every registered hop of the handshake is a two-entry skid buffer.
+     - bench ``aps_port``
+   * - R5
+     - moderate
+     - Monitor state read at one edge and written two edges later. A slot that
+       returns in between reads a stale row.
+     - Bypass from both in-flight stages, in the monitor and in the APS group
+       pipeline.
+     - bench ``defects`` (slot gap case), Murphi pipeline model
+   * - R6
+     - serious
+     - Port budgets read against the ideal clock edge: with 595 ps of
+       insertion ``sel_*`` misses by 197 ps, and input hold needs about 11,000
+       buffers.
+     - Port delays count from the mean clock arrival at the port registers
+       (``at_mean_arrival`` in the constraints).
+     - timing at both levels (first full pass)
+   * - R7
+     - serious
+     - Hold on the 280-bit top-to-slice hops repaired at the top would use most
+       of the top's hold-buffer budget.
+     - The slice's input budgets assume the earliest arrival of any placement,
+       so hold is repaired once inside the slice, after a local clock balance
+       of 20 ps.
+     - hold-buffer share per level, flat hold at FF (first full pass)
+   * - R8
+     - moderate
+     - SRAM clocks 40 ps early plus 20 ps on the hops spend 60 of the 100 ps of
+       skew. Tap padding made of cells drifts between corners.
+     - SRAM offset about 20 ps, SRAM input hold by buffers in the slice, tap
+       padding of wire and buffers checked at both corners.
+     - clock report per placement and macro (first full pass)
+   * - R9
+     - moderate
+     - A 700 x 350 um outline does not hold the rows, strips and spine, and a
+       56 um spine leaves 5 um beside the keep-out.
+     - Outline about 720 x 360 um, spine at least 64 um.
+     - floorplan check in CI, global route around the keep-out
+   * - R10
+     - moderate
+     - 84 + 42 um of macros in a 138 um slice, an odd row count for MX
+       placement, and short rows in channels without taps.
+     - Slice height between 126 and 138 um in an even number of rows, plain
+       channels under a hard placement blockage.
+     - floorplan check, placement of an MX copy at the top
+   * - R11
+     - serious
+     - ``rst_core_n`` asserts while a write is in the core half of the bridge
+       and BVALID never rises. An AXI reset during a slice read lets the stale
+       completion answer the next read.
+     - Each bridge half sees the other's reset through registers, an access in
+       the core half at a core reset gets SLVERR, a stale completion is
+       dropped by its request tag.
+     - bench ``reset_core`` and ``reset_axi``
+   * - R12
+     - moderate
+     - Hold-off on a shared 100 ms tick expires up to 100 ms early.
+     - 1 ms tick for hold-off, 1 s tick for WTR.
+     - bench ``aps_timers``
+   * - R13
+     - moderate
+     - Register files never cleared: X into ``sel_valid`` after power-on, and a
+       group still on protect after a core-only reset.
+     - A 64-cycle sweep after every core reset, ports held as in reset until
+       it ends, no SRAM word read before it is written.
+     - bench ``reset_core``, four-state Icarus run
+   * - R14
+     - moderate
+     - At six slices "first half south" puts slice 3 north.
+     - Slices 0 to 3 south at every count, four columns kept.
+     - pin-side check in the floorplan script
+   * - R15
+     - moderate
+     - A core-only reset drops ``axi_phase`` while the AXI port stays live.
+     - Divider and ``axi_phase`` reset only at power-on.
+     - bench ``reset_core``
+
+Second pass
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - Working leads, is healthy and selected, and the protect link is cut.
+       With the output paced by the later copy nothing pops, the working
+       buffer overflows and selected traffic stops because the standby failed.
+       A slice started with one copy never forwards.
+     - A copy silent for ``SILENCE_LIMIT`` cycles, or a backlog over 448 pairs,
+       leaves the aligned state for the survivor, which is forwarded alone
+       without loss. Re-alignment needs two new agreeing BAS matches.
+     - bench ``copy_loss``
+   * - S2
+     - serious
+     - Idle cycles stored with the data. The earlier copy's reads give one
+       valid pair per word where the later copy needs one a cycle, and its
+       queue starves.
+     - Only valid pairs are stored, two to a word. The newest pair is bypassed
+       from the assembly register when due.
+     - bench ``copy_loss`` (idle pattern case)
+   * - S3
+     - serious
+     - The asynchronous assertion of ``rst_axi_n`` reaches the synchronous
+       resets of the AXI half and the bridge samples half-reset registers.
+     - Reset synchronizers assert and release on the clock (two
+       asynchronous-assert stages and two plain stages), each bridge half sees
+       the other's reset through two registers.
+     - ``crossings`` at sign-off, bench ``reset_axi``
+   * - S4
+     - serious
+     - The request tag restarts after an AXI-only reset, so a stale completion
+       matches the first new request.
+     - The tag is reset only at power-on and advances for every request.
+     - bench ``reset_axi``
+   * - S5
+     - serious
+     - A slice access in the 64 cycles of a slice's sweep gets no completion and
+       the AXI port hangs.
+     - Each slice has a registered ready output, and the bridge answers SLVERR
+       until every slice is ready.
+     - bench ``reset_core``

@@ -1,0 +1,178 @@
+Araucaria-APS plan
+==================
+
+Araucaria-APS is the MTN path protection and OAM engine of an 800G transport
+switch, built in ASAP7 at 1.0625 GHz (941 ps). The top level ``aps_top`` holds
+``NUM_SLICES`` copies (planned 8, accepted 6 to 8) of one hardened partition,
+``aps_slice``. Each slice takes a working and a protect copy of a 100G MTN
+calendar of 20 slots, monitors both, aligns them in SRAM skew buffers and
+forwards the selected copy of each of up to 20 path groups. The top holds the
+AXI4-Lite port, the register bridge, the timebase, alarm aggregation and the
+port retiming registers. This note is the specification; ports, formats and
+registers are in the interface note.
+
+Sizes
+-----
+
+============  ===========  ======  ==============  ======
+level         module       copies  cell estimate   SRAMs
+============  ===========  ======  ==============  ======
+partition     aps_slice    8       24,000          9
+top           aps_top      1       16,000          0
+============  ===========  ======  ==============  ======
+
+At eight slices this is about 208,000 cells and 72 SRAMs. ``NUM_SLICES`` is
+the only sizing parameter.
+
+Rates
+~~~~~
+
+A copy port carries two 66b blocks a cycle, 132 bits at 1.0625 GHz, or
+140.25 Gb/s. A 100G calendar fills 103.125 / 140.25 = 73.5% of the cycles, so
+a slice must forward at least 100 Gb/s of 66b blocks with that fill on both
+copies. Each SRAM port gives one access a cycle, so one 256-bit word (two
+pairs) written every other cycle and one read every other cycle carry one pair
+a cycle each way, which is the port's full rate.
+
+Skew buffer depth
+~~~~~~~~~~~~~~~~~
+
+200 ns of differential delay is 213 cycles, or at most 213 pairs at full fill
+and 157 at 73.5%. A buffer holds 256 words of two pairs, 512 pairs, so 299
+pairs (at least 299 cycles) remain for a silent copy to be detected
+(``SILENCE_LIMIT`` at most 255) and for the 448-pair backlog guard.
+
+Slice
+-----
+
+Pipeline
+~~~~~~~~
+
+The later copy at zero skew, counted in ``core_clk`` edges from a top copy port
+to a top selected port:
+
+============================  ==========================================  ======
+stage                         registers                                   edges
+============================  ==========================================  ======
+top input retiming            ``aps_retime`` input registers              1
+slice input                   ``aps_slice`` port registers                1
+OAM monitor                   header and type decode, BIP and OAM fields  2
+word assembly                 assembly register of ``aps_skew_buf``       1
+pair queue                    queue entry, by bypass or SRAM read         1
+selector                      ``aps_select`` output register              1
+slice output                  ``aps_slice`` port registers                1
+top output retiming           ``aps_retime`` output registers             1
+total                                                                     9
+============================  ==========================================  ======
+
+A pair of the earlier copy takes the SRAM path, two edges longer (write on an
+even cycle, read on the next odd one, read data into the queue). The later copy
+reaches the queue from the assembly register as soon as it is due, so it does
+not wait for its word to fill. The limit is 12 edges.
+
+Skew buffer
+~~~~~~~~~~~
+
+Each copy has one ``aps_skew_buf``. Only valid pairs are stored, two to a word,
+so the buffer is read at the rate the output needs and never starves on idle
+cycles that were written with the data (design review, second pass, case 2).
+
+- Every valid pair gets the next pair index (11 bits). Pair ``n`` goes to word
+  ``n[8:1]``, lane ``n[0]``. Lane 0 waits in the assembly register. With lane 1
+  the word moves to the write register and is written on the next even cycle
+  (``phase`` 0). Payload bits go to the two 256x128 SRAMs, and the four sync
+  headers, two slot tags, two lane-valid bits and two BAS markers to the
+  256x32.
+- A word counts as committed from the edge that writes it. Pairs below the
+  committed index are read from the SRAM on odd cycles, one word (two pairs,
+  or one if the read pointer is odd) per read, when the queue holds at most
+  two pairs (three for a single pair). Pairs at or above it are taken from
+  the write or assembly register, one a cycle, in cycles with no read data.
+- The pair queue has four entries and pops at most one pair a cycle.
+- A read pointer that is ahead of the write index waits.
+
+No SRAM word is read before it has been written since reset, because only
+committed words are read.
+
+Alignment
+~~~~~~~~~
+
+``aps_align`` keeps, for each copy and slot, the sequence number and pair
+index of the last BAS block. When a BAS block arrives on one copy and the other
+copy's entry for that slot has the same sequence number, the two indices give
+the pair offset ``working - protect``. An offset is accepted when a second
+match from another slot gives the same one. The mode machine has four states
+(none, working alone, protect alone, aligned).
+
+- Alone on copy ``c``, every pair in ``c``'s queue is forwarded as it comes.
+- Entering the aligned state from ``c``, the other copy's read pointer is set to
+  ``c``'s read pointer minus or plus the offset. The output then pops both
+  queues together when both heads are present, so it follows the later copy.
+  If the other copy is earlier its pairs are already in the buffer. If it is
+  later, its reader waits and the output pauses.
+- A silent copy (``SILENCE_LIMIT``), a backlog over 448 pairs, or heads with
+  different slot tags leave the aligned state for the surviving copy. The
+  surviving queue keeps its place, so no pair is lost (design review, second
+  pass, case 1).
+- Each group's BAS matches are compared with the accepted offset; a group that
+  differs raises its alignment defect.
+
+Monitor and defects
+~~~~~~~~~~~~~~~~~~~
+
+``aps_oam_mon`` keeps the per-slot state of each copy in a 32x46 register file:
+lock, sync-header window and bad counts, BIP-8 accumulator and armed flag, the
+last BAS path ID and sequence. It reads the row by slot tag at the first stage
+and writes it two cycles later. A slot that returns one or two cycles later
+takes the value in flight from that stage. The register file returns the old
+row when read and written at the same address on one edge; the bypass from the
+second stage covers it.
+
+``aps_defect`` keeps, per copy, a loss-of-OAM timer per slot, the SF and SD
+flags per slot and the BIP error counts per group over the SD window, and
+gives SF and SD per group.
+
+APS engine
+~~~~~~~~~~
+
+``aps_engine`` keeps each group's state in a row of the 64x64 register file
+(rows 0 to 19): effective defects, hold-off and WTR counters, the local
+command in force, the last far-end request, the transmitted request and the
+selector and bridge. A row is processed in three stages: read (issue the
+address), compute (row from the register file, or bypassed), write. A round
+robin visits every group every 20 to 32 cycles. A far-end APS block for a group
+is issued ahead of the round robin. Because a group can be issued again one or
+two cycles after itself, the compute stage takes the row from the compute or
+write stage when the group is still there. Per-group flags (tick pending,
+command pending, selector) are registers, so the selector and the status
+registers never wait for the register file.
+
+The message between two ends and this pipeline were model-checked before the
+engine was written (Murphi, ``make model``).
+
+Sweep after reset
+~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` rises each slice writes zero to every row of its register files,
+one row a cycle (64 cycles), and keeps ``cfg_ready``, ``sel_valid`` and
+``aps_valid`` low and copy input discarded until the sweep ends.
+
+Top
+---
+
+- ``aps_axil``: AXI4-Lite slave, one write and one read outstanding.
+- ``aps_reg_bridge``: carries each access from ``axi_clk`` into ``core_clk``
+  and onto the top registers or a slice's ``cfg_*`` bus. Each access carries a
+  request tag that only power-on resets. Each half sees the other's reset
+  through two registers, so the assertion is synchronous in the receiving
+  domain as well as the release.
+- ``aps_timebase``: ``tick_ms`` every ``TICK_MS`` cycles, ``tick_s`` every
+  ``TICK_S`` ms ticks.
+- ``aps_alarm``: sticky and masked alarms, ``alarm_irq``.
+- ``aps_retime``: one register on every copy and selected port bit, and a
+  two-entry skid buffer on each APS port, placed in the strip between its
+  slice and the die edge.
+- ``aps_clk_div``: the divide by two, ``axi_phase``, and the ``test_mode``
+  clock mux.
+- ``aps_rst_sync``: two asynchronous-assert stages, then two plain stages, so
+  that every synchronous reset asserts and releases on the clock.
