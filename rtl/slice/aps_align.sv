@@ -1,0 +1,338 @@
+// Alignment of the working and protect copies on BAS blocks, and the alignment mode machine.
+module aps_align (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic [7:0]   silence_limit,
+  input  logic [19:0]  slot_enable,
+  input  logic [99:0]  slot_group,
+
+  input  logic         wk_present,       // valid pair at the slice input register
+  input  logic         pt_present,
+
+  input  logic         wk_bas_valid,
+  input  logic [4:0]   wk_bas_slot,
+  input  logic [7:0]   wk_bas_sequence,
+  input  logic         pt_bas_valid,
+  input  logic [4:0]   pt_bas_slot,
+  input  logic [7:0]   pt_bas_sequence,
+
+  input  logic [10:0]  wk_write_index,
+  input  logic [10:0]  wk_pop_index,
+  input  logic [10:0]  pt_write_index,
+  input  logic [10:0]  pt_pop_index,
+
+  input  logic         wk_head_valid,
+  input  logic [4:0]   wk_head_slot,
+  input  logic         pt_head_valid,
+  input  logic [4:0]   pt_head_slot,
+
+  output logic [1:0]   mode,
+  output logic         hold,             // no pops while a reader is loaded
+  output logic         wk_flush,
+  output logic         pt_flush,
+  output logic         wk_load,
+  output logic         pt_load,
+  output logic [10:0]  load_index,
+  output logic [10:0]  offset,           // working index minus protect index
+  output logic         wk_silent,
+  output logic         pt_silent,
+  output logic [19:0]  align_defect,
+  output logic         align_err_inc
+);
+
+  localparam logic [1:0] ModeNone = 2'd0;
+  localparam logic [1:0] ModeWorking = 2'd1;
+  localparam logic [1:0] ModeProtect = 2'd2;
+  localparam logic [1:0] ModeAligned = 2'd3;
+
+  // SLOT TABLE
+  logic [4:0]  group_of [32];
+  logic [31:0] enable_of;
+
+  always_comb begin
+    for (int s = 0; s < 32; s++)
+      group_of[s] = (s < 20) ? slot_group[5 * (s % 20) +: 5] : 5'd0;
+  end
+
+  assign enable_of = {12'd0, slot_enable};
+
+  // SILENCE
+  logic [1:0]  present;
+  logic [1:0]  silent;
+  logic [7:0]  idle_count [2];
+
+  wire [7:0]   silence_cycles = (silence_limit < 8'd8) ? 8'd8 : silence_limit;
+
+  assign present = {pt_present, wk_present};
+
+  for (genvar c = 0; c < 2; c++) begin : g_silence
+    wire [7:0] idle_next = (idle_count[c] == 8'hFF) ? 8'hFF : idle_count[c] + 8'd1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        idle_count[c] <= 8'hFF;
+        silent[c] <= 1'b1;
+      end else if (present[c]) begin
+        idle_count[c] <= '0;
+        silent[c] <= 1'b0;
+      end else begin
+        idle_count[c] <= idle_next;
+        if (idle_next >= silence_cycles)
+          silent[c] <= 1'b1;
+      end
+    end
+  end
+
+  assign wk_silent = silent[0];
+  assign pt_silent = silent[1];
+
+  // BAS EVENTS
+  logic [1:0]  bas_valid;
+  logic [4:0]  bas_slot [2];
+  logic [7:0]  bas_sequence [2];
+  logic [10:0] bas_index [2];
+
+  assign bas_valid = {pt_bas_valid, wk_bas_valid};
+  assign bas_slot[0] = wk_bas_slot;
+  assign bas_slot[1] = pt_bas_slot;
+  assign bas_sequence[0] = wk_bas_sequence;
+  assign bas_sequence[1] = pt_bas_sequence;
+  assign bas_index[0] = wk_write_index;
+  assign bas_index[1] = pt_write_index;
+
+  logic [1:0]  event_valid;
+  logic [4:0]  event_slot [2];
+  logic [7:0]  event_sequence [2];
+  logic [10:0] event_index [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      event_valid <= '0;
+    else
+      for (int c = 0; c < 2; c++)
+        event_valid[c] <= bas_valid[c] & enable_of[bas_slot[c]];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      event_slot[c] <= bas_slot[c];
+      event_sequence[c] <= bas_sequence[c];
+      event_index[c] <= bas_index[c];
+    end
+  end
+
+  // MATCH TABLE
+  // Each slot keeps the last BAS block of either copy. A working and a protect block of one slot
+  // in the same cycle are matched once, by the protect lookup, which sees the working event before
+  // it reaches the table.
+  logic [19:0] entry_valid;
+  logic [19:0] entry_protect;
+  logic [7:0]  entry_sequence [20];
+  logic [10:0] entry_index [20];
+
+  for (genvar s = 0; s < 20; s++) begin : g_entry
+    wire write0 = event_valid[0] & (event_slot[0] == 5'(s));
+    wire write1 = event_valid[1] & (event_slot[1] == 5'(s));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        entry_valid[s] <= 1'b0;
+      else if (write0 || write1)
+        entry_valid[s] <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (write1) begin
+        entry_protect[s] <= 1'b1;
+        entry_sequence[s] <= event_sequence[1];
+        entry_index[s] <= event_index[1];
+      end else if (write0) begin
+        entry_protect[s] <= 1'b0;
+        entry_sequence[s] <= event_sequence[0];
+        entry_index[s] <= event_index[0];
+      end
+    end
+  end
+
+  // LOOKUP STAGE
+  logic [1:0]  lookup_valid;
+  logic [4:0]  lookup_slot [2];
+  logic [4:0]  lookup_group [2];
+  logic [7:0]  lookup_sequence [2];
+  logic [10:0] lookup_index [2];
+  logic [7:0]  other_sequence [2];
+  logic [10:0] other_index [2];
+
+  logic [1:0]  found_valid;
+  logic [7:0]  found_sequence [2];
+  logic [10:0] found_index [2];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      found_valid[c] = entry_valid[event_slot[c]] & (entry_protect[event_slot[c]] == (c == 0));
+      found_sequence[c] = entry_sequence[event_slot[c]];
+      found_index[c] = entry_index[event_slot[c]];
+    end
+    if (event_valid[0] && event_slot[0] == event_slot[1]) begin
+      found_valid[1] = 1'b1;
+      found_sequence[1] = event_sequence[0];
+      found_index[1] = event_index[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lookup_valid <= '0;
+    else
+      for (int c = 0; c < 2; c++)
+        lookup_valid[c] <= event_valid[c] & found_valid[c];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      lookup_slot[c] <= event_slot[c];
+      lookup_group[c] <= group_of[event_slot[c]];
+      lookup_sequence[c] <= event_sequence[c];
+      lookup_index[c] <= event_index[c];
+      other_sequence[c] <= found_sequence[c];
+      other_index[c] <= found_index[c];
+    end
+  end
+
+  // MATCH STAGE
+  logic [1:0]  match_valid;
+  logic [4:0]  match_slot [2];
+  logic [4:0]  match_group [2];
+  logic [10:0] match_offset [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      match_valid <= '0;
+    else
+      for (int c = 0; c < 2; c++)
+        match_valid[c] <= lookup_valid[c] & (lookup_sequence[c] == other_sequence[c]);
+  end
+
+  always_ff @(posedge clk) begin
+    match_slot[0] <= lookup_slot[0];
+    match_slot[1] <= lookup_slot[1];
+    match_group[0] <= lookup_group[0];
+    match_group[1] <= lookup_group[1];
+    match_offset[0] <= lookup_index[0] - other_index[0];
+    match_offset[1] <= other_index[1] - lookup_index[1];
+  end
+
+  // OFFSET ACCEPTANCE
+  logic        candidate_valid;
+  logic [4:0]  candidate_slot;
+  logic [10:0] candidate_offset;
+
+  wire agree0 = match_valid[0] & candidate_valid & (match_offset[0] == candidate_offset)
+              & (match_slot[0] != candidate_slot);
+  wire agree1 = match_valid[1]
+              & ((candidate_valid & (match_offset[1] == candidate_offset) & (match_slot[1] != candidate_slot))
+               | (match_valid[0] & (match_offset[1] == match_offset[0]) & (match_slot[1] != match_slot[0])));
+  wire accept = agree0 | agree1;
+
+  // MODE MACHINE
+  logic [1:0]  mode_next;
+  logic [1:0]  backlog_over;
+  logic [10:0] backlog [2];
+
+  assign backlog[0] = wk_write_index - wk_pop_index;
+  assign backlog[1] = pt_write_index - pt_pop_index;
+
+  wire         mismatch = (mode == ModeAligned) & wk_head_valid & pt_head_valid & (wk_head_slot != pt_head_slot);
+  wire         enter = (mode == ModeWorking || mode == ModeProtect) & ~hold & accept & ~silent[0] & ~silent[1];
+
+  always_comb begin
+    mode_next = mode;
+    case (mode)
+      ModeNone: begin
+        if (!silent[0])
+          mode_next = ModeWorking;
+        else if (!silent[1])
+          mode_next = ModeProtect;
+      end
+      ModeWorking: begin
+        if (silent[0])
+          mode_next = silent[1] ? ModeNone : ModeProtect;
+        else if (hold && !silent[1])
+          mode_next = ModeAligned;
+      end
+      ModeProtect: begin
+        if (silent[1])
+          mode_next = silent[0] ? ModeNone : ModeWorking;
+        else if (hold && !silent[0])
+          mode_next = ModeAligned;
+      end
+      default: begin
+        if (silent[0])
+          mode_next = silent[1] ? ModeNone : ModeProtect;
+        else if (silent[1])
+          mode_next = ModeWorking;
+        else if (backlog_over[0])
+          mode_next = ModeProtect;
+        else if (backlog_over[1] || mismatch)
+          mode_next = ModeWorking;
+      end
+    endcase
+  end
+
+  wire candidate_clear = hold | enter | (mode_next != mode);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode <= ModeNone;
+      hold <= 1'b0;
+      offset <= '0;
+      candidate_valid <= 1'b0;
+      backlog_over <= '0;
+      align_err_inc <= 1'b0;
+    end else begin
+      mode <= mode_next;
+      hold <= enter;
+      if (enter)
+        offset <= agree0 ? match_offset[0] : match_offset[1];
+      if (candidate_clear)
+        candidate_valid <= 1'b0;
+      else if (|match_valid)
+        candidate_valid <= 1'b1;
+      for (int c = 0; c < 2; c++)
+        backlog_over[c] <= ~backlog[c][10] & (backlog[c] > 11'd448);
+      align_err_inc <= (mode == ModeAligned) & (mode_next != ModeAligned);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (match_valid[1]) begin
+      candidate_slot <= match_slot[1];
+      candidate_offset <= match_offset[1];
+    end else if (match_valid[0]) begin
+      candidate_slot <= match_slot[0];
+      candidate_offset <= match_offset[0];
+    end
+  end
+
+  // READER CONTROL
+  assign wk_flush = (mode == ModeNone) | (mode == ModeProtect);
+  assign pt_flush = (mode == ModeNone) | (mode == ModeWorking);
+  assign wk_load = hold & (mode == ModeProtect);
+  assign pt_load = hold & (mode == ModeWorking);
+  assign load_index = (mode == ModeProtect) ? pt_pop_index + offset : wk_pop_index - offset;
+
+  // GROUP ALIGNMENT DEFECTS
+  for (genvar g = 0; g < 20; g++) begin : g_defect
+    wire hit0 = match_valid[0] & (match_group[0] == 5'(g));
+    wire hit1 = match_valid[1] & (match_group[1] == 5'(g));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || mode != ModeAligned)
+        align_defect[g] <= 1'b0;
+      else if (hit0 || hit1)
+        align_defect[g] <= (hit0 & (match_offset[0] != offset)) | (hit1 & (match_offset[1] != offset));
+    end
+  end
+
+endmodule
