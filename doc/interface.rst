@@ -300,7 +300,13 @@ of these on that copy, or while that copy is silent:
   or APS block in the second block of a pair (which is also counted);
 - path ID mismatch: the last BAS block's path ID differs from the slot's
   expected path ID;
-- copy silent: no valid cycle on that copy for ``SILENCE_LIMIT`` cycles.
+- copy silent: no valid cycle on that copy for ``SILENCE_LIMIT`` cycles. A copy
+  counts as silent from reset until its first valid cycle.
+
+A slot is in loss of OAM from reset until its first BAS block. A slot's change
+of state reaches its group within 48 cycles; a silent copy raises SF on all its
+groups within two cycles. A threshold of 0 raises SD at the end of every
+window.
 
 Signal degrade (SD) on a copy is the group's BIP error count over a window of
 ``SD_WINDOW`` ms ticks reaching ``SD_THRESHOLD``. It is decided at the end of
@@ -321,9 +327,12 @@ pairs, the slice leaves the aligned state and forwards the other copy alone,
 for every group, without loss. A slice that starts with one copy forwards it
 alone. It re-aligns after two new agreeing matches, again without loss or
 repeat; the output then pauses until the later copy reaches the same pair. If
-the two copies present different slot tags at the same place, the slice counts
-an alignment error and forwards the working copy alone (the protect copy when
-working is silent).
+the two copies present different slot tags at the same place, the working pair
+is forwarded, and the slice forwards the working copy alone from then on.
+``ALIGN_ERRORS`` counts every exit from the aligned state. When the copy that is
+forwarded alone goes silent and the other copy is present, the slice forwards
+the other copy alone from its newest pair; pairs can be lost there, because no
+offset is known.
 
 .. list-table:: Alignment modes (``STATUS.mode``)
    :header-rows: 1
@@ -432,7 +441,8 @@ The AXI4-Lite address space is 64 KB. Window 0 (0x0000 to 0x0FFF) holds the
 top registers, and window ``i + 1`` the registers of slice ``i``. An access to
 a window without a slice, or to an address with no register, gets SLVERR.
 A write with ``axi_wstrb`` other than 0xF gets SLVERR and changes nothing.
-Reads of write-only fields return 0.
+Reads of write-only fields return 0. Writes to read-only registers are ignored
+and answered OKAY. A write to ``TICK_MS`` or ``TICK_S`` restarts that count.
 
 .. list-table:: Top registers
    :header-rows: 1
