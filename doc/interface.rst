@@ -398,6 +398,30 @@ The rules are these.
   signal differs from the local one for 50 ms ticks in a row. It clears with
   the first message that agrees.
 
+These details were settled while the protocol was model-checked.
+
+- A received RR ranks as NR, and so do unused request codes. A far-end EXER
+  beats only a local NR. A far-end DNR, or a far-end EXER with signal 1, makes
+  a bidirectional non-revertive group take DNR itself.
+- EXER selects protect under DNR and working otherwise. A cleared FS or MS
+  gives NR and working in revertive and non-revertive groups alike.
+- WTR and DNR end when any request above WTR wins, local or far. CLEAR stops
+  WTR but not DNR.
+- A command is taken into force only if it ranks above the one in force; a
+  lower command, and codes 0, 6 and 7, are taken and dropped.
+- SD on protect is reported but raises no request. Each group has one hold-off
+  timer, which takes every defect present when it expires. The SF and SD flags
+  in ``GROUP_STATUS`` and in messages are the defects in force after hold-off.
+- RR carries requested signal 1 only when the far end's signal is 1.
+- The 50 ms signal comparison counts from reset and restarts when the signals
+  agree. A message agrees when its B and D bits match and, in a bidirectional
+  group, its requested signal matches the one the group sends after it.
+- An enabled group sends a message on its first visit after reset or after
+  being enabled. A disabled group is cleared on each visit, sends nothing and
+  drops a pending message. A change of the hold-off flag alone sends nothing.
+- A far-end message for a slot mapped to a group above 19, or arriving during
+  the sweep, is dropped.
+
 Commands are written to ``GROUP_CMD``: 1 LO, 2 FS, 3 MS, 4 EXER, 5 CLEAR (ends
 LO, FS, MS and EXER, and stops WTR). A command stays pending until the engine
 takes it on its next visit to the group, at most 32 cycles later; a second
@@ -431,7 +455,7 @@ bits     field
 27:24    A B D R
 23:16    requested signal (0 null, 1 normal traffic)
 15:8     bridged signal
-7:0      message count of the slice, modulo 256
+7:0      messages of the slice taken before this one, modulo 256
 =======  =========================================================
 
 Registers
@@ -572,7 +596,9 @@ and answered OKAY. A write to ``TICK_MS`` or ``TICK_S`` restarts that count.
        request, 19:16 far-end request, 20 far-end message seen, 23:21
        active command
 
-RC registers clear on read. A read returns the value before any increment in
+Registers read back the value written; the clamps above apply only to what
+the value does. Writes to read-only and read-clear registers are ignored
+without error, and unused bits read 0. RC registers clear on read. A read returns the value before any increment in
 the same cycle, and that increment is kept, so no event is lost.
 
 Requests that meet
