@@ -36,12 +36,20 @@ module aps_slice (
   output logic [7:0]   scan_out
 );
 
+  // RESET REGISTER
+  // The port is registered like every other slice port, so the reset net
+  // inside the slice starts at a flop of its own.
+  logic         reset_n;
+
+  always_ff @(posedge core_clk)
+    reset_n <= rst_n;
+
   // SWEEP AFTER RESET
   logic         sweep_active;
   logic [5:0]   sweep_row;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sweep_active <= 1'b1;
       sweep_row <= '0;
     end else if (sweep_active) begin
@@ -66,7 +74,7 @@ module aps_slice (
   logic [31:0]  cfg_wdata_q;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       wk_in_valid <= 1'b0;
       pt_in_valid <= 1'b0;
       tick_ms_q <= 1'b0;
@@ -122,7 +130,7 @@ module aps_slice (
 
   aps_slice_regs regs (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .cfg_req        (cfg_req_q),
     .cfg_we         (cfg_we_q),
     .cfg_addr       (cfg_addr_q),
@@ -157,7 +165,7 @@ module aps_slice (
   );
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cfg_ack <= 1'b0;
       cfg_err <= 1'b0;
       cfg_rdata <= '0;
@@ -196,7 +204,7 @@ module aps_slice (
   /* verilator lint_off PINCONNECTEMPTY */
   aps_oam_mon wk_mon (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .sweep_active       (sweep_active),
     .sweep_row          (sweep_row),
     .slot_path_id       (slot_path_id),
@@ -222,7 +230,7 @@ module aps_slice (
 
   aps_oam_mon pt_mon (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .sweep_active       (sweep_active),
     .sweep_row          (sweep_row),
     .slot_path_id       (slot_path_id),
@@ -267,7 +275,7 @@ module aps_slice (
 
   aps_skew_buf wk_buf (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .in_valid    (wk_mon_valid),
     .in_data     (wk_mon_data),
@@ -285,7 +293,7 @@ module aps_slice (
 
   aps_skew_buf pt_buf (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .in_valid    (pt_mon_valid),
     .in_data     (pt_mon_data),
@@ -307,7 +315,7 @@ module aps_slice (
 
   aps_align align (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .silence_limit   (silence_limit),
     .slot_enable     (slot_enable),
     .slot_group      (slot_group),
@@ -349,7 +357,7 @@ module aps_slice (
 
   aps_select select (
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .mode          (mode),
     .hold          (hold),
     .slot_enable   (slot_enable),
@@ -369,7 +377,7 @@ module aps_slice (
   );
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n)
+    if (!reset_n)
       sel_valid <= 1'b0;
     else
       sel_valid <= select_valid;
@@ -388,7 +396,7 @@ module aps_slice (
 
   aps_defect wk_defect (
     .clk                   (core_clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n),
     .tick_ms               (tick_ms_q),
     .oam_timeout           (oam_timeout),
     .sd_window             (sd_window),
@@ -409,7 +417,7 @@ module aps_slice (
 
   aps_defect pt_defect (
     .clk                   (core_clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n),
     .tick_ms               (tick_ms_q),
     .oam_timeout           (oam_timeout),
     .sd_window             (sd_window),
@@ -446,7 +454,7 @@ module aps_slice (
   assign enable_of = {12'd0, slot_enable};
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n)
+    if (!reset_n)
       rx_valid <= 1'b0;
     else
       rx_valid <= far_valid & enable_of[pt_mon_slot];
@@ -467,7 +475,7 @@ module aps_slice (
 
   aps_engine engine (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .sweep_active   (sweep_active),
     .sweep_row      (sweep_row),
     .tick_ms        (tick_ms_q),
@@ -510,7 +518,7 @@ module aps_slice (
   wire          aps_skid_next = ~aps_port_free & (aps_skid_valid | aps_accept);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       aps_valid <= 1'b0;
       aps_skid_valid <= 1'b0;
       msg_ready <= 1'b0;
@@ -538,7 +546,7 @@ module aps_slice (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       alm_status <= '0;
     end else begin
       alm_status[0] <= |(grp_enable & (sf_w | sf_p));

@@ -1,0 +1,6 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+source constraints/aps_slice_$mode.sdc

@@ -1,0 +1,74 @@
+# CLOCKS
+create_clock -name core_clk -period 941 [get_ports core_clk]
+
+# test_mode is 0 in functional operation, so the aps_clk_div mux passes the
+# divided clock and not core_clk.
+set_case_analysis 0 [get_ports test_mode]
+
+# The flow reads this file without SIGNOFF_MODE and leaves scan_en free, so
+# that the scan paths get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # scan_en is 0 in functional operation.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en reaches every scan flop of the die and the slices, further than a
+  # core_clk cycle allows. It has to settle within a shift cycle only, which
+  # the shift mode checks, so the flow drops its setup check.
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+set axi_clock_pin [get_pins -of_objects [get_nets -hierarchical *axi_clk] -filter "direction == output"]
+if {[llength $axi_clock_pin] != 1} {
+  error "axi_clk: expected one driver of the aps_clk_div output, found [llength $axi_clock_pin]"
+}
+# axi_clk is defined on the output of the aps_clk_div mux, the one net that
+# clocks the AXI4-Lite side.
+create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 $axi_clock_pin
+
+source constraints/electrical.sdc
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set axi [at_mean_arrival axi_clk]
+
+# COPY PORTS
+set copy_inputs [get_ports {wk*_* pt*_* aps*_ready}]
+set_input_delay {*}$core -max 490 $copy_inputs
+set_input_delay {*}$core -min 0 $copy_inputs
+
+# SELECTED AND APS PORTS
+set_output_delay {*}$core -max 420 [get_ports sel*_*]
+set_output_delay {*}$core -min 0 [get_ports sel*_*]
+set aps_outputs [get_ports {aps*_valid aps*_data*}]
+set_output_delay {*}$core -max 375 $aps_outputs
+set_output_delay {*}$core -min 0 $aps_outputs
+
+# ALARMS AND AXI PHASE
+set_output_delay {*}$core -max 330 [get_ports alarm_*]
+set_output_delay {*}$core -min 0 [get_ports alarm_*]
+set_output_delay {*}$core -max 420 [get_ports axi_phase]
+set_output_delay {*}$core -min 0 [get_ports axi_phase]
+
+# AXI4-LITE
+set axi_ports [get_ports {axi_aw* axi_w* axi_b* axi_ar* axi_r*}]
+set axi_inputs [get_ports -filter "direction == input" $axi_ports]
+set axi_outputs [get_ports -filter "direction == output" $axi_ports]
+set_input_delay {*}$axi -max 750 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max 750 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+
+# SCAN
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -max 490 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 420 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# RESETS
+# rst_core_n and rst_axi_n are asserted asynchronously and released through
+# aps_rst_sync, so their paths get a one-period bound and no hold check.
+set resets [get_ports {rst_core_n rst_axi_n}]
+set_max_delay -ignore_clock_latency -from $resets 941
+set_false_path -hold -from $resets

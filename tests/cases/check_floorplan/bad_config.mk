@@ -1,0 +1,2 @@
+export SLICE_UTILIZATION = 0.53
+export MAX_ROUTING_LAYER = M7
