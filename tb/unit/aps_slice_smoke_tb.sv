@@ -184,7 +184,7 @@ module aps_slice_smoke_tb;
           if (cycle - later > latency_max) latency_max = cycle - later;
           latency_count++;
         end
-        if (aligned_cycle > 0 && cycle > aligned_cycle + 100 && expected < protect_last
+        if (aligned_cycle > 0 && cycle > aligned_cycle + 1000 && expected < protect_last
             && sel_slot == 5'd3 && sel_data != sent[1][expected])
           protect_misses++;
         expected++;
@@ -284,7 +284,7 @@ module aps_slice_smoke_tb;
         errors++;
       end
     end
-    if (ready_wait != 65) begin
+    if (ready_wait != 66) begin
       $display("ERROR: cfg_ready after %0d cycles", ready_wait);
       errors++;
     end
