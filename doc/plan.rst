@@ -176,3 +176,117 @@ Top
   clock mux.
 - ``aps_rst_sync``: two asynchronous-assert stages, then two plain stages, so
   that every synchronous reset asserts and releases on the clock.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is placed in R0 with its data edge south. Its height is 512 rows of
+0.27 um (138.24 um), an even count so that the MX copies in the north row keep
+their rails, and the core is inset 2.16 um at the north and south edges so that
+the outer rails keep their vias. The width follows from the area at 53%
+utilization, counting cells and macros:
+
+=============================  ===========  =================================
+item                           area (um2)   source
+=============================  ===========  =================================
+4 x fakeram_256x128            5,617.9      16.72 x 84.0 um each
+2 x fakeram7_256x32            702.2        8.36 x 42.0 um each
+2 x fakeregfile_32x46          204.3        6.08 x 16.8 um each
+1 x fakeregfile_64x64          234.1        8.36 x 28.0 um
+standard cells                 5,759.2      first placement, scan flops in
+core at 53%                    23,617       cells and macros / 0.53
+=============================  ===========  =================================
+
+With 6% allowed for the growth from clock tree and repair, the core is
+187.92 x 133.92 um and the slice 187.92 x 138.24 um (first placement: 50.2%
+including taps). This is wider than the 152 um that the plan's 24,000-cell
+estimate gave, because the synthesized slice has 42,104 cells.
+
+Each copy's two 256x128 SRAMs stand along the north edge with their pin edges
+facing each other across that copy's logic, the working copy in the west half
+and the protect copy in the east half. The sideband 256x32 of each copy is
+flush with the south edge under its outer payload SRAM, and the monitor's
+32x46 sits under the inner one. The 64x64 of the APS engine is centred on the
+north edge. Macro lower edges lie on a 2.16 um grid, where rows and M4 tracks
+meet. Every gap of 12 um or less between a macro and the core edge or another
+macro is a plain channel under a hard placement blockage, because rows that
+short get no tap cell.
+
+Pins are placed by script. Copy, selected and APS pins are on the south edge,
+each copy's under its half and the selected pins in the middle. ``cfg_*``,
+``alm_*``, ``tick_*``, ``rst_n``, scan and ``core_clk`` (in the middle) are on
+the north edge, which faces the spine.
+
+Top
+~~~
+
+The top keeps four slice columns at every ``NUM_SLICES``: slices 0 to 3 in R0
+along the south edge and slices 4 and up in MX along the north edge, so that
+every slice's data pins face its die edge. The outline is 2:1:
+
+===========================  ===========  ======================================
+item                         size (um)    reason
+===========================  ===========  ======================================
+west region                  60.0         AXI4-Lite slave, bridge, timebase, alarms
+slice columns                4 x 187.92   slice width
+channels                     3 x 10.8     plain channels of at most 12 um
+east margin                  8.64         row and track grid
+width                        855.36
+strips                       2 x 8.64     retiming registers, on the 4.32 um grid
+slice rows                   2 x 138.24   slice height
+spine                        133.92       height left by the 2:1 outline
+height                       427.68
+===========================  ===========  ======================================
+
+The 36 x 36 um keep-out is centred at 0.62 of the die width and half its
+height, in the spine, with a 4 um halo. It has a hard placement blockage and
+routing blockages on M1 to M7. The spine leaves about 49 um on each side of
+it for the clock trunk and the ``cfg_*``, ``alm_*`` and ``tick_*`` buses.
+
+Clocking
+--------
+
+``core_clk`` enters on the west edge. The top builds a trunk along the spine,
+around the keep-out, with one tap per slice column that drives the slice's
+clock pin and that slice's retiming registers. ``axi_clk`` is generated after
+the divider's clock mux. Inside each slice one tree serves all registers and
+the SRAM clock pins, which are taken off the tree builder's macro tree and
+balanced with the registers about 20 ps early.
+
+===========================================  ========
+skew budget over all core_clk sinks          ps
+===========================================  ========
+SRAM clock pins early                        20
+slice port registers against retiming        20
+tap matching across corners and slice tree   60
+total (limit)                                100
+===========================================  ========
+
+Insertion delay is at most 595 ps on ``core_clk`` and 714 ps on ``axi_clk``.
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion is outside them, and the integration notes give that arrival.
+
+Power
+-----
+
+Slices route signals and supplies on M1 to M6 with their supply pins on M6
+straps. The top routes signals on M1 to M7 and supplies on M8 and M9, reaching
+each slice's M6 pins through M7. Static IR drop is at most 2% per rail in
+total, because the drops of the two levels add: 1.5% at the top (from bumps on
+a 50 um pitch per rail to the slice pins) and 0.5% inside a slice. Macro power
+for the analysis is 2.5 mW per 256x128, 1.0 mW per 256x32 and 0.5 mW per
+register file.
+
+Scan
+----
+
+Every flop is an ``SDFH`` scan flop, swapped in after the floorplan, and chains
+are stitched by location after global placement. A slice has eight chains of
+943 or 944 flops between its north-edge scan pins. Top chains 0 to 7 pass
+through chain ``k`` of every slice in order; chain 8 holds the top's
+``core_clk`` flops and chain 9 its ``axi_clk`` flops, so no chain mixes the
+two clocks. Clock gates are ``ICGx1`` cells behind ``aps_icg`` with their test
+enable on ``scan_en``.
