@@ -317,7 +317,9 @@ Alignment
 
 The slice aligns the two copies by BAS blocks. Two matches of BAS blocks with
 the same slot and sequence number, from different slots, that give the same
-pair offset between the copies put the slice in the aligned state. In it,
+pair offset between the copies put the slice in the aligned state. Every slot
+of the calendar (0 to 19) serves, whether or not the slot table enables it, so
+a slice aligns before it is configured. In it,
 the output follows the later copy, and each pair is taken from its group's
 selected copy. A group whose own BAS blocks give another offset has an
 alignment defect until one of its matches agrees again.
@@ -434,7 +436,10 @@ APS message port
 The slice sends a message whenever a group's transmitted request, its signals,
 its A B D R bits or its selector or status flags change. While ``aps_ready`` is
 low only the newest message of each group is kept; pending groups are sent in
-round-robin order from the group after the last one sent. A message is taken
+round-robin order from the group after the last one sent. The messages already
+in the port path when ``aps_ready`` falls (at most five at the top port: the
+engine's output register and the two-entry skid buffers of the slice and the
+top) are sent as they are, before the newer ones. A message is taken
 when ``aps_valid`` and ``aps_ready`` are both high at a clock edge, exactly
 once, whatever ``aps_ready`` does. ``aps_valid`` and ``aps_data`` stay stable
 until taken.

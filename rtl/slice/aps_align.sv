@@ -101,7 +101,10 @@ module aps_align (
   assign bas_index[0] = wk_write_index;
   assign bas_index[1] = pt_write_index;
 
+  // Offsets are matched on every calendar slot, configured or not; only enabled
+  // slots count toward a group's alignment defect.
   logic [1:0]  event_valid;
+  logic [1:0]  event_enabled;
   logic [4:0]  event_slot [2];
   logic [7:0]  event_sequence [2];
   logic [10:0] event_index [2];
@@ -111,11 +114,12 @@ module aps_align (
       event_valid <= '0;
     else
       for (int c = 0; c < 2; c++)
-        event_valid[c] <= bas_valid[c] & enable_of[bas_slot[c]];
+        event_valid[c] <= bas_valid[c] & (bas_slot[c] < 5'd20);
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
+      event_enabled[c] <= enable_of[bas_slot[c]];
       event_slot[c] <= bas_slot[c];
       event_sequence[c] <= bas_sequence[c];
       event_index[c] <= bas_index[c];
@@ -157,6 +161,7 @@ module aps_align (
 
   // LOOKUP STAGE
   logic [1:0]  lookup_valid;
+  logic [1:0]  lookup_enabled;
   logic [4:0]  lookup_slot [2];
   logic [4:0]  lookup_group [2];
   logic [7:0]  lookup_sequence [2];
@@ -191,6 +196,7 @@ module aps_align (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
+      lookup_enabled[c] <= event_enabled[c];
       lookup_slot[c] <= event_slot[c];
       lookup_group[c] <= group_of[event_slot[c]];
       lookup_sequence[c] <= event_sequence[c];
@@ -202,6 +208,7 @@ module aps_align (
 
   // MATCH STAGE
   logic [1:0]  match_valid;
+  logic [1:0]  match_enabled;
   logic [4:0]  match_slot [2];
   logic [4:0]  match_group [2];
   logic [10:0] match_offset [2];
@@ -215,6 +222,7 @@ module aps_align (
   end
 
   always_ff @(posedge clk) begin
+    match_enabled <= lookup_enabled;
     match_slot[0] <= lookup_slot[0];
     match_slot[1] <= lookup_slot[1];
     match_group[0] <= lookup_group[0];
@@ -324,8 +332,8 @@ module aps_align (
 
   // GROUP ALIGNMENT DEFECTS
   for (genvar g = 0; g < 20; g++) begin : g_defect
-    wire hit0 = match_valid[0] & (match_group[0] == 5'(g));
-    wire hit1 = match_valid[1] & (match_group[1] == 5'(g));
+    wire hit0 = match_valid[0] & match_enabled[0] & (match_group[0] == 5'(g));
+    wire hit1 = match_valid[1] & match_enabled[1] & (match_group[1] == 5'(g));
 
     always_ff @(posedge clk) begin
       if (!rst_n || mode != ModeAligned)
