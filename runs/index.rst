@@ -1,0 +1,44 @@
+Runs
+====
+
+Every flow run that reached a stage worth recording, newest last. WNS and TNS
+are setup at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty),
+hold at the fast corner. Before the clock tree the clocks are ideal and hold is
+not repaired. Area is standard-cell area without taps, macros apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - :doc:`p1_slice_place`
+     - 07bac10
+     - aps_slice
+     - placement
+     - +2.7
+     - 0
+     - -10.0
+     - not routed
+     - not routed
+     - 40,441
+     - 5,759
+   * - :doc:`p1_top_place`
+     - 07bac10
+     - aps_top (8 slices)
+     - placement
+     - -22.1
+     - -22.1
+     - -0.0
+     - not routed
+     - not routed
+     - 18,311
+     - 2,914
