@@ -49,7 +49,17 @@
     "seconds": 40,
     "instance": "dut.g_slice[0].g_present.u_slice",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skew",
+      "+test=defects",
+      "+test=protection",
+      "+test=holdoff",
+      "+test=aps_port",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=registers",
+      "+test=bip_lock",
+      "+test=slot_table_empty"
     ]
   },
   "spec": "doc/interface.rst",

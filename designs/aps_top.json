@@ -55,7 +55,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skew",
+      "+test=defects",
+      "+test=protection",
+      "+test=holdoff",
+      "+test=aps_port",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=registers",
+      "+test=bip_lock",
+      "+test=slot_table_empty"
     ]
   },
   "spec": "doc/interface.rst",

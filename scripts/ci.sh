@@ -49,7 +49,7 @@ step synth-top make synth-top
 
 # EARLY SIGN-OFF ON EVERY LEVEL
 step early-slice signoff_verdict signoff run signoff/aps_slice.toml --early build/aps_slice/results/asap7/aps_slice/base/3_3_place_gp.odb
-step early-top signoff_verdict signoff run signoff/aps_top.toml --early build/aps_top/results/asap7/aps_top/base/1_synth.v
+step early-top signoff_verdict signoff run signoff/aps_top.toml --early build/aps_top/results/asap7/aps_top/base/1_2_yosys.v
 
 echo "ci: $passed passed, $failed failed"
 if ((failed)); then

@@ -1,6 +1,13 @@
 include = "signoff/aps_slice.limits.toml"
 design = "designs/aps_slice.json"
 
+# The synthesized netlist is the one before the scan flops are swapped in, so
+# scan stands under [[inserted]] below.
+[files]
+synth = "build/aps_slice/results/asap7/aps_slice/base/1_2_yosys.v"
+odb = "build/aps_slice/results/asap7/aps_slice/base/6_final.odb"
+gds = "build/aps_slice/results/asap7/aps_slice/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/aps_slice.sdc"]
@@ -8,6 +15,53 @@ sdc = ["constraints/aps_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/aps_slice.sdc"]
+
+# PORT BUDGETS
+# The slice's budgets are not locked. They follow from the top's placement:
+# every slice port is one register hop from a top register, so the data edge
+# gets 150 ps each way and the spine-facing ports 350 to 400 ps.
+
+[[timing.port]]
+name = ["core_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["wk_*", "pt_*", "aps_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["sel_*", "aps_valid", "aps_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.150]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "tick_*", "rst_n", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_err", "cfg_rdata*", "cfg_ready", "alm_status*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.350]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
 
 [[macro]]
 name = "fakeram_256x128"
