@@ -28,7 +28,7 @@ First pass
        slot 6, and every group selected on protect is garbled.
      - Alignment in pairs. Each buffer stores valid pairs only, both queues pop
        together when the later copy's pair is due.
-     - bench ``skew`` and ``workload``
+     - bench ``skew`` (``skew_mid_*``, ``skew_200ns_*``) and ``workload`` (``workload_switching``)
    * - R2
      - serious
      - Groups of one slice with different skews. One delay leaves one group
@@ -37,27 +37,27 @@ First pass
        per two cycles, and per-slot offsets would need about 2,600 holding
        flops per copy. All groups ride one calendar per copy, and a group whose
        own BAS matches give another offset raises an alignment defect.
-     - bench ``defects`` (group offset case)
+     - bench ``skew`` (``group_offset_one_pair``, ``group_offset_100ns``)
    * - R3
      - serious
      - A path's OAM block in the first block on working and the second on
        protect. Pairs differ by one block, and a switch repeats or drops one.
      - A path's OAM block is always the first of its pair. One in the second
        block is counted (``LANE_ERRORS``) and is loss of OAM on that path.
-     - bench ``defects`` (second-block OAM case)
+     - bench ``defects`` (``oam_second_block``)
    * - R4
      - serious
      - ``aps_*`` through plain registers at the slice boundary and the top: a
        message is lost or taken twice when ``aps_ready`` changes in flight.
      - Every registered hop of the handshake is a two-entry skid buffer.
-     - bench ``aps_port``
+     - bench ``aps_port`` (``aps_ready_random``, ``aps_ready_held_low``, ``aps_ready_low_on_arrival``)
    * - R5
      - moderate
      - Monitor state read at one edge and written two edges later. A slot that
        returns in between reads a stale row.
      - Bypass from both in-flight stages, in the monitor and in the APS group
        pipeline.
-     - bench ``defects`` (slot gap case), Murphi pipeline model
+     - bench ``bip_lock`` (same slot at gaps of 0, 1 and 2 cycles), Murphi pipeline model
    * - R6
      - serious
      - Port budgets read against the ideal clock edge: with 595 ps of
@@ -102,19 +102,19 @@ First pass
      - Each bridge half sees the other's reset through registers, an access in
        the core half at a core reset gets SLVERR, a stale completion is
        dropped by its request tag.
-     - bench ``reset_core`` and ``reset_axi``
+     - bench ``reset_core`` (``core_reset_write_in_flight``, ``core_reset_read_in_flight``) and ``reset_axi`` (``axi_reset_stale_completion``)
    * - R12
      - moderate
      - Hold-off on a shared 100 ms tick expires up to 100 ms early.
      - 1 ms tick for hold-off, 1 s tick for WTR.
-     - bench ``aps_timers``
+     - bench ``holdoff`` (``holdoff_tick_phases``, ``holdoff_minimum``); ``holdoff_maximum`` runs outside the sign-off set because 10 s at the shortest tick is 640,000 cycles
    * - R13
      - moderate
      - Register files never cleared: X into ``sel_valid`` after power-on, and a
        group still on protect after a core-only reset.
      - A 64-cycle sweep after every core reset, ports held as in reset until
        it ends, no SRAM word read before it is written.
-     - bench ``reset_core``, four-state Icarus run
+     - bench ``reset_core`` (``core_reset_groups_on_working``), ``make xcheck``
    * - R14
      - moderate
      - At six slices "first half south" puts slice 3 north.
@@ -124,7 +124,7 @@ First pass
      - moderate
      - A core-only reset drops ``axi_phase`` while the AXI port stays live.
      - Divider and ``axi_phase`` reset only at power-on.
-     - bench ``reset_core``
+     - bench ``reset_core`` (``core_reset_axi_phase``) and ``reset_axi`` (``axi_reset_handshakes_and_phase``)
 
 Second pass
 -----------
@@ -147,7 +147,7 @@ Second pass
      - A copy silent for ``SILENCE_LIMIT`` cycles, or a backlog over 448 pairs,
        leaves the aligned state for the survivor, which is forwarded alone
        without loss. Re-alignment needs two new agreeing BAS matches.
-     - bench ``copy_loss``
+     - bench ``defects`` (``later_copy_silent``, ``earlier_copy_silent``, ``one_copy_start``, ``realign_after_silence``)
    * - S2
      - serious
      - Idle cycles stored with the data. The earlier copy's reads give one
@@ -155,7 +155,7 @@ Second pass
        queue starves.
      - Only valid pairs are stored, two to a word. The newest pair is bypassed
        from the assembly register when due.
-     - bench ``copy_loss`` (idle pattern case)
+     - bench ``skew`` (``idle_placement_differs``)
    * - S3
      - serious
      - The asynchronous assertion of ``rst_axi_n`` reaches the synchronous
@@ -163,17 +163,17 @@ Second pass
      - Reset synchronizers assert and release on the clock (two
        asynchronous-assert stages and two plain stages), each bridge half sees
        the other's reset through two registers.
-     - ``crossings`` at sign-off, bench ``reset_axi``
+     - ``crossings`` at sign-off (not run yet), bench ``reset_axi`` (``axi_reset_accesses``)
    * - S4
      - serious
      - The request tag restarts after an AXI-only reset, so a stale completion
        matches the first new request.
      - The tag is reset only at power-on and advances for every request.
-     - bench ``reset_axi``
+     - bench ``reset_axi`` (``axi_reset_stale_completion``)
    * - S5
      - serious
      - A slice access in the 64 cycles of a slice's sweep gets no completion and
        the AXI port hangs.
      - Each slice has a registered ready output, and the bridge answers SLVERR
        until every slice is ready.
-     - bench ``reset_core``
+     - bench ``reset_core`` (``core_reset_sweep_access``) and ``registers`` (``slverr_core_reset_and_sweep``)
