@@ -71,6 +71,7 @@
   "spec": "doc/interface.rst",
   "model": "model/aps_model_pkg.sv",
   "macros": [
+    "aps_slice",
     "fakeram_256x128",
     "fakeram7_256x32",
     "fakeregfile_32x46",

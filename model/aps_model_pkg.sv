@@ -1,10 +1,11 @@
 package aps_model_pkg;
 
   // SIZES
-  localparam int NUM_SLICES = 8;
-  localparam int NUM_SLOTS  = 20;
-  localparam int NUM_GROUPS = 20;
-  localparam int OAM_PERIOD = 16;              // pairs of a slot from one BAS block to the next
+  localparam int NUM_SLICES  = 6;
+  localparam int PORT_SLICES = 8;              // slices that the top has ports for
+  localparam int NUM_SLOTS   = 20;
+  localparam int NUM_GROUPS  = 20;
+  localparam int OAM_PERIOD  = 16;             // pairs of a slot from one BAS block to the next
 
   // TOP REGISTERS
   localparam logic [15:0] REG_ID           = 16'h0000;

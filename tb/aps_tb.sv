@@ -25,6 +25,7 @@ module aps_tb;
   localparam int READY_RANDOM     = 1;
   localparam int READY_LOW        = 2;
   localparam int READY_ON_ARRIVAL = 3;
+  localparam int PATH_MESSAGES    = 5;         // engine output register, slice and top skid buffers
 
   localparam int MODE_ANY  = 4;
   localparam int AXI_LIMIT = 2000;             // axi_clk cycles before an access counts as hung
@@ -49,18 +50,18 @@ module aps_tb;
   // DUT PORTS
   logic         rst_core_n = 1'b0;
   logic         rst_axi_n = 1'b0;
-  logic         wk_valid [NS];
-  logic [131:0] wk_data  [NS];
-  logic [4:0]   wk_slot  [NS];
-  logic         pt_valid [NS];
-  logic [131:0] pt_data  [NS];
-  logic [4:0]   pt_slot  [NS];
-  logic         sel_valid [NS];
-  logic [131:0] sel_data  [NS];
-  logic [4:0]   sel_slot  [NS];
-  logic         aps_valid [NS];
-  logic [47:0]  aps_data  [NS];
-  logic         aps_ready [NS];
+  logic         wk_valid  [PORT_SLICES];
+  logic [131:0] wk_data   [PORT_SLICES];
+  logic [4:0]   wk_slot   [PORT_SLICES];
+  logic         pt_valid  [PORT_SLICES];
+  logic [131:0] pt_data   [PORT_SLICES];
+  logic [4:0]   pt_slot   [PORT_SLICES];
+  logic         sel_valid [PORT_SLICES];
+  logic [131:0] sel_data  [PORT_SLICES];
+  logic [4:0]   sel_slot  [PORT_SLICES];
+  logic         aps_valid [PORT_SLICES];
+  logic [47:0]  aps_data  [PORT_SLICES];
+  logic         aps_ready [PORT_SLICES];
   logic         alarm_irq;
   logic [31:0]  alarm_status;
   logic         axi_phase;
@@ -87,7 +88,7 @@ module aps_tb;
   logic [9:0]   scan_out;
 
   initial begin
-    for (int s = 0; s < NS; s++) begin
+    for (int s = 0; s < PORT_SLICES; s++) begin
       wk_valid[s] = 1'b0;
       wk_data[s] = '0;
       wk_slot[s] = '0;
@@ -236,11 +237,11 @@ module aps_tb;
   // SAMPLED OUTPUTS
   // Every process reads the ports through these copies, taken 100 ps after
   // each rising edge, so no read races the design's own updates.
-  logic         q_sel_valid [NS];
-  logic [131:0] q_sel_data  [NS];
-  logic [4:0]   q_sel_slot  [NS];
-  logic         q_aps_valid [NS];
-  logic [47:0]  q_aps_data  [NS];
+  logic         q_sel_valid [PORT_SLICES];
+  logic [131:0] q_sel_data  [PORT_SLICES];
+  logic [4:0]   q_sel_slot  [PORT_SLICES];
+  logic         q_aps_valid [PORT_SLICES];
+  logic [47:0]  q_aps_data  [PORT_SLICES];
   logic         q_alarm_irq;
   logic [31:0]  q_alarm_status;
   logic         q_axi_phase;
@@ -288,6 +289,13 @@ module aps_tb;
   function automatic int test_random(int range);
     test_rng = xorshift(test_rng);
     return int'(test_rng[40:10] % 31'(range));
+  endfunction
+
+  logic [63:0] absent_rng;
+
+  function automatic logic [63:0] absent_random();
+    absent_rng = xorshift(absent_rng);
+    return absent_rng;
   endfunction
 
   // ERRORS
@@ -863,9 +871,69 @@ module aps_tb;
     end
   endfunction
 
+  // ABSENT SLICES
+  // Ports of slices NUM_SLICES and up exist on the top but are not read, and
+  // their outputs are held low.
+  bit          absent_noise;                   // drive the absent inputs at random
+  bit          absent_judged;                  // set once the first reset has acted
+  logic [31:0] absent_alarms;                  // alarm_status bits of absent slices
+
+  function automatic void drive_absent();
+    logic [63:0] a;
+    logic [63:0] b;
+    logic [63:0] c;
+    for (int s = NS; s < PORT_SLICES; s++) begin
+      if (absent_noise) begin
+        a = absent_random();
+        b = absent_random();
+        c = absent_random();
+        wk_valid[s] = c[0];
+        wk_data[s] = {c[7:4], a, b};
+        wk_slot[s] = c[12:8];
+        a = absent_random();
+        b = absent_random();
+        c = absent_random();
+        pt_valid[s] = c[0];
+        pt_data[s] = {c[7:4], a, b};
+        pt_slot[s] = c[12:8];
+        aps_ready[s] = c[16];
+      end else begin
+        wk_valid[s] = 1'b0;
+        wk_data[s] = '0;
+        wk_slot[s] = '0;
+        pt_valid[s] = 1'b0;
+        pt_data[s] = '0;
+        pt_slot[s] = '0;
+        aps_ready[s] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Like stream errors, these repeat every cycle, so only the first are printed
+  int absent_errors;
+
+  function automatic void fail_absent(string text);
+    absent_errors++;
+    if (absent_errors <= 12)
+      fail(-1, text);
+    else begin
+      slice_errors[GLOBAL]++;
+      total_errors++;
+    end
+  endfunction
+
+  function automatic void absent_check();
+    for (int s = NS; s < PORT_SLICES; s++)
+      if ({q_sel_valid[s], q_sel_data[s], q_sel_slot[s], q_aps_valid[s], q_aps_data[s]} !== '0)
+        fail_absent($sformatf("absent slice %0d drives sel_valid %b sel_slot %0d sel_data %033h aps_valid %b aps_data %012h",
+                              s, q_sel_valid[s], q_sel_slot[s], q_sel_data[s], q_aps_valid[s], q_aps_data[s]));
+    if ((q_alarm_status & absent_alarms) !== 32'd0)
+      fail_absent($sformatf("alarm_status %08h has bits of absent slices set", q_alarm_status));
+  endfunction
+
   // CYCLE ENGINE
   function automatic void sample_outputs();
-    for (int s = 0; s < NS; s++) begin
+    for (int s = 0; s < PORT_SLICES; s++) begin
       q_sel_valid[s] = sel_valid[s];
       q_sel_data[s] = sel_data[s];
       q_sel_slot[s] = sel_slot[s];
@@ -900,8 +968,11 @@ module aps_tb;
         drive_copy(s, WORKING);
         drive_copy(s, PROTECT);
       end
+      drive_absent();
       if (outputs_judged)
         port_monitors();
+      if (absent_judged)
+        absent_check();
     end
   end
 
@@ -1030,6 +1101,7 @@ module aps_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 0;
     test_rng = 64'h2545F4914F6CDD1D ^ (64'(seed) << 20);
+    absent_rng = 64'hA0761D6478BD642F ^ (64'(seed) << 24);
     for (int s = 0; s < slice_count; s++) begin
       slice_rng[s] = 64'h9E3779B97F4A7C15 ^ (64'(s + 1) << 32) ^ 64'(seed);
       pattern_rng[s][WORKING] = 64'hD1B54A32D192ED03 ^ 64'(s + 1) ^ (64'(seed) << 40);
@@ -1055,6 +1127,10 @@ module aps_tb;
     alarm_zero_mask = 32'd0;
     alarm_seen = 32'd0;
     unknown_check = 0;
+    absent_noise = 0;
+    absent_judged = 0;
+    absent_errors = 0;
+    absent_alarms = 32'hFFFF_FFFF << (4 * NS);
     write_accepted = 0;
     read_accepted = 0;
     write_busy = 0;
@@ -1346,6 +1422,7 @@ module aps_tb;
     rst_axi_n = 1;
     released = cycle;
     outputs_judged = 1;
+    absent_judged = 1;
     quiet_from = cycle;
     quiet_until = cycle + 60;
     alarm_quiet_until = cycle + 2;
@@ -1356,6 +1433,7 @@ module aps_tb;
     tick_ms_value = TICK_MS_RESET;
     tick_s_value = TICK_S_RESET;
     wait_core_ready(REG_ID, TOP_ID_VALUE, released, 2000, ready_cycle);
+    expect_register(-1, REG_SLICES, 32'hFFFF_FFFF, NUM_SLICES, "SLICES against the model's NUM_SLICES");
   endtask
 
   // Core reset alone, asserted and released asynchronously
@@ -1684,7 +1762,7 @@ module aps_tb;
   //   protection        wait-to-restore at 5 and 12 minutes, non-revertive groups, commands and their
   //                     priorities, far-end requests, protocol failure, APS blocks on the working
   //                     copy, a signal fail shorter than the hold-off
-  //   holdoff           hold-off 0 and 100 ms with the signal failing at every eighth phase of the
+  //   holdoff           hold-off 0 and 100 ms with the signal failing at phases spread over the
   //                     ms tick
   //   holdoff_maximum   hold-off 9.9 s, 10 s and a larger value, which takes 640,000 cycles and is
   //                     kept out of the sign-off set
@@ -1693,10 +1771,13 @@ module aps_tb;
   //   reset_core        core reset alone with a write and a read in flight, the sweep, groups back
   //                     on working
   //   reset_axi         AXI reset alone with reads and writes in flight, and the first access after it
-  //   registers         reset values, read and write, SLVERR cases, a write and a read that meet,
-  //                     alarms, counters and commands
+  //   registers         reset values, read and write, SLVERR cases (absent slices among them), a
+  //                     write and a read that meet, alarms, counters and commands
   //   bip_lock          the same slot at gaps of 0, 1 and 2 cycles, which must keep BIP-8 and lock
   //   slot_table_empty  copies that align on their BAS blocks with no slot configured
+  // Skew, defects and protection give every slice a case of its own, NUM_SLICES cases a round.
+  // Workload, skew, aps_port, the resets and registers drive the inputs of absent slices at
+  // random, the other runs hold them at 0, and every run checks that their outputs stay low.
 
   // RUN HELPERS
   function automatic void plan_reset();
@@ -1735,6 +1816,25 @@ module aps_tb;
       g = (g + 1) % NUM_GROUPS;
     return g;
   endfunction
+
+  // Runs that give every slice a case of its own take NUM_SLICES cases in a
+  // round and power the design on again for the next round.
+  function automatic int round_size(int first, int cases);
+    return cases - first < slice_count ? cases - first : slice_count;
+  endfunction
+
+  // Case results are read from slice_errors, so it starts again at zero in
+  // every round. total_errors keeps every error for the verdict.
+  task automatic power_on_again();
+    outputs_judged = 0;
+    measuring = 0;
+    alarm_zero_mask = 32'd0;
+    for (int s = 0; s < slice_count; s++) begin
+      clear_slice(s);
+      slice_errors[s] = 0;
+    end
+    power_on();
+  endtask
 
   function automatic void start_both(int s, longint working_delay, longint protect_delay);
     start_copy(s, WORKING, working_delay, PATTERN_RANDOM);
@@ -1792,6 +1892,7 @@ module aps_tb;
     int stream_errors;
     bit ok;
 
+    absent_noise = 1;
     power_on();
     write_register(-1, REG_TICK_MS, 64);
     tick_ms_value = 64;
@@ -1866,17 +1967,24 @@ module aps_tb;
   endtask
 
   // SKEW
+  localparam int SKEW_CASES          = 8;
+  localparam int SKEW_WORKING_LATER  = 2;
+  localparam int SKEW_BEYOND_BUFFER  = 4;
+  localparam int SKEW_OFFSET_PAIR    = 5;
+  localparam int SKEW_OFFSET_100NS   = 6;
+  localparam int SKEW_IDLE_PLACEMENT = 7;
+
   task automatic run_skew();
-    longint working_delay [NS];
-    longint protect_delay [NS];
+    longint working_delay [SKEW_CASES];
+    longint protect_delay [SKEW_CASES];
+    string names [SKEW_CASES];
+    int case_of [NS];
+    int groups [3];
+    int count;
     int s;
     int g;
-    int groups [3];
-    int mark;
-    int seen_working;
-    logic [31:0] status;
-    bit reached;
-    string names [NS];
+    int k;
+    bit idle_done;
 
     working_delay = '{0, 0, 106, 213, 0, 0, 0, 0};
     protect_delay = '{106, 213, 0, 0, 800, 0, 0, 100};
@@ -1884,83 +1992,121 @@ module aps_tb;
               "skew_200ns_working_later", "skew_beyond_buffer", "group_offset_one_pair",
               "group_offset_100ns", "idle_placement_differs"};
     groups = '{5, 9, 14};
+    absent_noise = 1;
 
-    power_on();
-    plan_reset();
-    for (s = 0; s < slice_count; s++) begin
-      plan_block(s, 3, 7, 7, group_of(test_random(2), 0, 1, 5, 0));
-      for (int slot = 0; slot < slot_count; slot++)
-        if (slot != 7)
-          plan_group[s][slot] = slot < 3 ? groups[slot] : groups[test_random(3)];
-      for (int i = 0; i < 3; i++)
-        plan_cfg[s][groups[i]] = group_of(test_random(2), 0, 1, 5, 0);
-      plan_align[s] = s != 4;
-      start_both(s, working_delay[s], protect_delay[s]);
-    end
-    lag[5][PROTECT][7] = 1;
-    lag[6][PROTECT][7] = 4;
-    exp_align_defect[5][3] = 1;
-    exp_align_defect[6][3] = 1;
-    bring_up(8000);
-    wait_cycles(300);
-    for (s = 0; s < slice_count; s++) begin
-      latency_on[s] = s != 4;
-      latency_max[s] = 0;
-    end
-
-    // idle placement on slice 7, whose working copy is the earlier one
-    fork
-      begin
-        wait_cycles(200);
-        copy_pattern[7][WORKING] = PATTERN_HALF;
-        copy_pattern[7][PROTECT] = PATTERN_FULL;
-        wait_cycles(120);
-        start_both(7, 0, 0);
-        wait_cycles(600);
-        copy_pattern[7][WORKING] = PATTERN_FULL;
-        copy_pattern[7][PROTECT] = PATTERN_HALF;
-        wait_cycles(200);
-        start_both(7, 0, 0);
+    for (int first = 0; first < SKEW_CASES; first += slice_count) begin
+      count = round_size(first, SKEW_CASES);
+      if (first == 0)
+        power_on();
+      else
+        power_on_again();
+      plan_reset();
+      for (s = 0; s < count; s++) begin
+        k = first + s;
+        case_of[s] = k;
+        plan_block(s, 3, 7, 7, group_of(test_random(2), 0, 1, 5, 0));
+        for (int slot = 0; slot < slot_count; slot++)
+          if (slot != 7)
+            plan_group[s][slot] = slot < 3 ? groups[slot] : groups[test_random(3)];
+        for (int i = 0; i < 3; i++)
+          plan_cfg[s][groups[i]] = group_of(test_random(2), 0, 1, 5, 0);
+        plan_align[s] = k != SKEW_BEYOND_BUFFER;
+        start_both(s, working_delay[k], protect_delay[k]);
+        if (k == SKEW_OFFSET_PAIR)
+          lag[s][PROTECT][7] = 1;
+        if (k == SKEW_OFFSET_100NS)
+          lag[s][PROTECT][7] = 4;
+        exp_align_defect[s][3] = k == SKEW_OFFSET_PAIR || k == SKEW_OFFSET_100NS;
       end
-    join_none
-
-    // switching both ways
-    for (int i = 0; i < 36; i++) begin
-      s = test_random(NS - 1);
-      if (s >= 4)
-        s++;
-      g = groups[test_random(3)];
-      command(s, g, model_state[s][g].selector ? CMD_CLEAR : CMD_FS);
-      wait_cycles(30 + test_random(40));
-    end
-    for (s = 0; s < slice_count; s++)
-      for (int i = 0; i < 3; i++)
-        if (model_state[s][groups[i]].selector)
-          command(s, groups[i], CMD_CLEAR);
-    wait_cycles(SETTLE + 200);
-
-    for (s = 0; s < slice_count; s++) begin
-      latency_on[s] = 0;
-      $display("INFO slice %0d: latency at most %0d cycles from the later copy", s, latency_max[s]);
-      if (s == 4) begin
-        read_slice(s, REG_STATUS, status);
-        if (status[1:0] != MODE_WORKING && status[1:0] != MODE_PROTECT)
-          fail(s, $sformatf("STATUS %08h with skew beyond the buffer, one copy alone expected", status));
-        expect_alarm(s, 2, 1, "skew beyond the buffer");
-      end else begin
-        check_offset(s, names[s]);
-        check_active_groups(s, names[s]);
-        expect_alarm(s, 2, s == 5 || s == 6, names[s]);
+      bring_up(8000);
+      wait_cycles(300);
+      for (s = 0; s < count; s++) begin
+        latency_on[s] = case_of[s] != SKEW_BEYOND_BUFFER;
+        latency_max[s] = 0;
       end
-      if (s == 7 && latency_max[s] > 12)
-        fail(s, $sformatf("latency %0d cycles with idle cycles placed differently", latency_max[s]));
-      report_case(names[s], slice_errors[s] == 0);
-    end
 
-    // slot tags that differ
-    s = 2;
+      // idle placement, on a slice whose working copy is the earlier one
+      idle_done = 1;
+      for (s = 0; s < count; s++)
+        if (case_of[s] == SKEW_IDLE_PLACEMENT) begin
+          idle_done = 0;
+          fork
+            automatic int slice = s;
+            begin
+              wait_cycles(200);
+              copy_pattern[slice][WORKING] = PATTERN_HALF;
+              copy_pattern[slice][PROTECT] = PATTERN_FULL;
+              wait_cycles(120);
+              start_both(slice, 0, 0);
+              wait_cycles(600);
+              copy_pattern[slice][WORKING] = PATTERN_FULL;
+              copy_pattern[slice][PROTECT] = PATTERN_HALF;
+              wait_cycles(200);
+              start_both(slice, 0, 0);
+              idle_done = 1;
+            end
+          join_none
+        end
+
+      // switching both ways, except on the slice with skew beyond the buffer
+      for (int i = 0; i < 6 * count; i++) begin
+        s = test_random(count);
+        g = groups[test_random(3)];
+        if (case_of[s] != SKEW_BEYOND_BUFFER) begin
+          command(s, g, model_state[s][g].selector ? CMD_CLEAR : CMD_FS);
+          wait_cycles(30 + test_random(40));
+        end
+      end
+      while (!idle_done)
+        wait_cycles(1);
+      for (s = 0; s < count; s++)
+        for (int i = 0; i < 3; i++)
+          if (model_state[s][groups[i]].selector)
+            command(s, groups[i], CMD_CLEAR);
+      wait_cycles(SETTLE + 200);
+
+      for (s = 0; s < count; s++) begin
+        k = case_of[s];
+        latency_on[s] = 0;
+        $display("INFO slice %0d, %0s: latency at most %0d cycles from the later copy", s, names[k], latency_max[s]);
+        if (k == SKEW_BEYOND_BUFFER) begin
+          skew_one_copy(s);
+        end else begin
+          check_offset(s, names[k]);
+          check_active_groups(s, names[k]);
+          expect_alarm(s, 2, k == SKEW_OFFSET_PAIR || k == SKEW_OFFSET_100NS, names[k]);
+        end
+        if (k == SKEW_IDLE_PLACEMENT && latency_max[s] > 12)
+          fail(s, $sformatf("latency %0d cycles with idle cycles placed differently", latency_max[s]));
+        report_case(names[k], slice_errors[s] == 0);
+      end
+      for (s = 0; s < count; s++)
+        if (case_of[s] == SKEW_WORKING_LATER)
+          skew_slot_tags(s);
+    end
+  endtask
+
+  task automatic skew_one_copy(int s);
+    logic [31:0] status;
+    read_slice(s, REG_STATUS, status);
+    if (status[1:0] != MODE_WORKING && status[1:0] != MODE_PROTECT)
+      fail(s, $sformatf("STATUS %08h with skew beyond the buffer, one copy alone expected", status));
+    expect_alarm(s, 2, 1, "skew beyond the buffer");
+  endtask
+
+  // The slice can re-align at the next round of BAS blocks, which would be
+  // too soon to see in STATUS. The wrong tag is therefore sent just after a
+  // round, which leaves about 300 pairs before the next one.
+  task automatic skew_slot_tags(int s);
+    int mark;
+    int seen_working;
+    logic [31:0] status;
+    bit reached;
     mark = slice_errors[s];
     expect_counter(s, REG_ALIGN_ERRORS, 32'd0, "ALIGN_ERRORS before the slot tag error");
+    while (next_pair[s][PROTECT] % (NUM_SLOTS * OAM_PERIOD) < NUM_SLOTS
+           || next_pair[s][PROTECT] % (NUM_SLOTS * OAM_PERIOD) >= 2 * NUM_SLOTS)
+      wait_cycles(1);
     expect_mode(s, MODE_WORKING, 0);
     inject_tag[s][PROTECT] = 1;
     seen_working = 0;
@@ -1972,6 +2118,7 @@ module aps_tb;
       else if (status[1:0] == MODE_ALIGNED && seen_working > 0)
         reached = 1;
     end
+    $display("INFO slice %0d: STATUS read %0d times in working alone after the slot tag error", s, seen_working);
     if (seen_working == 0)
       fail(s, "slot tags differed, but the slice never forwarded working alone");
     if (!reached)
@@ -2070,12 +2217,14 @@ module aps_tb;
     command(s, 2, CMD_FS);
     wait_cycles(700);
     check_group(s, 2, "OAM in the second block on protect, forced switch");
+    // The defect clears with the next BAS block in place, which can arrive
+    // before the counter is read, so the model takes it as the injection stops.
     inject_lane[s][PROTECT][1] = 0;
+    take_defects(s, 2, 0, 0, 0, 0, 1000);
     wait_cycles(100);
     if (lane_count[s][PROTECT] == 0)
       fail(s, "no OAM block was sent in the second position");
     expect_counter(s, REG_LANE_ERRORS, 32'(lane_count[s][PROTECT]) << 16, "LANE_ERRORS protect");
-    take_defects(s, 2, 0, 0, 0, 0, 800);
     wait_cycles(900);
     check_group(s, 2, "protect OAM in place again");
     command(s, 2, CMD_CLEAR);
@@ -2173,56 +2322,115 @@ module aps_tb;
     report_case("one_copy_start", slice_errors[s] == 0);
   endtask
 
+  localparam int DEFECT_CASES = 8;
+
+  function automatic void defects_plan(int s, int k);
+    case (k)
+      0: begin
+        plan_block(s, 2, 0, 4, group_of(0, 0, 0, 5, 0));
+        plan_block(s, 6, 5, 9, group_of(0, 0, 1, 5, 0));
+        plan_block(s, 11, 10, 19, group_of(0, 0, 1, 5, 0));
+      end
+      1: begin
+        plan_block(s, 2, 0, 4, group_of(1, 0, 1, 5, 0));
+        plan_block(s, 6, 5, 19, group_of(0, 0, 1, 5, 0));
+      end
+      2: begin
+        plan_block(s, 2, 0, 4, group_of(0, 0, 1, 5, 0));
+        plan_block(s, 6, 5, 9, group_of(1, 0, 1, 5, 0));
+        plan_block(s, 11, 10, 19, group_of(0, 0, 1, 5, 0));
+      end
+      3: begin
+        plan_block(s, 2, 0, 4, group_of(0, 0, 0, 5, 0));
+        plan_block(s, 6, 5, 19, group_of(0, 0, 1, 5, 0));
+      end
+      4: begin
+        plan_block(s, 2, 0, 4, group_of(1, 0, 1, 5, 0));
+        plan_block(s, 6, 5, 9, group_of(0, 0, 1, 5, 0));
+        plan_block(s, 11, 10, 19, group_of(0, 0, 1, 5, 0));
+      end
+      5: begin
+        plan_block(s, 2, 0, 9, group_of(0, 0, 0, 5, 0));
+        plan_block(s, 6, 10, 19, group_of(0, 0, 1, 5, 0));
+      end
+      6: begin
+        plan_block(s, 2, 0, 9, group_of(1, 0, 1, 5, 0));
+        plan_block(s, 6, 10, 19, group_of(0, 0, 1, 5, 0));
+      end
+      default: begin
+        plan_block(s, 2, 0, 9, group_of(0, 0, 1, 5, 0));
+        plan_block(s, 6, 10, 19, group_of(1, 0, 1, 5, 0));
+      end
+    endcase
+
+    // copies
+    case (k)
+      5: start_both(s, 100, 0);
+      6: start_both(s, 0, 100);
+      7: begin
+        start_copy(s, PROTECT, 0, PATTERN_RANDOM);
+        plan_align[s] = 0;
+        take_defects(s, 2, 1, 0, 0, 0, 0);
+        take_defects(s, 6, 1, 0, 0, 0, 0);
+      end
+      default: start_both(s, 0, 0);
+    endcase
+  endfunction
+
+  task automatic defects_registers(int s, int k);
+    if (k == 1) begin
+      write_slice(s, REG_SD_WINDOW, 16);
+      write_slice(s, REG_SD_THRESHOLD, 4);
+    end else begin
+      write_slice(s, REG_SD_THRESHOLD, 32'hFFFF);
+    end
+    if (k == 3)
+      write_slice(s, REG_OAM_TIMEOUT, 1000);
+  endtask
+
+  task automatic defects_case(int s, int k);
+    case (k)
+      0: defects_loss_of_lock(s);
+      1: defects_degrade(s);
+      2: defects_path_id(s);
+      3: defects_loss_of_oam(s);
+      4: defects_second_block(s);
+      5: defects_later_silent(s);
+      6: defects_earlier_silent(s);
+      default: defects_one_copy(s);
+    endcase
+  endtask
+
   task automatic run_defects();
-    int s;
-    power_on();
-    set_ticks(64, 1);
-    plan_reset();
-    plan_block(0, 2, 0, 4, group_of(0, 0, 0, 5, 0));
-    plan_block(0, 6, 5, 9, group_of(0, 0, 1, 5, 0));
-    plan_block(0, 11, 10, 19, group_of(0, 0, 1, 5, 0));
-    plan_block(1, 2, 0, 4, group_of(1, 0, 1, 5, 0));
-    plan_block(1, 6, 5, 19, group_of(0, 0, 1, 5, 0));
-    plan_block(2, 2, 0, 4, group_of(0, 0, 1, 5, 0));
-    plan_block(2, 6, 5, 9, group_of(1, 0, 1, 5, 0));
-    plan_block(2, 11, 10, 19, group_of(0, 0, 1, 5, 0));
-    plan_block(3, 2, 0, 4, group_of(0, 0, 0, 5, 0));
-    plan_block(3, 6, 5, 19, group_of(0, 0, 1, 5, 0));
-    plan_block(4, 2, 0, 4, group_of(1, 0, 1, 5, 0));
-    plan_block(4, 6, 5, 9, group_of(0, 0, 1, 5, 0));
-    plan_block(4, 11, 10, 19, group_of(0, 0, 1, 5, 0));
-    plan_block(5, 2, 0, 9, group_of(0, 0, 0, 5, 0));
-    plan_block(5, 6, 10, 19, group_of(0, 0, 1, 5, 0));
-    plan_block(6, 2, 0, 9, group_of(1, 0, 1, 5, 0));
-    plan_block(6, 6, 10, 19, group_of(0, 0, 1, 5, 0));
-    plan_block(7, 2, 0, 9, group_of(0, 0, 1, 5, 0));
-    plan_block(7, 6, 10, 19, group_of(1, 0, 1, 5, 0));
-    for (s = 0; s < 5; s++)
-      start_both(s, 0, 0);
-    start_both(5, 100, 0);
-    start_both(6, 0, 100);
-    start_copy(7, PROTECT, 0, PATTERN_RANDOM);
-    plan_align[7] = 0;
-    take_defects(7, 2, 1, 0, 0, 0, 0);
-    take_defects(7, 6, 1, 0, 0, 0, 0);
-    for (s = 0; s < slice_count; s++)
-      if (s != 1)
-        write_slice(s, REG_SD_THRESHOLD, 32'hFFFF);
-    write_slice(1, REG_SD_WINDOW, 16);
-    write_slice(1, REG_SD_THRESHOLD, 4);
-    write_slice(3, REG_OAM_TIMEOUT, 1000);
-    bring_up(6000);
-    wait_cycles(300);
-    fork
-      defects_loss_of_lock(0);
-      defects_degrade(1);
-      defects_path_id(2);
-      defects_loss_of_oam(3);
-      defects_second_block(4);
-      defects_later_silent(5);
-      defects_earlier_silent(6);
-      defects_one_copy(7);
-    join
+    int count;
+    int done;
+    for (int first = 0; first < DEFECT_CASES; first += slice_count) begin
+      count = round_size(first, DEFECT_CASES);
+      if (first == 0)
+        power_on();
+      else
+        power_on_again();
+      set_ticks(64, 1);
+      plan_reset();
+      for (int s = 0; s < count; s++)
+        defects_plan(s, first + s);
+      for (int s = 0; s < count; s++)
+        defects_registers(s, first + s);
+      bring_up(6000);
+      wait_cycles(300);
+      done = 0;
+      for (int s = 0; s < count; s++)
+        fork
+          automatic int slice = s;
+          automatic int k = first + s;
+          begin
+            defects_case(slice, k);
+            done++;
+          end
+        join_none
+      while (done < count)
+        wait_cycles(1);
+    end
   endtask
 
   // PROTECTION
@@ -2489,41 +2697,86 @@ module aps_tb;
     report_case("holdoff_not_taken", slice_errors[s] == 0);
   endtask
 
+  localparam int PROTECTION_CASES = 7;
+
+  function automatic void protection_plan(int s, int k);
+    case (k)
+      0: begin
+        plan_block(s, 2, 0, 4, group_of(0, 0, 1, 5, 0));
+        plan_block(s, 6, 5, 9, group_of(0, 0, 1, 13, 0));
+        plan_block(s, 11, 10, 14, group_of(0, 0, 1, 4, 0));
+        plan_block(s, 15, 15, 19, group_of(1, 0, 1, 12, 0));
+      end
+      1: begin
+        plan_block(s, 2, 0, 9, group_of(0, 0, 0, 5, 0));
+        plan_block(s, 6, 10, 19, group_of(0, 0, 1, 5, 0));
+      end
+      2: begin
+        plan_block(s, 2, 0, 4, group_of(1, 0, 1, 5, 0));
+        plan_block(s, 6, 5, 9, group_of(0, 0, 1, 5, 0));
+        plan_block(s, 11, 10, 19, group_of(0, 0, 1, 5, 0));
+      end
+      3: begin
+        plan_block(s, 2, 0, 4, group_of(1, 1, 1, 5, 0));
+        plan_block(s, 6, 5, 9, group_of(1, 1, 1, 5, 0));
+        plan_block(s, 11, 10, 14, group_of(1, 1, 1, 5, 0));
+        plan_block(s, 15, 15, 19, group_of(1, 0, 1, 5, 0));
+      end
+      4: begin
+        plan_block(s, 2, 0, 9, group_of(1, 1, 1, 5, 0));
+        plan_block(s, 6, 10, 19, group_of(1, 1, 1, 5, 0));
+      end
+      5: begin
+        plan_block(s, 2, 0, 19, group_of(0, 1, 1, 5, 0));
+      end
+      default: begin
+        plan_block(s, 2, 0, 9, group_of(0, 0, 0, 5, 1));
+        plan_block(s, 6, 10, 19, group_of(0, 0, 1, 5, 0));
+      end
+    endcase
+    start_both(s, 0, 0);
+  endfunction
+
+  task automatic protection_case(int s, int k);
+    case (k)
+      0: protection_wtr(s);
+      1: protection_non_revertive(s);
+      2: protection_commands(s);
+      3: protection_far_end(s);
+      4: protection_failure(s);
+      5: protection_working_aps(s);
+      default: protection_short_fail(s);
+    endcase
+  endtask
+
   task automatic run_protection();
-    power_on();
-    set_ticks(64, 1);
-    plan_reset();
-    plan_block(0, 2, 0, 4, group_of(0, 0, 1, 5, 0));
-    plan_block(0, 6, 5, 9, group_of(0, 0, 1, 13, 0));
-    plan_block(0, 11, 10, 14, group_of(0, 0, 1, 4, 0));
-    plan_block(0, 15, 15, 19, group_of(1, 0, 1, 12, 0));
-    plan_block(1, 2, 0, 9, group_of(0, 0, 0, 5, 0));
-    plan_block(1, 6, 10, 19, group_of(0, 0, 1, 5, 0));
-    plan_block(2, 2, 0, 4, group_of(1, 0, 1, 5, 0));
-    plan_block(2, 6, 5, 9, group_of(0, 0, 1, 5, 0));
-    plan_block(2, 11, 10, 19, group_of(0, 0, 1, 5, 0));
-    plan_block(3, 2, 0, 4, group_of(1, 1, 1, 5, 0));
-    plan_block(3, 6, 5, 9, group_of(1, 1, 1, 5, 0));
-    plan_block(3, 11, 10, 14, group_of(1, 1, 1, 5, 0));
-    plan_block(3, 15, 15, 19, group_of(1, 0, 1, 5, 0));
-    plan_block(4, 2, 0, 9, group_of(1, 1, 1, 5, 0));
-    plan_block(4, 6, 10, 19, group_of(1, 1, 1, 5, 0));
-    plan_block(5, 2, 0, 19, group_of(0, 1, 1, 5, 0));
-    plan_block(6, 2, 0, 9, group_of(0, 0, 0, 5, 1));
-    plan_block(6, 6, 10, 19, group_of(0, 0, 1, 5, 0));
-    for (int s = 0; s < 7; s++)
-      start_both(s, 0, 0);
-    bring_up(6000);
-    wait_cycles(300);
-    fork
-      protection_wtr(0);
-      protection_non_revertive(1);
-      protection_commands(2);
-      protection_far_end(3);
-      protection_failure(4);
-      protection_working_aps(5);
-      protection_short_fail(6);
-    join
+    int count;
+    int done;
+    for (int first = 0; first < PROTECTION_CASES; first += slice_count) begin
+      count = round_size(first, PROTECTION_CASES);
+      if (first == 0)
+        power_on();
+      else
+        power_on_again();
+      set_ticks(64, 1);
+      plan_reset();
+      for (int s = 0; s < count; s++)
+        protection_plan(s, first + s);
+      bring_up(6000);
+      wait_cycles(300);
+      done = 0;
+      for (int s = 0; s < count; s++)
+        fork
+          automatic int slice = s;
+          automatic int k = first + s;
+          begin
+            protection_case(slice, k);
+            done++;
+          end
+        join_none
+      while (done < count)
+        wait_cycles(1);
+    end
   endtask
 
   // HOLD-OFF
@@ -2543,7 +2796,7 @@ module aps_tb;
   task automatic check_holdoff(int s, int g, longint expected, string what);
     longint seen;
     seen = protect_message[s][g] - silenced[s];
-    $display("INFO slice %0d group %0d: SF in cycle %0d of 64, hold-off %0d steps taken after %0d cycles, %0d expected",
+    $display("INFO slice %0d group %0d: SF in cycle %0d of the ms tick, hold-off %0d steps taken after %0d cycles, %0d expected",
              s, g, silenced[s] % ms_cycles(1), model_cfg[s][g].holdoff_steps, seen, expected);
     if (protect_message[s][g] < 0 || seen < expected - ms_cycles(1) || seen > expected + 100)
       fail(s, $sformatf("%0s: selector message %0d cycles after SF, %0d expected", what, seen, expected));
@@ -2567,10 +2820,10 @@ module aps_tb;
     bring_up(6000);
     wait_cycles(300);
 
-    // SF on slice s 8 s cycles after the first, so every eighth phase of the ms tick is taken
+    // silences spread evenly over one ms tick, one slice each
     start = cycle + 20;
     for (s = 0; s < NS; s++) begin
-      wait_until(start + 8 * s);
+      wait_until(start + s * ms_cycles(1) / NS);
       silence_working(s);
       exp_holdoff[s][2] = 1;
     end
@@ -2582,7 +2835,7 @@ module aps_tb;
     wait_until(start + 3000);
     for (s = 0; s < NS; s++)
       expect_status_bits(s, 2, 32'h0000_0101, 32'h0000_0100, "hold-off of 100 ms running");
-    wait_until(start + 56 + ms_cycles(holdoff_ms(1)) + 300);
+    wait_until(start + ms_cycles(1) + ms_cycles(holdoff_ms(1)) + 300);
     for (s = 0; s < NS; s++)
       check_holdoff(s, 2, ms_cycles(holdoff_ms(1)), "hold-off 100 ms");
     report_case("holdoff_tick_phases", total_errors == 0);
@@ -2647,6 +2900,7 @@ module aps_tb;
     bit ordered;
     int s;
 
+    absent_noise = 1;
     power_on();
     plan_reset();
     for (s = 0; s < slice_count; s++) begin
@@ -2695,8 +2949,8 @@ module aps_tb;
         held++;
       $display("INFO slice %0d: %0d messages after aps_ready rose, %0d of them superseded ones held in the port path",
                s, length, held);
-      if (held > 4)
-        fail(s, $sformatf("%0d superseded messages of group 0 were sent, the two skid buffers hold 4", held));
+      if (held > PATH_MESSAGES)
+        fail(s, $sformatf("%0d superseded messages of group 0 were sent, the port path holds %0d", held, PATH_MESSAGES));
       // after those, every group once, in circular order from the one after the last sent
       descents = 0;
       ordered = length - held == 10;
@@ -2753,6 +3007,7 @@ module aps_tb;
     bit reached;
     int mark;
 
+    absent_noise = 1;
     power_on();
     set_ticks(64, 1);
     write_register(-1, REG_SCRATCH, 32'h5A5A_0001);
@@ -2869,6 +3124,7 @@ module aps_tb;
     int mark;
     int stale;
 
+    absent_noise = 1;
     power_on();
     set_ticks(64, 1);
     plan_reset();
@@ -2936,11 +3192,13 @@ module aps_tb;
     logic [31:0] expected;
     logic [1:0] response;
     logic [15:0] unmapped [];
+    logic [31:0] idle_alarms;
     longint released;
     longint ready_cycle;
     bit reached;
     int mark;
 
+    absent_noise = 1;
     power_on();
 
     // reset values
@@ -2962,7 +3220,7 @@ module aps_tb;
       expect_register(s, slice_address(s, REG_LANE_ERRORS), 32'hFFFF_FFFF, 32'd0, "LANE_ERRORS");
       expect_alarm(s, 2, 1, "slice without traffic is not aligned");
     end
-    for (int s = 0; s < slice_count; s += 7)
+    for (int s = 0; s < slice_count; s += slice_count - 1)
       for (int i = 0; i < slot_count; i++) begin
         expect_register(s, slice_address(s, REG_SLOT_CFG + 12'(4 * i)), 32'hFFFF_FFFF, 32'd0, "SLOT_CFG");
         expect_register(s, slice_address(s, REG_GROUP_CFG + 12'(4 * i)), 32'hFFFF_FFFF, 32'd0, "GROUP_CFG");
@@ -3021,6 +3279,20 @@ module aps_tb;
         expect_slverr_read(5, slice_address(5, 12'(unmapped[i])), "unmapped slice address");
     report_case("slverr_absent_and_unmapped", total_errors == mark);
 
+    // windows of slices that the top has ports for but does not hold
+    mark = total_errors;
+    for (int s = NS; s < PORT_SLICES; s++) begin
+      expect_slverr_read(-1, slice_address(s, REG_STATUS), "absent slice");
+      expect_slverr_read(-1, slice_address(s, REG_SILENCE_LIMIT), "absent slice");
+      expect_slverr_read(-1, slice_address(s, REG_SLOT_CFG), "absent slice");
+      expect_slverr_read(-1, slice_address(s, REG_GROUP_STATUS + 12'(4 * 19)), "absent slice");
+      expect_slverr_write(-1, slice_address(s, REG_SILENCE_LIMIT), 32'h20, 4'hF, "absent slice");
+      expect_slverr_write(-1, slice_address(s, REG_GROUP_CFG), 32'h1, 4'hF, "absent slice");
+      expect_slverr_write(-1, slice_address(s, REG_GROUP_CMD), 32'h2, 4'hF, "absent slice");
+      expect_slverr_read(-1, slice_address(s, REG_SILENCE_LIMIT), "absent slice after writes");
+    end
+    report_case("slverr_absent_slices", total_errors == mark);
+
     mark = total_errors;
     write_register(-1, REG_SCRATCH, 32'h600D_F00D);
     expect_slverr_write(-1, REG_SCRATCH, 32'hBAD0_0000, 4'h7, "partial strobe");
@@ -3037,7 +3309,7 @@ module aps_tb;
     axi_slow_ready = 1;
     for (int i = 0; i < 6; i++) begin
       logic [15:0] address;
-      address = (i % 2 == 0) ? REG_SCRATCH : slice_address(6, REG_OAM_TIMEOUT);
+      address = (i % 2 == 0) ? REG_SCRATCH : slice_address(slice_count - 1, REG_OAM_TIMEOUT);
       read_register(-1, address, old_value);
       expected = 32'h0000_3000 + i;
       fork
@@ -3061,10 +3333,13 @@ module aps_tb;
     plan_block(0, 2, 0, 9, group_of(0, 0, 1, 5, 0));
     start_both(0, 0, 0);
     bring_up(6000);
-    write_register(-1, REG_ALARM_MASK, 32'h4444_4440);
+    idle_alarms = 32'd0;
+    for (int s = 1; s < slice_count; s++)
+      idle_alarms[4 * s + 2] = 1'b1;
+    write_register(-1, REG_ALARM_MASK, idle_alarms);
     write_register(-1, REG_ALARM_STICKY, 32'hFFFF_FFFF);
     wait_cycles(20);
-    expect_register(-1, REG_ALARM_STICKY, 32'hFFFF_FFFF, 32'h4444_4440, "ALARM_STICKY with slices 1 to 7 idle");
+    expect_register(-1, REG_ALARM_STICKY, 32'hFFFF_FFFF, idle_alarms, "ALARM_STICKY with the other slices idle");
     if (q_alarm_irq)
       fail(-1, "alarm_irq high with every sticky bit masked");
     inject_path[0][PROTECT][3] = 1;
@@ -3077,11 +3352,11 @@ module aps_tb;
     expect_register(-1, REG_ALARM_STICKY, 32'h0000_0001, 32'h0000_0001, "ALARM_STICKY with SF");
     if (!q_alarm_irq)
       fail(-1, "alarm_irq low with an unmasked sticky bit");
-    write_register(-1, REG_ALARM_MASK, 32'h4444_4441);
+    write_register(-1, REG_ALARM_MASK, idle_alarms | 32'd1);
     wait_cycles(10);
     if (q_alarm_irq)
       fail(-1, "alarm_irq high with the sticky bit masked");
-    write_register(-1, REG_ALARM_MASK, 32'h4444_4440);
+    write_register(-1, REG_ALARM_MASK, idle_alarms);
     write_register(-1, REG_ALARM_STICKY, 32'h0000_0001);
     expect_register(-1, REG_ALARM_STICKY, 32'h0000_0001, 32'h0000_0001, "ALARM_STICKY cleared while the alarm is high");
     inject_path[0][PROTECT][3] = 0;
@@ -3127,12 +3402,12 @@ module aps_tb;
     wait_cycles(10);
     expect_slverr_read(-1, REG_SCRATCH, "core reset");
     expect_slverr_write(-1, REG_SCRATCH, 32'h77, 4'hF, "core reset");
-    expect_slverr_read(-1, slice_address(7, REG_SLICE_ID), "core reset");
-    expect_slverr_write(-1, slice_address(7, REG_SD_WINDOW), 32'h3, 4'hF, "core reset");
+    expect_slverr_read(-1, slice_address(slice_count - 1, REG_SLICE_ID), "core reset");
+    expect_slverr_write(-1, slice_address(slice_count - 1, REG_SD_WINDOW), 32'h3, 4'hF, "core reset");
     core_reset_release();
     released = cycle;
     expect_slverr_read(-1, slice_address(3, REG_SLICE_ID), "sweep");
-    wait_core_ready(slice_address(7, REG_SD_WINDOW), 32'd10, released, 400, ready_cycle);
+    wait_core_ready(slice_address(slice_count - 1, REG_SD_WINDOW), 32'd10, released, 400, ready_cycle);
     expect_register(-1, REG_SCRATCH, 32'hFFFF_FFFF, 32'd0, "SCRATCH after core reset");
     report_case("slverr_core_reset_and_sweep", total_errors == mark);
   endtask
@@ -3168,6 +3443,10 @@ module aps_tb;
     pattern = '{0, 0, 1, 2, 1, 3, 4, 5, 3, 6, 6, 6, 7, 8, 7, 8, 9, 10, 11, 9, 10, 11, 12, 12, 13, 14, 13,
                 15, 16, 17, 15, 18, 18, 19, 19};
     patterns = '{PATTERN_FULL, PATTERN_HALF, PATTERN_THIRD, PATTERN_RANDOM};
+    if (slice_count < 6) begin
+      fail(-1, "bip_lock takes six slices");
+      return;
+    end
     power_on();
     write_register(-1, REG_TICK_MS, 64);
     tick_ms_value = 64;

@@ -1,6 +1,6 @@
 // Top level: eight slice sites, AXI4-Lite register port, timebase and alarms.
 module aps_top #(
-  parameter int NUM_SLICES = 8
+  parameter int NUM_SLICES = 6
 ) (
   input  logic         core_clk,
   input  logic         rst_core_n,
