@@ -139,8 +139,9 @@ AXI4-Lite signals are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[15:0]``,
 ``axi_arready``, ``axi_araddr[15:0]``, ``axi_rvalid``, ``axi_rready``,
 ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``. There are no PROT signals.
 
-The top has ports for eight slices at every ``NUM_SLICES``. Ports of absent
-slices are not read, and their outputs are held low.
+The top has ports for eight slices at every ``NUM_SLICES`` (6 in this
+release). Ports of absent slices are not read, and all their outputs are held
+low, through resets too. Their register windows answer SLVERR.
 
 Scan chains 0 to 7 run through chain ``k`` of slice 0, then slice 1, and so on.
 Chain 8 holds the top's ``core_clk`` registers and chain 9 its ``axi_clk``
@@ -297,7 +298,8 @@ of these on that copy, or while that copy is silent:
   (``01`` or ``10``) of the slot, and lost when 16 of a window of 64 headers are
   invalid;
 - loss of OAM: no BAS block of the slot for ``OAM_TIMEOUT`` cycles, or a BAS
-  or APS block in the second block of a pair (which is also counted);
+  or APS block in the second block of a pair (which is also counted, and holds
+  until the next BAS block in the first block);
 - path ID mismatch: the last BAS block's path ID differs from the slot's
   expected path ID;
 - copy silent: no valid cycle on that copy for ``SILENCE_LIMIT`` cycles. A copy
