@@ -12,6 +12,7 @@ if [ ! -f "$standin" ]; then
   exit 1
 fi
 
+mkdir -p "$work"
 failed=0
 for n in $slices; do
   obj=$work/obj_$n
