@@ -1,4 +1,5 @@
-.PHONY: synth-slice floorplan-slice gpl-slice place-slice abstract-slice
+.PHONY: synth-slice floorplan-slice gpl-slice place-slice clock-slice grt-slice route-slice final-slice
+.PHONY: abstract-slice
 .PHONY: synth-top floorplan-top place-top
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top test-check-floorplan
 
@@ -30,10 +31,15 @@ SYNTH_SCRIPTS = flow/common/config.mk flow/common/synth_icg.tcl flow/common/aps_
 FLOORPLAN_SCRIPTS = flow/common/scan.tcl flow/common/pins.tcl flow/common/blocks.tcl
 PLACE_SCRIPTS = flow/common/stitch.tcl flow/common/place_repair.tcl
 
+SLICE_CLOCK_SCRIPTS = flow/aps_slice/layout.mk flow/aps_slice/clock_prepare.tcl flow/aps_slice/clock.tcl
+SLICE_ROUTE_SCRIPTS = flow/aps_slice/route.tcl
+
 SLICE_STAMPS = build/aps_slice/stamps
 $(call stage_key,$(SLICE_STAMPS)/synth.key,$(call content_hash,$(SLICE_SOURCES) $(SYNTH_SCRIPTS) $(wildcard constraints/aps_slice*.sdc) flow/aps_slice/config.mk) $(DONT_USE) $(sort $(SLICE_SOURCES)))
 $(call stage_key,$(SLICE_STAMPS)/floorplan.key,$(call content_hash,$(FLOORPLAN_SCRIPTS) flow/aps_slice/floorplan.tcl flow/aps_slice/pdn.tcl))
 $(call stage_key,$(SLICE_STAMPS)/place.key,$(call content_hash,$(PLACE_SCRIPTS)))
+$(call stage_key,$(SLICE_STAMPS)/clock.key,$(call content_hash,$(SLICE_CLOCK_SCRIPTS)))
+$(call stage_key,$(SLICE_STAMPS)/route.key,$(call content_hash,$(SLICE_ROUTE_SCRIPTS)))
 
 TOP_STAMPS = build/aps_top/stamps
 $(call stage_key,$(TOP_STAMPS)/synth.key,$(call content_hash,$(TOP_SOURCES) $(SYNTH_SCRIPTS) $(wildcard constraints/aps_top*.sdc) flow/aps_top/config.mk) $(DONT_USE) $(sort $(TOP_SOURCES)))
@@ -45,7 +51,10 @@ synth-slice: $(SLICE_STAMPS)/synth.done
 floorplan-slice: $(SLICE_STAMPS)/floorplan.done
 gpl-slice: $(SLICE_STAMPS)/gpl.done
 place-slice: $(SLICE_STAMPS)/place.done
-abstract-slice: $(SLICE_STAMPS)/abstract.done
+clock-slice: $(SLICE_STAMPS)/clock.done
+grt-slice: $(SLICE_STAMPS)/grt.done
+route-slice: $(SLICE_STAMPS)/route.done
+final-slice: $(SLICE_STAMPS)/final.done
 
 $(SLICE_STAMPS)/synth.done: $(SLICE_STAMPS)/synth.key
 	$(SLICE_FLOW) clean_synth
@@ -67,13 +76,51 @@ $(SLICE_STAMPS)/place.done: $(SLICE_STAMPS)/gpl.done
 	  OR_ARGS=-gui IMAGE_STAGE=3_place IMAGE_FILE=$(CURDIR)/build/aps_slice/aps_slice_placed.png
 	touch $@
 
+$(SLICE_STAMPS)/clock.done: $(SLICE_STAMPS)/place.done $(SLICE_STAMPS)/clock.key
+	$(SLICE_FLOW) clean_cts
+	$(SLICE_FLOW) do-4_1_cts do-4_cts
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=4_report REPORT_STAGE=4_cts
+	touch $@
+
+# Congestion is judged here: the stage fails on any overflow left after
+# global routing.
+$(SLICE_STAMPS)/grt.done: $(SLICE_STAMPS)/clock.done $(SLICE_STAMPS)/route.key
+	$(SLICE_FLOW) clean_route
+	$(SLICE_FLOW) do-5_1_grt
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=5_1_report REPORT_STAGE=5_1_grt
+	touch $@
+
+$(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/grt.done
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/route.done
+	$(SLICE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(SLICE_FLOW) do-gds
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=6_summary REPORT_STAGE=6_final
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=6_image \
+	  OR_ARGS=-gui IMAGE_STAGE=6_final IMAGE_FILE=$(CURDIR)/build/aps_slice/aps_slice_routed.png
+	touch $@
+
+# SLICE VIEWS
 # The top reads the slice's LEF and one Liberty view a corner, each written in
-# a session of its own.
-$(SLICE_STAMPS)/abstract.done: $(SLICE_STAMPS)/place.done
+# a session of its own. ABSTRACT_STAGE picks the database: the routed slice
+# by default, 3_place or 4_cts for an early start of the top.
+ABSTRACT_STAGE ?= 6_final
+abstract_after_3_place = place
+abstract_after_4_cts = clock
+abstract_after_6_final = final
+ABSTRACT_DONE = $(SLICE_STAMPS)/abstract_$(ABSTRACT_STAGE).done
+abstract-slice: $(ABSTRACT_DONE)
+
+$(ABSTRACT_DONE): $(SLICE_STAMPS)/$(abstract_after_$(ABSTRACT_STAGE)).done
+	rm -f $(SLICE_STAMPS)/abstract_*.done
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
-	  ABSTRACT_CORNER=slow
+	  ABSTRACT_CORNER=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE)
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
-	  ABSTRACT_CORNER=fast
+	  ABSTRACT_CORNER=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE)
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
+	  ABSTRACT_CORNER=typical ABSTRACT_STAGE=$(ABSTRACT_STAGE)
 	touch $@
 
 # TOP
@@ -81,7 +128,7 @@ synth-top: $(TOP_STAMPS)/synth.done
 floorplan-top: $(TOP_STAMPS)/floorplan.done
 place-top: $(TOP_STAMPS)/place.done
 
-$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.key $(SLICE_STAMPS)/abstract.done
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.key $(ABSTRACT_DONE)
 	$(TOP_FLOW) clean_synth
 	$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
@@ -125,3 +172,67 @@ test-check-floorplan: $(SLICE_STAMPS)/place.done
 	! CHECK_DESIGN=aps_slice CHECK_ODB=build/tests/missing.odb \
 	  CHECK_CONFIG=flow/aps_slice/config.mk $(CHECK_FLOORPLAN) > build/tests/missing.log
 	grep -q "^FAIL read" build/tests/missing.log
+
+# SLICE TARGETS
+# Clock insertion and skew are taken with one corner loaded a session, over
+# every core_clk register and macro clock pin. Each check prints its figure
+# and PASS or FAIL against the specification's limit.
+.PHONY: clock-report-slice hold-share-slice vt-share-slice scan-sim-slice slice-targets
+.PHONY: test-clock-report test-hold-share test-vt-share test-scan-sim
+CLOCK_REPORT = $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl
+
+slice-targets: clock-report-slice hold-share-slice vt-share-slice scan-sim-slice
+
+clock-report-slice: $(SLICE_STAMPS)/final.done
+	status=0; for corner in slow fast; do \
+	  $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_$$corner CLOCK_CORNER=$$corner \
+	    CLOCK_ODB=$(CURDIR)/$(SLICE_RESULTS)/6_final.odb CLOCK_SPEF=$(CURDIR)/$(SLICE_RESULTS)/6_final.spef \
+	    || status=1; \
+	done; exit $$status
+
+hold-share-slice: $(SLICE_STAMPS)/final.done
+	HOLD_ODB=$(SLICE_RESULTS)/6_final.odb openroad -no_init -exit scripts/hold_share.tcl
+
+vt-share-slice: $(SLICE_STAMPS)/final.done
+	VT_ODB=$(SLICE_RESULTS)/6_final.odb openroad -no_init -exit scripts/vt_share.tcl
+
+scan-sim-slice: $(SLICE_STAMPS)/final.done
+	tests/scan/run.sh $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.odb build/aps_slice/scan
+
+# Each check must fail on a bad copy of the clocked slice, and on a database
+# that is not there.
+test-clock-report: $(SLICE_STAMPS)/clock.done
+	mkdir -p build/tests
+	BAD_INPUT=$(SLICE_RESULTS)/4_cts.odb BAD_OUTPUT=build/tests/sram_on_root.odb \
+	  openroad -no_init -exit tests/cases/clock_report/sram_on_root.tcl
+	! $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_bad CLOCK_CORNER=slow \
+	  CLOCK_ODB=$(CURDIR)/build/tests/sram_on_root.odb > build/tests/sram_on_root.log
+	grep -q "^FAIL skew" build/tests/sram_on_root.log
+	! $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_missing CLOCK_CORNER=slow \
+	  CLOCK_ODB=$(CURDIR)/build/tests/missing.odb > build/tests/clock_missing.log
+	grep -q "^FAIL read" build/tests/clock_missing.log
+
+test-hold-share: $(SLICE_STAMPS)/clock.done
+	mkdir -p build/tests
+	BAD_INPUT=$(SLICE_RESULTS)/4_cts.odb BAD_OUTPUT=build/tests/oversized_hold.odb \
+	  openroad -no_init -exit tests/cases/hold_share/oversized_hold.tcl
+	! HOLD_ODB=build/tests/oversized_hold.odb openroad -no_init -exit scripts/hold_share.tcl > build/tests/oversized_hold.log
+	grep -q "^FAIL hold buffers" build/tests/oversized_hold.log
+	! HOLD_ODB=build/tests/missing.odb openroad -no_init -exit scripts/hold_share.tcl > build/tests/hold_missing.log
+	grep -q "^FAIL read" build/tests/hold_missing.log
+
+test-vt-share: $(SLICE_STAMPS)/clock.done
+	mkdir -p build/tests
+	BAD_INPUT=$(SLICE_RESULTS)/4_cts.odb BAD_OUTPUT=build/tests/all_slvt.odb \
+	  openroad -no_init -exit tests/cases/vt_share/all_slvt.tcl
+	! VT_ODB=build/tests/all_slvt.odb openroad -no_init -exit scripts/vt_share.tcl > build/tests/all_slvt.log
+	grep -q "^FAIL SLVT" build/tests/all_slvt.log
+	! VT_ODB=build/tests/missing.odb openroad -no_init -exit scripts/vt_share.tcl > build/tests/vt_missing.log
+	grep -q "^FAIL read" build/tests/vt_missing.log
+
+# The broken chain is the final netlist with one scan input tied low.
+test-scan-sim: $(SLICE_STAMPS)/final.done
+	mkdir -p build/tests/scan
+	sed -f tests/cases/scan_sim/break_chain.sed $(SLICE_RESULTS)/6_final.v > build/tests/scan/broken_chain.v
+	! tests/scan/run.sh build/tests/scan/broken_chain.v $(SLICE_RESULTS)/6_final.odb build/tests/scan > build/tests/scan_broken.log
+	grep -q "^SCAN FAIL" build/tests/scan_broken.log

@@ -42,10 +42,10 @@ step bench-top signoff_verdict signoff run signoff/aps_top.toml --only ${CI_TOP_
 step bench-slice signoff_verdict signoff run signoff/aps_slice.toml --only ${CI_SLICE_CHECKS:-lock,design,bench} --out build/signoff/ci_slice
 
 # FLOW THROUGH PLACEMENT OF THE SLICE
-step flow-slice make place-slice abstract-slice
+step flow-slice make place-slice abstract-slice ABSTRACT_STAGE=3_place
 step floorplan-slice make check-floorplan-slice CHECK_STAGE=3_3_place_gp
 step floorplan-selftest make test-check-floorplan
-step synth-top make synth-top
+step synth-top make synth-top ABSTRACT_STAGE=3_place
 
 # EARLY SIGN-OFF ON EVERY LEVEL
 step early-slice signoff_verdict signoff run signoff/aps_slice.toml --early build/aps_slice/results/asap7/aps_slice/base/3_3_place_gp.odb

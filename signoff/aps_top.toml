@@ -16,7 +16,7 @@ sdc = ["constraints/aps_top.sdc"]
 name = "aps_slice"
 lef = "build/aps_slice/results/asap7/aps_slice/base/aps_slice.lef"
 gds = "build/aps_slice/results/asap7/aps_slice/base/6_final.gds"
-lib = { slow = "build/aps_slice/results/asap7/aps_slice/base/aps_slice_slow.lib", fast = "build/aps_slice/results/asap7/aps_slice/base/aps_slice_fast.lib" }
+lib = { slow = "build/aps_slice/results/asap7/aps_slice/base/aps_slice_slow.lib", typical = "build/aps_slice/results/asap7/aps_slice/base/aps_slice_typical.lib", fast = "build/aps_slice/results/asap7/aps_slice/base/aps_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -29,3 +29,7 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PLACE_DENSITY = 0.58
 export SCAN_CHAINS = core_clk 0 8
+
+# The clock tree, routing and finishing settings are kept apart, so that a
+# change there restarts the flow at the tree and not at synthesis.
+include $(PROJECT_DIR)/flow/aps_slice/layout.mk

@@ -12,11 +12,13 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/aps_top.sdc
 
 # SLICES
 # The slices are hardened blocks, read as the slice flow's LEF and one
-# Liberty view a corner.
+# Liberty view a corner, written from the routed slice (make abstract-slice),
+# and merged from its GDS.
 SLICE_RESULTS = $(PROJECT_DIR)/build/aps_slice/results/asap7/aps_slice/base
 export ADDITIONAL_LEFS = $(SLICE_RESULTS)/aps_slice.lef
 export MACRO_SLOW_LIBS = $(SLICE_RESULTS)/aps_slice_slow.lib
 export MACRO_FAST_LIBS = $(SLICE_RESULTS)/aps_slice_fast.lib
+export ADDITIONAL_GDS = $(SLICE_RESULTS)/6_final.gds
 export SYNTH_BLACKBOXES = aps_slice
 
 # FLOORPLAN

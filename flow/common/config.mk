@@ -15,6 +15,8 @@ export CORNERS = slow fast
 export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+# The typical view serves only the slice abstract that sign-off reads at the top.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
 
 # FLOORPLAN AND PLACEMENT
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl

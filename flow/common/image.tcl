@@ -18,6 +18,13 @@ gui::set_display_controls "Misc/Detailed view" visible true
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# The routed picture shows the signal and clock wires as well.
+if {$::env(IMAGE_STAGE) ne "3_place"} {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
+
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
 save_image -area $area -width 1600 $::env(IMAGE_FILE)

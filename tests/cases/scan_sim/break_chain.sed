@@ -1,0 +1,3 @@
+# Ties the scan input of the first scan flop in the netlist low, which cuts
+# one chain in two.
+0,/\.SI([^)]*)/s//.SI(1'b0)/
