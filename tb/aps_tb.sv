@@ -298,6 +298,13 @@ module aps_tb;
     return absent_rng;
   endfunction
 
+  logic [63:0] axi_rng;
+
+  function automatic logic [63:0] axi_random();
+    axi_rng = xorshift(axi_rng);
+    return axi_rng;
+  endfunction
+
   // ERRORS
   function automatic void fail(int s, string text);
     int index;
@@ -414,6 +421,13 @@ module aps_tb;
   logic [7:0]  far_bridged    [NS][NUM_GROUPS];
   longint      far_time       [NS][NUM_GROUPS];   // first APS block on protect with the current message
   longint      bas_probe      [NS][2][NUM_SLOTS]; // next BAS block sent in the first position, -1 armed
+  bit          first_bas_error [NS][2][NUM_SLOTS];  // first BAS block of the slot gets a wrong BIP-8
+  int          bip_budget     [NS][2];        // BAS blocks still to send with a wrong BIP-8 in the gate
+  logic [7:0]  bip_mask       [NS][2][2];     // BIP-8 bits inverted in the last and the one before
+  int          bip_first_slot [NS][2];
+  int          bip_last_slot  [NS][2];
+  longint      bip_from       [NS][2];
+  longint      bip_until      [NS][2];
 
   logic [131:0] sent_data  [NS][2][RING];
   logic [4:0]   sent_slot  [NS][2][RING];
@@ -548,6 +562,16 @@ module aps_tb;
     if (inject_bip[s][c][slot] != 8'h00 && is_bas(b0)) begin
       b0 = set_bas_bip(b0, bas_bip(b0) ^ inject_bip[s][c][slot]);
       injected = 1;
+    end
+    if (first_bas_error[s][c][slot] && is_bas(b0)) begin
+      b0 = set_bas_bip(b0, bas_bip(b0) ^ 8'h5A);
+      first_bas_error[s][c][slot] = 0;
+    end
+    if (bip_budget[s][c] > 0 && is_bas(b0) && slot >= bip_first_slot[s][c] && slot <= bip_last_slot[s][c]
+        && cycle >= bip_from[s][c] && cycle < bip_until[s][c]) begin
+      bip_budget[s][c]--;
+      b0 = set_bas_bip(b0, bas_bip(b0) ^ bip_mask[s][c][bip_budget[s][c]]);
+      bip_from[s][c] = cycle + 100;
     end
 
     tag = 5'(slot);
@@ -841,6 +865,8 @@ module aps_tb;
   longint axi_quiet_until;
   logic [31:0] alarm_zero_mask;                // alarm_status bits that must stay low
   logic [31:0] alarm_seen;                     // alarm_status bits seen high since cleared
+  logic [31:0] previous_alarm;
+  longint      alarm_change [32];              // last cycle in which each alarm_status bit changed
   bit     unknown_check;
 
   function automatic void port_monitors();
@@ -859,6 +885,10 @@ module aps_tb;
       if (q_awready || q_wready || q_arready || q_bvalid || q_rvalid)
         fail(-1, "AXI4-Lite handshake high during AXI reset");
     alarm_seen |= q_alarm_status;
+    for (int b = 0; b < 32; b++)
+      if (q_alarm_status[b] !== previous_alarm[b])
+        alarm_change[b] = cycle;
+    previous_alarm = q_alarm_status;
     if ((q_alarm_status & alarm_zero_mask) != 32'd0)
       fail(-1, $sformatf("alarm_status %08h, bits %08h must be low", q_alarm_status, alarm_zero_mask));
 
@@ -1033,6 +1063,13 @@ module aps_tb;
       skipped[s][c] = 0;
       inject_tag[s][c] = 0;
       lane_count[s][c] = 0;
+      bip_budget[s][c] = 0;
+      bip_mask[s][c][0] = 8'h00;
+      bip_mask[s][c][1] = 8'h00;
+      bip_first_slot[s][c] = 0;
+      bip_last_slot[s][c] = -1;
+      bip_from[s][c] = 0;
+      bip_until[s][c] = 0;
       effect_armed[s][c] = 0;
       effect_time[s][c] = -1;
       for (int slot = 0; slot < slot_count; slot++) begin
@@ -1045,6 +1082,7 @@ module aps_tb;
         inject_lane[s][c][slot] = 0;
         lag[s][c][slot] = 0;
         bas_probe[s][c][slot] = -2;
+        first_bas_error[s][c][slot] = 0;
         slot_sent[s][c][slot] = 0;
       end
       for (int g = 0; g < group_count; g++)
@@ -1102,6 +1140,7 @@ module aps_tb;
       seed = 0;
     test_rng = 64'h2545F4914F6CDD1D ^ (64'(seed) << 20);
     absent_rng = 64'hA0761D6478BD642F ^ (64'(seed) << 24);
+    axi_rng = 64'hE7037ED1A0B428DB ^ (64'(seed) << 28);
     for (int s = 0; s < slice_count; s++) begin
       slice_rng[s] = 64'h9E3779B97F4A7C15 ^ (64'(s + 1) << 32) ^ 64'(seed);
       pattern_rng[s][WORKING] = 64'hD1B54A32D192ED03 ^ 64'(s + 1) ^ (64'(seed) << 40);
@@ -1126,6 +1165,9 @@ module aps_tb;
     axi_quiet_until = -1;
     alarm_zero_mask = 32'd0;
     alarm_seen = 32'd0;
+    previous_alarm = 32'd0;
+    for (int b = 0; b < 32; b++)
+      alarm_change[b] = -1;
     unknown_check = 0;
     absent_noise = 0;
     absent_judged = 0;
@@ -1138,6 +1180,7 @@ module aps_tb;
     axi_abort = 0;
     axi_epoch = 0;
     axi_slow_ready = 0;
+    axi_full_rate = 0;
     tick_ms_value = TICK_MS_RESET;
     tick_s_value = TICK_S_RESET;
   end
@@ -1156,11 +1199,14 @@ module aps_tb;
 
   // AXI4-LITE MASTER
   // Ports are sampled at a core_clk edge that is a rising axi_clk edge (the
-  // cycle before had axi_phase high) and driven 100 ps after it.
+  // cycle before had axi_phase high) and driven 100 ps after it. In test
+  // mode axi_clk is core_clk, so every edge counts.
+  bit axi_full_rate;
+
   task automatic wait_axi_edge();
     do
       @(posedge core_clk);
-    while (!q_axi_phase);
+    while (!q_axi_phase && !axi_full_rate);
   endtask
 
   function automatic void axi_hang(string what, logic [15:0] address);
@@ -1232,10 +1278,16 @@ module aps_tb;
         #0.1;
         if (epoch != axi_epoch)
           break;
-        if (address_done)
+        // AXI lets the master change a channel's payload once it is taken
+        if (address_done) begin
           axi_awvalid = 0;
-        if (data_done)
+          axi_awaddr = 16'(axi_random());
+        end
+        if (data_done) begin
           axi_wvalid = 0;
+          axi_wdata = 32'(axi_random());
+          axi_wstrb = 4'(axi_random());
+        end
         if (response_done)
           axi_bready = 0;
         else if (axi_slow_ready)
@@ -1291,8 +1343,10 @@ module aps_tb;
         #0.1;
         if (epoch != axi_epoch)
           break;
-        if (address_done)
+        if (address_done) begin
           axi_arvalid = 0;
+          axi_araddr = 16'(axi_random());
+        end
         if (response_done)
           axi_rready = 0;
         else if (axi_slow_ready)
@@ -1756,12 +1810,14 @@ module aps_tb;
   //                     both ways, with the figures slice_gbps and latency_cycles
   //   skew              mid-range and 200 ns skew both ways, skew beyond the buffer, one group offset
   //                     by one of its pairs and by 100 ns, idle cycles placed differently, slot tags
-  //                     that differ
+  //                     that differ, and on every slice each slot in a group of its own, offset on
+  //                     either copy
   //   defects           loss of lock, BIP degrade, path ID mismatch, loss of OAM, OAM in the second
   //                     block, later and earlier copy silent, a slice that starts with one copy
   //   protection        wait-to-restore at 5 and 12 minutes, non-revertive groups, commands and their
   //                     priorities, far-end requests, protocol failure, APS blocks on the working
-  //                     copy, a signal fail shorter than the hold-off
+  //                     copy, a signal fail shorter than the hold-off, and on every slice a far-end SF
+  //                     against local NR, SD, SF and FS
   //   holdoff           hold-off 0 and 100 ms with the signal failing at phases spread over the
   //                     ms tick
   //   holdoff_maximum   hold-off 9.9 s, 10 s and a larger value, which takes 640,000 cycles and is
@@ -1770,11 +1826,16 @@ module aps_tb;
   //                     arrives
   //   reset_core        core reset alone with a write and a read in flight, the sweep, groups back
   //                     on working
-  //   reset_axi         AXI reset alone with reads and writes in flight, and the first access after it
+  //   reset_axi         AXI reset alone with reads and writes in flight, and the first access after it,
+  //                     then test mode, with accesses on core_clk and each reset acting at the next edge
   //   registers         reset values, read and write, SLVERR cases (absent slices among them), a
   //                     write and a read that meet, alarms, counters and commands
-  //   bip_lock          the same slot at gaps of 0, 1 and 2 cycles, which must keep BIP-8 and lock
-  //   slot_table_empty  copies that align on their BAS blocks with no slot configured
+  //   bip_lock          the same slot at gaps of 0, 1 and 2 cycles, which must keep BIP-8 and lock,
+  //                     then on both copies of every slice a wrong BIP-8 in the first BAS blocks,
+  //                     exact SD windows with thresholds just reached and just missed, and OAM blocks
+  //                     in the second block
+  //   slot_table_empty  copies that align on their BAS blocks with no slot configured, on every slice
+  //                     at zero skew and with either copy later
   // Skew, defects and protection give every slice a case of its own, NUM_SLICES cases a round.
   // Workload, skew, aps_port, the resets and registers drive the inputs of absent slices at
   // random, the other runs hold them at 0, and every run checks that their outputs stay low.
@@ -2083,6 +2144,57 @@ module aps_tb;
       for (s = 0; s < count; s++)
         if (case_of[s] == SKEW_WORKING_LATER)
           skew_slot_tags(s);
+    end
+    skew_every_slot();
+  endtask
+
+  // Every slot in a group of its own. In a phase half the slots have one
+  // copy behind by a distinct number of their own pairs, so each of those
+  // groups raises its alignment defect from its own BAS matches alone, and
+  // drops it in the next phase without the shift. Every slot is shifted on
+  // each copy, each time from a group without the defect.
+  task automatic skew_every_slot();
+    int copy_of [6];
+    int parity_of [6];
+    bit shifted;
+    string what;
+    copy_of = '{PROTECT, WORKING, -1, PROTECT, WORKING, -1};
+    parity_of = '{0, 1, 0, 1, 0, 0};
+    power_on_again();
+    plan_reset();
+    for (int s = 0; s < slice_count; s++) begin
+      for (int slot = 0; slot < slot_count; slot++)
+        plan_block(s, slot, slot, slot, group_of(0, 0, 1, 5, 0));
+      start_both(s, 0, 0);
+    end
+    bring_up(8000);
+    wait_cycles(300);
+
+    for (int phase = 0; phase < 6; phase++) begin
+      for (int s = 0; s < slice_count; s++)
+        for (int slot = 0; slot < slot_count; slot++) begin
+          shifted = copy_of[phase] >= 0 && slot % 2 == parity_of[phase];
+          lag[s][WORKING][slot] = 0;
+          lag[s][PROTECT][slot] = 0;
+          if (shifted)
+            lag[s][copy_of[phase]][slot] = 1 + slot / 2;
+          exp_align_defect[s][slot] = shifted;
+        end
+      what = "no slot offset";
+      if (copy_of[phase] >= 0)
+        what = $sformatf("%0s of %0s slots offset", copy_of[phase] == WORKING ? "working" : "protect",
+                         parity_of[phase] == 0 ? "even" : "odd");
+      wait_cycles(2000);
+      for (int s = 0; s < slice_count; s++) begin
+        for (int g = 0; g < group_count; g++)
+          expect_status_bits(s, g, 32'h0000_0200, 32'(exp_align_defect[s][g]) << 9,
+                             $sformatf("%0s, alignment defect of group %0d", what, g));
+        expect_alarm(s, 2, copy_of[phase] >= 0, what);
+      end
+    end
+    for (int s = 0; s < slice_count; s++) begin
+      check_offset(s, "after the slot offsets");
+      report_case($sformatf("group_offset_every_slot_%0d", s), slice_errors[s] == 0);
     end
   endtask
 
@@ -2697,7 +2809,37 @@ module aps_tb;
     report_case("holdoff_not_taken", slice_errors[s] == 0);
   endtask
 
-  localparam int PROTECTION_CASES = 7;
+  // A far-end SF beats local NR and SD, ties with local SF, which the local
+  // end keeps, and loses to FS. Every slice runs it.
+  task automatic protection_far_signal_fail(int s);
+    logic [3:0] abdr;
+    abdr = cfg_abdr(model_cfg[s][2]);
+    write_slice(s, REG_SD_THRESHOLD, 1);
+    far_end(s, 2, REQ_NR, 8'd0, 8'd0, abdr);
+    far_end_taken(s, 2, SETTLE);
+    wait_cycles(400);
+    check_group(s, 2, "far end no request");
+    far_end(s, 2, REQ_SF, 8'd1, 8'd1, abdr);
+    far_end_taken(s, 2, 600);
+    wait_cycles(700);
+    check_group(s, 2, "far-end SF over local no request");
+    inject_bip[s][WORKING][3] = 8'h01;
+    take_defects(s, 2, 0, 0, 1, 0, 0);
+    wait_cycles(ms_cycles(20) + 400);
+    check_group(s, 2, "far-end SF over local SD");
+    inject_path[s][WORKING][5] = 1;
+    take_defects(s, 2, 1, 0, 1, 0, 800);
+    wait_cycles(900);
+    check_group(s, 2, "local SF against far-end SF");
+    command(s, 2, CMD_FS);
+    wait_cycles(SETTLE);
+    check_group(s, 2, "local FS over far-end SF");
+    report_case($sformatf("far_end_signal_fail_%0d", s), slice_errors[s] == 0);
+  endtask
+
+  // Cases from FAR_SF_FIRST on run the far-end SF case, one per slice
+  localparam int FAR_SF_FIRST = 7;
+  localparam int PROTECTION_CASES = FAR_SF_FIRST + NS;
 
   function automatic void protection_plan(int s, int k);
     case (k)
@@ -2729,8 +2871,12 @@ module aps_tb;
       5: begin
         plan_block(s, 2, 0, 19, group_of(0, 1, 1, 5, 0));
       end
-      default: begin
+      6: begin
         plan_block(s, 2, 0, 9, group_of(0, 0, 0, 5, 1));
+        plan_block(s, 6, 10, 19, group_of(0, 0, 1, 5, 0));
+      end
+      default: begin
+        plan_block(s, 2, 0, 9, group_of(s % 2, 1, 1, 5, 0));
         plan_block(s, 6, 10, 19, group_of(0, 0, 1, 5, 0));
       end
     endcase
@@ -2745,7 +2891,8 @@ module aps_tb;
       3: protection_far_end(s);
       4: protection_failure(s);
       5: protection_working_aps(s);
-      default: protection_short_fail(s);
+      6: protection_short_fail(s);
+      default: protection_far_signal_fail(s);
     endcase
   endtask
 
@@ -3183,6 +3330,49 @@ module aps_tb;
     inject_path[1][WORKING][12] = 0;
     report_case("axi_reset_traffic", slice_errors[0] == 0 && slice_errors[1] == 0);
     report_case("axi_reset_handshakes_and_phase", slice_errors[GLOBAL] == 0);
+    reset_test_mode();
+  endtask
+
+  // TEST MODE
+  // test_mode takes axi_clk from core_clk and bypasses the reset
+  // synchronizers, so the master runs on every edge and a reset acts at the
+  // next one. axi_phase has no meaning there and is not checked.
+  task automatic reset_test_mode();
+    longint released;
+    longint ready_cycle;
+    int mark;
+
+    // the clock mux switches while the AXI side is held in reset
+    mark = total_errors;
+    axi_reset_assert();
+    wait_cycles(4);
+    phase_check = 0;
+    test_mode = 1;
+    axi_full_rate = 1;
+    wait_cycles(8);
+    axi_reset_release();
+    expect_register(0, slice_address(0, REG_SILENCE_LIMIT), 32'hFF, 32'h21, "SILENCE_LIMIT in test mode");
+    write_register(-1, REG_SCRATCH, 32'h7E57_0001);
+    expect_register(-1, REG_SCRATCH, 32'hFFFF_FFFF, 32'h7E57_0001, "SCRATCH in test mode");
+    report_case("test_mode_access", total_errors == mark);
+
+    mark = total_errors;
+    axi_reset_assert();
+    axi_quiet_from = cycle + 2;
+    wait_cycles(6);
+    axi_reset_release();
+    expect_register(-1, REG_SCRATCH, 32'hFFFF_FFFF, 32'h7E57_0001, "SCRATCH after AXI reset in test mode");
+    report_case("test_mode_axi_reset", total_errors == mark);
+
+    mark = total_errors;
+    core_reset_assert();
+    quiet_from = cycle + 2;
+    wait_cycles(8);
+    core_reset_release();
+    released = cycle;
+    wait_core_ready(REG_ID, TOP_ID_VALUE, released, 400, ready_cycle);
+    expect_register(-1, REG_SCRATCH, 32'hFFFF_FFFF, 32'd0, "SCRATCH after core reset in test mode");
+    report_case("test_mode_core_reset", total_errors == mark);
   endtask
 
   // REGISTERS
@@ -3413,24 +3603,41 @@ module aps_tb;
   endtask
 
   // EMPTY SLOT TABLE
+  // Every slice aligns at zero skew, then with protect later, where the
+  // matches come from protect BAS blocks, then with working later, where
+  // they come from working ones. The later copy joins 100 pairs into the
+  // stream, so its offset is not zero.
   task automatic run_slot_table_empty();
+    longint working_delay [3];
+    longint protect_delay [3];
+    string names [3];
     bit reached;
-    power_on();
-    plan_reset();
-    plan_used[0] = 1;
-    plan_used[1] = 1;
-    start_both(0, 0, 0);
-    start_both(1, 0, 150);
-    for (int s = 0; s < 2; s++) begin
-      wait_mode(s, MODE_ALIGNED, 4000, reached);
-      if (reached)
-        expect_mode(s, MODE_ALIGNED, 0);
-    end
-    wait_cycles(1000);
-    for (int s = 0; s < 2; s++) begin
-      check_offset(s, "empty slot table");
-      expect_alarm(s, 2, 0, "empty slot table");
-      report_case($sformatf("aligned_without_slot_table_%0d", s), slice_errors[s] == 0);
+    working_delay = '{0, 0, 300};
+    protect_delay = '{0, 300, 0};
+    names = '{"zero_skew", "protect_later", "working_later"};
+    for (int order = 0; order < 3; order++) begin
+      if (order == 0)
+        power_on();
+      else
+        power_on_again();
+      for (int s = 0; s < slice_count; s++) begin
+        start_both(s, working_delay[order], protect_delay[order]);
+        if (order > 0) begin
+          next_pair[s][order == 1 ? PROTECT : WORKING] = 100;
+          skipped[s][order == 1 ? PROTECT : WORKING] = 100;
+        end
+      end
+      for (int s = 0; s < slice_count; s++) begin
+        wait_mode(s, MODE_ALIGNED, 4000, reached);
+        if (reached)
+          expect_mode(s, MODE_ALIGNED, 0);
+      end
+      wait_cycles(1000);
+      for (int s = 0; s < slice_count; s++) begin
+        check_offset(s, {"empty slot table, ", names[order]});
+        expect_alarm(s, 2, 0, {"empty slot table, ", names[order]});
+        report_case($sformatf("aligned_without_slot_table_%0s_%0d", names[order], s), slice_errors[s] == 0);
+      end
     end
   endtask
 
@@ -3506,6 +3713,220 @@ module aps_tb;
     report_case("bip_error_detected", slice_errors[4] == 0);
     report_case("loss_of_lock_detected", slice_errors[5] == 0);
     report_case("bip_lock_alarms", slice_errors[GLOBAL] == 0);
+    run_degrade();
+  endtask
+
+  // SD WINDOWS AND SECOND-BLOCK OAM
+  // A new start in which the first BAS block of every slot, which only arms
+  // the BIP-8 check, carries a wrong BIP-8. Then every slice runs exact SD
+  // windows on each copy and OAM blocks in the second block on each copy.
+  localparam int SD_TEST_WINDOW = 11;          // ms ticks of 128 cycles, room for three rounds of BAS blocks
+  localparam int EDGE_TOLERANCE = 32;          // a quarter of the ms tick, so one tick more or less shows
+
+  // Up to two BAS blocks of the slots get a wrong BIP-8 inside the gate, the
+  // second at least 100 cycles after the first, so in a later round of BAS
+  // blocks of the group.
+  function automatic void arm_bip_errors(int s, int c, int first_slot, int last_slot, logic [7:0] first_mask,
+                                         logic [7:0] second_mask, longint opens, longint closes);
+    bip_budget[s][c] = second_mask == 8'h00 ? 1 : 2;
+    bip_mask[s][c][bip_budget[s][c] - 1] = first_mask;
+    bip_mask[s][c][0] = second_mask == 8'h00 ? first_mask : second_mask;
+    bip_first_slot[s][c] = first_slot;
+    bip_last_slot[s][c] = last_slot;
+    bip_from[s][c] = opens;
+    bip_until[s][c] = closes;
+  endfunction
+
+  function automatic void sd_taken(int s, int c, int g, bit value);
+    take_defects(s, g, defect_sf_w[s][g], defect_sf_p[s][g],
+                 c == WORKING ? value : defect_sd_w[s][g], c == PROTECT ? value : defect_sd_p[s][g], 0);
+  endfunction
+
+  // The first window end with SD gives the phase. Each later window ends
+  // with the SD alarm changing, first after a clean window, then after
+  // errors in two rounds of BAS blocks that reach or just miss the threshold.
+  task automatic degrade_windows(int s, int c, int g, int first_slot, int last_slot);
+    longint window;
+    longint rise;
+    longint due;
+    int thresholds [5];
+    logic [7:0] masks [5];
+    int errors;
+    bit expected;
+    string copy_name;
+    window = ms_cycles(SD_TEST_WINDOW);
+    copy_name = c == WORKING ? "working" : "protect";
+    thresholds = '{4, 4, 5, 9, 10};
+    masks = '{8'h00, 8'h07, 8'h07, 8'hFF, 8'hFF};
+
+    write_slice(s, REG_SD_THRESHOLD, 1);
+    arm_bip_errors(s, c, first_slot, last_slot, 8'h07, 8'h00, cycle, cycle + 4 * window);
+    due = cycle + 4 * window;
+    while (!alarm_bit(s, 1) && cycle < due)
+      wait_cycles(1);
+    if (!alarm_bit(s, 1)) begin
+      fail(s, $sformatf("%0s: three BIP errors with SD_THRESHOLD 1 raised no SD in four windows", copy_name));
+      return;
+    end
+    rise = alarm_change[4 * s + 1];
+    sd_taken(s, c, g, 1);
+    expected = 1;
+
+    for (int step = 0; step < 5; step++) begin
+      due = rise + (step + 1) * window;
+      errors = masks[step] == 8'h00 ? 0 : $countones(masks[step]) + 1;
+      if (masks[step] != 8'h00)
+        arm_bip_errors(s, c, first_slot, last_slot, masks[step], 8'h01, due - window + 100, due - 160);
+      write_slice(s, REG_SD_THRESHOLD, thresholds[step]);
+      wait_until(due - window + 150);
+      check_group(s, g, $sformatf("%0s SD %0s at a window end", copy_name, expected ? "raised" : "cleared"));
+      wait_until(due + EDGE_TOLERANCE + 1);
+      if (bip_budget[s][c] != 0)
+        fail(s, $sformatf("%0s: no BAS block of group %0d was sent inside the window", copy_name, g));
+      expected = step % 2 == 1;
+      $display("INFO cycle %0d slice %0d %0s: %0d BIP errors, SD_THRESHOLD %0d, SD alarm %0d, changed %0d cycles after the window end due",
+               cycle, s, copy_name, errors, thresholds[step], alarm_bit(s, 1), alarm_change[4 * s + 1] - due);
+      if (alarm_bit(s, 1) !== expected || alarm_change[4 * s + 1] < due - EDGE_TOLERANCE)
+        fail(s, $sformatf("%0s: %0d BIP errors against SD_THRESHOLD %0d gave SD %0d, changed in cycle %0d, window end due in cycle %0d",
+                          copy_name, errors, thresholds[step], alarm_bit(s, 1), alarm_change[4 * s + 1], due));
+      sd_taken(s, c, g, expected);
+    end
+    wait_cycles(150);
+    check_group(s, g, $sformatf("%0s SD windows done", copy_name));
+  endtask
+
+  task automatic second_block_each(int s);
+    expect_counter(s, REG_LANE_ERRORS, 32'd0, "LANE_ERRORS before OAM in the second block");
+    lane_count[s][WORKING] = 0;
+    lane_count[s][PROTECT] = 0;
+    inject_lane[s][WORKING][15] = 1;
+    take_defects(s, 11, 1, 0, 0, 0, 800);
+    wait_cycles(900);
+    check_group(s, 11, "OAM in the second block on working");
+    expect_alarm(s, 0, 1, "OAM in the second block on working");
+    inject_lane[s][WORKING][15] = 0;
+    take_defects(s, 11, 0, 0, 0, 0, 1000);
+    wait_cycles(100);
+    if (lane_count[s][WORKING] == 0)
+      fail(s, "no OAM block was sent in the second position on working");
+    expect_counter(s, REG_LANE_ERRORS, 32'(lane_count[s][WORKING]), "LANE_ERRORS working");
+    wait_cycles(900);
+    check_group(s, 11, "working OAM in place again");
+
+    inject_lane[s][PROTECT][17] = 1;
+    take_defects(s, 11, 0, 1, 0, 0, 800);
+    wait_cycles(900);
+    check_group(s, 11, "OAM in the second block on protect");
+    expect_alarm(s, 0, 1, "OAM in the second block on protect");
+    inject_lane[s][PROTECT][17] = 0;
+    take_defects(s, 11, 0, 0, 0, 0, 1000);
+    wait_cycles(100);
+    if (lane_count[s][PROTECT] == 0)
+      fail(s, "no OAM block was sent in the second position on protect");
+    expect_counter(s, REG_LANE_ERRORS, 32'(lane_count[s][PROTECT]) << 16, "LANE_ERRORS protect");
+    wait_cycles(900);
+    check_group(s, 11, "protect OAM in place again");
+  endtask
+
+  task automatic degrade_slice(int s);
+    int mark;
+    mark = slice_errors[s];
+    command(s, 2, CMD_FS);
+    wait_cycles(SETTLE);
+    degrade_windows(s, WORKING, 2, 0, 6);
+    command(s, 2, CMD_CLEAR);
+    wait_cycles(SETTLE);
+    check_group(s, 2, "forced switch cleared after the SD windows");
+    report_case($sformatf("sd_windows_working_%0d", s), slice_errors[s] == mark);
+    mark = slice_errors[s];
+    degrade_windows(s, PROTECT, 6, 7, 13);
+    report_case($sformatf("sd_windows_protect_%0d", s), slice_errors[s] == mark);
+    mark = slice_errors[s];
+    second_block_each(s);
+    report_case($sformatf("oam_second_block_%0d", s), slice_errors[s] == mark);
+  endtask
+
+  task automatic run_degrade();
+    int groups [3];
+    longint deadline;
+    bit sent;
+    bit reached;
+    int done;
+    groups = '{2, 6, 11};
+    power_on_again();
+    set_ticks(128, 1);
+    plan_reset();
+    for (int s = 0; s < slice_count; s++) begin
+      plan_block(s, 2, 0, 6, group_of(0, 0, 1, 5, 0));
+      plan_block(s, 6, 7, 13, group_of(1, 0, 1, 5, 0));
+      plan_block(s, 11, 14, 19, group_of(0, 0, 0, 5, 0));
+    end
+
+    // groups enabled before any traffic, so they see the first BAS blocks
+    for (int s = 0; s < slice_count; s++) begin
+      foreach (groups[i])
+        take_defects(s, groups[i], 1, 1, 0, 0, 0);
+      configure_slots(s);
+      write_slice(s, REG_SD_WINDOW, SD_TEST_WINDOW);
+      write_slice(s, REG_SD_THRESHOLD, 1);
+      enable_groups(s);
+    end
+
+    // Each slot's first BAS block comes 48 of its pairs in, after block
+    // lock, with a wrong BIP-8 that must not count. Protect starts 150
+    // cycles late, so working's loss of OAM always ends first and the
+    // groups never see SF on working alone.
+    for (int s = 0; s < slice_count; s++) begin
+      for (int c = 0; c < 2; c++)
+        for (int slot = 0; slot < slot_count; slot++) begin
+          lag[s][c][slot] = 48;
+          first_bas_error[s][c][slot] = 1;
+          bas_probe[s][c][slot] = -1;
+        end
+      alarm_zero_mask[4 * s + 1] = 1'b1;
+      start_both(s, 0, 150);
+    end
+    deadline = cycle + 6000;
+    sent = 0;
+    while (!sent && cycle < deadline) begin
+      sent = 1;
+      for (int s = 0; s < slice_count; s++)
+        for (int c = 0; c < 2; c++)
+          for (int slot = 0; slot < slot_count; slot++)
+            if (bas_probe[s][c][slot] < 0)
+              sent = 0;
+      if (!sent)
+        wait_cycles(20);
+    end
+    if (!sent)
+      fail(-1, "the first BAS block of every slot was not sent in time");
+    wait_cycles(200);
+    for (int s = 0; s < slice_count; s++)
+      foreach (groups[i])
+        take_defects(s, groups[i], 0, 0, 0, 0, 400);
+    for (int s = 0; s < slice_count; s++) begin
+      wait_mode(s, MODE_ALIGNED, 4000, reached);
+      if (reached)
+        expect_mode(s, MODE_ALIGNED, 0);
+    end
+    wait_cycles(3 * ms_cycles(SD_TEST_WINDOW));
+    alarm_zero_mask = 32'd0;
+    for (int s = 0; s < slice_count; s++) begin
+      check_active_groups(s, "first BAS blocks with a wrong BIP-8");
+      report_case($sformatf("bip_first_bas_not_compared_%0d", s), slice_errors[s] == 0);
+    end
+
+    done = 0;
+    for (int s = 0; s < slice_count; s++)
+      fork
+        automatic int slice = s;
+        begin
+          degrade_slice(slice);
+          done++;
+        end
+      join_none
+    while (done < slice_count)
+      wait_cycles(1);
   endtask
 
   initial begin
@@ -3513,8 +3934,10 @@ module aps_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     case (test_name)
-      "protection": limit = 80000;
+      "protection": limit = 120000;
       "holdoff_maximum": limit = 700000;
+      "bip_lock":   limit = 70000;
+      "skew":       limit = 70000;
       default:      limit = 40000;
     endcase
     fork
