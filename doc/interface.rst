@@ -126,7 +126,9 @@ the port registers.
      - in
      - 1, 1
      - 
-     - scan controls, 0 in functional mode
+     - scan controls, 0 in functional mode. With ``test_mode`` high,
+       ``axi_clk`` is ``core_clk``, the reset synchronizers are bypassed so
+       a reset acts at the next edge, and ``axi_phase`` is undefined
    * - ``scan_in``, ``scan_out``
      - in, out
      - 10, 10
@@ -282,8 +284,9 @@ is what the slice matches between copies.
 
 BIP-8 of a BAS block is the XOR of all eight payload bytes of every block of
 its slot after the previous BAS block of that slot, up to the block before it.
-Sync headers are not included. The first BAS block after reset (or after loss
-of lock) arms the check and is not compared. The BIP error count of a BAS block
+Sync headers are not included. BIP-8 is checked only while the slot has block
+lock; the first BAS block after lock is gained arms the check and is not
+compared. The BIP error count of a BAS block
 is the number of bits in which the received and the computed BIP-8 differ.
 
 Monitoring and defects
@@ -312,7 +315,10 @@ window.
 
 Signal degrade (SD) on a copy is the group's BIP error count over a window of
 ``SD_WINDOW`` ms ticks reaching ``SD_THRESHOLD``. It is decided at the end of
-each window and holds until the next.
+each window, against the threshold in force then, and holds until the next.
+Windows run continuously from reset; a write to ``SD_WINDOW`` takes effect at
+the next window end without restarting the current window. A BIP error in the
+cycle that ends a window counts toward the next one.
 
 Alignment
 ---------
