@@ -316,8 +316,9 @@ window.
 Signal degrade (SD) on a copy is the group's BIP error count over a window of
 ``SD_WINDOW`` ms ticks reaching ``SD_THRESHOLD``. It is decided at the end of
 each window, against the threshold in force then, and holds until the next.
-Windows run continuously from reset; a write to ``SD_WINDOW`` takes effect at
-the next window end without restarting the current window. A BIP error in the
+Windows run continuously from reset. A write to ``SD_WINDOW`` does not restart
+the tick count: the current window ends at the first tick that brings its
+count to the new length or beyond. A BIP error in the
 cycle that ends a window counts toward the next one.
 
 Alignment
