@@ -42,3 +42,14 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - not routed
      - 18,311
      - 2,914
+   * - :doc:`p2_slice_route`
+     - 08e9c45
+     - aps_slice
+     - routed, GDS
+     - +28.8
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 46,661
+     - 6,403
