@@ -1,0 +1,95 @@
+# Araucaria-APS
+
+Araucaria-APS is the MTN path protection and OAM engine of an 800G transport
+switch, in ASAP7 at 1.0625 GHz (941 ps). The top level `aps_top` holds
+`NUM_SLICES` hardened protection slices (`aps_slice`). Each slice takes a
+working and a protect copy of a 100G MTN calendar of 20 slots, monitors both
+(block lock, BIP-8, path ID, APS blocks), aligns them in SRAM skew buffers
+across 200 ns of differential delay, runs G.8031/G.8331-style linear
+protection for 20 path groups and forwards the selected copy hitlessly. The top
+holds the AXI4-Lite port, the register bridge, the timebase, alarm aggregation
+and the port retiming registers.
+
+![aps_top after placement](doc/images/aps_top_placed.png)
+
+The top after placement at eight slices (run `p1_top_place`): slices 0 to 3
+along the south edge, 4 to 7 mirrored along the north edge, the keep-out in
+the spine. The current setting is six slices, the count nearest the planned
+208,000 cells (see below), and the top has not been placed at six yet.
+
+## Status
+
+The design is **not signed off**. The RTL, the specification, the testbench,
+the protocol models and the flow are in place. Both levels pass
+`signoff run --only lock,design,bench`, the top's mutant check passes (28 of
+30 and 20 of 20 caught), and `signoff run --early` passes at both levels. The
+slice is routed to GDS; the top is placed. The top's clock tree, routing, GDS,
+flat timing and the full sign-off runs of both levels are the next work.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core_clk setup at SS, slice, routed (flow's parasitics) | 941 ps | WNS +28.8 ps | `p2_slice_route`, 08e9c45 |
+| hold at FF, slice, routed (flow's parasitics) | no violation | WNS +2.3 ps | `p2_slice_route`, 08e9c45 |
+| core_clk setup at SS, top, placed (ideal clock) | 941 ps | WNS -22.1 ps | `p1_top_place`, 07bac10 |
+| throughput per slice | at least 100 Gb/s | 103.10 Gb/s | bench `workload`, 2a3c7da |
+| latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, 2a3c7da |
+| hold buffers, slice | at most 10% of cell area | 5.19% | `p2_slice_route`, 08e9c45 |
+| SLVT share of cells | at most 32% | slice 6.7% (routed), top 3.0% (placed) | `p2_slice_route`, `p1_top_place` |
+| slice utilization | 53% | 52.8% at global route, taps included | `p2_slice_route`, 08e9c45 |
+| cells as placed | about 208,000 | about 261,000 at six slices | `p1_slice_place`, 07bac10 |
+| skew over all core_clk sinks | at most 100 ps | not measured at the top (no tree yet) | |
+| insertion delay | at most 595 ps (714 ps axi_clk) | not measured at the top | |
+| static IR drop | at most 2% per rail | not measured | |
+| flat timing across the hierarchy | every target above | not run | |
+
+Open items stand in `signoff/pending` and `tb/pending`, one row each. The
+routed slice:
+
+![aps_slice routed](doc/images/aps_slice_routed.png)
+
+## Slice count
+
+The slice synthesized to 42,104 cells and placed at 40,441, against the
+plan's estimate of 24,000. `NUM_SLICES` is the value in 6 to 8 whose placed
+total comes nearest 208,000, which is 6 (about 261,000 cells). The count is
+still 25% over the plan's figure. Nothing was padded or removed to approach
+it. At six slices the engine carries 600 Gb/s, and the top keeps four slice
+columns with the last two north sites empty.
+
+## Layout
+
+| path | contents |
+|---|---|
+| `rtl/` | SystemVerilog: `slice/`, `top/`, `common/` (clock gate wrapper) |
+| `models/` | simulation models of the four SRAM macros with the kit's pin names |
+| `model/` | reference model (`aps_model_pkg.sv`) and the Murphi protocol models |
+| `tb/` | top-level testbench (`aps_tb.sv`), unit tests in `tb/unit/` |
+| `tests/` | four-state check, test inputs in `tests/cases/` |
+| `constraints/` | SDC by level and mode |
+| `flow/` | ORFS-driven flow: per block `config.mk`, `floorplan.tcl`, `pdn.tcl`, `clock.tcl` |
+| `scripts/` | floorplan check, CI steps |
+| `signoff/` | sign-off configurations, locked limits, open items |
+| `doc/` | specification (`plan.rst`, `interface.rst`), review table, protocol models |
+| `runs/` | run table and run records |
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off;
+only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
+platform at `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus
+Verilog, OpenROAD and KLayout. `make model` also needs the Debian package
+`rumur`; it runs outside CI.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command (about 40 minutes): lock, unit tests, four-state check, bench and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels |
+| `make final-slice` | the slice through clock tree, routing and GDS |
+| `make bench-long`, `make bench-selftest` | the 640,000-cycle hold-off run, and the bench on its own bad inputs |
+| `make place-slice`, `make place-top` | the flow through placement (8 threads) |
+| `make check-floorplan` | floorplan and scan targets on the placed databases |
+| `make xcheck` | four-state Icarus run: no control output unknown after reset |
+| `make model` | Murphi models of the APS protocol and the group-state pipeline |
+
+CI runs `.ci/run`, which calls `make ci`.
