@@ -53,3 +53,14 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0
      - 46,661
      - 6,403
+   * - :doc:`p3_slice_signoff`
+     - 08e9c45
+     - aps_slice
+     - sign-off (extracted)
+     - +31.1
+     - 0
+     - +2.3
+     - 0
+     - 0 (drc pass)
+     - 46,917
+     - 6,414

@@ -79,8 +79,37 @@ model = ["models/fakeregfile_32x46.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["aps_data[9]", "aps_data[10]", "aps_data[11]", "aps_data[12]", "aps_data[13]", "aps_data[14]", "aps_data[15]", "aps_data[17]", "aps_data[18]", "aps_data[19]", "aps_data[20]", "aps_data[21]", "aps_data[22]", "aps_data[23]", "aps_data[45]", "aps_data[46]", "aps_data[47]"]
+reason = "reserved bits of the APS message: the group number is below 32, and the requested and bridged signal fields carry only 0 or 1"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no slice register has bits above 22, so these write-data bits are never stored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched by location in the flow"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "aps_data[9]", "aps_data[10]", "aps_data[11]", "aps_data[12]", "aps_data[13]",
+  "aps_data[14]", "aps_data[15]", "aps_data[17]", "aps_data[18]", "aps_data[19]",
+  "aps_data[20]", "aps_data[21]", "aps_data[22]", "aps_data[23]", "aps_data[45]",
+  "aps_data[46]", "aps_data[47]"
+]
+reason = "the group field counts to 19 and the requested and bridged signal fields carry 0 or 1 (Araucaria-APS interface, APS message port), so their upper bits are 0 in every message"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+  "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"
+]
+reason = "no slice register has a field above bit 22, the top of GROUP_CFG's hold-off (Araucaria-APS interface, Registers), so the upper write data bits are not read"

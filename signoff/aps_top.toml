@@ -34,6 +34,17 @@ model = ["models/fakeregfile_32x46.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["sel6_valid", "sel6_data", "sel6_slot", "aps6_valid", "aps6_data", "sel7_valid", "sel7_data", "sel7_slot", "aps7_valid", "aps7_data", "alarm_status[24]", "alarm_status[25]", "alarm_status[26]", "alarm_status[27]", "alarm_status[28]", "alarm_status[29]", "alarm_status[30]", "alarm_status[31]"]
+reason = "the top has the ports of eight slices and NUM_SLICES is 6: outputs of absent slices are held low"
+
+[[allow]]
+what = "unread_input"
+names = ["wk6_valid", "wk6_data", "wk6_slot", "pt6_valid", "pt6_data", "pt6_slot", "aps6_ready", "wk7_valid", "wk7_data", "wk7_slot", "pt7_valid", "pt7_data", "pt7_slot", "aps7_ready"]
+reason = "the top has the ports of eight slices and NUM_SLICES is 6: inputs of absent slices are not read"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -23,13 +23,16 @@ The design is **not signed off**. The RTL, the specification, the testbench,
 the protocol models and the flow are in place. Both levels pass
 `signoff run --only lock,design,bench`, the top's mutant check passes (28 of
 30 and 20 of 20 caught), and `signoff run --early` passes at both levels. The
-slice is routed to GDS; the top is placed. The top's clock tree, routing, GDS,
+slice is routed to GDS and its first full sign-off run passes slack, clocks,
+DRC and LVS but misses IR drop and mutants; the top is placed. The top's clock tree, routing, GDS,
 flat timing and the full sign-off runs of both levels are the next work.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS, slice, routed (flow's parasitics) | 941 ps | WNS +28.8 ps | `p2_slice_route`, 08e9c45 |
-| hold at FF, slice, routed (flow's parasitics) | no violation | WNS +2.3 ps | `p2_slice_route`, 08e9c45 |
+| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +31.1 ps | `p3_slice_signoff`, 08e9c45 |
+| hold at FF, slice, sign-off (extracted) | no violation | slack +2.3 ps | `p3_slice_signoff`, 08e9c45 |
+| slice clock skew and insertion, sign-off | 100 ps, 595 ps | 44.9 ps, 273.7 ps | `p3_slice_signoff`, 08e9c45 |
+| static IR drop, slice share | at most 0.5% | 3.09% (miss) | `p3_slice_signoff`, 08e9c45 |
 | core_clk setup at SS, top, placed (ideal clock) | 941 ps | WNS -22.1 ps | `p1_top_place`, 07bac10 |
 | throughput per slice | at least 100 Gb/s | 103.10 Gb/s | bench `workload`, 2a3c7da |
 | latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, 2a3c7da |
@@ -39,7 +42,7 @@ flat timing and the full sign-off runs of both levels are the next work.
 | cells as placed | about 208,000 | about 261,000 at six slices | `p1_slice_place`, 07bac10 |
 | skew over all core_clk sinks | at most 100 ps | not measured at the top (no tree yet) | |
 | insertion delay | at most 595 ps (714 ps axi_clk) | not measured at the top | |
-| static IR drop | at most 2% per rail | not measured | |
+| static IR drop, total | at most 2% per rail | not measured (top not routed) | |
 | flat timing across the hierarchy | every target above | not run | |
 
 Open items stand in `signoff/pending` and `tb/pending`, one row each. The
