@@ -64,3 +64,14 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0 (drc pass)
      - 46,917
      - 6,414
+   * - :doc:`p1b_top6_place`
+     - 347b6ce
+     - aps_top (6 slices)
+     - placement
+     - -4.2
+     - -8.1
+     - -37.1 (no tree)
+     - not routed
+     - not routed
+     - 14,981
+     - 2,331

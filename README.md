@@ -12,10 +12,9 @@ and the port retiming registers.
 
 ![aps_top after placement](doc/images/aps_top_placed.png)
 
-The top after placement at eight slices (run `p1_top_place`): slices 0 to 3
-along the south edge, 4 to 7 mirrored along the north edge, the keep-out in
-the spine. The current setting is six slices, the count nearest the planned
-208,000 cells (see below), and the top has not been placed at six yet.
+The top after placement at six slices (run `p1b_top6_place`): slices 0 to 3
+along the south edge, 4 and 5 mirrored along the north edge with the last two
+north sites empty, the keep-out in the spine.
 
 ## Status
 
@@ -33,11 +32,11 @@ flat timing and the full sign-off runs of both levels are the next work.
 | hold at FF, slice, sign-off (extracted) | no violation | slack +2.3 ps | `p3_slice_signoff`, 08e9c45 |
 | slice clock skew and insertion, sign-off | 100 ps, 595 ps | 44.9 ps, 273.7 ps | `p3_slice_signoff`, 08e9c45 |
 | static IR drop, slice share | at most 0.5% | 3.09% (miss) | `p3_slice_signoff`, 08e9c45 |
-| core_clk setup at SS, top, placed (ideal clock) | 941 ps | WNS -22.1 ps | `p1_top_place`, 07bac10 |
+| core_clk setup at SS, top, placed at six slices (ideal clock) | 941 ps | WNS -4.2 ps | `p1b_top6_place`, 347b6ce |
 | throughput per slice | at least 100 Gb/s | 103.10 Gb/s | bench `workload`, 2a3c7da |
 | latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, 2a3c7da |
 | hold buffers, slice | at most 10% of cell area | 5.19% | `p2_slice_route`, 08e9c45 |
-| SLVT share of cells | at most 32% | slice 6.7% (routed), top 3.0% (placed) | `p2_slice_route`, `p1_top_place` |
+| SLVT share of cells | at most 32% | slice 6.7% (routed), top 13.9% (placed) | `p2_slice_route`, `p1b_top6_place` |
 | slice utilization | 53% | 52.8% at global route, taps included | `p2_slice_route`, 08e9c45 |
 | cells as placed | about 208,000 | about 261,000 at six slices | `p1_slice_place`, 07bac10 |
 | skew over all core_clk sinks | at most 100 ps | not measured at the top (no tree yet) | |
