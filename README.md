@@ -38,7 +38,7 @@ flat timing and the full sign-off runs of both levels are the next work.
 | hold buffers, slice | at most 10% of cell area | 5.19% | `p2_slice_route`, 08e9c45 |
 | SLVT share of cells | at most 32% | slice 6.7% (routed), top 13.9% (placed) | `p2_slice_route`, `p1b_top6_place` |
 | slice utilization | 53% | 52.8% at global route, taps included | `p2_slice_route`, 08e9c45 |
-| cells as placed | about 208,000 | about 261,000 at six slices | `p1_slice_place`, 07bac10 |
+| cells as placed | about 208,000 | 257,627 at six slices (6 x 40,441 + 14,981) | `p1_slice_place`, `p1b_top6_place` |
 | skew over all core_clk sinks | at most 100 ps | not measured at the top (no tree yet) | |
 | insertion delay | at most 595 ps (714 ps axi_clk) | not measured at the top | |
 | static IR drop, total | at most 2% per rail | not measured (top not routed) | |
@@ -53,8 +53,8 @@ routed slice:
 
 The slice synthesized to 42,104 cells and placed at 40,441, against the
 plan's estimate of 24,000. `NUM_SLICES` is the value in 6 to 8 whose placed
-total comes nearest 208,000, which is 6 (about 261,000 cells). The count is
-still 25% over the plan's figure. Nothing was padded or removed to approach
+total comes nearest 208,000, which is 6 (257,627 cells as placed). The count is
+still 24% over the plan's figure. Nothing was padded or removed to approach
 it. At six slices the engine carries 600 Gb/s, and the top keeps four slice
 columns with the last two north sites empty.
 
