@@ -44,7 +44,7 @@ flat timing and the full sign-off runs of both levels are the next work.
 | static IR drop, total | at most 2% per rail | not measured (top not routed) | |
 | flat timing across the hierarchy | every target above | not run | |
 
-Open items stand in `signoff/pending` and `tb/pending`, one row each. The
+Open items stand in `signoff/pending`, one row each. The
 routed slice:
 
 ![aps_slice routed](doc/images/aps_slice_routed.png)
