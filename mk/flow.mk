@@ -18,8 +18,9 @@ TOP_RESULTS = build/aps_top/results/asap7/aps_top/base
 # STAGE KEYS
 # A stage runs again when the content of its inputs changes. Each key file
 # holds a hash of those inputs and is rewritten only when the hash differs, so
-# make never compares the dates of files that the flow itself writes.
-content_hash = $(firstword $(shell cat $(sort $(1)) /dev/null | sha256sum))
+# make never compares the dates of files that the flow itself writes. Lines
+# that hold only a comment are left out of the hash.
+content_hash = $(firstword $(shell cat $(sort $(1)) /dev/null | sed '/^[[:space:]]*\#/d' | sha256sum))
 define stage_key
 $(shell mkdir -p $(dir $(1)) && (echo '$(2)' | cmp -s - $(1) || echo '$(2)' > $(1)))
 endef

@@ -124,9 +124,9 @@ if {[llength $engine]} {
 block_channels 12.0
 
 # PINS
-# Supply straps on M5 (5.4 um pitch from 0.3 um, a 0.312 um pair) keep their
+# Supply straps on M5 (2.7 um pitch from 0.3 um, a 0.312 um pair) keep their
 # tracks free of pins.
-set straps [strap_intervals 0.3 5.4 0.312 0 $width]
+set straps [strap_intervals 0.3 2.7 0.312 0 $width]
 set half [expr {$width / 2}]
 set sideband_edge [expr {[[[ord::get_db] findMaster fakeram7_256x32] getWidth] / double($scale) + 2.0}]
 set middle 40.0
