@@ -63,6 +63,9 @@ module aps_retime (
   logic        push;
 
   // SLICE RESET
+  // Every slice has a reset register of its own beside it. Without keep,
+  // synthesis merges the copies into one register that drives the whole die.
+  (* keep *)
   always_ff @(posedge clk)
     slice_rst_n <= rst_n;
 
