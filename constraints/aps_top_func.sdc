@@ -17,13 +17,23 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
-set axi_clock_pin [get_pins -of_objects [get_nets -hierarchical *axi_clk] -filter "direction == output"]
+# axi_clk is defined on the output of the aps_clk_div mux, the one net that
+# clocks the AXI4-Lite side. The net is named exactly, because the clock tree
+# adds nets whose names end in axi_clk.
+set axi_clock_pin [get_pins -of_objects [get_nets axi_clk] -filter "direction == output"]
 if {[llength $axi_clock_pin] != 1} {
   error "axi_clk: expected one driver of the aps_clk_div output, found [llength $axi_clock_pin]"
 }
-# axi_clk is defined on the output of the aps_clk_div mux, the one net that
-# clocks the AXI4-Lite side.
 create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 $axi_clock_pin
+
+# The flow loads the slow and fast corners in one session, and there axi_clk
+# takes the slow corner's latency up to its divider at the fast corner too.
+# Its hold repair then pads core_clk to axi_clk paths for a miss of several
+# hundred ps that does not exist. The flow leaves their hold to sign-off,
+# which times one corner at a time.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+}
 
 source constraints/electrical.sdc
 

@@ -1,17 +1,17 @@
 .PHONY: synth-slice floorplan-slice gpl-slice place-slice clock-slice grt-slice route-slice final-slice
 .PHONY: abstract-slice
-.PHONY: synth-top floorplan-top place-top
+.PHONY: synth-top floorplan-top place-top clock-top grt-top route-top final-top
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top test-check-floorplan
 
 # ORFS
-# Every run uses 8 threads, so that results repeat. DONT_USE_CELLS goes on the
-# command line because the platform overwrites it: DFFHQx4 has no scan twin.
+# The slice runs on 8 threads and the top on 4, so that results repeat. The
+# two can run side by side. DONT_USE_CELLS goes on the command line because
+# the platform overwrites it: DFFHQx4 has no scan twin.
 FLOW_HOME ?= /opt/orfs/flow
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
-  DONT_USE_CELLS="$(DONT_USE)"
-SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/aps_slice/config.mk WORK_HOME=$(CURDIR)/build/aps_slice
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/aps_top/config.mk WORK_HOME=$(CURDIR)/build/aps_top
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS="$(DONT_USE)"
+SLICE_FLOW = $(ORFS) NUM_CORES=8 DESIGN_CONFIG=$(CURDIR)/flow/aps_slice/config.mk WORK_HOME=$(CURDIR)/build/aps_slice
+TOP_FLOW = $(ORFS) NUM_CORES=4 DESIGN_CONFIG=$(CURDIR)/flow/aps_top/config.mk WORK_HOME=$(CURDIR)/build/aps_top
 SLICE_RESULTS = build/aps_slice/results/asap7/aps_slice/base
 TOP_RESULTS = build/aps_top/results/asap7/aps_top/base
 
@@ -34,6 +34,8 @@ PLACE_SCRIPTS = flow/common/stitch.tcl flow/common/place_repair.tcl
 
 SLICE_CLOCK_SCRIPTS = flow/aps_slice/layout.mk flow/aps_slice/clock_prepare.tcl flow/aps_slice/clock.tcl
 SLICE_ROUTE_SCRIPTS = flow/aps_slice/route.tcl
+TOP_CLOCK_SCRIPTS = flow/aps_top/layout.mk $(wildcard flow/aps_top/clock*.tcl)
+TOP_ROUTE_SCRIPTS = flow/aps_top/route.tcl flow/aps_top/final.tcl
 
 SLICE_STAMPS = build/aps_slice/stamps
 $(call stage_key,$(SLICE_STAMPS)/synth.key,$(call content_hash,$(SLICE_SOURCES) $(SYNTH_SCRIPTS) $(wildcard constraints/aps_slice*.sdc) flow/aps_slice/config.mk) $(DONT_USE) $(sort $(SLICE_SOURCES)))
@@ -46,6 +48,8 @@ TOP_STAMPS = build/aps_top/stamps
 $(call stage_key,$(TOP_STAMPS)/synth.key,$(call content_hash,$(TOP_SOURCES) $(SYNTH_SCRIPTS) $(wildcard constraints/aps_top*.sdc) flow/aps_top/config.mk) $(DONT_USE) $(sort $(TOP_SOURCES)))
 $(call stage_key,$(TOP_STAMPS)/floorplan.key,$(call content_hash,$(FLOORPLAN_SCRIPTS) flow/aps_top/floorplan.tcl flow/aps_top/pdn.tcl))
 $(call stage_key,$(TOP_STAMPS)/place.key,$(call content_hash,$(PLACE_SCRIPTS)))
+$(call stage_key,$(TOP_STAMPS)/clock.key,$(call content_hash,$(TOP_CLOCK_SCRIPTS)))
+$(call stage_key,$(TOP_STAMPS)/route.key,$(call content_hash,$(TOP_ROUTE_SCRIPTS)))
 
 # SLICE
 synth-slice: $(SLICE_STAMPS)/synth.done
@@ -128,6 +132,10 @@ $(ABSTRACT_DONE): $(SLICE_STAMPS)/$(abstract_after_$(ABSTRACT_STAGE)).done
 synth-top: $(TOP_STAMPS)/synth.done
 floorplan-top: $(TOP_STAMPS)/floorplan.done
 place-top: $(TOP_STAMPS)/place.done
+clock-top: $(TOP_STAMPS)/clock.done
+grt-top: $(TOP_STAMPS)/grt.done
+route-top: $(TOP_STAMPS)/route.done
+final-top: $(TOP_STAMPS)/final.done
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.key $(ABSTRACT_DONE)
 	$(TOP_FLOW) clean_synth
@@ -143,6 +151,30 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.key
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=3_report
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=3_image \
 	  OR_ARGS=-gui IMAGE_STAGE=3_place IMAGE_FILE=$(CURDIR)/build/aps_top/aps_top_placed.png
+	touch $@
+
+$(TOP_STAMPS)/clock.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/clock.key
+	$(TOP_FLOW) clean_cts
+	$(TOP_FLOW) do-4_1_cts do-4_cts
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=4_report REPORT_STAGE=4_cts
+	touch $@
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/clock.done $(TOP_STAMPS)/route.key
+	$(TOP_FLOW) clean_route
+	$(TOP_FLOW) do-5_1_grt
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=5_1_report REPORT_STAGE=5_1_grt
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_FLOW) do-gds
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=6_summary REPORT_STAGE=6_final
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=6_image \
+	  OR_ARGS=-gui IMAGE_STAGE=6_final IMAGE_FILE=$(CURDIR)/build/aps_top/aps_top_routed.png
 	touch $@
 
 # CHECKS
@@ -198,7 +230,7 @@ vt-share-slice: $(SLICE_STAMPS)/final.done
 	VT_ODB=$(SLICE_RESULTS)/6_final.odb openroad -no_init -exit scripts/vt_share.tcl
 
 scan-sim-slice: $(SLICE_STAMPS)/final.done
-	tests/scan/run.sh $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.odb build/aps_slice/scan
+	tests/scan/run.sh aps_slice $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.odb build/aps_slice/scan
 
 # Each check must fail on a bad copy of the clocked slice, and on a database
 # that is not there.
@@ -235,5 +267,43 @@ test-vt-share: $(SLICE_STAMPS)/clock.done
 test-scan-sim: $(SLICE_STAMPS)/final.done
 	mkdir -p build/tests/scan
 	sed -f tests/cases/scan_sim/break_chain.sed $(SLICE_RESULTS)/6_final.v > build/tests/scan/broken_chain.v
-	! tests/scan/run.sh build/tests/scan/broken_chain.v $(SLICE_RESULTS)/6_final.odb build/tests/scan > build/tests/scan_broken.log
+	! tests/scan/run.sh aps_slice build/tests/scan/broken_chain.v $(SLICE_RESULTS)/6_final.odb build/tests/scan \
+	  > build/tests/scan_broken.log
 	grep -q "^SCAN FAIL" build/tests/scan_broken.log
+
+# SUPPLY BUMPS
+# The top's sign-off configuration ends with the bump sites, written from the
+# top's floorplan by scripts/bump_sources.tcl.
+.PHONY: bump-sources
+bump-sources:
+	BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=build/aps_top/bumps.toml \
+	  openroad -no_init -exit scripts/bump_sources.tcl
+	sed -i '/^# SUPPLY BUMPS/,$$d' signoff/aps_top.toml
+	printf '%s\n' '# SUPPLY BUMPS' '# Written by make bump-sources (scripts/bump_sources.tcl) from the top floorplan.' \
+	  >> signoff/aps_top.toml
+	cat build/aps_top/bumps.toml >> signoff/aps_top.toml
+
+# TOP TARGETS
+# Top chains 0 to 7 pass through the slices, so the top's scan simulation
+# reads the slice's netlist and database with its own. The targets take the
+# files as they stand and build nothing. SCAN_TOP_NETLIST and SCAN_TOP_ODB may
+# point at an earlier stage, such as a netlist written from 3_place.odb
+# without its physical-only cells.
+.PHONY: scan-sim-top test-scan-sim-top
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+SCAN_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+SCAN_SLICE_ODB ?= $(SLICE_RESULTS)/6_final.odb
+SCAN_TOP_SLICES = aps_slice $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_ODB)
+
+scan-sim-top:
+	tests/scan/run.sh aps_top $(SCAN_TOP_NETLIST) $(SCAN_TOP_ODB) build/aps_top/scan $(SCAN_TOP_SLICES)
+
+# The broken chain is the top's netlist with the scan input of its first scan
+# flop tied low. The run must fail on wrong bits, not on a missing input.
+test-scan-sim-top:
+	mkdir -p build/tests/scan_top
+	sed -f tests/cases/scan_sim/break_chain.sed $(SCAN_TOP_NETLIST) > build/tests/scan_top/broken_chain.v
+	! tests/scan/run.sh aps_top build/tests/scan_top/broken_chain.v $(SCAN_TOP_ODB) build/tests/scan_top \
+	  $(SCAN_TOP_SLICES) > build/tests/scan_top_broken.log
+	grep -q "^SCAN FAIL: [0-9]* wrong bits" build/tests/scan_top_broken.log

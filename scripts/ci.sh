@@ -37,9 +37,9 @@ step regs-unit make unit-regs
 step xcheck make xcheck
 step xcheck-selftest make xcheck-selftest
 
-# BENCH AND MUTANTS
-step bench-top signoff_verdict signoff run signoff/aps_top.toml --only ${CI_TOP_CHECKS:-lock,design,bench,mutants} --out build/signoff/ci_top
-step bench-slice signoff_verdict signoff run signoff/aps_slice.toml --only ${CI_SLICE_CHECKS:-lock,design,bench} --out build/signoff/ci_slice
+# BENCH, COVERAGE AND MUTANTS
+step bench-top signoff_verdict signoff run signoff/aps_top.toml --only ${CI_TOP_CHECKS:-lock,design,bench,coverage,mutants} --out build/signoff/ci_top
+step bench-slice signoff_verdict signoff run signoff/aps_slice.toml --only ${CI_SLICE_CHECKS:-lock,design,bench,coverage} --out build/signoff/ci_slice
 
 # FLOW THROUGH PLACEMENT OF THE SLICE
 step flow-slice make place-slice abstract-slice ABSTRACT_STAGE=3_place
