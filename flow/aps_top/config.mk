@@ -39,3 +39,7 @@ export MAX_ROUTING_LAYER = M7
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.50
 export SCAN_CHAINS = core_clk 8 1 axi_clk 9 1
+
+# The clock tree, routing and finishing settings are kept apart, so that a
+# change there restarts the flow at the tree and not at synthesis.
+include $(PROJECT_DIR)/flow/aps_top/layout.mk
