@@ -4,6 +4,13 @@ design = "designs/aps_top.json"
 # axi_clk is core_clk divided by two inside the top, with a fixed phase.
 related_clocks = [["core_clk", "axi_clk"]]
 
+# The synthesized netlist is the one before the scan flops are swapped in, so
+# scan stands under [[inserted]] below.
+[files]
+synth = "build/aps_top/results/asap7/aps_top/base/1_2_yosys.v"
+odb = "build/aps_top/results/asap7/aps_top/base/6_final.odb"
+gds = "build/aps_top/results/asap7/aps_top/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/aps_top.sdc"]
