@@ -1,5 +1,5 @@
 # CLOCK WIRES
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(TRUNK_LAYER)
 
 # ORFS sources this file inside a procedure, so the trunk keeps its state in
 # a namespace of its own, where its procedures can reach it.
@@ -8,15 +8,15 @@ variable block
 variable scale
 variable buffer_master
 variable stage_length
-variable keepout_x0
-variable keepout_x1
-variable taps
-
+variable keepout
+variable die_width
+variable chains {}
 
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set stage_length 140.0
+set buffer_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+set stage_length $::env(TRUNK_STAGE)
+set die_width [expr {[[$block getDieArea] xMax] / double($scale)}]
 set clock_port [$block findBTerm core_clk]
 set clock_net [$clock_port getNet]
 
@@ -26,15 +26,18 @@ proc microns {values} {
   return [lmap value $values {expr {$value / double($scale)}}]
 }
 
-# Buffer centred on (x, y) in microns, fed from net input and driving a new
-# net of the given name
+# Buffer centred on (x, y) in microns, fed from net input and driving the
+# net of the given name, which is created unless it exists
 proc trunk_buffer {name input x y net_name} {
   variable block
   variable buffer_master
   variable scale
   set inst [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block $net_name]
-  $net setSigType CLOCK
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+  }
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   set width [$buffer_master getWidth]
@@ -43,6 +46,53 @@ proc trunk_buffer {name input x y net_name} {
   $inst setPlacementStatus PLACED
   return $net
 }
+
+# RETIMING REGISTERS
+# Each slice's port registers are drawn into the strip between the slice and
+# its die edge before the tree is built, where a few of them otherwise stray
+# into the spine. A fence region does not serve here: the placer counts every
+# row gap of the core against a fence (GPL-0304), and the legalizer keeps
+# the placer's repair buffers out of it (DPL-0036). The configuration, alarm,
+# reset and tick registers stay where the placer put them, because their
+# nets are already buffered towards the bridge.
+proc clamp {value low high} {
+  return [expr {min(max($value, $low), $high)}]
+}
+
+set core_box [$block getCoreArea]
+set slice_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {g_slice\\?\[(\d+)} [$inst getName] -> index]} {
+    dict set slice_insts $index $inst
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^g_slice\\?\[(\d+)\\?\]\.g_present\.u_retime\.(\w+)} [$inst getName] -> index signal] ||
+      [regexp {^(cfg_|alm_|slice_cfg_|slice_rst_|slice_tick_)} $signal]} {
+    continue
+  }
+  set slice [dict get $slice_insts $index]
+  set box [$slice getBBox]
+  lassign [microns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] x0 y0 x1 y1
+  if {[$slice getOrient] eq "R0"} {
+    set low_y [expr {[$core_box yMin] / double($scale)}]
+    set high_y $y0
+  } else {
+    set low_y $y1
+    set high_y [expr {[$core_box yMax] / double($scale)}]
+  }
+  lassign [microns [$inst getLocation]] x y
+  set master [$inst getMaster]
+  set new_x [clamp $x $x0 [expr {$x1 - [$master getWidth] / double($scale)}]]
+  set new_y [clamp $y $low_y [expr {$high_y - [$master getHeight] / double($scale)}]]
+  if {abs($new_x - $x) > 0.01 || abs($new_y - $y) > 0.01} {
+    $inst setLocation [expr {round($new_x * $scale)}] [expr {round($new_y * $scale)}]
+    incr moved
+  }
+}
+puts "Moved $moved port registers into their strips"
+detailed_placement
 
 # SLICES AND SPINE
 # Slice i is the aps_slice instance of g_slice[i], in column i mod 4. The
@@ -88,9 +138,11 @@ if {$keepout eq {}} {
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 
 # SINKS
-# Each column's tap takes that column's slice pins; its retiming registers
-# hang on a delayed net of their own. Every other sink of core_clk (the west
-# logic, the divider and the clock mux of axi_clk) goes to the west branch.
+# Each column's retiming registers hang on a net of their own below the
+# column's tap. The divider of axi_clk gets an early branch, so that the
+# axi_clk registers are clocked with the west logic and not one divider and
+# tree later. Every other sink of core_clk (the west logic and the clock mux
+# of axi_clk) goes to the west branch.
 set sinks {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -99,9 +151,14 @@ foreach iterm [$clock_net getITerms] {
   }
   if {[regexp {^g_slice\\?\[(\d+)\\?\]\.g_present\.u_retime} [$inst getName] -> index]} {
     dict lappend sinks [expr {$index % 4}] $iterm
+  } elseif {[regexp {^u_clk_div\.divided} [$inst getName]]} {
+    dict lappend sinks divider $iterm
   } else {
     dict lappend sinks west $iterm
   }
+}
+if {![dict exists $sinks divider]} {
+  error "no axi_clk divider register on [$clock_net getName]"
 }
 
 # TAP POINTS
@@ -185,13 +242,14 @@ proc path_arc {path x} {
 dict for {name tap} $taps {
   lassign [path_arc $path [dict get $tap x]] arc lane
   dict set taps $name arc $arc
+  dict set taps $name lane $lane
   dict set taps $name reach [expr {$arc + abs([dict get $tap y] - $lane)}]
 }
 set reach [tcl::mathfunc::max {*}[lmap tap [dict values $taps] {dict get $tap reach}]]
 set trunk_arc [tcl::mathfunc::max {*}[lmap tap [dict values $taps] {dict get $tap arc}]]
 
 # TRUNK
-# A root buffer beside the pin, then one BUFx12 every stage_length um.
+# A root buffer beside the pin, then one buffer every stage length.
 set trunk_nets {}
 set net [trunk_buffer clk_trunk_buf_0 $clock_net {*}[lindex $path 0] clk_trunk_0]
 lappend trunk_nets $net
@@ -200,65 +258,114 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
   set net [trunk_buffer clk_trunk_buf_$stage $net {*}[path_point $path [expr {$stage * $stage_length}]] clk_trunk_$stage]
   lappend trunk_nets $net
 }
-puts [format "Clock trunk %.1f um in %d stages, taps reach up to %.1f um" $trunk_arc [expr {$stages + 1}] $reach]
+puts [format "Clock trunk %.1f um in %d stages of %s, taps reach up to %.1f um" \
+  $trunk_arc [expr {$stages + 1}] $::env(TRUNK_BUFFER) $reach]
 
-# PADDING
-# A tap short of the farthest reach gets stages that run back and forth
-# beside its branch point, each one trunk stage of wire and one BUFx12, so
-# that it tracks the trunk across corners. The back-and-forth length is
-# tuned below to equal arrivals.
-proc bounce_direction {x length} {
-  variable keepout_x0
-  variable keepout_x1
-  return [expr {$x + $length < $keepout_x0 - 2 || $x > $keepout_x1 ? 1 : -1}]
+# CHAINS
+# Every delay below the trunk is a chain of trunk buffers that runs back and
+# forth beside an anchor point, each leg one length long, so that it tracks
+# the trunk across corners. A chain of no stages is its end buffer alone, one
+# leg from the anchor. The length is tuned to the arrival wanted at the end.
+proc bounce_direction {x y length} {
+  variable keepout
+  variable die_width
+  lassign $keepout x0 y0 x1 y1
+  set east [expr {$x + $length < $die_width - 4 && !($y > $y0 - 4 && $y < $y1 + 4 && $x < $x1 + 2 && $x + $length > $x0 - 2)}]
+  set west [expr {$x - $length > 4 && !($y > $y0 - 4 && $y < $y1 + 4 && $x > $x0 - 2 && $x - $length < $x1 + 2)}]
+  return [expr {$east || !$west ? 1 : -1}]
 }
 
-proc bounce_chain {prefix input count x y length} {
-  set direction [bounce_direction $x $length]
+# Chain of count stages from net input, anchored at (x, y), ending in a buffer
+# that drives net end_name
+proc build_chain {name input count x y length end_name} {
+  variable chains
+  variable block
   set buffers {}
   set net $input
-  for {set index 0} {$index < $count} {incr index} {
+  set direction [bounce_direction $x $y $length]
+  for {set index 0} {$index <= $count} {incr index} {
     set bx [expr {$index % 2 ? $x : $x + $direction * $length}]
-    set net [trunk_buffer ${prefix}_buf_$index $net $bx $y ${prefix}_$index]
-    lappend buffers [[ord::get_db_block] findInst ${prefix}_buf_$index]
+    set out [expr {$index == $count ? $end_name : "${name}_$index"}]
+    set net [trunk_buffer ${name}_buf_$index $net $bx $y $out]
+    lappend buffers [$block findInst ${name}_buf_$index]
   }
-  return [list $net $buffers]
+  dict set chains $name [dict create input $input count $count x $x y $y length $length \
+    buffers $buffers net $net]
+  return $net
 }
 
+# Same chain with another stage count; the end net and its sinks stay
+proc rebuild_chain {name count} {
+  variable chains
+  variable stage_length
+  set chain [dict get $chains $name]
+  foreach buffer [dict get $chain buffers] {
+    set out [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$out ne [dict get $chain net]} {
+      odb::dbNet_destroy $out
+    }
+  }
+  build_chain $name [dict get $chain input] $count [dict get $chain x] [dict get $chain y] \
+    [expr {$count > 0 ? $stage_length : 10.0}] [[dict get $chain net] getName]
+}
+
+# Move the far buffers of a chain to the given length, within 2 um and one
+# and a half stage lengths; on a clamp the chain gains or loses a stage
+proc stretch {name length} {
+  variable chains
+  variable scale
+  variable stage_length
+  set chain [dict get $chains $name]
+  set count [dict get $chain count]
+  set longest [expr {1.5 * $stage_length}]
+  if {$length > $longest} {
+    rebuild_chain $name [expr {$count + 1}]
+    return
+  }
+  if {$length < 2.0 && $count > 0} {
+    rebuild_chain $name [expr {$count - 1}]
+    dict set chains $name length $longest
+    set chain [dict get $chains $name]
+    set length $longest
+  }
+  set length [expr {max(2.0, $length)}]
+  set x [dict get $chain x]
+  set direction [bounce_direction $x [dict get $chain y] $length]
+  set index 0
+  foreach buffer [dict get $chain buffers] {
+    if {$index % 2 == 0} {
+      set width [[$buffer getMaster] getWidth]
+      $buffer setLocation [expr {round(($x + $direction * $length) * $scale - $width / 2)}] [lindex [$buffer getLocation] 1]
+    }
+    incr index
+  }
+  dict set chains $name length $length
+}
+
+# PADDING
+# A tap short of the farthest reach gets a chain from its branch point on the
+# trunk, so that every tap is reached with the farthest one.
 dict for {name tap} $taps {
-  set arc [dict get $tap arc]
-  set stage [expr {min(int($arc / $stage_length), [llength $trunk_nets] - 1)}]
+  set stage [expr {min(int([dict get $tap arc] / $stage_length), [llength $trunk_nets] - 1)}]
   set feed [lindex $trunk_nets $stage]
   set count [expr {round(($reach - [dict get $tap reach]) / $stage_length)}]
-  lassign [path_arc $path [dict get $tap x]] arc lane
-  set lane [expr {$lane + ($name eq "west" ? 4 : 2)}]
-  lassign [bounce_chain clk_pad_$name $feed $count [dict get $tap x] $lane $stage_length] net buffers
-  dict set taps $name pad_buffers $buffers
-  dict set taps $name pad_length $stage_length
-  set tap_net [trunk_buffer clk_tap_buf_$name $net [dict get $tap x] [dict get $tap y] clk_tap_$name]
-  dict set taps $name net $tap_net
-}
-
-# SLICE PINS
-dict for {column slices} $columns {
-  foreach slice $slices {
-    set iterm [dict get $slice iterm]
-    $iterm disconnect
-    $iterm connect [dict get $taps $column net]
+  set lane [expr {[dict get $tap lane] + ($name eq "west" ? 4 : 2)}]
+  if {$count > 0} {
+    set feed [build_chain clk_pad_$name $feed [expr {$count - 1}] [dict get $tap x] $lane $stage_length clk_pad_$name]
   }
+  dict set taps $name net [trunk_buffer clk_tap_buf_$name $feed [dict get $tap x] [dict get $tap y] clk_tap_$name]
 }
 
 # LOCAL BALANCE
 # The slice clocks its port registers one slice latency after its pin, the
 # mean of the view's earliest and latest clock paths at the slow corner. The
-# tree built below a column's registers (or the west logic) has a depth of
-# its own, from the root buffer's input to the registers, given per tap in
-# TRUNK_TREE_DELAYS (ps at the slow corner, as measured on the last tree) or
-# else TRUNK_TREE_DELAY. Whichever side is
-# earlier, the slice pins or the registers' root, is held back by stages like
-# the padding, so that both reach their registers together. The last buffer
-# of each side stands one back-and-forth length from the tap, so that a side
-# without stages can still be tuned by its wire.
+# tree built below a column's registers, the west logic or the divider has a
+# depth of its own, given per branch in TRUNK_TREE_DELAYS (ps at the slow
+# corner from the root buffer's input, as measured on the last tree). For the
+# divider it runs to the axi_clk registers. Each column's slice pins and
+# registers get a chain each from the tap, and the later side is trimmed or
+# the earlier one stretched until both reach their registers together.
 set view [open [lindex $::env(MACRO_SLOW_LIBS) 0]]
 set text [read $view]
 close $view
@@ -269,193 +376,172 @@ if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.
 set slice_latency [expr {($latency_min + $latency_max) / 2}]
 puts [format "Slice latency %.1f ps (%.1f to %.1f) at the slow corner" $slice_latency $latency_min $latency_max]
 
-set tree_delays {}
-if {[info exists ::env(TRUNK_TREE_DELAYS)]} {
-  set tree_delays $::env(TRUNK_TREE_DELAYS)
+variable tree_delays $::env(TRUNK_TREE_DELAYS)
+proc tree_delay {name} {
+  variable tree_delays
+  return [expr {[dict exists $tree_delays $name] ? [dict get $tree_delays $name] : $::env(TRUNK_TREE_DELAY)}]
 }
-set stage_delay 40.0
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+proc end_arrival {name} {
+  variable chains
+  return [arrival [[[lindex [dict get $chains $name buffers] end] findITerm A] getName]]
+}
+set stage_delay [expr {[arrival clk_trunk_buf_2/A] - [arrival clk_trunk_buf_1/A]}]
+puts [format "Trunk stage %.1f ps at the slow corner" $stage_delay]
+
 dict for {name tap} $taps {
   if {$name eq "west"} {
     continue
   }
-  set tree [expr {[dict exists $tree_delays $name] ? [dict get $tree_delays $name] : $::env(TRUNK_TREE_DELAY)}]
-  set offset [expr {$slice_latency - $tree}]
-  dict set taps $name offset $offset
+  set offset [expr {$slice_latency - [tree_delay $name]}]
+  set x [dict get $tap x]
+  set y [dict get $tap y]
   set register_count [expr {max(0, int($offset / $stage_delay))}]
   set slice_count [expr {max(0, int(-$offset / $stage_delay))}]
-  set x [dict get $tap x]
-  set y [expr {[dict get $tap y] + 1.5}]
-  lassign [bounce_chain clk_delay_$name [dict get $tap net] $register_count $x $y $stage_length] net buffers
-  set root_name [expr {$name eq "west" ? "clk_west" : "clk_retime_$name"}]
-  set root_x [expr {$register_count % 2 ? $x : $x + [bounce_direction $x $stage_length] * $stage_length}]
-  dict set taps $name root [trunk_buffer clk_root_buf_$name $net $root_x $y $root_name]
-  lappend buffers [$block findInst clk_root_buf_$name]
-  dict set taps $name register_buffers $buffers
-  dict set taps $name register_length $stage_length
+  set root [build_chain clk_delay_$name [dict get $tap net] $register_count $x [expr {$y + 1.5}] \
+    [expr {$register_count > 0 ? $stage_length : 10.0}] clk_retime_$name]
   foreach iterm [dict get $sinks $name] {
     $iterm disconnect
-    $iterm connect [dict get $taps $name root]
+    $iterm connect $root
   }
-  set y [expr {[dict get $tap y] - 1.5}]
-  lassign [bounce_chain clk_hold_$name [dict get $tap net] $slice_count $x $y $stage_length] net buffers
-  set slice_x [expr {$slice_count % 2 ? $x : $x + [bounce_direction $x $stage_length] * $stage_length}]
-  dict set taps $name slice_net [trunk_buffer clk_slice_buf_$name $net $slice_x $y clk_slice_$name]
-  lappend buffers [$block findInst clk_slice_buf_$name]
-  dict set taps $name slice_buffers $buffers
-  dict set taps $name slice_length $stage_length
+  set slice_net [build_chain clk_slice_$name [dict get $tap net] $slice_count $x [expr {$y - 1.5}] \
+    [expr {$slice_count > 0 ? $stage_length : 2.0}] clk_slice_$name]
   foreach slice [dict get $columns $name] {
     set iterm [dict get $slice iterm]
     $iterm disconnect
-    $iterm connect [dict get $taps $name slice_net]
+    $iterm connect $slice_net
   }
+}
+
+# The west logic has no slice pin of its own: it is clocked with the mean of
+# the slice port registers.
+set tap [dict get $taps west]
+set count [expr {max(0, int(($slice_latency - [tree_delay west]) / $stage_delay))}]
+set root [build_chain clk_delay_west [dict get $tap net] $count [dict get $tap x] [expr {[dict get $tap y] + 1.5}] \
+  [expr {$count > 0 ? $stage_length : 10.0}] clk_west]
+foreach iterm [dict get $sinks west] {
+  $iterm disconnect
+  $iterm connect $root
+}
+
+# The divider branches off the trunk at the pin, ahead of the west logic by
+# its tree to the axi_clk registers.
+set needed [expr {[arrival clk_tap_buf_west/Y] + $slice_latency - [tree_delay axi] - [arrival clk_trunk_buf_1/A]}]
+set count [expr {max(0, int($needed / $stage_delay) - 1)}]
+set net [build_chain clk_divider [lindex $trunk_nets 0] $count [dict get $tap x] [expr {[dict get $tap y] - 1.5}] \
+  [expr {$count > 0 ? $stage_length : 10.0}] clk_divider]
+foreach iterm [dict get $sinks divider] {
+  $iterm disconnect
+  $iterm connect $net
 }
 
 # TUNING
-# Back-and-forth lengths are tuned at the slow corner: first the padding, so
-# that every tap is reached when the farthest unpadded one is, then the local
-# balance. The west logic is balanced against the mean of the slice pins.
-set_propagated_clock [all_clocks]
-proc arrival {net} {
-  return [get_property [get_pins [[$net getFirstOutput] getName]] arrival_max_rise]
-}
-
-# Until the tree is built a registers' root drives thousands of pins, so its
-# input stands for it; a slice net is read at a slice pin.
-proc root_arrival {net} {
-  set input [[[$net getFirstOutput] getInst] findITerm A]
-  return [get_property [get_pins [$input getName]] arrival_max_rise]
-}
-proc pin_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+# Rounds at the slow corner. Each round moves every chain by its error over
+# its gain, in ps per um of leg, learnt from the chain's last move.
+variable gains {}
+variable last {}
+proc tune {name error} {
+  variable chains
+  variable gains
+  variable last
+  set chain [dict get $chains $name]
+  set legs [expr {[dict get $chain count] + 1}]
+  set gain [expr {0.3 * $legs}]
+  if {[dict exists $gains $name] && [lindex [dict get $gains $name] 1] == [dict get $chain count]} {
+    set gain [lindex [dict get $gains $name] 0]
+  }
+  set length [dict get $chain length]
+  if {[dict exists $last $name]} {
+    lassign [dict get $last $name] last_length last_error last_count
+    if {$last_count == [dict get $chain count] && abs($length - $last_length) > 0.5} {
+      set gain [expr {max(0.05, min(3.0, ($last_error - $error) / ($length - $last_length)))}]
+      dict set gains $name [list $gain [dict get $chain count]]
     }
   }
+  dict set last $name [list $length $error [dict get $chain count]]
+  stretch $name [expr {$length + $error / $gain}]
 }
 
-# Move the far buffers of a back-and-forth chain anchored at x0 to the given length, and
-# return the length kept after clamping
-proc stretch {buffers x0 length} {
-  variable scale
-  variable stage_length
-  set length [expr {min(2.5 * $stage_length, max(4.0, $length))}]
-  set width [[[lindex $buffers 0] getMaster] getWidth]
-  set direction [bounce_direction $x0 $length]
-  set index 0
-  foreach buffer $buffers {
-    if {$index % 2 == 0} {
-      $buffer setLocation [expr {round(($x0 + $direction * $length) * $scale - $width / 2)}] [lindex [$buffer getLocation] 1]
-    }
-    incr index
-  }
-  return $length
+proc tap_arrival {name} {
+  return [arrival clk_tap_buf_$name/Y]
+}
+proc slice_arrival {name} {
+  variable columns
+  return [arrival [[dict get [lindex [dict get $columns $name] 0] iterm] getName]]
 }
 
-# One round of tuning: each item is a tap, the kind of chain and the target
-# arrival at the chain's end. Each um of back-and-forth adds wire to every
-# stage of the chain, at about 0.35 ps a um and stage. A chain that
-# cannot reach its target stops at the clamp and is reported.
-proc tune_round {items} {
-  variable taps
+for {set round 0} {$round < 16} {incr round} {
   set worst 0.0
-  foreach {name kind net target} $items {
-    set now [expr {$kind eq "register" ? [root_arrival $net] : $kind eq "slice" ? [pin_arrival $net] : [arrival $net]}]
-    set error [expr {$target - $now}]
-    set buffers [dict get $taps $name ${kind}_buffers]
-    if {[llength $buffers] == 0} {
-      continue
-    }
-    set worst [expr {max($worst, abs($error))}]
-    set stages [expr {$kind eq "pad" ? [llength $buffers] + 1 : [llength $buffers]}]
-    set length [expr {[dict get $taps $name ${kind}_length] + $error / (0.35 * $stages)}]
-    dict set taps $name ${kind}_length [stretch $buffers [dict get $taps $name x] $length]
-  }
-  return $worst
-}
 
-estimate_parasitics -placement
-for {set round 0} {$round < 8} {incr round} {
   set target 0.0
   dict for {name tap} $taps {
-    if {[llength [dict get $tap pad_buffers]] == 0} {
-      set target [expr {max($target, [arrival [dict get $tap net]])}]
+    if {![dict exists $chains clk_pad_$name]} {
+      set target [expr {max($target, [tap_arrival $name])}]
     }
   }
-  set items {}
   dict for {name tap} $taps {
-    lappend items $name pad [dict get $tap net] $target
+    if {[dict exists $chains clk_pad_$name]} {
+      set error [expr {$target - [tap_arrival $name]}]
+      set worst [expr {max($worst, abs($error))}]
+      tune clk_pad_$name $error
+    }
   }
-  set worst [tune_round $items]
+
+  set slice_sum 0.0
+  dict for {name slices} $columns {
+    set slice [slice_arrival $name]
+    set slice_sum [expr {$slice_sum + $slice}]
+    set error [expr {[end_arrival clk_delay_$name] + [tree_delay $name] - $slice - $slice_latency}]
+    set worst [expr {max($worst, abs($error))}]
+    set register_chain [dict get $chains clk_delay_$name]
+    set slice_chain [dict get $chains clk_slice_$name]
+    if {$error > 0 && ([dict get $register_chain length] > 2.0 || [dict get $register_chain count] > 0)} {
+      tune clk_delay_$name [expr {-$error}]
+    } elseif {$error > 0} {
+      tune clk_slice_$name $error
+    } elseif {[dict get $slice_chain length] > 2.0 || [dict get $slice_chain count] > 0} {
+      tune clk_slice_$name $error
+    } else {
+      tune clk_delay_$name [expr {-$error}]
+    }
+  }
+  set slice_mean [expr {$slice_sum / [dict size $columns]}]
+
+  set west_target [expr {$slice_mean + $slice_latency}]
+  set error [expr {$west_target - [end_arrival clk_delay_west] - [tree_delay west]}]
+  set worst [expr {max($worst, abs($error))}]
+  tune clk_delay_west $error
+
+  set error [expr {$west_target - [end_arrival clk_divider] - [tree_delay axi]}]
+  set worst [expr {max($worst, abs($error))}]
+  tune clk_divider $error
+
   estimate_parasitics -placement
-  puts [format "Padding round %d: worst error %.1f ps" $round $worst]
+  puts [format "Balance round %d: worst error %.1f ps" $round $worst]
   if {$worst < 1.0} {
     break
   }
 }
-
-# Rounds of local balance, the west logic against the mean of the slice pins
-proc balance {} {
-  variable taps
-  variable columns
-  for {set round 0} {$round < 8} {incr round} {
-    set items {}
-    set slice_sum 0.0
-    dict for {name tap} $taps {
-      if {$name eq "west"} {
-        continue
-      }
-      set slice_arrival [pin_arrival [dict get $tap slice_net]]
-      set slice_sum [expr {$slice_sum + $slice_arrival}]
-      set root_arrival [root_arrival [dict get $tap root]]
-      if {[dict get $tap offset] >= 0} {
-        lappend items $name register [dict get $tap root] [expr {$slice_arrival + [dict get $tap offset]}]
-      } else {
-        lappend items $name slice [dict get $tap slice_net] [expr {$root_arrival - [dict get $tap offset]}]
-      }
-    }
-    set slice_mean [expr {$slice_sum / [dict size $columns]}]
-    if {[dict exists $taps west root]} {
-      lappend items west register [dict get $taps west root] [expr {$slice_mean + [dict get $taps west offset]}]
-    }
-    set worst [tune_round $items]
-    estimate_parasitics -placement
-    puts [format "Balance round %d: worst error %.1f ps" $round $worst]
-    if {$worst < 1.0} {
-      break
-    }
-  }
-  return $slice_mean
+if {$worst >= 1.0} {
+  puts [format "Warning: clock trunk balance stopped %.1f ps off" $worst]
 }
-set slice_mean [balance]
-
-# The west logic has no slice pin of its own, so its delay is sized from the
-# balanced slice pins, in stages as long as the trunk's.
-set stage_delay [expr {[arrival [$block findNet clk_trunk_2]] - [arrival [$block findNet clk_trunk_1]]}]
-set tree [expr {[dict exists $tree_delays west] ? [dict get $tree_delays west] : $::env(TRUNK_TREE_DELAY)}]
-set offset [expr {$slice_latency - $tree}]
-set tap [dict get $taps west]
-set needed [expr {$slice_mean + $offset - [arrival [dict get $tap net]]}]
-set count [expr {max(0, int($needed / $stage_delay) - 1)}]
-set x [dict get $tap x]
-set y [expr {[dict get $tap y] + 1.5}]
-lassign [bounce_chain clk_delay_west [dict get $tap net] $count $x $y $stage_length] net buffers
-set root_x [expr {$count % 2 ? $x : $x + [bounce_direction $x $stage_length] * $stage_length}]
-dict set taps west root [trunk_buffer clk_root_buf_west $net $root_x $y clk_west]
-lappend buffers [$block findInst clk_root_buf_west]
-dict set taps west register_buffers $buffers
-dict set taps west register_length $stage_length
-dict set taps west offset $offset
-foreach iterm [dict get $sinks west] {
-  $iterm disconnect
-  $iterm connect [dict get $taps west root]
-}
-estimate_parasitics -placement
-balance
 
 dict for {name tap} $taps {
-  set slice [expr {$name eq "west" ? "" : [format ", slice pins %.1f ps" [pin_arrival [dict get $tap slice_net]]]}]
-  puts [format "Clock tap %-4s at %6.1f %6.1f: tap %.1f ps%s, registers' root input %.1f ps" \
-    $name [dict get $tap x] [dict get $tap y] [arrival [dict get $tap net]] $slice [root_arrival [dict get $tap root]]]
+  set line [format "Clock tap %-4s at %6.1f %6.1f: tap %.1f ps" $name [dict get $tap x] [dict get $tap y] [tap_arrival $name]]
+  if {$name ne "west"} {
+    append line [format ", slice pins %.1f ps" [slice_arrival $name]]
+  }
+  append line [format ", registers' root input %.1f ps" [end_arrival clk_delay_$name]]
+  puts $line
+}
+puts [format "Divider branch: clock pin %.1f ps" [end_arrival clk_divider]]
+dict for {name chain} $chains {
+  puts [format "Clock chain %-16s %d stages, legs of %.1f um" $name [dict get $chain count] [dict get $chain length]]
 }
 unset_propagated_clock [all_clocks]
 
