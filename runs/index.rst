@@ -75,3 +75,14 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - not routed
      - 14,981
      - 2,331
+   * - :doc:`p4_slice_grid`
+     - 7343469
+     - aps_slice
+     - sign-off (extracted)
+     - +31.2
+     - 0
+     - +9.4
+     - 0
+     - 0 (drc pass)
+     - 50,696
+     - 6,692
