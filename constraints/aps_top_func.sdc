@@ -35,6 +35,16 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
 }
 
+# With scan_en at 0, as in functional operation, no scan flop takes its SI
+# input, so shift paths need setup only within the 10 ns shift cycle, which
+# the shift mode checks. The flow drops their setup check at the functional
+# period, because scan_en is left free there, and keeps their hold.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set scan_data_pins [get_pins -hierarchical */SI]
+  set slice_scan_pins [get_pins -hierarchical */scan_in*]
+  set_false_path -setup -to [concat $scan_data_pins $slice_scan_pins [get_ports scan_out*]]
+}
+
 source constraints/electrical.sdc
 
 # PORT BUDGETS
