@@ -305,6 +305,20 @@ package aps_model_pkg;
     return state.far_seen && (state.far_abdr[2] != cfg.one_to_one || state.far_abdr[1] != cfg.bidirectional);
   endfunction
 
+  // Far-end request as it ranks against the local one
+  function automatic logic [3:0] far_rank(logic [3:0] request);
+    case (request)
+      REQ_LO, REQ_SFP, REQ_FS, REQ_SF, REQ_SD, REQ_MS, REQ_WTR, REQ_EXER, REQ_DNR: return request;
+      default: return REQ_NR;
+    endcase
+  endfunction
+
+  // Far-end DNR, or EXER with signal 1, that a bidirectional non-revertive group takes over
+  function automatic bit far_dnr_taken(group_cfg_t cfg, group_state_t state);
+    return cfg.bidirectional && !cfg.revertive && state.far_seen
+        && (state.far_request == REQ_DNR || (state.far_request == REQ_EXER && state.far_requested == 8'd1));
+  endfunction
+
   // Recomputes a group after any change of its inputs. The previous local
   // request decides whether a cleared SF or SD starts WTR or DNR.
   function automatic group_state_t group_update(group_cfg_t cfg, group_state_t state);
@@ -322,10 +336,12 @@ package aps_model_pkg;
       else
         state.do_not_revert = 1;
     end
-    if (base > REQ_WTR)
+    if (far_dnr_taken(cfg, state))
+      state.do_not_revert = 1;
+    if (base > REQ_WTR) begin
       state.wtr_running = 0;
-    if (base == REQ_LO || base == REQ_SFP)
       state.do_not_revert = 0;
+    end
 
     state.local_request = base;
     if (state.wtr_running && state.local_request < REQ_WTR)
@@ -333,9 +349,16 @@ package aps_model_pkg;
     else if (state.do_not_revert && state.local_request < REQ_DNR)
       state.local_request = REQ_DNR;
 
-    // local against far end
-    state.far_wins = cfg.bidirectional && state.far_seen && state.far_request > state.local_request;
+    // local against far end, where a far EXER beats only NR
+    state.far_wins = cfg.bidirectional && state.far_seen && far_rank(state.far_request) > state.local_request
+                     && !(state.far_request == REQ_EXER && state.local_request != REQ_NR);
     winner = state.far_wins ? state.far_request : state.local_request;
+
+    // a far request above WTR that wins ends WTR and DNR
+    if (state.far_wins && far_rank(state.far_request) > REQ_WTR) begin
+      state.wtr_running = 0;
+      state.do_not_revert = 0;
+    end
 
     // selector
     selector = state.selector;

@@ -408,6 +408,7 @@ module aps_tb;
   logic [7:0]  inject_bip     [NS][2][NUM_SLOTS];
   bit          inject_drop    [NS][2][NUM_SLOTS];
   bit          inject_lane    [NS][2][NUM_SLOTS];
+  bit          sparse_sync    [NS][2];        // second header invalid in 7 of every 16 pairs of each slot
   int          lag            [NS][2][NUM_SLOTS];
   int          inject_tag     [NS][2];        // pairs still to send with a wrong slot tag
   int          lane_count     [NS][2];        // OAM blocks sent in the second position
@@ -435,6 +436,7 @@ module aps_tb;
   int           sent_index [NS][2][RING];
 
   int          slot_group  [NS][NUM_SLOTS];   // group of an enabled slot, else -1
+  int          disabled_group [NS][NUM_SLOTS];   // group field written for a disabled slot
   bit          group_active [NS][NUM_GROUPS];
 
   function automatic logic [33:0] random_frame(int s, int c);
@@ -555,6 +557,8 @@ module aps_tb;
       b1[1:0] = 2'b11;
       injected = 1;
     end
+    if (sparse_sync[s][c] && k % 16 < 7)
+      b1[1:0] = 2'b00;
 
     // BIP-8
     b0 = bip_feed(s, c, slot, b0, 1'b1);
@@ -1051,6 +1055,7 @@ module aps_tb;
       slot_pairs[s][slot] = 0;
       path_id[s][slot] = 8'(17 + 11 * slot + 5 * s);
       slot_group[s][slot] = -1;
+      disabled_group[s][slot] = 0;
     end
     for (int c = 0; c < 2; c++) begin
       copy_on[s][c] = 0;
@@ -1072,6 +1077,7 @@ module aps_tb;
       bip_until[s][c] = 0;
       effect_armed[s][c] = 0;
       effect_time[s][c] = -1;
+      sparse_sync[s][c] = 0;
       for (int slot = 0; slot < slot_count; slot++) begin
         bip_parity[s][c][slot] = 8'h00;
         aps_sequence[s][c][slot] = 8'h00;
@@ -1579,7 +1585,8 @@ module aps_tb;
 
   // GROUPS
   task automatic set_slot(int s, int slot, int group);
-    write_slice(s, REG_SLOT_CFG + 12'(4 * slot), encode_slot_cfg(group >= 0, group < 0 ? 0 : group, path_id[s][slot]));
+    write_slice(s, REG_SLOT_CFG + 12'(4 * slot),
+                encode_slot_cfg(group >= 0, group < 0 ? disabled_group[s][slot] : group, path_id[s][slot]));
     slot_group[s][slot] = group;
   endtask
 
@@ -1676,6 +1683,32 @@ module aps_tb;
     for (int g = 0; g < group_count; g++)
       if (group_active[s][g])
         check_group(s, g, what);
+  endtask
+
+  // As check_group without the GROUP_CMD read, for cases with no command and
+  // twenty groups to read while the defects hold
+  task automatic check_group_status(int s, int g, string what);
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    read_slice(s, REG_GROUP_STATUS + 12'(4 * g), status);
+    expected = group_status(model_cfg[s][g], model_state[s][g]);
+    expected[8] = exp_holdoff[s][g];
+    expected[9] = exp_align_defect[s][g];
+    mask = STATUS_CHECKED | 32'h0000_0300;
+    if (!model_state[s][g].far_seen)
+      mask[19:16] = 4'h0;
+    if ((status & mask) !== (expected & mask))
+      fail(s, $sformatf("%0s: group %0d status %08h, %08h expected (mask %08h)", what, g, status, expected, mask));
+    if (group_active[s][g])
+      check_message(s, g, what);
+  endtask
+
+  task automatic check_active_status(int s, string what);
+    $display("INFO cycle %0d slice %0d: %0s, every group", cycle, s, what);
+    for (int g = 0; g < group_count; g++)
+      if (group_active[s][g])
+        check_group_status(s, g, what);
   endtask
 
   // Polls STATUS until the alignment mode is reached
@@ -1813,11 +1846,14 @@ module aps_tb;
   //                     that differ, and on every slice each slot in a group of its own, offset on
   //                     either copy
   //   defects           loss of lock, BIP degrade, path ID mismatch, loss of OAM, OAM in the second
-  //                     block, later and earlier copy silent, a slice that starts with one copy
+  //                     block, later and earlier copy silent, a slice that starts with one copy, and
+  //                     with each slot in a group of its own, loss of lock, OAM timeout, OAM in the
+  //                     second block and SD on every slot of each copy
   //   protection        wait-to-restore at 5 and 12 minutes, non-revertive groups, commands and their
   //                     priorities, far-end requests, protocol failure, APS blocks on the working
-  //                     copy, a signal fail shorter than the hold-off, and on every slice a far-end SF
-  //                     against local NR, SD, SF and FS
+  //                     copy, a signal fail shorter than the hold-off, on every slice a far-end SF
+  //                     against local NR, SD, SF and FS, then a far-end DNR taken over, disabled
+  //                     slots beside a group on protect, and WTR values that act as 5 minutes
   //   holdoff           hold-off 0 and 100 ms with the signal failing at phases spread over the
   //                     ms tick
   //   holdoff_maximum   hold-off 9.9 s, 10 s and a larger value, which takes 640,000 cycles and is
@@ -1830,7 +1866,8 @@ module aps_tb;
   //                     then test mode, with accesses on core_clk and each reset acting at the next edge
   //   registers         reset values, read and write, SLVERR cases (absent slices among them), a
   //                     write and a read that meet, alarms, counters and commands
-  //   bip_lock          the same slot at gaps of 0, 1 and 2 cycles, which must keep BIP-8 and lock,
+  //   bip_lock          the same slot at gaps of 0, 1 and 2 cycles, which must keep BIP-8 and lock
+  //                     with invalid headers just under the loss threshold,
   //                     then on both copies of every slice a wrong BIP-8 in the first BAS blocks,
   //                     exact SD windows with thresholds just reached and just missed, and OAM blocks
   //                     in the second block
@@ -2434,7 +2471,153 @@ module aps_tb;
     report_case("one_copy_start", slice_errors[s] == 0);
   endtask
 
-  localparam int DEFECT_CASES = 8;
+  // EVERY SLOT
+  // Each slot is a group of its own, numbered as the slot. A defect hits half
+  // of the slots on working and the others on protect, then the other way.
+  // The halves alternate and swap at slot 10, so that slots or groups whose
+  // numbers differ in bit 0, 3 or 4 fall on different copies.
+  localparam int EACH_LOCK = 0;
+  localparam int EACH_OAM  = 1;
+  localparam int EACH_LANE = 2;
+
+  function automatic int each_copy(int slot, int phase);
+    return (slot + (slot >= 10 ? 1 : 0) + phase) % 2 == 0 ? WORKING : PROTECT;
+  endfunction
+
+  // Far-end APS blocks go on with the second-block injection on protect, so
+  // that APS blocks as well as BAS blocks arrive in the second block there.
+  function automatic void each_inject(int s, int kind, int phase, bit on);
+    int c;
+    for (int slot = 0; slot < slot_count; slot++) begin
+      c = each_copy(slot, phase);
+      case (kind)
+        EACH_LOCK: inject_sync[s][c][slot] = on;
+        EACH_OAM:  inject_drop[s][c][slot] = on;
+        default: begin
+          inject_lane[s][c][slot] = on;
+          if (c == PROTECT) begin
+            far_on[s][PROTECT][slot] = on;
+            far_request[s][slot] = REQ_NR;
+            far_abdr[s][slot] = cfg_abdr(model_cfg[s][slot]);
+            far_requested[s][slot] = 8'd0;
+            far_bridged[s][slot] = 8'd0;
+          end
+        end
+      endcase
+    end
+  endfunction
+
+  function automatic void each_take(int s, int phase, bit on, longint window);
+    bit working_fails;
+    for (int g = 0; g < group_count; g++) begin
+      working_fails = on && each_copy(g, phase) == WORKING;
+      take_defects(s, g, working_fails, on && !working_fails, 0, 0, window);
+    end
+  endfunction
+
+  // Every single register but LANE_ERRORS is read before it, which must not
+  // clear it
+  task automatic check_single_registers(int s, logic [31:0] oam_timeout, logic [31:0] sd_threshold, string what);
+    expect_register(s, slice_address(s, REG_SLICE_ID), 32'hFFFF_FFFF, SLICE_ID_VALUE, {what, ", SLICE_ID"});
+    check_mode(s, MODE_ALIGNED, what);
+    expect_register(s, slice_address(s, REG_SILENCE_LIMIT), 32'hFFFF_FFFF, 32'd64, {what, ", SILENCE_LIMIT"});
+    expect_register(s, slice_address(s, REG_OAM_TIMEOUT), 32'hFFFF_FFFF, oam_timeout, {what, ", OAM_TIMEOUT"});
+    expect_register(s, slice_address(s, REG_SD_WINDOW), 32'hFFFF_FFFF, 32'd10, {what, ", SD_WINDOW"});
+    expect_register(s, slice_address(s, REG_SD_THRESHOLD), 32'hFFFF_FFFF, sd_threshold, {what, ", SD_THRESHOLD"});
+    expect_register(s, slice_address(s, REG_ALIGN_ERRORS), 32'hFFFF_FFFF, 32'd0, {what, ", ALIGN_ERRORS"});
+  endtask
+
+  task automatic defects_each_slot(int s, int kind, string name);
+    string what;
+    string where;
+    longint rise;
+    longint settle;
+    what = kind == EACH_LOCK ? "loss of lock" : kind == EACH_OAM ? "loss of OAM" : "OAM in the second block";
+    rise = kind == EACH_OAM ? 1700 : 900;
+    settle = kind == EACH_LOCK ? 1300 : 900;
+    for (int phase = 0; phase < 2; phase++) begin
+      where = phase == 0 ? "slots 0, 2 .. 8, 11, 13 .. 19 on working" : "slots 1, 3 .. 9, 10, 12 .. 18 on working";
+      lane_count[s][WORKING] = 0;
+      lane_count[s][PROTECT] = 0;
+      each_inject(s, kind, phase, 1);
+      each_take(s, phase, 1, rise - 100);
+      wait_cycles(rise);
+      check_active_status(s, $sformatf("%0s, %0s", what, where));
+      expect_alarm(s, 0, 1, what);
+      each_inject(s, kind, phase, 0);
+      each_take(s, phase, 0, settle);
+      if (kind == EACH_LANE) begin
+        wait_cycles(100);
+        if (lane_count[s][WORKING] == 0 || lane_count[s][PROTECT] == 0)
+          fail(s, "no OAM block was sent in the second position");
+        check_single_registers(s, 32'hFFFF, 32'hFFFF, "before LANE_ERRORS");
+        expect_counter(s, REG_LANE_ERRORS, (32'(lane_count[s][PROTECT]) << 16) | 32'(lane_count[s][WORKING]),
+                       $sformatf("LANE_ERRORS, %0s", where));
+      end
+      wait_cycles(settle);
+      check_active_status(s, $sformatf("%0s cleared, %0s", what, where));
+    end
+    expect_alarm(s, 0, 0, {what, " cleared"});
+    report_case(name, slice_errors[s] == 0);
+  endtask
+
+  // SD_WINDOW 255 keeps the first window from reset open through bring-up,
+  // and a few BIP errors in it must not reach SD_THRESHOLD 16. SD_WINDOW 10
+  // ends that window at the next tick, and 255 again holds its outcome while
+  // twenty groups are read. Then BIP errors on half of the slots of each copy
+  // as above, with SD_THRESHOLD 1, and one error in each BAS block of every
+  // slot against SD_THRESHOLD 4, which no window reaches.
+  task automatic defects_degrade_each(int s);
+    bit working_fails;
+    for (int slot = 0; slot < slot_count; slot++) begin
+      inject_bip[s][WORKING][slot] = 8'h01;
+      inject_bip[s][PROTECT][slot] = 8'h01;
+    end
+    wait_cycles(600);
+    for (int slot = 0; slot < slot_count; slot++) begin
+      inject_bip[s][WORKING][slot] = 8'h00;
+      inject_bip[s][PROTECT][slot] = 8'h00;
+    end
+    wait_cycles(50);
+    write_slice(s, REG_SD_WINDOW, 10);
+    wait_cycles(2 * ms_cycles(1));
+    write_slice(s, REG_SD_WINDOW, 255);
+    wait_cycles(100);
+    check_active_status(s, "BIP errors under SD_THRESHOLD in the first window from reset");
+    expect_alarm(s, 1, 0, "BIP errors in the first window from reset");
+    write_slice(s, REG_SD_THRESHOLD, 1);
+    write_slice(s, REG_SD_WINDOW, 10);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int slot = 0; slot < slot_count; slot++) begin
+        inject_bip[s][each_copy(slot, phase)][slot] = 8'h0F;
+        inject_bip[s][1 - each_copy(slot, phase)][slot] = 8'h00;
+      end
+      for (int g = 0; g < group_count; g++) begin
+        working_fails = each_copy(g, phase) == WORKING;
+        take_defects(s, g, 0, 0, working_fails, !working_fails, 1500);
+      end
+      wait_cycles(1600);
+      check_active_status(s, $sformatf("BIP errors, pattern %0d on working", phase));
+      expect_alarm(s, 1, 1, "BIP errors on every slot");
+    end
+    write_slice(s, REG_SD_THRESHOLD, 4);
+    for (int slot = 0; slot < slot_count; slot++) begin
+      inject_bip[s][WORKING][slot] = 8'h01;
+      inject_bip[s][PROTECT][slot] = 8'h01;
+    end
+    for (int g = 0; g < group_count; g++)
+      take_defects(s, g, 0, 0, 0, 0, 1500);
+    wait_cycles(1700);
+    check_active_status(s, "one BIP error in each BAS block, SD_THRESHOLD 4");
+    expect_alarm(s, 1, 0, "BIP errors under the threshold");
+    for (int slot = 0; slot < slot_count; slot++) begin
+      inject_bip[s][WORKING][slot] = 8'h00;
+      inject_bip[s][PROTECT][slot] = 8'h00;
+    end
+    report_case("sd_every_group", slice_errors[s] == 0);
+  endtask
+
+  localparam int DEFECT_CASES = 12;
 
   function automatic void defects_plan(int s, int k);
     case (k)
@@ -2469,9 +2652,13 @@ module aps_tb;
         plan_block(s, 2, 0, 9, group_of(1, 0, 1, 5, 0));
         plan_block(s, 6, 10, 19, group_of(0, 0, 1, 5, 0));
       end
-      default: begin
+      7: begin
         plan_block(s, 2, 0, 9, group_of(0, 0, 1, 5, 0));
         plan_block(s, 6, 10, 19, group_of(1, 0, 1, 5, 0));
+      end
+      default: begin
+        for (int g = 0; g < group_count; g++)
+          plan_block(s, g, g, g, group_of(0, 0, 1, 5, 0));
       end
     endcase
 
@@ -2493,10 +2680,13 @@ module aps_tb;
     if (k == 1) begin
       write_slice(s, REG_SD_WINDOW, 16);
       write_slice(s, REG_SD_THRESHOLD, 4);
+    end else if (k == 11) begin
+      write_slice(s, REG_SD_WINDOW, 255);
+      write_slice(s, REG_SD_THRESHOLD, 16);
     end else begin
       write_slice(s, REG_SD_THRESHOLD, 32'hFFFF);
     end
-    if (k == 3)
+    if (k == 3 || k == 9)
       write_slice(s, REG_OAM_TIMEOUT, 1000);
   endtask
 
@@ -2509,7 +2699,11 @@ module aps_tb;
       4: defects_second_block(s);
       5: defects_later_silent(s);
       6: defects_earlier_silent(s);
-      default: defects_one_copy(s);
+      7: defects_one_copy(s);
+      8: defects_each_slot(s, EACH_LOCK, "sf_loss_of_lock_every_slot");
+      9: defects_each_slot(s, EACH_OAM, "sf_oam_timeout_every_slot");
+      10: defects_each_slot(s, EACH_LANE, "oam_second_block_every_slot");
+      default: defects_degrade_each(s);
     endcase
   endtask
 
@@ -2522,12 +2716,12 @@ module aps_tb;
         power_on();
       else
         power_on_again();
-      set_ticks(64, 1);
       plan_reset();
       for (int s = 0; s < count; s++)
         defects_plan(s, first + s);
       for (int s = 0; s < count; s++)
         defects_registers(s, first + s);
+      set_ticks(64, 1);
       bring_up(6000);
       wait_cycles(300);
       done = 0;
@@ -2837,9 +3031,142 @@ module aps_tb;
     report_case($sformatf("far_end_signal_fail_%0d", s), slice_errors[s] == 0);
   endtask
 
-  // Cases from FAR_SF_FIRST on run the far-end SF case, one per slice
+  // A far-end DNR, and a far-end EXER with signal 1, make a bidirectional
+  // non-revertive group take DNR itself. Each is checked before the 50 ms
+  // of differing requested signals run out.
+  task automatic protection_dnr_taken_over(int s);
+    logic [3:0] abdr;
+    abdr = cfg_abdr(model_cfg[s][2]);
+    far_end(s, 2, REQ_NR, 8'd0, 8'd0, abdr);
+    far_end_taken(s, 2, SETTLE);
+    wait_cycles(400);
+    check_group(s, 2, "far end no request");
+    far_end(s, 2, REQ_DNR, 8'd1, 8'd1, abdr);
+    far_end_taken(s, 2, 600);
+    wait_cycles(700);
+    check_group(s, 2, "far-end DNR taken over");
+    command(s, 2, CMD_FS);
+    wait_cycles(SETTLE);
+    check_group(s, 2, "forced switch over the DNR taken over");
+    command(s, 2, CMD_CLEAR);
+    wait_cycles(SETTLE);
+    check_group(s, 2, "far-end DNR taken over again");
+    far_end(s, 2, REQ_NR, 8'd0, 8'd0, abdr);
+    far_end_taken(s, 2, 600);
+    wait_cycles(700);
+    check_group(s, 2, "DNR kept after far end no request");
+    command(s, 2, CMD_LO);
+    wait_cycles(SETTLE);
+    check_group(s, 2, "lockout ends DNR");
+    command(s, 2, CMD_CLEAR);
+    wait_cycles(SETTLE);
+    check_group(s, 2, "lockout cleared");
+
+    abdr = cfg_abdr(model_cfg[s][6]);
+    far_end(s, 6, REQ_NR, 8'd0, 8'd0, abdr);
+    far_end_taken(s, 6, SETTLE);
+    wait_cycles(400);
+    check_group(s, 6, "far end no request");
+    far_end(s, 6, REQ_EXER, 8'd1, 8'd1, abdr);
+    far_end_taken(s, 6, 600);
+    wait_cycles(700);
+    check_group(s, 6, "far-end EXER with signal 1 taken over as DNR");
+    far_end(s, 6, REQ_NR, 8'd0, 8'd0, abdr);
+    far_end_taken(s, 6, 600);
+    wait_cycles(700);
+    check_group(s, 6, "DNR kept after far end no request");
+    command(s, 6, CMD_LO);
+    wait_cycles(SETTLE);
+    check_group(s, 6, "lockout ends DNR");
+    command(s, 6, CMD_CLEAR);
+    wait_cycles(SETTLE);
+    check_group(s, 6, "lockout cleared");
+    report_case("dnr_taken_over", slice_errors[s] == 0);
+  endtask
+
+  // Slots 10 to 19 are disabled, and their table entries name group 5, which
+  // holds slots 0 to 9. Their pairs stay on working while group 5 is on
+  // protect, and their defects reach no group.
+  task automatic protection_disabled_slots(int s);
+    command(s, 5, CMD_FS);
+    wait_cycles(SETTLE + 600);
+    check_group(s, 5, "forced switch beside disabled slots");
+    write_slice(s, REG_SD_THRESHOLD, 1);
+    inject_sync[s][WORKING][12] = 1;
+    inject_path[s][WORKING][13] = 1;
+    inject_sync[s][PROTECT][14] = 1;
+    inject_lane[s][PROTECT][15] = 1;
+    inject_bip[s][WORKING][16] = 8'hFF;
+    inject_bip[s][PROTECT][17] = 8'hFF;
+    wait_cycles(2000);
+    check_group(s, 5, "defects on disabled slots");
+    expect_alarm(s, 0, 0, "defects on disabled slots");
+    expect_alarm(s, 1, 0, "defects on disabled slots");
+    inject_sync[s][WORKING][12] = 0;
+    inject_path[s][WORKING][13] = 0;
+    inject_sync[s][PROTECT][14] = 0;
+    inject_lane[s][PROTECT][15] = 0;
+    inject_bip[s][WORKING][16] = 8'h00;
+    inject_bip[s][PROTECT][17] = 8'h00;
+    command(s, 5, CMD_CLEAR);
+    wait_cycles(SETTLE + 600);
+    check_group(s, 5, "forced switch cleared beside disabled slots");
+    report_case("disabled_slots_stay_on_working", slice_errors[s] == 0);
+  endtask
+
+  // Every slot is a group of its own with a WTR value that acts as 5 min.
+  // The messages are read at the expected expiry without a register access,
+  // which would take too long for twenty groups.
+  task automatic protection_wtr_every_group(int s);
+    longint cleared [NUM_GROUPS];
+    longint period;
+    longint first;
+    longint last;
+    for (int g = 0; g < group_count; g++) begin
+      inject_path[s][WORKING][g] = 1;
+      take_defects(s, g, 1, 0, 0, 0, 800);
+    end
+    wait_cycles(1000);
+    check_active_status(s, "signal fail before wait-to-restore");
+    for (int g = 0; g < group_count; g++) begin
+      bas_probe[s][WORKING][g] = -1;
+      inject_path[s][WORKING][g] = 0;
+      take_defects(s, g, 0, 0, 0, 0, 0);
+    end
+    wait_cycles(1000);
+    period = ms_cycles(tick_s_ms(tick_s_value));
+    first = 64'h7FFF_FFFF_FFFF;
+    last = 0;
+    for (int g = 0; g < group_count; g++) begin
+      cleared[g] = bas_probe[s][WORKING][g];
+      if (cleared[g] < 0)
+        fail(s, $sformatf("no BAS block of slot %0d was sent after the path ID mismatch", g));
+      if (cleared[g] < first)
+        first = cleared[g];
+      if (cleared[g] > last)
+        last = cleared[g];
+    end
+    check_active_status(s, "wait-to-restore running");
+    first += wtr_seconds(5) * period;
+    last += wtr_seconds(5) * period;
+    wait_until(first - period - 100);
+    for (int g = 0; g < group_count; g++)
+      check_message(s, g, $sformatf("WTR value %0d, just before five minutes", model_cfg[s][g].wtr_minutes));
+    wait_until(first - period - 40);
+    for (int g = 0; g < group_count; g++) begin
+      model_state[s][g] = group_wtr_expiry(model_cfg[s][g], model_state[s][g]);
+      follow_selector(s, g, last - first + period + 400);
+    end
+    wait_until(last + 300);
+    check_active_groups(s, "wait-to-restore expired at five minutes");
+    report_case("wtr_clamped_every_group", slice_errors[s] == 0);
+  endtask
+
+  // Cases from FAR_SF_FIRST on run the far-end SF case, one per slice, and
+  // three more cases run once after them
   localparam int FAR_SF_FIRST = 7;
-  localparam int PROTECTION_CASES = FAR_SF_FIRST + NS;
+  localparam int LATE_FIRST = FAR_SF_FIRST + NS;
+  localparam int PROTECTION_CASES = LATE_FIRST + 3;
 
   function automatic void protection_plan(int s, int k);
     case (k)
@@ -2875,6 +3202,19 @@ module aps_tb;
         plan_block(s, 2, 0, 9, group_of(0, 0, 0, 5, 1));
         plan_block(s, 6, 10, 19, group_of(0, 0, 1, 5, 0));
       end
+      LATE_FIRST: begin
+        plan_block(s, 2, 0, 9, group_of(0, 1, 0, 5, 0));
+        plan_block(s, 6, 10, 19, group_of(1, 1, 0, 5, 0));
+      end
+      LATE_FIRST + 1: begin
+        plan_block(s, 5, 0, 9, group_of(0, 0, 1, 5, 0));
+        for (int slot = 10; slot < slot_count; slot++)
+          disabled_group[s][slot] = 5;
+      end
+      LATE_FIRST + 2: begin
+        for (int g = 0; g < group_count; g++)
+          plan_block(s, g, g, g, group_of(0, 0, 1, g < 15 ? g % 5 : 13 + (g - 15) % 3, 0));
+      end
       default: begin
         plan_block(s, 2, 0, 9, group_of(s % 2, 1, 1, 5, 0));
         plan_block(s, 6, 10, 19, group_of(0, 0, 1, 5, 0));
@@ -2892,6 +3232,9 @@ module aps_tb;
       4: protection_failure(s);
       5: protection_working_aps(s);
       6: protection_short_fail(s);
+      LATE_FIRST: protection_dnr_taken_over(s);
+      LATE_FIRST + 1: protection_disabled_slots(s);
+      LATE_FIRST + 2: protection_wtr_every_group(s);
       default: protection_far_signal_fail(s);
     endcase
   endtask
@@ -3676,6 +4019,13 @@ module aps_tb;
 
     alarm_zero_mask = 32'h0000_FFFF;
     alarm_seen = 32'd0;
+    // Invalid second headers in 7 of every 16 pairs give 14 in each window of
+    // 64, under the 16 that lose lock, so the window count must stay exact
+    // through the bypassed rows.
+    for (s = 0; s < 4; s++) begin
+      sparse_sync[s][WORKING] = 1;
+      sparse_sync[s][PROTECT] = 1;
+    end
     // the SD and SF below switch group 4 whenever the slice decides
     for (s = 4; s < 6; s++) begin
       exp_select_until[s][4] = 64'h7FFF_FFFF_FFFF;
@@ -3698,6 +4048,10 @@ module aps_tb;
       end
     join
     wait_cycles(4000);
+    for (s = 0; s < 4; s++) begin
+      sparse_sync[s][WORKING] = 0;
+      sparse_sync[s][PROTECT] = 0;
+    end
     alarm_zero_mask = 32'd0;
     for (s = 0; s < 4; s++) begin
       check_active_groups(s, "same slot at short gaps");
