@@ -285,7 +285,7 @@ Scan
 
 Every flop is an ``SDFH`` scan flop, swapped in after the floorplan, and chains
 are stitched by location after global placement. A slice has eight chains of
-943 or 944 flops between its north-edge scan pins. Top chains 0 to 7 pass
+944 or 945 flops between its north-edge scan pins. Top chains 0 to 7 pass
 through chain ``k`` of every slice in order; chain 8 holds the top's
 ``core_clk`` flops and chain 9 its ``axi_clk`` flops, so no chain mixes the
 two clocks. Clock gates are ``ICGx1`` cells behind ``aps_icg`` with their test

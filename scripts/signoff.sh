@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Builds both levels to GDS, runs sign-off on each and the project's own checks, and ends on one summary line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_all
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/signoff_all/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/      /'
+  fi
+}
+
+signoff_pass() {
+  # Only SIGNOFF PASS counts here.
+  "$@" | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'
+}
+
+# LAYOUT
+step slice make final-slice abstract-slice
+step top make final-top
+
+# SIGN-OFF
+step signoff-slice signoff_pass signoff run signoff/aps_slice.toml
+step signoff-top signoff_pass signoff run signoff/aps_top.toml
+
+# OWN CHECKS
+step xcheck make xcheck
+step clock-slice make clock-report-slice
+step hold-share-slice make hold-share-slice
+step hold-share-top make hold-share-top
+step vt-share-slice make vt-share-slice
+step vt-share-top make vt-share-top
+step floorplan-top make check-floorplan-top CHECK_STAGE=6_final
+step scan-slice make scan-sim-slice
+step scan-top make scan-sim-top
+step flat-timing make flat-timing
+step flat-clock make flat-clock
+
+echo "signoff: $passed passed, $failed failed"
+if ((failed)); then
+  echo "signoff: failed steps: ${failed_steps[*]}"
+  exit 1
+fi
