@@ -3,28 +3,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failed_steps=()
-
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/      /'
-  fi
-}
+STEP_LOGS=build/ci
+source scripts/steps.sh
 
 signoff_verdict() {
-  # A signoff run passes here only with PARTIAL or PASS as its verdict.
+  # A signoff run passes here with PASS, PARTIAL or OPEN (every miss listed) as its verdict.
   "$@" | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 

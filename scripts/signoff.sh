@@ -3,25 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_all
-passed=0
-failed=0
-failed_steps=()
-
-step() {
-  local name=$1
-  shift
-  local log=build/signoff_all/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 15 "$log" | sed 's/^/      /'
-  fi
-}
+STEP_LOGS=build/signoff_all
+source scripts/steps.sh
 
 signoff_pass() {
   # Only SIGNOFF PASS counts here.

@@ -68,7 +68,7 @@ while read -r chain length inversions; do
 done < "$work/chains.txt"
 
 # SIMULATION
-iverilog -g2012 -o "$work/scan.vvp" -s "${design}_scan_tb" "$work/cells.v" "$work/clock_gates.v" \
+iverilog -g2012 -I "$root/tests/scan" -o "$work/scan.vvp" -s "${design}_scan_tb" "$work/cells.v" "$work/clock_gates.v" \
   "$root"/models/*.v "${netlists[@]}" "$root/tests/scan/${design}_scan_tb.sv" > "$work/build.log" 2>&1 \
   || { cat "$work/build.log"; echo "SCAN FAIL: build"; exit 1; }
 vvp -n "$work/scan.vvp" "${plusargs[@]}" > "$work/run.log" 2>&1 || true
