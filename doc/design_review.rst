@@ -65,7 +65,9 @@ First pass
        buffers.
      - Port delays count from the mean clock arrival at the port registers
        (``at_mean_arrival`` in the constraints).
-     - timing at both levels (first full pass)
+     - slice sign-off: setup +31.2 ps at SS, port skew 24.6 ps (run
+       ``p4_slice_grid``); top sign-off and ``make flat-timing`` not run yet,
+       since the top's pass (run ``p5_top_route``) ended at global route
    * - R7
      - serious
      - Hold on the 280-bit top-to-slice hops repaired at the top would use most
@@ -73,27 +75,36 @@ First pass
      - The slice's input budgets assume the earliest arrival of any placement,
        so hold is repaired once inside the slice, after a local clock balance
        of 20 ps.
-     - hold-buffer share per level, flat hold at FF (first full pass)
+     - ``make hold-share-slice``: 9.02% (run ``p4_slice_grid``); slice hold at
+       FF +9.4 ps at sign-off; top share 26.49% after its tree (run
+       ``p5_top_route``, a miss); flat hold not run yet
    * - R8
      - moderate
      - SRAM clocks 40 ps early plus 20 ps on the hops spend 60 of the 100 ps of
        skew. Tap padding made of cells drifts between corners.
      - SRAM offset about 20 ps, SRAM input hold by buffers in the slice, tap
        padding of wire and buffers checked at both corners.
-     - clock report per placement and macro (first full pass)
+     - ``make clock-report-slice``: SRAM clock pins 11 to 38 ps ahead of
+       their slice's registers, skew 64.9 ps with them at SS (run
+       ``p4_slice_grid``); ``make flat-clock`` gives insertion per slice
+       placement and per macro, not run yet on a routed top
    * - R9
      - moderate
      - A 700 x 350 um outline does not hold the rows, strips and spine, and a
        56 um spine leaves 5 um beside the keep-out.
      - Outline about 720 x 360 um, spine at least 64 um.
-     - floorplan check in CI, global route around the keep-out
+     - floorplan check in CI; ``make check-floorplan-top``: outline 855.36 x
+       427.68 um, spine 133.92 um, no cell and no M1 to M7 wire in the
+       keep-out or its halo; top global route without overflow (run
+       ``p5_top_route``, on its global route)
    * - R10
      - moderate
      - 84 + 42 um of macros in a 138 um slice, an odd row count for MX
        placement, and short rows in channels without taps.
      - Slice height between 126 and 138 um in an even number of rows, plain
        channels under a hard placement blockage.
-     - floorplan check, placement of an MX copy at the top
+     - floorplan check (channels, taps, orientation); slices 4 and 5 placed
+       in MX at the top and globally routed (run ``p5_top_route``)
    * - R11
      - serious
      - ``rst_core_n`` asserts while a write is in the core half of the bridge
@@ -119,7 +130,9 @@ First pass
      - moderate
      - At six slices "first half south" puts slice 3 north.
      - Slices 0 to 3 south at every count, four columns kept.
-     - pin-side check in the floorplan script
+     - pin-side check in the floorplan script: slices 0 to 3 on the south
+       edge, 4 and 5 on the north edge (``make check-floorplan-top``, run
+       ``p5_top_route``)
    * - R15
      - moderate
      - A core-only reset drops ``axi_phase`` while the AXI port stays live.
@@ -163,7 +176,7 @@ Second pass
      - Reset synchronizers assert and release on the clock (two
        asynchronous-assert stages and two plain stages), each bridge half sees
        the other's reset through two registers.
-     - ``crossings`` at sign-off (not run yet), bench ``reset_axi`` (``axi_reset_accesses``)
+     - ``crossings`` at the top's sign-off (not run yet), bench ``reset_axi`` (``axi_reset_accesses``)
    * - S4
      - serious
      - The request tag restarts after an AXI-only reset, so a stale completion

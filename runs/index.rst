@@ -86,3 +86,14 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0 (drc pass)
      - 50,696
      - 6,692
+   * - :doc:`p5_top_route`
+     - 2a70768
+     - aps_top (6 slices)
+     - global route (detailed route not finished)
+     - -46.1 (after tree)
+     - -3,718
+     - -202.9
+     - 0
+     - not routed
+     - 28,194
+     - 3,390

@@ -10,42 +10,49 @@ protection for 20 path groups and forwards the selected copy hitlessly. The top
 holds the AXI4-Lite port, the register bridge, the timebase, alarm aggregation
 and the port retiming registers.
 
-![aps_top after placement](doc/images/aps_top_placed.png)
+![aps_top after its clock tree and global route](doc/images/aps_top_clocked.png)
 
-The top after placement at six slices (run `p1b_top6_place`): slices 0 to 3
-along the south edge, 4 and 5 mirrored along the north edge with the last two
-north sites empty, the keep-out in the spine.
+The top after its clock tree and global route at six slices (run
+`p5_top_route`): slices 0 to 3 along the south edge, 4 and 5 mirrored along
+the north edge with the last two north sites empty, the keep-out in the spine,
+the retiming strips along both long edges and the west logic beside the pin.
 
 ## Status
 
-The design is **not signed off**. The RTL, the specification, the testbench,
-the protocol models and the flow are in place. Both levels pass
-`signoff run --only lock,design,bench`, the top's mutant check passes (28 of
-30 and 20 of 20 caught), and `signoff run --early` passes at both levels. The
-slice is routed to GDS and its first full sign-off run passes slack, clocks,
-DRC and LVS but misses IR drop and mutants; the top is placed. The top's clock tree, routing, GDS,
-flat timing and the full sign-off runs of both levels are the next work.
+The design is **not signed off**. The RTL is frozen (below). Both levels pass
+`signoff run --only lock,design,bench,coverage`, and the mutant check passes
+at both levels (slice 29 of 30 and 19 of 20 caught, top 28 of 30 and 20 of
+20). The slice is routed to GDS, and its full sign-off run passes 25 checks,
+timing, clocks, DRC and LVS among them, and misses static IR drop (0.514%
+against 0.5%, at one SRAM clock buffer) and slew on the `scan_en` tree. The top
+has its clock trunk and a global route without overflow, but its clock tree
+misses the plan by far and its detailed route did not finish, so the top has
+no GDS, no sign-off run and no flat timing yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +31.1 ps | `p3_slice_signoff`, 08e9c45 |
-| hold at FF, slice, sign-off (extracted) | no violation | slack +2.3 ps | `p3_slice_signoff`, 08e9c45 |
-| slice clock skew and insertion, sign-off | 100 ps, 595 ps | 44.9 ps, 273.7 ps | `p3_slice_signoff`, 08e9c45 |
-| static IR drop, slice share | at most 0.5% | 3.09% (miss) | `p3_slice_signoff`, 08e9c45 |
-| core_clk setup at SS, top, placed at six slices (ideal clock) | 941 ps | WNS -4.2 ps | `p1b_top6_place`, 347b6ce |
-| throughput per slice | at least 100 Gb/s | 103.10 Gb/s | bench `workload`, 2a3c7da |
-| latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, 2a3c7da |
-| hold buffers, slice | at most 10% of cell area | 5.19% | `p2_slice_route`, 08e9c45 |
-| SLVT share of cells | at most 32% | slice 6.7% (routed), top 13.9% (placed) | `p2_slice_route`, `p1b_top6_place` |
-| slice utilization | 53% | 52.8% at global route, taps included | `p2_slice_route`, 08e9c45 |
-| cells as placed | about 208,000 | 257,627 at six slices (6 x 40,441 + 14,981) | `p1_slice_place`, `p1b_top6_place` |
-| skew over all core_clk sinks | at most 100 ps | not measured at the top (no tree yet) | |
-| insertion delay | at most 595 ps (714 ps axi_clk) | not measured at the top | |
+| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +31.2 ps | `p4_slice_grid`, 7343469 |
+| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +9.4 ps | `p4_slice_grid`, 7343469 |
+| slice clock skew and insertion, sign-off | 100 ps, 595 ps | 41.3 ps, 255.5 ps | `p4_slice_grid`, 7343469 |
+| slice skew and insertion with SRAM clock pins (`make clock-report-slice`) | 100 ps, 595 ps | 64.9 ps, 300.6 ps at SS | `p4_slice_grid`, 7343469 |
+| static IR drop, slice share | at most 0.5% | 0.427% VDD, 0.514% VSS (miss) | `p4_slice_grid`, 7343469 |
+| core_clk setup at SS, top, after its tree (placement parasitics) | 941 ps | WNS -46.1 ps | `p5_top_route`, 2a70768 |
+| skew over all core_clk sinks | at most 100 ps | 288 ps between retiming registers of neighbouring top columns at FF (miss) | `p5_top_route`, 2a70768 |
+| insertion delay | at most 595 ps (714 ps axi_clk) | about 685 to 838 ps to the slice registers at SS (miss) | `p5_top_route`, 2a70768 |
+| throughput per slice | at least 100 Gb/s | 103.10 Gb/s | bench `workload`, 5f17b70 |
+| latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, 5f17b70 |
+| hold buffers | at most 10% of cell area | slice 9.02%, top 26.49% (miss) | `p4_slice_grid`, `p5_top_route` |
+| SLVT share of cells | at most 32% | slice 6.12%, top 2.07% | `p4_slice_grid`, `p5_top_route` |
+| slice utilization | 53% | 53.9% routed | `p4_slice_grid`, 7343469 |
+| cells as placed | about 208,000 | 258,287 at six slices (6 x 40,555 + 14,957) | `p4_slice_grid`, `p5_top_route` |
 | static IR drop, total | at most 2% per rail | not measured (top not routed) | |
-| flat timing across the hierarchy | every target above | not run | |
+| flat timing across the hierarchy | every target above | not run (no top SPEF) | |
 
-Open items stand in `signoff/pending`, one row each. The
-routed slice:
+The figures of `p5_top_route` come from the flow's timer with placement
+parasitics, not from sign-off. Slice figures marked sign-off come from
+`signoff run` and stand in `runs/signoff.csv`.
+
+Open items stand in `signoff/pending`, one row each. The routed slice:
 
 ![aps_slice routed](doc/images/aps_slice_routed.png)
 
@@ -58,6 +65,27 @@ still 24% over the plan's figure. Nothing was padded or removed to approach
 it. At six slices the engine carries 600 Gb/s, and the top keeps four slice
 columns with the last two north sites empty.
 
+## RTL freeze
+
+The RTL is frozen at commit 11c543d. From here an RTL change needs a reason
+from a report, a review finding or a failing test, and its commit names it.
+The outline below follows from the measured areas and is fixed with the RTL.
+
+| level | logic cells | cell area | macro area | outline |
+|---|---|---|---|---|
+| `aps_slice` | 37,671 (synthesis, buffers and ties aside) | 6,692 um2 routed (`p4_slice_grid`) | 6,758.5 um2 (four 256x128, two 256x32, two 32x46, one 64x64) | 187.92 x 138.24 um, core 187.92 x 133.92 um at 53.9% |
+| `aps_top` at six slices | 14,957 placed (`p5_top_route`) | 2,332 um2 placed | 155,868 um2 (six slices) | 855.36 x 427.68 um |
+
+Coverage of the frozen RTL by the bench, from sign-off's coverage check at
+commit 5f17b70: 99.0% of lines and 96.4% of branches in the slice, 99.1% and
+97.2% over the top and its slices. CI runs this check at both levels.
+
+The slice core is sized for 53% utilization of cells and macros. The top is
+a 2:1 rectangle: a 60 um west region, four slice columns of 187.92 um with
+three 10.8 um channels and an 8.64 um east margin give the width, and two
+8.64 um retiming strips, two slice rows of 138.24 um and a 133.92 um spine
+give the height. The 36 x 36 um keep-out and its 4 um halo sit in the spine.
+
 ## Layout
 
 | path | contents |
@@ -66,10 +94,10 @@ columns with the last two north sites empty.
 | `models/` | simulation models of the four SRAM macros with the kit's pin names |
 | `model/` | reference model (`aps_model_pkg.sv`) and the Murphi protocol models |
 | `tb/` | top-level testbench (`aps_tb.sv`), unit tests in `tb/unit/` |
-| `tests/` | four-state check, test inputs in `tests/cases/` |
+| `tests/` | four-state check, scan shift benches, test inputs in `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS-driven flow: per block `config.mk`, `floorplan.tcl`, `pdn.tcl`, `clock.tcl` |
-| `scripts/` | floorplan check, CI steps |
+| `scripts/` | own checks (floorplan, clock, hold and SLVT shares, flat timing, scan chains), bump sites, CI and sign-off steps |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification (`plan.rst`, `interface.rst`), review table, protocol models |
 | `runs/` | run table and run records |
@@ -79,19 +107,27 @@ columns with the last two north sites empty.
 The project needs the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
 platform at `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus
-Verilog, OpenROAD and KLayout. `make model` also needs the Debian package
+Verilog, OpenROAD with its `sta` (flat timing) and KLayout. `make model` also needs the Debian package
 `rumur`; it runs outside CI.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 40 minutes): lock, unit tests, four-state check, bench and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels |
-| `make final-slice` | the slice through clock tree, routing and GDS |
+| `make ci` | the test command (about 40 minutes): lock, unit tests, four-state check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on each, and the own checks below (hours, outside CI) |
+| `make final-slice`, `make abstract-slice` | the slice through clock tree, routing and GDS (8 threads), and its LEF and Liberty views, one corner a session |
+| `make final-top` | the top through its clock trunk, routing and GDS (4 threads), on the slice's views |
+| `make flat-timing`, `make flat-clock` | timing and clock insertion and skew across both levels with extracted parasitics, at SS and FF (`sta`) |
+| `make clock-report-slice`, `make hold-share-slice`, `make vt-share-slice`, `make hold-share-top`, `make vt-share-top` | the slice's own clock report, and the hold-buffer and SLVT shares of each level |
+| `make scan-sim-slice`, `make scan-sim-top` | scan shift through every chain of the slice, and of the top with six slice netlists (about 48 minutes) |
+| `make check-floorplan` | floorplan and scan targets on the placed or routed databases (`CHECK_STAGE`) |
+| `make bump-sources` | rewrites the bump sites at the end of `signoff/aps_top.toml` from the top floorplan |
 | `make bench-long`, `make bench-selftest` | the 640,000-cycle hold-off run, and the bench on its own bad inputs |
-| `make place-slice`, `make place-top` | the flow through placement (8 threads) |
-| `make check-floorplan` | floorplan and scan targets on the placed databases |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make model` | Murphi models of the APS protocol and the group-state pipeline |
+
+Each own check has a `test-` target that runs it on a bad input and
+requires it to fail.
 
 CI runs `.ci/run`, which calls `make ci`.
