@@ -58,10 +58,11 @@ Open items stand in `signoff/pending`, one row each. The routed slice:
 
 ## Slice count
 
-The slice synthesized to 42,104 cells and placed at 40,441, against the
-plan's estimate of 24,000. `NUM_SLICES` is the value in 6 to 8 whose placed
-total comes nearest 208,000, which is 6 (257,627 cells as placed). The count is
-still 24% over the plan's figure. Nothing was padded or removed to approach
+The slice synthesized to 42,104 cells and placed at 40,441 at its first
+placement (40,555 in `p4_slice_grid`), against the plan's estimate of 24,000.
+`NUM_SLICES` is the value in 6 to 8 whose placed total comes nearest 208,000,
+which is 6 (257,627 cells at the first placements, 258,287 now). The count is
+still about 24% over the plan's figure. Nothing was padded or removed to approach
 it. At six slices the engine carries 600 Gb/s, and the top keeps four slice
 columns with the last two north sites empty.
 
