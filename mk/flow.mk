@@ -4,14 +4,14 @@
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top test-check-floorplan
 
 # ORFS
-# The slice runs on 8 threads and the top on 4, so that results repeat. The
+# The slice and the top run on 8 threads each, so that results repeat. The
 # two can run side by side. DONT_USE_CELLS goes on the command line because
 # the platform overwrites it: DFFHQx4 has no scan twin.
 FLOW_HOME ?= /opt/orfs/flow
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS="$(DONT_USE)"
 SLICE_FLOW = $(ORFS) NUM_CORES=8 DESIGN_CONFIG=$(CURDIR)/flow/aps_slice/config.mk WORK_HOME=$(CURDIR)/build/aps_slice
-TOP_FLOW = $(ORFS) NUM_CORES=4 DESIGN_CONFIG=$(CURDIR)/flow/aps_top/config.mk WORK_HOME=$(CURDIR)/build/aps_top
+TOP_FLOW = $(ORFS) NUM_CORES=8 DESIGN_CONFIG=$(CURDIR)/flow/aps_top/config.mk WORK_HOME=$(CURDIR)/build/aps_top
 SLICE_RESULTS = build/aps_slice/results/asap7/aps_slice/base
 TOP_RESULTS = build/aps_top/results/asap7/aps_top/base
 

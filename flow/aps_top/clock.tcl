@@ -1,3 +1,6 @@
+# TRUNK CHAINS ON THE TREE
+clock_trunk::balance_tree
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the port registers, which
 # exists only once the tree is built, so the constraints are read again ahead
@@ -5,5 +8,13 @@
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
-repair_timing_helper
+
+# HOLD REPAIR
+# The input ports' delays count from one register near the mean arrival,
+# whose clock parts from theirs near the root, so that the derates leave
+# each input about a tenth of the insertion delay short of hold. The delay
+# cells, which the platform keeps out of synthesis, give that delay in
+# fewer cells than buffers, and the repair may add buffers for all of them.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+repair_timing_helper -max_buffer_percent 100
 detailed_placement

@@ -1,5 +1,5 @@
 # CLOCK WIRES
-set_wire_rc -clock -layer $::env(TRUNK_LAYER)
+set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS)
 
 # ORFS sources this file inside a procedure, so the trunk keeps its state in
 # a namespace of its own, where its procedures can reach it.
@@ -98,7 +98,7 @@ detailed_placement
 # Slice i is the aps_slice instance of g_slice[i], in column i mod 4. The
 # spine lies between the top edge of the R0 row and the bottom edge of the MX
 # row.
-set columns {}
+variable columns {}
 set spine_low 0
 set spine_high [expr {[[$block getCoreArea] yMax] / double($scale)}]
 foreach iterm [$clock_net getITerms] {
@@ -138,43 +138,79 @@ if {$keepout eq {}} {
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 
 # SINKS
-# Each column's retiming registers hang on a net of their own below the
-# column's tap. The divider of axi_clk gets an early branch, so that the
-# axi_clk registers are clocked with the west logic and not one divider and
-# tree later. Every other sink of core_clk (the west logic and the clock mux
-# of axi_clk) goes to the west branch.
-set sinks {}
+# Each slice's port registers in the strip hang on two nets of their own
+# below the column's tap, one for the registers behind the top's input ports
+# and one for those ahead of its output ports. The divider of axi_clk gets
+# an early branch, so that the axi_clk registers are clocked with the west
+# logic and not one divider and tree later. Every other sink of core_clk goes
+# to the west branch: the west logic, the clock mux of axi_clk and the
+# slices' configuration, alarm, reset and tick registers.
+proc sink_group {name} {
+  if {[regexp {^g_slice\\?\[(\d+)\\?\]\.g_present\.u_retime\.(\w+)} $name -> index signal]} {
+    if {[regexp {^slice_(wk|pt|aps_ready)} $signal]} {
+      return input_$index
+    }
+    if {[regexp {^(sel|aps|skid)_} $signal]} {
+      return output_$index
+    }
+  }
+  if {[regexp {^u_clk_div\.divided} $name]} {
+    return divider
+  }
+  return west
+}
+
+variable sinks {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  if {[regexp {^g_slice\\?\[(\d+)\\?\]\.g_present\.u_retime} [$inst getName] -> index]} {
-    dict lappend sinks [expr {$index % 4}] $iterm
-  } elseif {[regexp {^u_clk_div\.divided} [$inst getName]]} {
-    dict lappend sinks divider $iterm
-  } else {
-    dict lappend sinks west $iterm
+  if {![[$inst getMaster] isBlock]} {
+    dict lappend sinks [sink_group [$inst getName]] $iterm
   }
 }
 if {![dict exists $sinks divider]} {
   error "no axi_clk divider register on [$clock_net getName]"
 }
 
+# The west logic ends where the first slice column's middle is. Registers of
+# the west branch east of that, mostly the slices' configuration and alarm
+# registers along the spine, are clocked from the nearest column's tap, so
+# that no tree spans the spine's length.
+set west_limit [tcl::mathfunc::min {*}[lmap {column slices} $columns {dict get [lindex $slices 0] x}]]
+set west_sinks {}
+foreach iterm [dict get $sinks west] {
+  lassign [microns [lrange [$iterm getAvgXY] 1 2]] x y
+  if {$x < $west_limit || [string match u_clk_div.* [[$iterm getInst] getName]]} {
+    lappend west_sinks $iterm
+    continue
+  }
+  set nearest ""
+  set best inf
+  dict for {column slices} $columns {
+    set distance [expr {abs($x - [dict get [lindex $slices 0] x])}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $column
+    }
+  }
+  dict lappend sinks spine_$nearest $iterm
+}
+dict set sinks west $west_sinks
+
+# Group of every register by name, for the balance after the tree
+variable sink_groups {}
+dict for {group iterms} $sinks {
+  foreach iterm $iterms {
+    dict set sink_groups [string map {\\ {}} [[$iterm getInst] getName]] $group
+  }
+}
+
 # TAP POINTS
-# A tap with slices on both rows sits on the spine's middle, a tap with one
-# slice just inside the spine beside its pin.
-set taps {}
+# Every tap sits on the spine's middle, so that each slice pin is the same
+# distance from its tap, whether the column holds one slice or two.
+variable taps {}
 dict for {column slices} $columns {
   set x [dict get [lindex $slices 0] x]
-  set rows [lsort -unique [lmap slice $slices {expr {[dict get $slice index] < 4}}]]
-  if {[llength $rows] == 2} {
-    set y $spine_middle
-  } elseif {$rows == 1} {
-    set y [expr {$spine_low + 3}]
-  } else {
-    set y [expr {$spine_high - 3}]
-  }
+  set y $spine_middle
   if {$x > $keepout_x0 - 2 && $x < $keepout_x1 + 2 && $y > $keepout_y0 - 2 && $y < $keepout_y1 + 2} {
     set x [expr {$keepout_x1 + 3}]
   }
@@ -294,12 +330,24 @@ proc build_chain {name input count x y length end_name} {
   return $net
 }
 
-# Same chain with another stage count; the end net and its sinks stay
+# Same chain with another stage count; the end net and its sinks stay. The
+# tree builder may have cloned the end buffer, and a clone is moved to the
+# new end buffer's input.
 proc rebuild_chain {name count} {
   variable chains
   variable stage_length
+  puts "Clock chain $name rebuilt with $count stages"
   set chain [dict get $chains $name]
-  foreach buffer [dict get $chain buffers] {
+  set buffers [dict get $chain buffers]
+  set end_input [[[lindex $buffers end] findITerm A] getNet]
+  set clones {}
+  foreach iterm [$end_input getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $buffers [$iterm getInst]] < 0} {
+      lappend clones $iterm
+      $iterm disconnect
+    }
+  }
+  foreach buffer $buffers {
     set out [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
     if {$out ne [dict get $chain net]} {
@@ -308,28 +356,39 @@ proc rebuild_chain {name count} {
   }
   build_chain $name [dict get $chain input] $count [dict get $chain x] [dict get $chain y] \
     [expr {$count > 0 ? $stage_length : 10.0}] [[dict get $chain net] getName]
+  set new_input [[[lindex [dict get $chains $name buffers] end] findITerm A] getNet]
+  foreach iterm $clones {
+    $iterm connect $new_input
+  }
 }
 
 # Move the far buffers of a chain to the given length, within 2 um and one
-# and a half stage lengths; on a clamp the chain gains or loses a stage
+# and a half stage lengths; on a clamp the chain gains or loses a stage. A
+# chain that has gained a stage in a balance does not lose one in it, and
+# the other way round, so that it cannot swing between two stage counts.
+variable rebuilds {}
 proc stretch {name length} {
   variable chains
   variable scale
   variable stage_length
+  variable rebuilds
   set chain [dict get $chains $name]
   set count [dict get $chain count]
   set longest [expr {1.5 * $stage_length}]
-  if {$length > $longest} {
+  set last_rebuild [expr {[dict exists $rebuilds $name] ? [dict get $rebuilds $name] : 0}]
+  if {$length > $longest && $last_rebuild >= 0} {
     rebuild_chain $name [expr {$count + 1}]
+    dict set rebuilds $name 1
     return
   }
-  if {$length < 2.0 && $count > 0} {
+  if {$length < 2.0 && $count > 0 && $last_rebuild <= 0} {
     rebuild_chain $name [expr {$count - 1}]
+    dict set rebuilds $name -1
     dict set chains $name length $longest
     set chain [dict get $chains $name]
     set length $longest
   }
-  set length [expr {max(2.0, $length)}]
+  set length [expr {min($longest, max(2.0, $length))}]
   set x [dict get $chain x]
   set direction [bounce_direction $x [dict get $chain y] $length]
   set index 0
@@ -341,6 +400,24 @@ proc stretch {name length} {
     incr index
   }
   dict set chains $name length $length
+}
+
+# FEEDERS
+# A feeder carries a tap to the anchor of a chain: a buffer at the tap, then
+# one about every stage length, along the spine first and then across to
+# the anchor. The wire over a slice runs above its layers, so that no buffer
+# stands on a slice. Each chain gets a feeder of its own, so that tuning one
+# chain does not load the tap of the others.
+proc feeder {name input x0 y0 x1 y1} {
+  variable stage_length
+  set path [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+  set segments [expr {max(1, round(abs($x1 - $x0) / $stage_length))}]
+  set net $input
+  for {set index 0} {$index < $segments} {incr index} {
+    set point [path_point $path [expr {$index * abs($x1 - $x0) / $segments}]]
+    set net [trunk_buffer ${name}_feed_$index $net {*}$point ${name}_feed_$index]
+  }
+  return $net
 }
 
 # PADDING
@@ -359,13 +436,17 @@ dict for {name tap} $taps {
 
 # LOCAL BALANCE
 # The slice clocks its port registers one slice latency after its pin, the
-# mean of the view's earliest and latest clock paths at the slow corner. The
-# tree built below a column's registers, the west logic or the divider has a
-# depth of its own, given per branch in TRUNK_TREE_DELAYS (ps at the slow
-# corner from the root buffer's input, as measured on the last tree). For the
-# divider it runs to the axi_clk registers. Each column's slice pins and
-# registers get a chain each from the tap, and the later side is trimmed or
-# the earlier one stretched until both reach their registers together.
+# mean of the view's earliest and latest clock paths at the slow corner.
+# Every group of top registers is clocked one slice latency after a slice
+# pin: a slice's port registers and the spine registers nearest its column
+# after that slice's pin, the west logic and the axi_clk registers after the
+# mean of the pins. Each group has a feeder from its tap to the middle of its
+# registers and a chain there, so that the tree below it spans the group
+# only. The slice pins of a column hang on a chain of their own at the tap,
+# tuned to TRUNK_SLICE_DELAY after the tap, the same in every column. Before
+# the tree is built, the tree below a group's root is taken from
+# TRUNK_TREE_DELAYS (ps at the slow corner, per kind of group); after it,
+# balance_tree tunes the same chains on the registers' arrivals.
 set view [open [lindex $::env(MACRO_SLOW_LIBS) 0]]
 set text [read $view]
 close $view
@@ -373,13 +454,14 @@ if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.
     ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $text -> latency_max]} {
   error "no clock tree path in [lindex $::env(MACRO_SLOW_LIBS) 0]"
 }
-set slice_latency [expr {($latency_min + $latency_max) / 2}]
+variable slice_latency [expr {($latency_min + $latency_max) / 2}]
 puts [format "Slice latency %.1f ps (%.1f to %.1f) at the slow corner" $slice_latency $latency_min $latency_max]
 
 variable tree_delays $::env(TRUNK_TREE_DELAYS)
-proc tree_delay {name} {
-  variable tree_delays
-  return [expr {[dict exists $tree_delays $name] ? [dict get $tree_delays $name] : $::env(TRUNK_TREE_DELAY)}]
+foreach kind {port west axi} {
+  if {![dict exists $tree_delays $kind]} {
+    error "TRUNK_TREE_DELAYS has no delay for $kind"
+  }
 }
 
 set_propagated_clock [all_clocks]
@@ -391,54 +473,81 @@ proc end_arrival {name} {
   variable chains
   return [arrival [[[lindex [dict get $chains $name buffers] end] findITerm A] getName]]
 }
-set stage_delay [expr {[arrival clk_trunk_buf_2/A] - [arrival clk_trunk_buf_1/A]}]
+variable stage_delay [expr {[arrival clk_trunk_buf_2/A] - [arrival clk_trunk_buf_1/A]}]
 puts [format "Trunk stage %.1f ps at the slow corner" $stage_delay]
 
-dict for {name tap} $taps {
-  if {$name eq "west"} {
-    continue
+# Middle of a list of pins
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [microns [lrange [$iterm getAvgXY] 1 2]] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
   }
-  set offset [expr {$slice_latency - [tree_delay $name]}]
-  set x [dict get $tap x]
-  set y [dict get $tap y]
-  set register_count [expr {max(0, int($offset / $stage_delay))}]
-  set slice_count [expr {max(0, int(-$offset / $stage_delay))}]
-  set root [build_chain clk_delay_$name [dict get $tap net] $register_count $x [expr {$y + 1.5}] \
-    [expr {$register_count > 0 ? $stage_length : 10.0}] clk_retime_$name]
-  foreach iterm [dict get $sinks $name] {
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+variable groups {}
+proc group_chain {name kind tap sinks root_name} {
+  variable groups
+  variable slice_latency
+  variable tree_delays
+  variable stage_delay
+  variable stage_length
+  lassign [centroid $sinks] x y
+  set input [feeder clk_$name [dict get $tap net] [dict get $tap x] [dict get $tap y] $x $y]
+  set count [expr {max(0, int(($slice_latency - [dict get $tree_delays $kind]) / $stage_delay))}]
+  set root [build_chain clk_$name $input $count $x $y [expr {$count > 0 ? $stage_length : 10.0}] $root_name]
+  foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $root
   }
-  set slice_net [build_chain clk_slice_$name [dict get $tap net] $slice_count $x [expr {$y - 1.5}] \
-    [expr {$slice_count > 0 ? $stage_length : 2.0}] clk_slice_$name]
-  foreach slice [dict get $columns $name] {
+  dict set groups $name [dict create kind $kind chain clk_$name]
+}
+
+variable slice_pins {}
+variable slice_chains {}
+dict for {column slices} $columns {
+  set tap [dict get $taps $column]
+  set input [feeder clk_slice_$column [dict get $tap net] [dict get $tap x] [dict get $tap y] \
+    [dict get $tap x] [dict get $tap y]]
+  set slice_net [build_chain clk_slice_$column $input 0 [dict get $tap x] [expr {[dict get $tap y] - 1.5}] \
+    2.0 clk_slice_$column]
+  dict set slice_chains $column clk_slice_$column
+  foreach slice $slices {
     set iterm [dict get $slice iterm]
     $iterm disconnect
     $iterm connect $slice_net
+    dict set slice_pins [dict get $slice index] $iterm
+  }
+  foreach slice $slices {
+    set index [dict get $slice index]
+    foreach side {input output} {
+      if {[dict exists $sinks ${side}_$index]} {
+        group_chain ${side}_$index port $tap [dict get $sinks ${side}_$index] clk_${side}_$index
+        dict set groups ${side}_$index slice $index
+      }
+    }
+  }
+  if {[dict exists $sinks spine_$column]} {
+    group_chain spine_$column west $tap [dict get $sinks spine_$column] clk_spine_$column
+    dict set groups spine_$column slice [dict get [lindex $slices 0] index]
   }
 }
 
-# The west logic has no slice pin of its own: it is clocked with the mean of
-# the slice port registers.
+# The divider's chain drives the divider register alone; the axi_clk tree
+# below it is that group's tree.
 set tap [dict get $taps west]
-set count [expr {max(0, int(($slice_latency - [tree_delay west]) / $stage_delay))}]
-set root [build_chain clk_delay_west [dict get $tap net] $count [dict get $tap x] [expr {[dict get $tap y] + 1.5}] \
-  [expr {$count > 0 ? $stage_length : 10.0}] clk_west]
-foreach iterm [dict get $sinks west] {
-  $iterm disconnect
-  $iterm connect $root
-}
+group_chain west west $tap [dict get $sinks west] clk_west
+group_chain axi axi $tap [dict get $sinks divider] clk_divider
 
-# The divider branches off the trunk at the pin, ahead of the west logic by
-# its tree to the axi_clk registers.
-set needed [expr {[arrival clk_tap_buf_west/Y] + $slice_latency - [tree_delay axi] - [arrival clk_trunk_buf_1/A]}]
-set count [expr {max(0, int($needed / $stage_delay) - 1)}]
-set net [build_chain clk_divider [lindex $trunk_nets 0] $count [dict get $tap x] [expr {[dict get $tap y] - 1.5}] \
-  [expr {$count > 0 ? $stage_length : 10.0}] clk_divider]
-foreach iterm [dict get $sinks divider] {
-  $iterm disconnect
-  $iterm connect $net
-}
+# The tree builder works below each group's root only; the trunk and the
+# chains above are left as they stand. Its repair of long clock wires would
+# buffer the chains' legs, which are long by design and tuned after the
+# tree, so it is left out.
+set tree_nets [lmap name [dict keys $groups] {expr {$name eq "axi" ? "axi_clk" : "clk_$name"}}]
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST)]
 
 # TUNING
 # Rounds at the slow corner. Each round moves every chain by its error over
@@ -470,80 +579,182 @@ proc tune {name error} {
 proc tap_arrival {name} {
   return [arrival clk_tap_buf_$name/Y]
 }
-proc slice_arrival {name} {
+proc slice_arrival {index} {
+  variable slice_pins
+  return [arrival [[dict get $slice_pins $index] getName]]
+}
+
+# Before the tree a group arrives at its chain's end plus its kind's tree
+# delay; after it, at the mean of its registers' clock pins.
+variable group_pins {}
+proc group_arrival {name} {
+  variable groups
+  variable group_pins
+  variable tree_delays
+  if {[dict size $group_pins] == 0} {
+    set group [dict get $groups $name]
+    return [expr {[end_arrival [dict get $group chain]] + [dict get $tree_delays [dict get $group kind]]}]
+  }
+  set sum 0.0
+  foreach pin [dict get $group_pins $name] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      error "clock group $name: no clock arrival at [get_full_name $pin] on net [get_full_name $net] from [get_full_name $driver]"
+    }
+    set sum [expr {$sum + $arrival}]
+  }
+  return [expr {$sum / [llength [dict get $group_pins $name]]}]
+}
+
+proc group_target {name} {
+  variable groups
+  variable slice_pins
+  variable slice_latency
+  if {[dict exists $groups $name slice]} {
+    return [expr {[slice_arrival [dict get $groups $name slice]] + $slice_latency}]
+  }
+  set sum 0.0
+  foreach index [dict keys $slice_pins] {
+    set sum [expr {$sum + [slice_arrival $index]}]
+  }
+  return [expr {$sum / [dict size $slice_pins] + $slice_latency}]
+}
+
+proc balance {rounds tolerance} {
+  variable taps
+  variable chains
+  variable groups
   variable columns
-  return [arrival [[dict get [lindex [dict get $columns $name] 0] iterm] getName]]
-}
+  variable slice_chains
+  variable rebuilds
+  set rebuilds {}
 
-for {set round 0} {$round < 16} {incr round} {
-  set worst 0.0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set worst 0.0
 
-  set target 0.0
-  dict for {name tap} $taps {
-    if {![dict exists $chains clk_pad_$name]} {
-      set target [expr {max($target, [tap_arrival $name])}]
+    set target 0.0
+    dict for {name tap} $taps {
+      if {![dict exists $chains clk_pad_$name]} {
+        set target [expr {max($target, [tap_arrival $name])}]
+      }
     }
-  }
-  dict for {name tap} $taps {
-    if {[dict exists $chains clk_pad_$name]} {
-      set error [expr {$target - [tap_arrival $name]}]
+    dict for {name tap} $taps {
+      if {[dict exists $chains clk_pad_$name]} {
+        set error [expr {$target - [tap_arrival $name]}]
+        set worst [expr {max($worst, abs($error))}]
+        tune clk_pad_$name $error
+      }
+    }
+
+    set errors {}
+    dict for {column chain} $slice_chains {
+      set index [dict get [lindex [dict get $columns $column] 0] index]
+      set error [expr {[tap_arrival $column] + $::env(TRUNK_SLICE_DELAY) - [slice_arrival $index]}]
       set worst [expr {max($worst, abs($error))}]
-      tune clk_pad_$name $error
+      lappend errors [format "slice_%s %.1f" $column $error]
+      tune $chain $error
+    }
+    dict for {name group} $groups {
+      set error [expr {[group_target $name] - [group_arrival $name]}]
+      set worst [expr {max($worst, abs($error))}]
+      lappend errors [format "%s %.1f" $name $error]
+      tune [dict get $group chain] $error
+    }
+    puts "Balance errors: [join $errors {, }]"
+
+    estimate_parasitics -placement
+    puts [format "Balance round %d: worst error %.1f ps" $round $worst]
+    if {$worst < $tolerance} {
+      return
     }
   }
-
-  set slice_sum 0.0
-  dict for {name slices} $columns {
-    set slice [slice_arrival $name]
-    set slice_sum [expr {$slice_sum + $slice}]
-    set error [expr {[end_arrival clk_delay_$name] + [tree_delay $name] - $slice - $slice_latency}]
-    set worst [expr {max($worst, abs($error))}]
-    set register_chain [dict get $chains clk_delay_$name]
-    set slice_chain [dict get $chains clk_slice_$name]
-    if {$error > 0 && ([dict get $register_chain length] > 2.0 || [dict get $register_chain count] > 0)} {
-      tune clk_delay_$name [expr {-$error}]
-    } elseif {$error > 0} {
-      tune clk_slice_$name $error
-    } elseif {[dict get $slice_chain length] > 2.0 || [dict get $slice_chain count] > 0} {
-      tune clk_slice_$name $error
-    } else {
-      tune clk_delay_$name [expr {-$error}]
-    }
-  }
-  set slice_mean [expr {$slice_sum / [dict size $columns]}]
-
-  set west_target [expr {$slice_mean + $slice_latency}]
-  set error [expr {$west_target - [end_arrival clk_delay_west] - [tree_delay west]}]
-  set worst [expr {max($worst, abs($error))}]
-  tune clk_delay_west $error
-
-  set error [expr {$west_target - [end_arrival clk_divider] - [tree_delay axi]}]
-  set worst [expr {max($worst, abs($error))}]
-  tune clk_divider $error
-
-  estimate_parasitics -placement
-  puts [format "Balance round %d: worst error %.1f ps" $round $worst]
-  if {$worst < 1.0} {
-    break
-  }
-}
-if {$worst >= 1.0} {
   puts [format "Warning: clock trunk balance stopped %.1f ps off" $worst]
 }
 
-dict for {name tap} $taps {
-  set line [format "Clock tap %-4s at %6.1f %6.1f: tap %.1f ps" $name [dict get $tap x] [dict get $tap y] [tap_arrival $name]]
-  if {$name ne "west"} {
-    append line [format ", slice pins %.1f ps" [slice_arrival $name]]
+proc report_balance {} {
+  variable taps
+  variable groups
+  variable chains
+  variable slice_pins
+  dict for {name tap} $taps {
+    puts [format "Clock tap %-4s at %6.1f %6.1f: %.1f ps" $name [dict get $tap x] [dict get $tap y] [tap_arrival $name]]
   }
-  append line [format ", registers' root input %.1f ps" [end_arrival clk_delay_$name]]
-  puts $line
+  dict for {index iterm} $slice_pins {
+    puts [format "Slice %d clock pin %.1f ps" $index [slice_arrival $index]]
+  }
+  dict for {name group} $groups {
+    set chain [dict get $chains [dict get $group chain]]
+    puts [format "Clock group %-10s target %.1f ps, registers %.1f ps, chain of %d stages, legs of %.1f um" \
+      $name [group_target $name] [group_arrival $name] [dict get $chain count] [dict get $chain length]]
+  }
 }
-puts [format "Divider branch: clock pin %.1f ps" [end_arrival clk_divider]]
-dict for {name chain} $chains {
-  puts [format "Clock chain %-16s %d stages, legs of %.1f um" $name [dict get $chain count] [dict get $chain length]]
-}
+
+balance 16 1.0
+report_balance
 unset_propagated_clock [all_clocks]
+
+# AFTER THE TREE
+# The tree's own depth differs from group to group, so the chains are tuned
+# again on the mean arrival of each group's registers. The register lists
+# are taken by name, as the groups were.
+proc balance_tree {} {
+  variable groups
+  variable sink_groups
+  variable group_pins
+  variable gains
+  variable last
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set group_pins {}
+  foreach cell [all_registers -clock core_clk -cells] {
+    set name [get_full_name $cell]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    set key [string map {\\ {}} $name]
+    set group [expr {[dict exists $sink_groups $key] ? [dict get $sink_groups $key] : [sink_group $name]}]
+    if {$group eq "divider"} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        dict lappend group_pins $group $pin
+      }
+    }
+  }
+  foreach cell [all_registers -clock axi_clk -cells] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        dict lappend group_pins axi $pin
+      }
+    }
+  }
+  foreach name [dict keys $groups] {
+    if {![dict exists $group_pins $name]} {
+      error "clock group $name has no registers after the tree"
+    }
+  }
+  # Each chain must still be its own buffers in a row, since the chains are
+  # rebuilt by name.
+  variable chains
+  dict for {name chain} $chains {
+    set buffers [dict get $chain buffers]
+    foreach buffer [lrange $buffers 0 end-1] next [lrange $buffers 1 end] {
+      if {[[$buffer findITerm Y] getNet] ne [[$next findITerm A] getNet]} {
+        error "clock chain $name: [$buffer getName] no longer drives [$next getName]"
+      }
+    }
+  }
+
+  set gains {}
+  set last {}
+  balance 16 2.0
+  report_balance
+  detailed_placement
+  global_connect
+}
 
 # The new buffers stand on their exact points; the tree builder and the
 # legalizer after it move them by a site or so.

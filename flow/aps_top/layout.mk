@@ -1,25 +1,25 @@
 # CLOCK TREE
-# clock_trunk.tcl builds the trunk along the spine and one tap a slice
-# column. The tree builder works only below the taps' register roots and on
-# the divided clock, so the stock flags are repeated here.
+# clock_trunk.tcl builds the trunk along the spine, one tap a slice column
+# and a chain a register group, and sets CTS_ARGS itself, so that the tree
+# builder works only below the groups' roots and on the divided clock.
+# balance_tree in clock.tcl tunes the chains again once the tree stands.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/aps_top/clock_trunk.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_ARGS = -clk_nets {clk_retime_0 clk_retime_1 clk_retime_2 clk_retime_3 clk_west axi_clk} \
-  -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
-# The trunk and its delay chains are BUFx16f stages of 180 um, estimated on
-# M7, which measured 0.40 ps per um at the slow corner against 0.59 for
-# BUFx12 stages of 140 um on M5. Tree delays are in ps at the slow corner,
-# from each branch's root buffer to its registers (axi: from the divider's
-# branch to the axi_clk registers), as measured on the last tree.
-export TRUNK_LAYER = M7
+# The trunk and its chains are BUFx16f stages of 180 um. Clock wires are
+# estimated as routed, horizontal runs on M6 and vertical ones on M5. The
+# tree delays are first guesses, in ps at the slow corner from a group's
+# root to its registers (axi: from the divider's branch to the axi_clk
+# registers), which only set the chains' stage counts before the tree.
+export CLOCK_WIRE_LAYERS = M6 M5
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TRUNK_STAGE = 180
-export TRUNK_TREE_DELAY = 280
-export TRUNK_TREE_DELAYS = 0 320 1 355 2 199 3 187 west 171 axi 336
+export TRUNK_TREE_DELAYS = port 150 west 200 axi 250
+# Slice pins are clocked this many ps after their tap, a little more than a
+# column of two slices needs, so that every column's pins match.
+export TRUNK_SLICE_DELAY = 90
 
 # ROUTING
-# Clock nets route on M5 to M7, so that the trunk's horizontal runs take M6,
-# whose resistance is close to that of M7, for which the trunk was sized.
+# Clock nets route on M5 to M7, as their estimate in the tree stage assumes.
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/aps_top/route.tcl
 
