@@ -169,9 +169,13 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The flow's own drop analysis of the top took over half an hour a rail on
+# one thread, and it feeds the grid over its whole top layer. Sign-off measures
+# the drop from the bumps, so the flow's analysis is left out here. The
+# slices' register file macros have no layout, as in the slice's own merge.
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done
-	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(TOP_FLOW) do-gds
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
+	$(TOP_FLOW) do-gds GDS_ALLOW_EMPTY='fake.*'
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=6_summary REPORT_STAGE=6_final
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=6_image \
 	  OR_ARGS=-gui IMAGE_STAGE=6_final IMAGE_FILE=$(CURDIR)/build/aps_top/aps_top_routed.png

@@ -52,6 +52,16 @@ what = "unread_input"
 names = ["wk6_valid", "wk6_data", "wk6_slot", "pt6_valid", "pt6_data", "pt6_slot", "aps6_ready", "wk7_valid", "wk7_data", "wk7_slot", "pt7_valid", "pt7_data", "pt7_slot", "aps7_ready"]
 reason = "the top has the ports of eight slices and NUM_SLICES is 6: inputs of absent slices are not read"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words, so the two low address bits select nothing"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -6,11 +6,11 @@
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/aps_top/clock_trunk.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # The trunk and its chains are BUFx16f stages of 180 um. Clock wires are
-# estimated as routed, horizontal runs on M6 and vertical ones on M5. The
+# estimated as routed, horizontal runs on M6 and vertical ones on M7. The
 # tree delays are first guesses, in ps at the slow corner from a group's
 # root to its registers (axi: from the divider's branch to the axi_clk
 # registers), which only set the chains' stage counts before the tree.
-export CLOCK_WIRE_LAYERS = M6 M5
+export CLOCK_WIRE_LAYERS = M6 M7
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TRUNK_STAGE = 180
 export TRUNK_TREE_DELAYS = port 150 west 200 axi 250
@@ -19,8 +19,15 @@ export TRUNK_TREE_DELAYS = port 150 west 200 axi 250
 export TRUNK_SLICE_DELAY = 90
 
 # ROUTING
-# Clock nets route on M5 to M7, as their estimate in the tree stage assumes.
-export MIN_CLK_ROUTING_LAYER = M5
+# Clock nets route on M6 and M7, as their estimate in the tree stage assumes.
+# The slices block M1 to M6, so that only M7 crosses them: with M5 allowed,
+# the feeders from the spine to the strips went round the slices through the
+# channels on M4 and M5, and the port registers came 100 to 150 ps later
+# than the tree stage had balanced them for.
+export MIN_CLK_ROUTING_LAYER = M6
+# Timing repair after global routing churned for an hour on the reset paths
+# from the west logic to the far strips without gaining, so it is left out.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/aps_top/route.tcl
 
 # Decap cells placed after routing can break spacing to the wires, so the
