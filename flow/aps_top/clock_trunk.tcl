@@ -407,7 +407,9 @@ proc stretch {name length} {
 # one about every stage length, along the spine first and then across to
 # the anchor. The wire over a slice runs above its layers, so that no buffer
 # stands on a slice. Each chain gets a feeder of its own, so that tuning one
-# chain does not load the tap of the others.
+# chain does not load the tap of the others. A buffer and its net never
+# share a name: a SPEF reader takes NAME:N of such a net for pin N of the
+# instance and loses the net's parasitics.
 proc feeder {name input x0 y0 x1 y1} {
   variable stage_length
   set path [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
@@ -415,7 +417,7 @@ proc feeder {name input x0 y0 x1 y1} {
   set net $input
   for {set index 0} {$index < $segments} {incr index} {
     set point [path_point $path [expr {$index * abs($x1 - $x0) / $segments}]]
-    set net [trunk_buffer ${name}_feed_$index $net {*}$point ${name}_feed_$index]
+    set net [trunk_buffer ${name}_feed_buf_$index $net {*}$point ${name}_feed_$index]
   }
   return $net
 }
