@@ -66,8 +66,10 @@ First pass
      - Port delays count from the mean clock arrival at the port registers
        (``at_mean_arrival`` in the constraints).
      - slice sign-off: setup +31.2 ps at SS, port skew 24.6 ps (run
-       ``p4_slice_grid``); top sign-off and ``make flat-timing`` not run yet,
-       since the top's pass (run ``p5_top_route``) ended at global route
+       ``p4_slice_grid``); ``make flat-timing`` on the routed top (run
+       ``p6_top_groups``): setup -228.8 ps at SS on the reset paths across
+       the die, hold -249.1 ps at FF at the top's ports (a miss); top
+       sign-off in ``signoff/pending``
    * - R7
      - serious
      - Hold on the 280-bit top-to-slice hops repaired at the top would use most
@@ -76,8 +78,9 @@ First pass
        so hold is repaired once inside the slice, after a local clock balance
        of 20 ps.
      - ``make hold-share-slice``: 9.02% (run ``p4_slice_grid``); slice hold at
-       FF +9.4 ps at sign-off; top share 26.49% after its tree (run
-       ``p5_top_route``, a miss); flat hold not run yet
+       FF +9.4 ps at sign-off; top share 14.18% on the routed top (run
+       ``p6_top_groups``, a miss, from 26.49% in ``p5_top_route``), most of
+       it on the input ports; flat hold inside a slice +26.5 ps at SS
    * - R8
      - moderate
      - SRAM clocks 40 ps early plus 20 ps on the hops spend 60 of the 100 ps of
@@ -86,8 +89,10 @@ First pass
        padding of wire and buffers checked at both corners.
      - ``make clock-report-slice``: SRAM clock pins 11 to 38 ps ahead of
        their slice's registers, skew 64.9 ps with them at SS (run
-       ``p4_slice_grid``); ``make flat-clock`` gives insertion per slice
-       placement and per macro, not run yet on a routed top
+       ``p4_slice_grid``); ``make flat-clock`` on the routed top (run
+       ``p6_top_groups``): SRAM clock pins 12 to 37 ps ahead of their
+       slice's registers in every placement, but 511.3 ps of skew over all
+       sinks at SS (a miss), since the trunk was balanced on estimated wires
    * - R9
      - moderate
      - A 700 x 350 um outline does not hold the rows, strips and spine, and a
@@ -95,8 +100,8 @@ First pass
      - Outline about 720 x 360 um, spine at least 64 um.
      - floorplan check in CI; ``make check-floorplan-top``: outline 855.36 x
        427.68 um, spine 133.92 um, no cell and no M1 to M7 wire in the
-       keep-out or its halo; top global route without overflow (run
-       ``p5_top_route``, on its global route)
+       keep-out or its halo; top routed without overflow and with no router
+       violation (run ``p6_top_groups``)
    * - R10
      - moderate
      - 84 + 42 um of macros in a 138 um slice, an odd row count for MX
@@ -104,7 +109,8 @@ First pass
      - Slice height between 126 and 138 um in an even number of rows, plain
        channels under a hard placement blockage.
      - floorplan check (channels, taps, orientation); slices 4 and 5 placed
-       in MX at the top and globally routed (run ``p5_top_route``)
+       in MX at the top, routed, and traced by sign-off's LVS (run
+       ``p6_top_groups``)
    * - R11
      - serious
      - ``rst_core_n`` asserts while a write is in the core half of the bridge

@@ -250,9 +250,15 @@ Clocking
 --------
 
 ``core_clk`` enters on the west edge. The top builds a trunk along the spine,
-around the keep-out, with one tap per slice column that drives the slice's
-clock pin and that slice's retiming registers. ``axi_clk`` is generated after
-the divider's clock mux. Inside each slice one tree serves all registers and
+around the keep-out, with one tap per slice column. Nearer taps are padded
+with chains of trunk buffers to the farthest. Each tap drives its slices'
+clock pins and, through a feeder and a chain of its own, each group of top
+registers that belongs to the column: a slice's input-side and output-side
+strip registers, and the spine registers nearest the column. The west logic
+and the ``axi_clk`` registers have their own groups at a west tap. Every
+group is clocked one slice latency after the slice pins, so that it meets the
+slice's port registers. Clock nets route on M6 and M7, so that they cross
+the slices on M7. ``axi_clk`` is generated after the divider's clock mux. Inside each slice one tree serves all registers and
 the SRAM clock pins, which are taken off the tree builder's macro tree and
 balanced with the registers about 20 ps early.
 

@@ -97,3 +97,25 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - not routed
      - 28,194
      - 3,390
+   * - :doc:`p5b_top_route_finished`
+     - df60e0d
+     - aps_top (6 slices)
+     - GDS (first trunk)
+     - -182.8 (flat)
+     - -8,653 (flat)
+     - -394.1 (flat)
+     - 0
+     - 0 (router)
+     - 28,194
+     - 3,390
+   * - :doc:`p6_top_groups`
+     - 1374472
+     - aps_top (6 slices)
+     - GDS
+     - -228.8 (flat)
+     - -6,237 (flat)
+     - -249.1 (flat)
+     - 0
+     - 0 (router)
+     - 19,669
+     - 2,869

@@ -65,8 +65,8 @@ retiming registers. The second pass did 10% in 9 minutes, so the route was
 started again from global route on 14 threads with
 ``DETAILED_ROUTE_END_ITERATION=4``.
 
-That route had not finished when the pass was closed, so the top has no
-detailed route, GDS or sign-off run yet.
+That route had not finished when the pass was closed. It was run to the end
+later (:doc:`p5b_top_route_finished`).
 
 Own checks on the globally routed top (``5_1_grt``)::
 

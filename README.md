@@ -10,24 +10,35 @@ protection for 20 path groups and forwards the selected copy hitlessly. The top
 holds the AXI4-Lite port, the register bridge, the timebase, alarm aggregation
 and the port retiming registers.
 
-![aps_top after its clock tree and global route](doc/images/aps_top_clocked.png)
+![aps_top routed](doc/images/aps_top_routed.png)
 
-The top after its clock tree and global route at six slices (run
-`p5_top_route`): slices 0 to 3 along the south edge, 4 and 5 mirrored along
-the north edge with the last two north sites empty, the keep-out in the spine,
-the retiming strips along both long edges and the west logic beside the pin.
+The top routed at six slices (run `p6_top_groups`): slices 0 to 3 along the
+south edge, 4 and 5 mirrored along the north edge with the last two north
+sites empty, the keep-out in the spine, the retiming strips along both long
+edges and the west logic beside the pin.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (below). Both levels pass
-`signoff run --only lock,design,bench,coverage`, and the mutant check passes
-at both levels (slice 29 of 30 and 19 of 20 caught, top 28 of 30 and 20 of
-20). The slice is routed to GDS, and its full sign-off run passes 25 checks,
-timing, clocks, DRC and LVS among them, and misses static IR drop (0.514%
-against 0.5%, at one SRAM clock buffer) and slew on the `scan_en` tree. The top
-has its clock trunk and a global route without overflow, but its clock tree
-misses the plan by far and its detailed route did not finish, so the top has
-no GDS, no sign-off run and no flat timing yet.
+The design is **not signed off**. The RTL is frozen (below). Both levels are
+routed to GDS.
+
+The slice's full sign-off run passes 25 checks, timing, clocks, DRC and LVS
+among them. It misses static IR drop (0.514% against 0.5%, at one SRAM clock
+buffer) and slew on the `scan_en` tree.
+
+The top routes with no router violation (run `p6_top_groups`). Its whole
+sign-off run was stopped after 92 minutes, when sign-off's main process ran
+out of the machine's 47 GB. Lock, design, size, bench, coverage, mutants,
+grid and LVS passed in it. Separate runs on the routed netlist pass rtl,
+structure, equivalence and gate simulation, and fail crossings, because the
+slice's timing view gives its `aps_data` outputs no clock. Timing, power and
+drop stand in `signoff/pending` with their state, and placement, macros,
+routing and DRC have not run to the end.
+
+Flat timing across both levels misses setup on the reset paths across the
+die and hold at the top's ports and strips. The top's clock misses skew and
+insertion by far, because its trunk was balanced on estimated wires that the
+routed clock does not follow. Each miss stands in `signoff/pending`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -36,23 +47,25 @@ no GDS, no sign-off run and no flat timing yet.
 | slice clock skew and insertion, sign-off | 100 ps, 595 ps | 41.3 ps, 255.5 ps | `p4_slice_grid`, 7343469 |
 | slice skew and insertion with SRAM clock pins (`make clock-report-slice`) | 100 ps, 595 ps | 64.9 ps, 300.6 ps at SS | `p4_slice_grid`, 7343469 |
 | static IR drop, slice share | at most 0.5% | 0.427% VDD, 0.514% VSS (miss) | `p4_slice_grid`, 7343469 |
-| core_clk setup at SS, top, after its tree (placement parasitics) | 941 ps | WNS -46.1 ps | `p5_top_route`, 2a70768 |
-| skew over all core_clk sinks | at most 100 ps | 288 ps between retiming registers of neighbouring top columns at FF (miss) | `p5_top_route`, 2a70768 |
-| insertion delay | at most 595 ps (714 ps axi_clk) | about 685 to 838 ps to the slice registers at SS (miss) | `p5_top_route`, 2a70768 |
+| core_clk setup at SS, top and flat (extracted, `make flat-timing`) | 941 ps | WNS -228.8 ps (miss, reset paths across the die) | `p6_top_groups`, 1374472 |
+| hold at FF, flat (extracted) | no violation | WNS -249.1 ps (miss, the top's ports and strips) | `p6_top_groups`, 1374472 |
+| skew over all core_clk sinks (`make flat-clock`) | at most 100 ps | 511.3 ps at SS, 392.4 ps at FF (miss) | `p6_top_groups`, 1374472 |
+| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 1084.3 ps at SS, 833.6 ps at FF; axi_clk 838.5 ps at SS (miss) | `p6_top_groups`, 1374472 |
+| static IR drop, total | at most 2% per rail | not measured: the drop run on the routed top had not finished when this state was recorded | `p6_top_groups`, 1374472 |
 | throughput per slice | at least 100 Gb/s | 103.10 Gb/s | bench `workload`, 5f17b70 |
 | latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, 5f17b70 |
-| hold buffers | at most 10% of cell area | slice 9.02%, top 26.49% (miss) | `p4_slice_grid`, `p5_top_route` |
-| SLVT share of cells | at most 32% | slice 6.12%, top 2.07% | `p4_slice_grid`, `p5_top_route` |
+| hold buffers | at most 10% of cell area | slice 9.02%, top 14.18% (miss) | `p4_slice_grid`, `p6_top_groups` |
+| SLVT share of cells | at most 32% | slice 6.12%, top 2.54% | `p4_slice_grid`, `p6_top_groups` |
 | slice utilization | 53% | 53.9% routed | `p4_slice_grid`, 7343469 |
 | cells as placed | about 208,000 | 258,287 at six slices (6 x 40,555 + 14,957) | `p4_slice_grid`, `p5_top_route` |
-| static IR drop, total | at most 2% per rail | not measured (top not routed) | |
-| flat timing across the hierarchy | every target above | not run (no top SPEF) | |
 
-The figures of `p5_top_route` come from the flow's timer with placement
-parasitics, not from sign-off. Slice figures marked sign-off come from
-`signoff run` and stand in `runs/signoff.csv`.
+The top's figures of `p6_top_groups` come from its routed database at commit
+1374472, after the renaming of 22 feeder buffers described in the run
+record. Figures marked sign-off come from `signoff run` and stand in
+`runs/signoff.csv`; flat figures come from `make flat-timing` and
+`make flat-clock` (`sta`, extracted parasitics of both levels).
 
-Open items stand in `signoff/pending`, one row each. The routed slice:
+The routed slice:
 
 ![aps_slice routed](doc/images/aps_slice_routed.png)
 
@@ -118,7 +131,7 @@ Verilog, OpenROAD with its `sta` (flat timing) and KLayout. `make model` also ne
 | `make ci` | the test command (about 40 minutes): lock, unit tests, four-state check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on each, and the own checks below (hours, outside CI) |
 | `make final-slice`, `make abstract-slice` | the slice through clock tree, routing and GDS (8 threads), and its LEF and Liberty views, one corner a session |
-| `make final-top` | the top through its clock trunk, routing and GDS (4 threads), on the slice's views |
+| `make final-top` | the top through its clock trunk, routing and GDS (8 threads), on the slice's views |
 | `make flat-timing`, `make flat-clock` | timing and clock insertion and skew across both levels with extracted parasitics, at SS and FF (`sta`) |
 | `make clock-report-slice`, `make hold-share-slice`, `make vt-share-slice`, `make hold-share-top`, `make vt-share-top` | the slice's own clock report, and the hold-buffer and SLVT shares of each level |
 | `make scan-sim-slice`, `make scan-sim-top` | scan shift through every chain of the slice, and of the top with six slice netlists (about 48 minutes) |
