@@ -216,7 +216,14 @@ Extracted, the slices of columns 0 and 1 are clocked about 100 ps after
 those of columns 2 and 3, and each column's strip registers up to 110 ps
 after its slice. Inside a slice the SRAM clock pins stay 12 to 37 ps ahead
 of the registers in every placement. The own check on the routed top gives
-14.18% of cell area in hold buffers (3,991 cells) and 2.54% SLVT.
+14.18% of cell area in hold buffers (3,991 cells) and 2.54% SLVT, and
+``make scan-sim-top`` flushes every chain of the routed top with the routed
+slice's netlist in all six places (43 minutes)::
+
+  chain 0: 5664 flops, 71 bits checked, 0 wrong
+  chain 8: 3728 flops, 2007 bits checked, 0 wrong
+  chain 9: 262 flops, 5473 bits checked, 0 wrong
+  SCAN PASS
 
 What it decided
 ---------------
