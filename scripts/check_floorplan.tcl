@@ -372,6 +372,52 @@ if {$design eq "aps_slice"} {
   proc overlaps {box x1 y1 x2 y2} {
     return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
   }
+  # A routed net's wire is read point by point. Two points in a row on one
+  # layer are a segment, and a patch is a rectangle.
+  proc wire_overlaps {wire x1 y1 x2 y2} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while {1} {
+      set opcode [$decoder next]
+      if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+        return 0
+      }
+      if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                          $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+        set previous {}
+        continue
+      }
+      set layer [$decoder getLayer]
+      if {$layer eq "NULL" || [$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > 7} {
+        continue
+      }
+      if {$opcode == $::odb::dbWireDecoder_RECT} {
+        lassign [$decoder getRect] left bottom right top
+        set previous {}
+      } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+        lassign [$decoder getPoint] x y
+        set left $x
+        set right $x
+        set bottom $y
+        set top $y
+        if {[llength $previous] == 3 && [lindex $previous 2] eq [$layer getName]} {
+          lassign $previous px py
+          set left [expr {min($x, $px)}]
+          set right [expr {max($x, $px)}]
+          set bottom [expr {min($y, $py)}]
+          set top [expr {max($y, $py)}]
+        }
+        set previous [list $x $y [$layer getName]]
+      } else {
+        continue
+      }
+      if {$left <= $x2 && $right >= $x1 && $bottom <= $y2 && $top >= $y1} {
+        return 1
+      }
+    }
+  }
+
   set intruders 0
   foreach inst [$block getInsts] {
     if {[overlaps [$inst getBBox] $x1 $y1 $x2 $y2]} {
@@ -409,11 +455,8 @@ if {$design eq "aps_slice"} {
       }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set box [$wire getBBox]
-      if {$box ne "NULL" && [overlaps $box $x1 $y1 $x2 $y2]} {
-        incr wires
-      }
+    if {$wire ne "NULL" && [wire_overlaps $wire $x1 $y1 $x2 $y2]} {
+      incr wires
     }
   }
   if {$wires} {
