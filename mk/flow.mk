@@ -34,8 +34,8 @@ PLACE_SCRIPTS = flow/common/stitch.tcl flow/common/place_repair.tcl
 
 SLICE_CLOCK_SCRIPTS = flow/aps_slice/layout.mk flow/aps_slice/clock_prepare.tcl flow/aps_slice/clock.tcl
 SLICE_ROUTE_SCRIPTS = flow/aps_slice/route.tcl
-TOP_CLOCK_SCRIPTS = flow/aps_top/layout.mk $(wildcard flow/aps_top/clock*.tcl)
-TOP_ROUTE_SCRIPTS = flow/aps_top/route.tcl flow/aps_top/final.tcl
+TOP_CLOCK_SCRIPTS = flow/aps_top/layout.mk flow/aps_top/clock.tcl flow/aps_top/clock_trunk.tcl
+TOP_ROUTE_SCRIPTS = flow/aps_top/route.tcl flow/aps_top/decap.tcl flow/aps_top/final.tcl
 
 SLICE_STAMPS = build/aps_slice/stamps
 $(call stage_key,$(SLICE_STAMPS)/synth.key,$(call content_hash,$(SLICE_SOURCES) $(SYNTH_SCRIPTS) $(wildcard constraints/aps_slice*.sdc) flow/aps_slice/config.mk) $(DONT_USE) $(sort $(SLICE_SOURCES)))
@@ -209,6 +209,16 @@ test-check-floorplan: $(SLICE_STAMPS)/place.done
 	! CHECK_DESIGN=aps_slice CHECK_ODB=build/tests/missing.odb \
 	  CHECK_CONFIG=flow/aps_slice/config.mk $(CHECK_FLOORPLAN) > build/tests/missing.log
 	grep -q "^FAIL read" build/tests/missing.log
+
+# The keep-out check must fail on a top with one wire across the keep-out.
+.PHONY: test-check-floorplan-top
+test-check-floorplan-top:
+	mkdir -p build/tests
+	BAD_INPUT=$(TOP_RESULTS)/$(CHECK_STAGE).odb BAD_OUTPUT=build/tests/wire_in_keepout.odb \
+	  openroad -no_init -exit tests/cases/check_floorplan/wire_in_keepout.tcl
+	! CHECK_DESIGN=aps_top CHECK_ODB=build/tests/wire_in_keepout.odb \
+	  CHECK_CONFIG=flow/aps_top/config.mk $(CHECK_FLOORPLAN) > build/tests/wire_in_keepout.log
+	grep -q "^FAIL keepout: 1 wires on M1 to M7" build/tests/wire_in_keepout.log
 
 # SLICE TARGETS
 # Clock insertion and skew are taken with one corner loaded a session, over

@@ -30,8 +30,10 @@ export MIN_CLK_ROUTING_LAYER = M6
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/aps_top/route.tcl
 
-# Decap cells placed after routing can break spacing to the wires, so the
-# rows are filled with plain fillers only.
+# The rows are filled before detailed routing (decap.tcl), since decap cells
+# placed after it can break spacing to the wires. The fill stage then finds
+# no gap left.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/aps_top/decap.tcl
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # FINISHING
