@@ -57,7 +57,10 @@ foreach name $::sram_clock_pins {
   }
   lassign [$iterm getAvgXY] found x y
   set box [$macro getBBox]
-  set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - 2 * $scale : [$box xMax] + $scale}]
+  # The buffer stands just outside the 2 um macro halo, where the cut rails
+  # end. Placed inside it, the buffer dropped 0.514% of VSS in the slice's
+  # sign-off run, against the slice's 0.5% share.
+  set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - 4 * $scale : [$box xMax] + 3 * $scale}]
   set index [dict size $sram_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
