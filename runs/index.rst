@@ -119,3 +119,14 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0 (router)
      - 19,669
      - 2,869
+   * - :doc:`p7_slice_halo`
+     - 65c3930
+     - aps_slice
+     - sign-off (extracted)
+     - +26.9
+     - 0
+     - +4.8
+     - 0
+     - 0 (drc pass)
+     - 50,485
+     - 6,679
