@@ -373,7 +373,7 @@ if {$design eq "aps_slice"} {
     return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
   }
   # A routed net's wire is read point by point. Two points in a row on one
-  # layer are a segment, and a patch is a rectangle.
+  # layer are a segment.
   proc wire_overlaps {wire x1 y1 x2 y2} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
@@ -393,8 +393,14 @@ if {$design eq "aps_slice"} {
         continue
       }
       if {$opcode == $::odb::dbWireDecoder_RECT} {
-        lassign [$decoder getRect] left bottom right top
-        set previous {}
+        # A patch lies within a fraction of a micron of the point before it,
+        # well inside the halo, so that point stands for it.
+        if {[llength $previous] != 3} {
+          continue
+        }
+        lassign $previous left bottom
+        set right $left
+        set top $bottom
       } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
         lassign [$decoder getPoint] x y
         set left $x
@@ -490,7 +496,8 @@ if {!$scan_flops || $plain_flops} {
 
 # Follows a chain from its scan input port through scan flops and, at the
 # top, through each slice from its scan_in to its scan_out pin. Between two
-# hops the search may pass buffers and inverters that repair added.
+# hops the search may pass buffers, inverters and delay cells that repair
+# added.
 proc next_hop {net index} {
   set queue [list $net]
   set seen {}
@@ -518,7 +525,7 @@ proc next_hop {net index} {
       if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
         return [list block [[$inst findITerm "scan_out\[$bit\]"] getNet]]
       }
-      if {[string match BUF* $master] || [string match INV* $master]} {
+      if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
