@@ -65,11 +65,12 @@ First pass
        buffers.
      - Port delays count from the mean clock arrival at the port registers
        (``at_mean_arrival`` in the constraints).
-     - slice sign-off: setup +31.2 ps at SS, port skew 24.6 ps (run
-       ``p4_slice_grid``); ``make flat-timing`` on the routed top (run
-       ``p6_top_groups``): setup -228.8 ps at SS on the reset paths across
-       the die, hold -249.1 ps at FF at the top's ports (a miss); top
-       sign-off in ``signoff/pending``
+     - slice sign-off: setup +26.9 ps at SS, port skew 22.6 ps (run
+       ``p7_slice_halo``); top sign-off: port skew 155.8 ps at SS, hold
+       -160.0 ps at FF into the strips (run ``p7_top_decap``, a miss);
+       ``make flat-timing``: setup -315.4 ps at SS on the configuration
+       write bus, -204.7 ps on the reset to the far strip, hold -222.2 ps at
+       FF at the top's ports (a miss, in ``signoff/pending``)
    * - R7
      - serious
      - Hold on the 280-bit top-to-slice hops repaired at the top would use most
@@ -77,22 +78,21 @@ First pass
      - The slice's input budgets assume the earliest arrival of any placement,
        so hold is repaired once inside the slice, after a local clock balance
        of 20 ps.
-     - ``make hold-share-slice``: 9.02% (run ``p4_slice_grid``); slice hold at
-       FF +9.4 ps at sign-off; top share 14.18% on the routed top (run
-       ``p6_top_groups``, a miss, from 26.49% in ``p5_top_route``), most of
-       it on the input ports; flat hold inside a slice +26.5 ps at SS
+     - ``make hold-share-slice``: 8.78% (run ``p7_slice_halo``); slice hold at
+       FF +4.8 ps at sign-off; top share 14.23% on the routed top (run
+       ``p7_top_decap``, a miss, from 26.49% in ``p5_top_route``), most of
+       it on the input ports; flat hold inside a slice +10.9 ps at FF
    * - R8
      - moderate
      - SRAM clocks 40 ps early plus 20 ps on the hops spend 60 of the 100 ps of
        skew. Tap padding made of cells drifts between corners.
      - SRAM offset about 20 ps, SRAM input hold by buffers in the slice, tap
        padding of wire and buffers checked at both corners.
-     - ``make clock-report-slice``: SRAM clock pins 11 to 38 ps ahead of
-       their slice's registers, skew 64.9 ps with them at SS (run
-       ``p4_slice_grid``); ``make flat-clock`` on the routed top (run
-       ``p6_top_groups``): SRAM clock pins 12 to 37 ps ahead of their
-       slice's registers in every placement, but 511.3 ps of skew over all
-       sinks at SS (a miss), since the trunk was balanced on estimated wires
+     - ``make clock-report-slice``: skew 73.0 ps at SS with the SRAM clock
+       pins (run ``p7_slice_halo``); ``make flat-clock`` on the routed top
+       (run ``p7_top_decap``): 469.0 ps of skew over all sinks at SS (a
+       miss), since the feeders to the strips route off the layers that the
+       tree stage's estimate assumes (``p7b_top_clock_grt``)
    * - R9
      - moderate
      - A 700 x 350 um outline does not hold the rows, strips and spine, and a
@@ -100,8 +100,8 @@ First pass
      - Outline about 720 x 360 um, spine at least 64 um.
      - floorplan check in CI; ``make check-floorplan-top``: outline 855.36 x
        427.68 um, spine 133.92 um, no cell and no M1 to M7 wire in the
-       keep-out or its halo; top routed without overflow and with no router
-       violation (run ``p6_top_groups``)
+       keep-out or its halo on the routed top; routed without overflow and
+       with no router violation (run ``p7_top_decap``)
    * - R10
      - moderate
      - 84 + 42 um of macros in a 138 um slice, an odd row count for MX
@@ -109,8 +109,8 @@ First pass
      - Slice height between 126 and 138 um in an even number of rows, plain
        channels under a hard placement blockage.
      - floorplan check (channels, taps, orientation); slices 4 and 5 placed
-       in MX at the top, routed, and traced by sign-off's LVS (run
-       ``p6_top_groups``)
+       in MX at the top, routed, and traced by sign-off's LVS, which passes
+       (run ``p7_top_decap``)
    * - R11
      - serious
      - ``rst_core_n`` asserts while a write is in the core half of the bridge
@@ -137,8 +137,8 @@ First pass
      - At six slices "first half south" puts slice 3 north.
      - Slices 0 to 3 south at every count, four columns kept.
      - pin-side check in the floorplan script: slices 0 to 3 on the south
-       edge, 4 and 5 on the north edge (``make check-floorplan-top``, run
-       ``p5_top_route``)
+       edge, 4 and 5 on the north edge (``make check-floorplan-top`` on the
+       routed top, run ``p7_top_decap``)
    * - R15
      - moderate
      - A core-only reset drops ``axi_phase`` while the AXI port stays live.

@@ -130,3 +130,25 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0 (drc pass)
      - 50,485
      - 6,679
+   * - :doc:`p7_top_decap`
+     - a9857fa
+     - aps_top (6 slices)
+     - GDS, sign-off in parts
+     - -381.8 (sign-off)
+     - -23,510 (sign-off)
+     - -160.0 (sign-off)
+     - 0
+     - 0 (router), 1,097 drc (M4.W.3)
+     - 19,667
+     - 2,870
+   * - :doc:`p7b_top_clock_grt`
+     - a9857fa
+     - aps_top (6 slices)
+     - global route, clock study
+     - -285.5 (flow)
+     - -3,901 (flow)
+     - -121.3 (flow)
+     - 0
+     - not routed
+     - 19,667
+     - 2,870

@@ -83,15 +83,15 @@ reason = "test_mode bypasses the reset synchronizers while shifting"
 [[crossing]]
 scheme = "static"
 from = [
-  "g_slice[*].g_present.slice_aps_data[9]", "g_slice[*].g_present.slice_aps_data[10]",
-  "g_slice[*].g_present.slice_aps_data[11]", "g_slice[*].g_present.slice_aps_data[12]",
-  "g_slice[*].g_present.slice_aps_data[13]", "g_slice[*].g_present.slice_aps_data[14]",
-  "g_slice[*].g_present.slice_aps_data[15]", "g_slice[*].g_present.slice_aps_data[17]",
-  "g_slice[*].g_present.slice_aps_data[18]", "g_slice[*].g_present.slice_aps_data[19]",
-  "g_slice[*].g_present.slice_aps_data[20]", "g_slice[*].g_present.slice_aps_data[21]",
-  "g_slice[*].g_present.slice_aps_data[22]", "g_slice[*].g_present.slice_aps_data[23]",
-  "g_slice[*].g_present.slice_aps_data[45]", "g_slice[*].g_present.slice_aps_data[46]",
-  "g_slice[*].g_present.slice_aps_data[47]"
+  "g_slice[*].g_present.u_slice.aps_data[9]", "g_slice[*].g_present.u_slice.aps_data[10]",
+  "g_slice[*].g_present.u_slice.aps_data[11]", "g_slice[*].g_present.u_slice.aps_data[12]",
+  "g_slice[*].g_present.u_slice.aps_data[13]", "g_slice[*].g_present.u_slice.aps_data[14]",
+  "g_slice[*].g_present.u_slice.aps_data[15]", "g_slice[*].g_present.u_slice.aps_data[17]",
+  "g_slice[*].g_present.u_slice.aps_data[18]", "g_slice[*].g_present.u_slice.aps_data[19]",
+  "g_slice[*].g_present.u_slice.aps_data[20]", "g_slice[*].g_present.u_slice.aps_data[21]",
+  "g_slice[*].g_present.u_slice.aps_data[22]", "g_slice[*].g_present.u_slice.aps_data[23]",
+  "g_slice[*].g_present.u_slice.aps_data[45]", "g_slice[*].g_present.u_slice.aps_data[46]",
+  "g_slice[*].g_present.u_slice.aps_data[47]"
 ]
 reason = "reserved bits of the APS message, held at 0 by the message format: each slice drives them from a tie cell, so its timing view gives them no clock"
 

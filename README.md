@@ -12,7 +12,7 @@ and the port retiming registers.
 
 ![aps_top routed](doc/images/aps_top_routed.png)
 
-The top routed at six slices (run `p6_top_groups`): slices 0 to 3 along the
+The top routed at six slices (run `p7_top_decap`): slices 0 to 3 along the
 south edge, 4 and 5 mirrored along the north edge with the last two north
 sites empty, the keep-out in the spine, the retiming strips along both long
 edges and the west logic beside the pin.
@@ -22,48 +22,51 @@ edges and the west logic beside the pin.
 The design is **not signed off**. The RTL is frozen (below). Both levels are
 routed to GDS.
 
-The slice's full sign-off run passes 25 checks, timing, clocks, DRC and LVS
-among them. It misses static IR drop (0.514% against 0.5%, at one SRAM clock
-buffer) and slew on the `scan_en` tree.
+The slice is signed off at its own level: its whole sign-off run ends in
+SIGNOFF PASS with 28 checks passed (run `p7_slice_halo`), and its own clock,
+hold-share, SLVT and scan checks pass.
 
-The top routes with no router violation (run `p6_top_groups`). Its whole
-sign-off run was stopped after 92 minutes, when sign-off's main process ran
-out of the machine's 47 GB. Lock, design, size, bench, coverage, mutants,
-grid and LVS passed in it. Separate runs on the routed netlist pass rtl,
-structure, equivalence and gate simulation, and fail crossings, because the
-slice's timing view gives its `aps_data` outputs no clock. Timing, power and
-drop stand in `signoff/pending` with their state, and placement, macros,
-routing and DRC have not run to the end.
-
-Flat timing across both levels misses setup on the reset paths across the
-die and hold at the top's ports and strips. The top's clock misses skew and
-insertion by far, because its trunk was balanced on estimated wires that the
-routed clock does not follow. Each miss stands in `signoff/pending`.
+The top routes with no router violation (run `p7_top_decap`). Its sign-off
+ran in parts, since a whole run had not fitted in memory before the rows
+were filled with decap cells. Every check has run. Lock, bench, coverage,
+mutants, the netlist checks, crossings, placement, macros, grid, routing,
+power, LVS, levels and the timing set-up checks pass. Slack, clocks (port
+skew), electrical, IR drop and DRC (1,097 markers of one M4 width rule)
+miss. Flat timing across both levels misses setup on a scan hop and on the
+configuration and reset paths across the die, and hold at the top's ports
+and strips. The top's clock misses skew and insertion by far, because the
+feeders to the strips do not route where the tree stage's estimate puts
+them. Each miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +31.2 ps | `p4_slice_grid`, 7343469 |
-| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +9.4 ps | `p4_slice_grid`, 7343469 |
-| slice clock skew and insertion, sign-off | 100 ps, 595 ps | 41.3 ps, 255.5 ps | `p4_slice_grid`, 7343469 |
-| slice skew and insertion with SRAM clock pins (`make clock-report-slice`) | 100 ps, 595 ps | 64.9 ps, 300.6 ps at SS | `p4_slice_grid`, 7343469 |
-| static IR drop, slice share | at most 0.5% | 0.427% VDD, 0.514% VSS (miss) | `p4_slice_grid`, 7343469 |
-| core_clk setup at SS, top and flat (extracted, `make flat-timing`) | 941 ps | WNS -228.8 ps (miss, reset paths across the die) | `p6_top_groups`, 1374472 |
-| hold at FF, flat (extracted) | no violation | WNS -249.1 ps (miss, the top's ports and strips) | `p6_top_groups`, 1374472 |
-| skew over all core_clk sinks (`make flat-clock`) | at most 100 ps | 511.3 ps at SS, 392.4 ps at FF (miss) | `p6_top_groups`, 1374472 |
-| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 1084.3 ps at SS, 833.6 ps at FF; axi_clk 838.5 ps at SS (miss) | `p6_top_groups`, 1374472 |
-| static IR drop, total | at most 2% per rail | not measured: the drop run on the routed top had not finished when this state was recorded | `p6_top_groups`, 1374472 |
+| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +26.9 ps | `p7_slice_halo`, 65c3930 |
+| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +4.8 ps | `p7_slice_halo`, 65c3930 |
+| slice clock skew and insertion, sign-off | 100 ps, 595 ps | 40.0 ps, 256.0 ps | `p7_slice_halo`, 65c3930 |
+| slice skew and insertion with SRAM clock pins (`make clock-report-slice`) | 100 ps, 595 ps | 73.0 ps, 299.1 ps at SS | `p7_slice_halo`, 65c3930 |
+| static IR drop, slice share | at most 0.5% | 0.400% | `p7_slice_halo`, 65c3930 |
+| core_clk setup at SS, top, sign-off (extracted) | 941 ps | slack -381.8 ps (miss, scan hop between slices) | `p7_top_decap`, a9857fa |
+| hold at FF, top, sign-off (extracted) | no violation | slack -160.0 ps (miss, slice outputs into the strips) | `p7_top_decap`, a9857fa |
+| core_clk setup at SS, flat (extracted, `make flat-timing`) | 941 ps | WNS -886.6 ps on a scan hop, -315.4 ps on functional paths (miss) | `p7_top_decap`, a9857fa |
+| hold at FF, flat (extracted) | no violation | WNS -222.2 ps (miss, the top's ports and strips) | `p7_top_decap`, a9857fa |
+| skew over all core_clk sinks (`make flat-clock`) | at most 100 ps | 469.0 ps at SS, 355.8 ps at FF (miss) | `p7_top_decap`, a9857fa |
+| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 1074.7 ps at SS, 819.2 ps at FF; axi_clk 873.3 ps at SS (miss) | `p7_top_decap`, a9857fa |
+| static IR drop, top share, sign-off | at most 1.5% | 2.80% VDD, 3.34% VSS (miss) | `p7_top_decap`, a9857fa |
+| static IR drop, total | at most 2% per rail | 3.74% on VSS, top and slice added (miss) | `p7_top_decap`, `p7_slice_halo` |
 | throughput per slice | at least 100 Gb/s | 103.10 Gb/s | bench `workload`, 5f17b70 |
 | latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, 5f17b70 |
-| hold buffers | at most 10% of cell area | slice 9.02%, top 14.18% (miss) | `p4_slice_grid`, `p6_top_groups` |
-| SLVT share of cells | at most 32% | slice 6.12%, top 2.54% | `p4_slice_grid`, `p6_top_groups` |
-| slice utilization | 53% | 53.9% routed | `p4_slice_grid`, 7343469 |
+| hold buffers | at most 10% of cell area | slice 8.78%, top 14.23% (miss) | `p7_slice_halo`, `p7_top_decap` |
+| SLVT share of cells | at most 32% | slice 6.15%, top 2.46% | `p7_slice_halo`, `p7_top_decap` |
+| slice utilization | 53% | 53.8% routed | `p7_slice_halo`, 65c3930 |
 | cells as placed | about 208,000 | 258,287 at six slices (6 x 40,555 + 14,957) | `p4_slice_grid`, `p5_top_route` |
 
-The top's figures of `p6_top_groups` come from its routed database at commit
-1374472, after the renaming of 22 feeder buffers described in the run
-record. Figures marked sign-off come from `signoff run` and stand in
-`runs/signoff.csv`; flat figures come from `make flat-timing` and
-`make flat-clock` (`sta`, extracted parasitics of both levels).
+The top of `p7_top_decap` was placed, clocked and routed on the slice's
+views written after its tree, while the slice was routed beside it; the
+routed slice's LEF is identical, and its GDS is the one merged. Figures
+marked sign-off come from `signoff run` and stand in `runs/signoff.csv`; flat
+figures come from `make flat-timing` and `make flat-clock` (`sta`, extracted
+parasitics of both levels). Drop figures rest on the specification's SRAM
+powers and are estimates.
 
 The routed slice:
 
