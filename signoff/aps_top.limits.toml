@@ -89,3 +89,7 @@ min = 100.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 366000
