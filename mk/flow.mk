@@ -76,12 +76,18 @@ $(SLICE_STAMPS)/gpl.done: $(SLICE_STAMPS)/floorplan.done $(SLICE_STAMPS)/place.k
 
 $(SLICE_STAMPS)/place.done: $(SLICE_STAMPS)/gpl.done
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# The placement report and picture are kept apart from place.done, so that CI,
+# which stops at placement, goes without them. The tree stage waits for them,
+# so the full flow still writes both.
+$(SLICE_STAMPS)/place_report.done: $(SLICE_STAMPS)/place.done
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=3_report
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=3_image \
 	  OR_ARGS=-gui IMAGE_STAGE=3_place IMAGE_FILE=$(CURDIR)/build/aps_slice/aps_slice_placed.png
 	touch $@
 
-$(SLICE_STAMPS)/clock.done: $(SLICE_STAMPS)/place.done $(SLICE_STAMPS)/clock.key
+$(SLICE_STAMPS)/clock.done: $(SLICE_STAMPS)/place_report.done $(SLICE_STAMPS)/clock.key
 	$(SLICE_FLOW) clean_cts
 	$(SLICE_FLOW) do-4_1_cts do-4_cts
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=4_report REPORT_STAGE=4_cts
@@ -110,22 +116,27 @@ $(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/route.done
 # SLICE VIEWS
 # The top reads the slice's LEF and one Liberty view a corner, each written in
 # a session of its own. ABSTRACT_STAGE picks the database: the routed slice
-# by default, 3_place or 4_cts for an early start of the top.
+# by default, 3_place or 4_cts for an early start of the top. The three
+# sessions only read the database, so they run side by side. The sub-make
+# takes -j3 for the corner stamps alone, and each ORFS call under it names one
+# target, so the flow's own stages never run in parallel.
 ABSTRACT_STAGE ?= 6_final
 abstract_after_3_place = place
 abstract_after_4_cts = clock
 abstract_after_6_final = final
 ABSTRACT_DONE = $(SLICE_STAMPS)/abstract_$(ABSTRACT_STAGE).done
+ABSTRACT_CORNERS = slow fast typical
+ABSTRACT_VIEWS = $(foreach corner,$(ABSTRACT_CORNERS),$(SLICE_STAMPS)/abstract_$(ABSTRACT_STAGE)_$(corner).done)
 abstract-slice: $(ABSTRACT_DONE)
 
 $(ABSTRACT_DONE): $(SLICE_STAMPS)/$(abstract_after_$(ABSTRACT_STAGE)).done
 	rm -f $(SLICE_STAMPS)/abstract_*.done
-	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
-	  ABSTRACT_CORNER=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE)
-	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
-	  ABSTRACT_CORNER=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE)
-	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
-	  ABSTRACT_CORNER=typical ABSTRACT_STAGE=$(ABSTRACT_STAGE)
+	$(MAKE) --no-print-directory -j3 --output-sync=target $(ABSTRACT_VIEWS) ABSTRACT_STAGE=$(ABSTRACT_STAGE)
+	touch $@
+
+$(SLICE_STAMPS)/abstract_$(ABSTRACT_STAGE)_%.done:
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
+	  ABSTRACT_CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE)
 	touch $@
 
 # TOP
