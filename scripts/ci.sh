@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the CI steps in order, keeps going after a failure, and ends on one summary line.
+# Runs the CI steps in lanes side by side, keeps going after a failure, and ends on one summary line.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -11,31 +11,54 @@ signoff_verdict() {
   "$@" | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-# LOCK AND OWN TESTS
+# LOCK
 step lock signoff lock
-step top-unit tb/unit/top_run.sh
-step slice-smoke tb/unit/run_smoke.sh
-step engine-unit make unit-engine
-step regs-unit make unit-regs
-step xcheck make xcheck
-step xcheck-selftest make xcheck-selftest
 
 # BENCH, COVERAGE AND MUTANTS
-step bench-top signoff_verdict signoff run signoff/aps_top.toml --only ${CI_TOP_CHECKS:-lock,design,bench,coverage,mutants} --out build/signoff/ci_top
-step bench-slice signoff_verdict signoff run signoff/aps_slice.toml --only ${CI_SLICE_CHECKS:-lock,design,bench,coverage} --out build/signoff/ci_slice
+# The mutant run of the top is the longest step, so it starts first. Neither
+# signoff run reads what the flow builds.
+top_bench() {
+  step bench-top signoff_verdict signoff run signoff/aps_top.toml \
+    --only ${CI_TOP_CHECKS:-lock,design,bench,coverage,mutants} --out build/signoff/ci_top
+}
 
-# FLOW THROUGH PLACEMENT OF THE SLICE
-step flow-slice make place-slice abstract-slice ABSTRACT_STAGE=3_place
-step floorplan-slice make check-floorplan-slice CHECK_STAGE=3_3_place_gp
-step floorplan-selftest make test-check-floorplan
-step synth-top make synth-top ABSTRACT_STAGE=3_place
+# OWN TESTS, THEN THE SLICE BENCH
+own_tests() {
+  step top-unit tb/unit/top_run.sh
+  step slice-smoke tb/unit/run_smoke.sh
+  step engine-unit make unit-engine
+  step regs-unit make unit-regs
+  step xcheck make xcheck
+  step xcheck-selftest make xcheck-selftest
+  step bench-slice signoff_verdict signoff run signoff/aps_slice.toml \
+    --only ${CI_SLICE_CHECKS:-lock,design,bench,coverage} --out build/signoff/ci_slice
+}
 
-# EARLY SIGN-OFF ON EVERY LEVEL
-step early-slice signoff_verdict signoff run signoff/aps_slice.toml --early build/aps_slice/results/asap7/aps_slice/base/3_3_place_gp.odb
-step early-top signoff_verdict signoff run signoff/aps_top.toml --early build/aps_top/results/asap7/aps_top/base/1_2_yosys.v
+# SLICE THROUGH PLACEMENT, THEN THE TOP
+# The checks on the placed slice and the top's synthesis read the flow's
+# results and nothing of each other, so they run side by side.
+slice_checks() {
+  step floorplan-slice make check-floorplan-slice CHECK_STAGE=3_3_place_gp
+  step floorplan-selftest make test-check-floorplan
+  step early-slice signoff_verdict signoff run signoff/aps_slice.toml \
+    --early build/aps_slice/results/asap7/aps_slice/base/3_3_place_gp.odb
+}
 
-echo "ci: $passed passed, $failed failed"
-if ((failed)); then
-  echo "ci: failed steps: ${failed_steps[*]}"
-  exit 1
-fi
+top_synthesis() {
+  step synth-top make synth-top ABSTRACT_STAGE=3_place
+  step early-top signoff_verdict signoff run signoff/aps_top.toml \
+    --early build/aps_top/results/asap7/aps_top/base/1_2_yosys.v
+}
+
+layout() {
+  local lanes=()
+  step flow-slice make place-slice abstract-slice ABSTRACT_STAGE=3_place
+  lane slice-checks slice_checks
+  lane top-synthesis top_synthesis
+  join_lanes
+}
+
+lane bench-top top_bench
+lane own-tests own_tests
+lane layout layout
+finish ci

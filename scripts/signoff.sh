@@ -32,8 +32,4 @@ step scan-top make scan-sim-top
 step flat-timing make flat-timing
 step flat-clock make flat-clock
 
-echo "signoff: $passed passed, $failed failed"
-if ((failed)); then
-  echo "signoff: failed steps: ${failed_steps[*]}"
-  exit 1
-fi
+finish signoff

@@ -1,21 +1,62 @@
 # Step runner shared by ci.sh and signoff.sh: each step's output goes to
 # STEP_LOGS/NAME.log, a failed step prints its last lines, and the run goes on.
-passed=0
-failed=0
-failed_steps=()
+# Steps in one lane run in order, and lanes run side by side.
+: > "$STEP_LOGS/results"
+lanes=()
 
 step() {
   local name=$1
   shift
   local log=$STEP_LOGS/$name.log
   local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+  local verdict=PASS
+  echo "START $name" >> "$STEP_LOGS/results"
+  "$@" > "$log" 2>&1 || verdict=FAIL
+  echo "$verdict $name" >> "$STEP_LOGS/results"
+  if [[ $verdict == PASS ]]; then
     echo "PASS  $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/      /'
+    # Printed at once, so that lines of the other lanes do not mix in.
+    printf '%s\n' "FAIL  $name ($((SECONDS - start)) s), last lines of $log:" \
+      "$(tail -n 25 "$log" | sed 's/^/      /')"
+  fi
+}
+
+lane() {
+  local name=$1
+  shift
+  "$@" &
+  lanes+=("$name:$!")
+}
+
+# A lane that does not exit cleanly counts as a failed step of its own.
+join_lanes() {
+  local entry
+  for entry in "${lanes[@]}"; do
+    wait "${entry#*:}" || echo "FAIL lane-${entry%%:*}" >> "$STEP_LOGS/results"
+  done
+  lanes=()
+}
+
+# Waits for every lane and prints the summary. A step that started and never
+# ended counts as failed.
+finish() {
+  local prefix=$1
+  join_lanes
+
+  local passed failed
+  local failed_steps=()
+  passed=$(grep -c '^PASS ' "$STEP_LOGS/results")
+  mapfile -t failed_steps < <(awk '
+    !($2 in seen) { seen[$2] = 1; order[++count] = $2 }
+    { last[$2] = $1 }
+    END { for (i = 1; i <= count; i++) if (last[order[i]] != "PASS") print order[i] }
+  ' "$STEP_LOGS/results")
+  failed=${#failed_steps[@]}
+
+  echo "$prefix: $passed passed, $failed failed"
+  if ((failed)); then
+    echo "$prefix: failed steps: ${failed_steps[*]}"
+    return 1
   fi
 }
