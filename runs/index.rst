@@ -152,3 +152,31 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - not routed
      - 19,667
      - 2,870
+
+CI time
+-------
+
+Time of the CI steps on the shared development machine, with other flow runs
+beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - arrangement
+     - wall (s)
+     - CPU (s)
+     - result
+   * - :doc:`ci_time`
+     - df1d3c7
+     - steps in order, one by one
+     - 1,420
+     - 4,596
+     - every step passed
+   * - :doc:`ci_time`
+     - e0e0ccf
+     - three lanes, dry run of ``.ci/run``
+     - 1,118
+     - 5,532
+     - 15 passed, 0 failed

@@ -1,0 +1,159 @@
+CI time
+=======
+
+CI used to run its fifteen steps one after another. We timed each step from a
+clean build folder at commit df1d3c7, then split the steps into lanes that run
+side by side and trimmed what the placed slice does for the full flow only
+(commits 7a00620 and e0e0ccf). Every step still runs and still fails CI when
+it fails.
+
+Both measurements were taken on 22 December 2026 on the shared development
+machine, with ``nice -n 10``, while other flow runs took about 16 threads.
+The load average was 8 to 19 during the first and 22 to 28 during the second.
+Wall times are therefore longer than on an idle machine, and CPU times are the
+better guide to the size of a step.
+
+Where the time went
+-------------------
+
+Steps one by one at df1d3c7, wall and CPU (user and system, children
+included) from ``/usr/bin/time``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall (s)
+     - CPU (s)
+   * - lock
+     - 0.6
+     - 2.1
+   * - top-unit
+     - 32.3
+     - 73.6
+   * - slice-smoke, engine-unit, regs-unit
+     - 30.5
+     - 88.0
+   * - xcheck, xcheck-selftest
+     - 3.9
+     - 3.6
+   * - bench-top (lock, design, bench, coverage, mutants)
+     - 632.0
+     - 2810.4
+   * - bench-slice (lock, design, bench, coverage)
+     - 137.7
+     - 518.9
+   * - flow-slice (through placement, three views)
+     - 471.8
+     - 840.3
+   * - floorplan-slice, floorplan-selftest
+     - 4.9
+     - 5.0
+   * - synth-top
+     - 29.9
+     - 30.1
+   * - early-slice
+     - 43.3
+     - 130.2
+   * - early-top
+     - 33.0
+     - 93.7
+   * - sum
+     - 1419.8
+     - 4596.0
+
+In the top's sign-off report the checks overlap, and mutants alone took
+631.3 s against 149.4 s for bench and 159.3 s for coverage. Inside
+flow-slice, the flow's own logs give synthesis 71 s, floorplan 51 s, global
+placement 200 s (3_3_place_gp 171 s at 283% CPU), resizing and detailed
+placement 67 s, the placement report and picture 33 s, and the three views
+40 s.
+
+Neither signoff run reads anything that the flow builds. The longest chain
+is therefore bench-top (632 s), followed by flow-slice, synth-top and
+early-top (535 s). All the others fit beside these two.
+
+Changes
+-------
+
+- ``scripts/ci.sh`` runs three lanes after the lock step: the top's bench,
+  coverage and mutants, the own tests followed by the slice's bench, and the
+  layout. The layout lane places the slice and then runs two lanes of its
+  own, the checks on the placed slice and the top's synthesis with its early
+  sign-off.
+- The step runner writes each step's start and end to ``build/ci/results``.
+  A step that started and never ended, or a lane that did not exit cleanly,
+  counts as failed, and the summary line is as before.
+- The slice's placement report and picture moved to a stage of their own,
+  which the tree stage waits for. CI stops at placement and goes without
+  them, while the full flow still writes both.
+- The three view sessions (slow, fast, typical) run side by side. Each reads
+  the placed database only.
+- The flow keeps NUM_CORES=8. The verilator builds of the unit tests keep
+  four threads each, and the two signoff runs choose their own.
+
+Dry run
+-------
+
+A fresh clone of the branch at e0e0ccf, with an empty HOME, ran ``.ci/run``
+under ``nice -n 10`` from 17:27 UTC::
+
+  PASS  bench-top (1010 s)
+  PASS  flow-slice (1042 s)
+  PASS  early-top (37 s)
+  ci: 15 passed, 0 failed
+
+The whole run took 1118 s of wall time and 5532 s of CPU.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - steps, wall (s)
+     - lane wall (s)
+   * - bench-top
+     - bench-top 1010
+     - 1010
+   * - own tests
+     - top-unit 79, slice-smoke 19, engine-unit 25, regs-unit 25, xcheck 7,
+       xcheck-selftest 5, bench-slice 381
+     - 541
+   * - layout
+     - flow-slice 1042, then floorplan-slice 3, floorplan-selftest 2 and
+       early-slice 58 beside synth-top 38 and early-top 37
+     - 1117
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - before (steps in order)
+     - after (lanes)
+   * - wall time
+     - 1420 s
+     - 1118 s
+   * - CPU time
+     - 4596 s
+     - 5532 s
+   * - longest chain
+     - all steps
+     - layout lane, bench-top 107 s shorter
+
+The after figure was taken under more than twice the load of the before
+figure. Every step got a fraction of a core. Slice synthesis took 143 s of
+wall time for 70 s of CPU, and global placement took 546 s and 1058 s of CPU
+against 171 s and 485 s before. The eight placer threads spin while they wait
+on a loaded machine, which accounts for most of the extra CPU.
+
+What could not be made faster
+-----------------------------
+
+- The top's mutant check takes about 630 s on its own and sets the floor of
+  the run. It runs inside signoff.
+- bench-slice benches the slice through the top, so it builds the same
+  testbench that bench-top builds. Each signoff run builds its own.
+- Global placement runs on its fixed eight threads, and slice synthesis runs
+  on one.
+
+The two runs were not taken on an idle machine, and CI's own time after the
+change has not been measured.
