@@ -15,8 +15,8 @@ signoff_verdict() {
 step lock signoff lock
 
 # BENCH, COVERAGE AND MUTANTS
-# The mutant run of the top is the longest step, so it starts first. Neither
-# signoff run reads what the flow builds.
+# The top's mutant check is the longest step, so it has a lane of its own.
+# Neither signoff run reads what the flow builds.
 top_bench() {
   step bench-top signoff_verdict signoff run signoff/aps_top.toml \
     --only ${CI_TOP_CHECKS:-lock,design,bench,coverage,mutants} --out build/signoff/ci_top
