@@ -103,7 +103,10 @@ under ``nice -n 10`` from 17:27 UTC::
   PASS  early-top (37 s)
   ci: 15 passed, 0 failed
 
-The whole run took 1118 s of wall time and 5532 s of CPU.
+The whole run took 1118 s of wall time and 5532 s of CPU. A second dry run
+from 17:53 UTC, at cf4c3bd (this record added, the scripts unchanged), passed
+in 943 s of wall time and 5067 s of CPU, with the load average between 12
+and 29. Its layout lane took 943 s and bench-top 823 s.
 
 .. list-table::
    :header-rows: 1

@@ -180,3 +180,9 @@ beside them.
      - 1,118
      - 5,532
      - 15 passed, 0 failed
+   * - :doc:`ci_time`
+     - cf4c3bd
+     - three lanes, dry run of ``.ci/run``
+     - 943
+     - 5,067
+     - 15 passed, 0 failed
