@@ -9,6 +9,13 @@ set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
 
+# DESIGN REPAIR
+# The trunk stage moves port registers into their strips after the
+# placement's repair, and no later stage repaired slew, capacitance or
+# fanout, so that is done here first.
+repair_design_helper
+detailed_placement
+
 # HOLD REPAIR
 # The input ports' delays count from one register near the mean arrival,
 # whose clock parts from theirs near the root, so that the derates leave

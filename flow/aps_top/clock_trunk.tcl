@@ -1,5 +1,10 @@
 # CLOCK WIRES
+# The trunk, its chains and feeders get a non-default rule of double spacing
+# on M6 and M7, and the default width on every layer. The tree builder's own
+# rule doubles the width as well, which the deck's width table refuses on M4
+# (M4.W.3), so it adds none.
 set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS)
+create_ndr -name clock_trunk -spacing $::env(TRUNK_NDR_SPACING)
 
 # ORFS sources this file inside a procedure, so the trunk keeps its state in
 # a namespace of its own, where its procedures can reach it.
@@ -37,6 +42,7 @@ proc trunk_buffer {name input x y net_name} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $net_name]
     $net setSigType CLOCK
+    $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
   }
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -99,6 +105,8 @@ detailed_placement
 # spine lies between the top edge of the R0 row and the bottom edge of the MX
 # row.
 variable columns {}
+variable spine_low
+variable spine_high
 set spine_low 0
 set spine_high [expr {[[$block getCoreArea] yMax] / double($scale)}]
 foreach iterm [$clock_net getITerms] {
@@ -205,12 +213,18 @@ dict for {group iterms} $sinks {
 }
 
 # TAP POINTS
-# Every tap sits on the spine's middle, so that each slice pin is the same
-# distance from its tap, whether the column holds one slice or two.
+# A column of two slices has its tap on the spine's middle, between the two
+# clock pins. A column of one slice has it beside that slice's pin. The
+# chains balance the columns on the pins' arrivals.
 variable taps {}
 dict for {column slices} $columns {
   set x [dict get [lindex $slices 0] x]
-  set y $spine_middle
+  if {[llength $slices] > 1} {
+    set y $spine_middle
+  } else {
+    set pin_y [dict get [lindex $slices 0] y]
+    set y [expr {$pin_y + ($pin_y < $spine_middle ? 3.0 : -3.0)}]
+  }
   if {$x > $keepout_x0 - 2 && $x < $keepout_x1 + 2 && $y > $keepout_y0 - 2 && $y < $keepout_y1 + 2} {
     set x [expr {$keepout_x1 + 3}]
   }
@@ -285,13 +299,15 @@ set reach [tcl::mathfunc::max {*}[lmap tap [dict values $taps] {dict get $tap re
 set trunk_arc [tcl::mathfunc::max {*}[lmap tap [dict values $taps] {dict get $tap arc}]]
 
 # TRUNK
-# A root buffer beside the pin, then one buffer every stage length.
+# A root buffer beside the pin, then buffers evenly spaced at no more than a
+# stage length, the farthest tap's buffer being the last stage.
 set trunk_nets {}
 set net [trunk_buffer clk_trunk_buf_0 $clock_net {*}[lindex $path 0] clk_trunk_0]
 lappend trunk_nets $net
 set stages [expr {int($trunk_arc / $stage_length)}]
+variable trunk_spacing [expr {$trunk_arc / ($stages + 1)}]
 for {set stage 1} {$stage <= $stages} {incr stage} {
-  set net [trunk_buffer clk_trunk_buf_$stage $net {*}[path_point $path [expr {$stage * $stage_length}]] clk_trunk_$stage]
+  set net [trunk_buffer clk_trunk_buf_$stage $net {*}[path_point $path [expr {$stage * $trunk_spacing}]] clk_trunk_$stage]
   lappend trunk_nets $net
 }
 puts [format "Clock trunk %.1f um in %d stages of %s, taps reach up to %.1f um" \
@@ -300,8 +316,11 @@ puts [format "Clock trunk %.1f um in %d stages of %s, taps reach up to %.1f um" 
 # CHAINS
 # Every delay below the trunk is a chain of trunk buffers that runs back and
 # forth beside an anchor point, each leg one length long, so that it tracks
-# the trunk across corners. A chain of no stages is its end buffer alone, one
-# leg from the anchor. The length is tuned to the arrival wanted at the end.
+# the trunk across corners. A padding chain, fed from the trunk, has its
+# first buffer on the anchor, so that the trunk's net carries no leg. A
+# group's chain, fed from its own feeder, starts one leg away, so that even
+# a chain of no stages has a leg to tune. The length is tuned to the arrival
+# wanted at the end.
 proc bounce_direction {x y length} {
   variable keepout
   variable die_width
@@ -312,27 +331,30 @@ proc bounce_direction {x y length} {
 }
 
 # Chain of count stages from net input, anchored at (x, y), ending in a buffer
-# that drives net end_name
-proc build_chain {name input count x y length end_name} {
+# that drives net end_name. With offset 1 the first buffer stands one leg
+# away from the anchor, with offset 0 on it.
+proc build_chain {name input count x y length end_name {offset 1}} {
   variable chains
   variable block
   set buffers {}
   set net $input
   set direction [bounce_direction $x $y $length]
   for {set index 0} {$index <= $count} {incr index} {
-    set bx [expr {$index % 2 ? $x : $x + $direction * $length}]
+    set bx [expr {($index + $offset) % 2 ? $x + $direction * $length : $x}]
     set out [expr {$index == $count ? $end_name : "${name}_$index"}]
     set net [trunk_buffer ${name}_buf_$index $net $bx $y $out]
     lappend buffers [$block findInst ${name}_buf_$index]
   }
   dict set chains $name [dict create input $input count $count x $x y $y length $length \
-    buffers $buffers net $net]
+    buffers $buffers net $net offset $offset]
   return $net
 }
 
 # Same chain with another stage count; the end net and its sinks stay. The
 # tree builder may have cloned the end buffer, and a clone is moved to the
-# new end buffer's input.
+# new end buffer's input. A chain of no stages shares its input net with the
+# trunk and the other branches, whose buffers (all named clk_*) are no
+# clones and stay.
 proc rebuild_chain {name count} {
   variable chains
   variable stage_length
@@ -342,7 +364,8 @@ proc rebuild_chain {name count} {
   set end_input [[[lindex $buffers end] findITerm A] getNet]
   set clones {}
   foreach iterm [$end_input getITerms] {
-    if {[$iterm isInputSignal] && [lsearch -exact $buffers [$iterm getInst]] < 0} {
+    if {[$iterm isInputSignal] && [lsearch -exact $buffers [$iterm getInst]] < 0 &&
+        ![string match clk_* [[$iterm getInst] getName]]} {
       lappend clones $iterm
       $iterm disconnect
     }
@@ -355,7 +378,7 @@ proc rebuild_chain {name count} {
     }
   }
   build_chain $name [dict get $chain input] $count [dict get $chain x] [dict get $chain y] \
-    [expr {$count > 0 ? $stage_length : 10.0}] [[dict get $chain net] getName]
+    [expr {$count > 0 ? $stage_length : 10.0}] [[dict get $chain net] getName] [dict get $chain offset]
   set new_input [[[lindex [dict get $chains $name buffers] end] findITerm A] getNet]
   foreach iterm $clones {
     $iterm connect $new_input
@@ -391,9 +414,9 @@ proc stretch {name length} {
   set length [expr {min($longest, max(2.0, $length))}]
   set x [dict get $chain x]
   set direction [bounce_direction $x [dict get $chain y] $length]
-  set index 0
+  set index [dict get $chain offset]
   foreach buffer [dict get $chain buffers] {
-    if {$index % 2 == 0} {
+    if {$index % 2} {
       set width [[$buffer getMaster] getWidth]
       $buffer setLocation [expr {round(($x + $direction * $length) * $scale - $width / 2)}] [lindex [$buffer getLocation] 1]
     }
@@ -404,36 +427,102 @@ proc stretch {name length} {
 
 # FEEDERS
 # A feeder carries a tap to the anchor of a chain: a buffer at the tap, then
-# one about every stage length, along the spine first and then across to
-# the anchor. The wire over a slice runs above its layers, so that no buffer
-# stands on a slice. Each chain gets a feeder of its own, so that tuning one
+# one about every stage length along the spine. A feeder to a strip crosses
+# its slice row down the nearest channel beside the slice, with a buffer at
+# each end of the channel, and runs along the strip to the anchor. Global
+# routing takes no wire over a slice (the feeders of the last run went down
+# the channels on M4 and M5 anyway, 49 to 84 ps later than their estimate),
+# so the feeder is drawn where it will route, and no net of it is longer
+# than the channel. Each chain gets a feeder of its own, so that tuning one
 # chain does not load the tap of the others. A buffer and its net never
 # share a name: a SPEF reader takes NAME:N of such a net for pin N of the
 # instance and loses the net's parasitics.
+variable channels {}
+set row_edges {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend row_edges [list [expr {[$box xMin] / double($scale)}] [expr {[$box xMax] / double($scale)}]]
+  }
+}
+set row_edges [lsort -unique -real -index 0 $row_edges]
+set previous_end [expr {[lindex $row_edges 0 0] - 6.0}]
+foreach edge $row_edges {
+  lassign $edge low high
+  if {$low > $previous_end + 0.1} {
+    lappend channels [expr {($previous_end + $low) / 2}]
+  }
+  set previous_end [expr {max($previous_end, $high)}]
+}
+lappend channels [expr {min($previous_end + 4.0, $die_width - 2.0)}]
+
+proc nearest_channel {x} {
+  variable channels
+  set best [lindex $channels 0]
+  foreach channel $channels {
+    if {abs($channel - $x) < abs($best - $x)} {
+      set best $channel
+    }
+  }
+  return $best
+}
+
+# The feeder returns its last net. A feeder to a strip ends at the strip end
+# of its channel, which becomes its chain's anchor; any other feeder ends at
+# its registers' middle.
+variable feeder_end {}
 proc feeder {name input x0 y0 x1 y1} {
   variable stage_length
-  set path [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
-  set segments [expr {max(1, round(abs($x1 - $x0) / $stage_length))}]
-  set net $input
-  for {set index 0} {$index < $segments} {incr index} {
-    set point [path_point $path [expr {$index * abs($x1 - $x0) / $segments}]]
-    set net [trunk_buffer ${name}_feed_buf_$index $net {*}$point ${name}_feed_$index]
+  variable spine_low
+  variable spine_high
+  variable feeder_end
+  set cross [expr {$y1 < $spine_low || $y1 > $spine_high}]
+  if {$cross} {
+    set xs [nearest_channel $x1]
+    set ys [expr {$y1 < $spine_low ? $spine_low + 2.0 : $spine_high - 2.0}]
+  } else {
+    set xs $x1
+    set ys $y1
   }
+  set path [list [list $x0 $y0] [list $xs $y0] [list $xs $ys]]
+  set length [expr {abs($xs - $x0) + abs($ys - $y0)}]
+  set segments [expr {int(ceil($length / $stage_length))}]
+  set net $input
+  set count 0
+  for {set index 1} {$index < $segments} {incr index} {
+    set point [path_point $path [expr {$index * $length / $segments}]]
+    set net [trunk_buffer ${name}_feed_buf_$index $net {*}$point ${name}_feed_$index]
+    incr count
+  }
+  if {$cross} {
+    set net [trunk_buffer ${name}_edge_buf $net $xs $ys ${name}_edge]
+    incr count
+  }
+  set feeder_end [list [expr {$cross ? $xs : $x1}] $y1 $count]
   return $net
 }
 
 # PADDING
 # A tap short of the farthest reach gets a chain from its branch point on the
-# trunk, so that every tap is reached with the farthest one.
+# trunk, so that every tap is reached with the farthest one. A column's tap
+# is two buffers on the same net: one drives the slice pins, the other the
+# groups' feeders, so that the feeders do not load the slice pins.
 dict for {name tap} $taps {
-  set stage [expr {min(int([dict get $tap arc] / $stage_length), [llength $trunk_nets] - 1)}]
+  set stage [expr {min(int([dict get $tap arc] / $trunk_spacing), [llength $trunk_nets] - 1)}]
   set feed [lindex $trunk_nets $stage]
   set count [expr {round(($reach - [dict get $tap reach]) / $stage_length)}]
   set lane [expr {[dict get $tap lane] + ($name eq "west" ? 4 : 2)}]
   if {$count > 0} {
-    set feed [build_chain clk_pad_$name $feed [expr {$count - 1}] [dict get $tap x] $lane $stage_length clk_pad_$name]
+    set feed [build_chain clk_pad_$name $feed [expr {$count - 1}] [dict get $tap x] $lane $stage_length clk_pad_$name 0]
   }
   dict set taps $name net [trunk_buffer clk_tap_buf_$name $feed [dict get $tap x] [dict get $tap y] clk_tap_$name]
+  if {$name eq "west"} {
+    dict set taps $name group_net [dict get $taps $name net]
+  } else {
+    dict set taps $name group_net [trunk_buffer clk_group_tap_buf_$name $feed [dict get $tap x] \
+      [expr {[dict get $tap y] + 1.5}] clk_group_tap_$name]
+  }
 }
 
 # LOCAL BALANCE
@@ -441,12 +530,15 @@ dict for {name tap} $taps {
 # mean of the view's earliest and latest clock paths at the slow corner.
 # Every group of top registers is clocked one slice latency after a slice
 # pin: a slice's port registers and the spine registers nearest its column
-# after that slice's pin, the west logic and the axi_clk registers after the
-# mean of the pins. Each group has a feeder from its tap to the middle of its
-# registers and a chain there, so that the tree below it spans the group
-# only. The slice pins of a column hang on a chain of their own at the tap,
-# tuned to TRUNK_SLICE_DELAY after the tap, the same in every column. Before
-# the tree is built, the tree below a group's root is taken from
+# after that slice's pin, the west logic after the mean of the pins. Each
+# group has a feeder from its tap to the middle of its registers and a chain
+# there, so that the tree below it spans the group only. The slice pins hang
+# on their column's tap net, and the columns' padding chains are tuned on
+# the pins. The divider of axi_clk is clocked at the early edge of the
+# core_clk window, TRUNK_DIVIDER_ADVANCE ps before the slice's earliest
+# registers, so that it counts inside the skew window and the axi_clk
+# registers one divider and tree later stay within their insertion limit.
+# Before the tree is built, the tree below a group's root is taken from
 # TRUNK_TREE_DELAYS (ps at the slow corner, per kind of group); after it,
 # balance_tree tunes the same chains on the registers' arrivals.
 set view [open [lindex $::env(MACRO_SLOW_LIBS) 0]]
@@ -457,6 +549,7 @@ if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.
   error "no clock tree path in [lindex $::env(MACRO_SLOW_LIBS) 0]"
 }
 variable slice_latency [expr {($latency_min + $latency_max) / 2}]
+variable slice_latency_min $latency_min
 puts [format "Slice latency %.1f ps (%.1f to %.1f) at the slow corner" $slice_latency $latency_min $latency_max]
 
 variable tree_delays $::env(TRUNK_TREE_DELAYS)
@@ -497,9 +590,11 @@ proc group_chain {name kind tap sinks root_name} {
   variable tree_delays
   variable stage_delay
   variable stage_length
+  variable feeder_end
   lassign [centroid $sinks] x y
-  set input [feeder clk_$name [dict get $tap net] [dict get $tap x] [dict get $tap y] $x $y]
-  set count [expr {max(0, int(($slice_latency - [dict get $tree_delays $kind]) / $stage_delay))}]
+  set input [feeder clk_$name [dict get $tap group_net] [dict get $tap x] [dict get $tap y] $x $y]
+  lassign $feeder_end x y feeders
+  set count [expr {max(0, int(($slice_latency - [dict get $tree_delays $kind]) / $stage_delay) - $feeders - 1)}]
   set root [build_chain clk_$name $input $count $x $y [expr {$count > 0 ? $stage_length : 10.0}] $root_name]
   foreach iterm $sinks {
     $iterm disconnect
@@ -509,18 +604,12 @@ proc group_chain {name kind tap sinks root_name} {
 }
 
 variable slice_pins {}
-variable slice_chains {}
 dict for {column slices} $columns {
   set tap [dict get $taps $column]
-  set input [feeder clk_slice_$column [dict get $tap net] [dict get $tap x] [dict get $tap y] \
-    [dict get $tap x] [dict get $tap y]]
-  set slice_net [build_chain clk_slice_$column $input 0 [dict get $tap x] [expr {[dict get $tap y] - 1.5}] \
-    2.0 clk_slice_$column]
-  dict set slice_chains $column clk_slice_$column
   foreach slice $slices {
     set iterm [dict get $slice iterm]
     $iterm disconnect
-    $iterm connect $slice_net
+    $iterm connect [dict get $tap net]
     dict set slice_pins [dict get $slice index] $iterm
   }
   foreach slice $slices {
@@ -547,9 +636,10 @@ group_chain axi axi $tap [dict get $sinks divider] clk_divider
 # The tree builder works below each group's root only; the trunk and the
 # chains above are left as they stand. Its repair of long clock wires would
 # buffer the chains' legs, which are long by design and tuned after the
-# tree, so it is left out.
+# tree, so it is left out. It adds no non-default rule (see CLOCK WIRES).
 set tree_nets [lmap name [dict keys $groups] {expr {$name eq "axi" ? "axi_clk" : "clk_$name"}}]
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST)]
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) \
+  -apply_ndr none]
 
 # TUNING
 # Rounds at the slow corner. Each round moves every chain by its error over
@@ -614,6 +704,7 @@ proc group_target {name} {
   variable groups
   variable slice_pins
   variable slice_latency
+  variable slice_latency_min
   if {[dict exists $groups $name slice]} {
     return [expr {[slice_arrival [dict get $groups $name slice]] + $slice_latency}]
   }
@@ -621,7 +712,21 @@ proc group_target {name} {
   foreach index [dict keys $slice_pins] {
     set sum [expr {$sum + [slice_arrival $index]}]
   }
-  return [expr {$sum / [dict size $slice_pins] + $slice_latency}]
+  set pins [expr {$sum / [dict size $slice_pins]}]
+  if {$name eq "axi"} {
+    return [expr {$pins + $slice_latency_min - $::env(TRUNK_DIVIDER_ADVANCE)}]
+  }
+  return [expr {$pins + $slice_latency}]
+}
+
+# Mean arrival at a column's slice pins
+proc column_arrival {column} {
+  variable columns
+  set sum 0.0
+  foreach slice [dict get $columns $column] {
+    set sum [expr {$sum + [slice_arrival [dict get $slice index]]}]
+  }
+  return [expr {$sum / [llength [dict get $columns $column]]}]
 }
 
 proc balance {rounds tolerance} {
@@ -629,34 +734,35 @@ proc balance {rounds tolerance} {
   variable chains
   variable groups
   variable columns
-  variable slice_chains
   variable rebuilds
   set rebuilds {}
 
   for {set round 0} {$round < $rounds} {incr round} {
     set worst 0.0
+    set errors {}
 
+    # Columns without padding set the pins' target, the west tap follows
+    # their taps.
     set target 0.0
+    set tap_target 0.0
+    dict for {name tap} $taps {
+      if {![dict exists $chains clk_pad_$name] && [dict exists $columns $name]} {
+        set target [expr {max($target, [column_arrival $name])}]
+        set tap_target [expr {max($tap_target, [tap_arrival $name])}]
+      }
+    }
     dict for {name tap} $taps {
       if {![dict exists $chains clk_pad_$name]} {
-        set target [expr {max($target, [tap_arrival $name])}]
+        continue
       }
-    }
-    dict for {name tap} $taps {
-      if {[dict exists $chains clk_pad_$name]} {
-        set error [expr {$target - [tap_arrival $name]}]
-        set worst [expr {max($worst, abs($error))}]
-        tune clk_pad_$name $error
+      if {[dict exists $columns $name]} {
+        set error [expr {$target - [column_arrival $name]}]
+      } else {
+        set error [expr {$tap_target - [tap_arrival $name]}]
       }
-    }
-
-    set errors {}
-    dict for {column chain} $slice_chains {
-      set index [dict get [lindex [dict get $columns $column] 0] index]
-      set error [expr {[tap_arrival $column] + $::env(TRUNK_SLICE_DELAY) - [slice_arrival $index]}]
       set worst [expr {max($worst, abs($error))}]
-      lappend errors [format "slice_%s %.1f" $column $error]
-      tune $chain $error
+      lappend errors [format "pad_%s %.1f" $name $error]
+      tune clk_pad_$name $error
     }
     dict for {name group} $groups {
       set error [expr {[group_target $name] - [group_arrival $name]}]
@@ -710,26 +816,27 @@ proc balance_tree {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set group_pins {}
+  # all_registers -clock core_clk returns the axi_clk registers as well
+  set axi_cells {}
+  foreach cell [all_registers -clock axi_clk -cells] {
+    dict set axi_cells [get_full_name $cell] 1
+  }
   foreach cell [all_registers -clock core_clk -cells] {
     set name [get_full_name $cell]
+    if {[dict exists $axi_cells $name]} {
+      continue
+    }
     if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       continue
     }
     set key [string map {\\ {}} $name]
     set group [expr {[dict exists $sink_groups $key] ? [dict get $sink_groups $key] : [sink_group $name]}]
     if {$group eq "divider"} {
-      continue
+      set group axi
     }
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {[sta::is_clock $pin]} {
         dict lappend group_pins $group $pin
-      }
-    }
-  }
-  foreach cell [all_registers -clock axi_clk -cells] {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {[sta::is_clock $pin]} {
-        dict lappend group_pins axi $pin
       }
     }
   }

@@ -8,6 +8,23 @@ set scale [$block getDbUnitsPerMicron]
 # SCAN FLOPS
 swap_scan_flops scan_en
 
+# UNREAD SCAN INPUTS
+# The top's own chains 8 and 9 are stitched after placement, so the RTL
+# leaves their scan inputs unread, and buffer_ports gives a port without a
+# load no buffer. Each gets one here, which the stitching then starts from.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {![string match scan_in* [$port getName]] || [llength [$net getITerms]] > 0} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  puts "Port buffer on [$port getName]"
+}
+
 # SLICES
 # Slice i is the aps_slice instance of generate block g_slice[i].
 set slices {}

@@ -5,18 +5,25 @@
 # balance_tree in clock.tcl tunes the chains again once the tree stands.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/aps_top/clock_trunk.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# The trunk and its chains are BUFx16f stages of 180 um. Clock wires are
-# estimated as routed, horizontal runs on M6 and vertical ones on M7. The
-# tree delays are first guesses, in ps at the slow corner from a group's
-# root to its registers (axi: from the divider's branch to the axi_clk
-# registers), which only set the chains' stage counts before the tree.
+# The trunk and its chains are BUFx16f stages of about 180 um, evenly spaced
+# along the trunk. At the slow corner that stage gave the least delay per um
+# on M6 and M7, about 0.4 ps/um (doc/plan.rst, clock distribution). Their
+# nets keep twice the default spacing on M6 and M7, which lowers their
+# coupling, and the default width everywhere: the deck's width table takes
+# no double width, and the extraction rules hold the default width only.
+# Clock wires are estimated as routed, horizontal runs on M6 and vertical
+# ones on M7. The tree delays are first guesses, in ps at the slow corner
+# from a group's root to its registers (axi: from the divider's chain to the
+# divider register), which only set the chains' stage counts before the
+# tree.
 export CLOCK_WIRE_LAYERS = M6 M7
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TRUNK_STAGE = 180
-export TRUNK_TREE_DELAYS = port 150 west 200 axi 250
-# Slice pins are clocked this many ps after their tap, a little more than a
-# column of two slices needs, so that every column's pins match.
-export TRUNK_SLICE_DELAY = 90
+export TRUNK_NDR_SPACING = M6 0.064 M7 0.064
+export TRUNK_TREE_DELAYS = port 150 west 200 axi 5
+# The divider register is clocked this many ps before the slice's earliest
+# registers, inside the 100 ps skew window.
+export TRUNK_DIVIDER_ADVANCE = 10
 
 # ROUTING
 # Clock nets route on M6 and M7, as their estimate in the tree stage assumes.
