@@ -151,10 +151,17 @@ module aps_retime (
       alm_status <= slice_alm_status;
     end
 
+  // Every slice has its own write bus registers beside it, kept for the same
+  // reason as its reset register. Merged, one set drove the slices of every
+  // column.
+  (* keep *)
   always_ff @(posedge clk) begin
     slice_cfg_we <= cfg_we;
     slice_cfg_addr <= cfg_addr;
     slice_cfg_wdata <= cfg_wdata;
+  end
+
+  always_ff @(posedge clk) begin
     cfg_err <= slice_cfg_err;
     cfg_rdata <= slice_cfg_rdata;
   end
