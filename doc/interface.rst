@@ -19,9 +19,32 @@ on a rising ``axi_clk`` edge, so an AXI master clocked from ``core_clk`` can
 sample and drive the AXI4-Lite ports on those cycles only.
 
 ``rst_core_n`` and ``rst_axi_n`` are active low and may be asserted at any
-time, independently. Each is synchronized in its own domain on both edges, so
-it acts two to four cycles of its clock after the port changes. The divider and
-``axi_phase`` are reset only while both resets are asserted (power-on).
+time, independently. Each is synchronized in its own domain on both edges. The
+core reset then passes one register per slice column on its way to the port
+retiming registers, and one more on its way into each slice. The table counts
+the clock edges from a change of the port to the change of the reset that
+each part sees. A port change close to an edge can take one edge more. The
+divider and ``axi_phase`` are reset only while both resets are asserted
+(power-on).
+
+.. list-table:: Reset latency in edges of the domain's clock
+   :header-rows: 1
+
+   * - part
+     - assertion
+     - release
+   * - AXI4-Lite slave and the AXI half of the bridge (``rst_axi_n``)
+     - 2
+     - 4
+   * - core half of the bridge, top registers, timebase and alarms
+     - 2
+     - 4
+   * - port retiming registers of each slice
+     - 3
+     - 5
+   * - slice (its ``rst_n`` port)
+     - 4
+     - 6
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -127,8 +150,9 @@ the port registers.
      - 1, 1
      - 
      - scan controls, 0 in functional mode. With ``test_mode`` high,
-       ``axi_clk`` is ``core_clk``, the reset synchronizers are bypassed so
-       a reset acts at the next edge, and ``axi_phase`` is undefined
+       ``axi_clk`` is ``core_clk``, the reset synchronizers and the column
+       reset registers are bypassed so a reset acts at the next edge (at a
+       slice one edge later), and ``axi_phase`` is undefined
    * - ``scan_in``, ``scan_out``
      - in, out
      - 10, 10

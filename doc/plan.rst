@@ -176,6 +176,12 @@ Top
   clock mux.
 - ``aps_rst_sync``: two asynchronous-assert stages, then two plain stages, so
   that every synchronous reset asserts and releases on the clock.
+- Core reset distribution: the synchronized core reset feeds the west logic
+  directly and each slice column through one register of its own. That
+  register resets the column's retiming blocks, and each retiming block
+  registers it once more for its slice's ``rst_n``, so no reset path runs
+  from the west region to a strip in one cycle. ``test_mode`` bypasses the
+  column registers as it bypasses the synchronizers.
 
 Floorplan
 ---------

@@ -224,6 +224,24 @@ module aps_top #(
 
   assign axi_rst_n = axi_sync_rst_n & por_axi_n;
 
+  // CORE RESET BY COLUMN
+  // Each slice column (slice index mod 4) takes the core reset through a
+  // register of its own, so that no reset path runs from the west region to a
+  // strip in one cycle. The registers are kept apart like the slice reset
+  // registers, and test_mode bypasses them with the synchronizers so that a
+  // reset still acts at the next edge.
+  logic [3:0] column_rst_n;
+
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic rst_stage_n;
+
+    (* keep *)
+    always_ff @(posedge core_clk)
+      rst_stage_n <= core_rst_n;
+
+    assign column_rst_n[c] = test_mode ? core_rst_n : rst_stage_n;
+  end
+
   // AXI4-LITE SLAVE
   logic        wr_start;
   logic [15:2] wr_addr;
@@ -440,7 +458,7 @@ module aps_top #(
 
       aps_retime u_retime (
         .clk              (core_clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (column_rst_n[i % 4]),
         .wk_valid         (wk_valid[i]),
         .wk_data          (wk_data[i]),
         .wk_slot          (wk_slot[i]),

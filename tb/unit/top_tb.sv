@@ -140,8 +140,6 @@ module top_tb;
 
   bit check_ports = 0;
   bit driving = 0;
-  bit core_live = 0;
-  always @(negedge core_clk) core_live <= (dut.core_rst_n === 1'b1);
 
   initial
     for (int i = 0; i < 8; i++) begin
@@ -176,6 +174,11 @@ module top_tb;
       logic [131:0] sel_data_q;
       logic [4:0]   sel_slot_q;
       bit           primed = 0;
+      // The retiming registers see the core reset one edge after the west
+      // logic, through their column's reset register.
+      bit           retime_live = 0;
+      always @(negedge core_clk)
+        retime_live <= (dut.g_slice[i].g_present.u_retime.rst_n === 1'b1);
       always @(posedge core_clk) begin
         wk_valid_q <= wk_valid_all[i];
         wk_data_q <= wk_data_all[i];
@@ -187,7 +190,7 @@ module top_tb;
       end
       always @(negedge core_clk)
         if (check_ports) begin
-          if (primed && core_live && dut.core_rst_n === 1'b1) begin
+          if (primed && retime_live && dut.g_slice[i].g_present.u_retime.rst_n === 1'b1) begin
             if (dut.g_slice[i].g_present.slice_wk_valid !== wk_valid_q ||
                 dut.g_slice[i].g_present.slice_wk_data !== wk_data_q ||
                 dut.g_slice[i].g_present.slice_wk_slot !== wk_slot_q ||
