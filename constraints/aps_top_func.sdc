@@ -45,6 +45,30 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -setup -to [concat $scan_data_pins $slice_scan_pins [get_ports scan_out*]]
 }
 
+# SCAN HOPS BETWEEN SLICES
+# Sign-off reads each slice as a macro, and only its leaf pins are named here.
+# make flat-timing, where the slices are hierarchical, sets the same exception
+# through their pins.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  if {![llength [get_cells -filter "ref_name == aps_slice" *]]} {
+    error "no aps_slice instance for the scan hop exception"
+  }
+  set slice_macros [get_cells -filter "ref_name == aps_slice && is_hierarchical == 0" *]
+  if {[llength $slice_macros]} {
+    set slice_scan_outputs [get_pins -of_objects $slice_macros -filter "name =~ scan_out*"]
+    set slice_scan_inputs [get_pins -of_objects $slice_macros -filter "name =~ scan_in*"]
+    # The slice's timing view gives scan_in a setup arc without a scan_en
+    # condition, so the hop from one slice's scan_out to the next slice's
+    # scan_in is timed at 941 ps, from slice 3 to slice 4 across the die. No
+    # slice takes scan_in in this mode: scan_en is 0 by the case analysis
+    # above, and every load of a slice's scan_in is the SI pin of a scan flop
+    # (make scan-inputs-slice traces this on the slice's layout and fails
+    # otherwise). The hops' setup is left to the shift mode, their hold stays
+    # checked here.
+    set_false_path -setup -through $slice_scan_outputs -to $slice_scan_inputs
+  }
+}
+
 source constraints/electrical.sdc
 
 # PORT BUDGETS

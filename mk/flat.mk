@@ -11,7 +11,7 @@ FLAT_DIR ?= build/flat
 FLAT_STA = sta -no_init -no_splash -exit -threads 3
 FLAT_INPUTS = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF)
-FLAT_SUMMARY = ^(design|parasitics|reference|setup|hold|sinks|axi_clk sinks|PASS|FAIL) |^ *(core_clk insertion|top|g_slice)
+FLAT_SUMMARY = ^(design|parasitics|exceptions|reference|setup|hold|sinks|axi_clk sinks|PASS|FAIL) |^ *(core_clk insertion|top|g_slice)
 
 define flat_corners
 mkdir -p $(FLAT_DIR)/logs

@@ -277,6 +277,28 @@ test-vt-share: $(SLICE_STAMPS)/clock.done
 	! VT_ODB=build/tests/missing.odb openroad -no_init -exit scripts/vt_share.tcl > build/tests/vt_missing.log
 	grep -q "^FAIL read" build/tests/vt_missing.log
 
+# The top's functional false path on the scan hops between slices holds only
+# while every scan_in of the slice reaches SI pins alone. The target takes the
+# database as it stands and builds nothing.
+.PHONY: scan-inputs-slice test-scan-inputs
+SCAN_INPUTS_ODB ?= $(SLICE_RESULTS)/6_final.odb
+
+scan-inputs-slice:
+	SCAN_ODB=$(SCAN_INPUTS_ODB) openroad -no_init -exit scripts/scan_inputs.tcl
+
+# The check must fail on a slice whose scan_in[3] also drives a D pin, and on
+# a database that is not there.
+test-scan-inputs:
+	mkdir -p build/tests
+	BAD_INPUT=$(SCAN_INPUTS_ODB) BAD_OUTPUT=build/tests/functional_load.odb \
+	  openroad -no_init -exit tests/cases/scan_inputs/functional_load.tcl
+	! SCAN_ODB=build/tests/functional_load.odb openroad -no_init -exit scripts/scan_inputs.tcl \
+	  > build/tests/functional_load.log
+	grep -q '^FAIL scan_in\[3\]: reaches .*/D ' build/tests/functional_load.log
+	! SCAN_ODB=build/tests/missing.odb openroad -no_init -exit scripts/scan_inputs.tcl \
+	  > build/tests/scan_inputs_missing.log
+	grep -q "^FAIL read" build/tests/scan_inputs_missing.log
+
 # The broken chain is the final netlist with one scan input tied low.
 test-scan-sim: $(SLICE_STAMPS)/final.done
 	mkdir -p build/tests/scan

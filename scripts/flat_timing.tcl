@@ -1,6 +1,30 @@
 set flat_check flat_timing
 source [file join [file dirname [file normalize [info script]]] flat_load.tcl]
 
+# SCAN HOPS BETWEEN SLICES
+# The functional constraints leave the setup of the hop from one slice's
+# scan_out to the next slice's scan_in to the shift mode, on the pins of the
+# slice macros, for the reason given there. Here the slices are hierarchical,
+# and the same hops are the paths that start at a register of a slice and
+# pass the scan_in pin of a slice instance. Two -through points, on the
+# scan_out and the scan_in pins, miss a hop whose one wire crosses both pins,
+# as where a slice's last chain flop drives its scan_out directly.
+set slice_registers {}
+foreach cell [all_registers -cells] {
+  if {[slice_of [get_full_name $cell]] ne ""} {
+    lappend slice_registers $cell
+  }
+}
+set slice_scan_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == aps_slice" *] \
+  -filter "name =~ scan_in*"]
+if {![llength $slice_registers] || ![llength $slice_scan_inputs]} {
+  flat_fail exceptions "no slice register or slice scan_in pin for the scan hops"
+} else {
+  set_false_path -setup -from $slice_registers -through $slice_scan_inputs
+  puts [format "exceptions %s: setup left out from %d slice registers through %d slice scan_in pins" \
+    $corner [llength $slice_registers] [llength $slice_scan_inputs]]
+}
+
 # PORT REFERENCE
 # Flat in sta, at_mean_arrival takes its mean over the slices' registers and
 # macros as well, where the top's own sign-off counts the top's registers

@@ -28,6 +28,7 @@ step vt-share-slice make vt-share-slice
 step vt-share-top make vt-share-top
 step floorplan-top make check-floorplan-top CHECK_STAGE=6_final
 step scan-slice make scan-sim-slice
+step scan-inputs-slice make scan-inputs-slice
 step scan-top make scan-sim-top
 step flat-timing make flat-timing
 step flat-clock make flat-clock
