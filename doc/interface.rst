@@ -670,3 +670,10 @@ Requests that meet
        cycle
      - the far-end message is processed first; both are applied, in that
        order
+
+Scan test
+---------
+
+The chains shift at 100 MHz with ``test_mode`` and ``scan_en`` high. The
+tester holds ``rst_core_n`` and ``rst_axi_n`` inactive (high) while it
+shifts, and the shift mode is timed on that condition.
