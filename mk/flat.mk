@@ -1,4 +1,4 @@
-.PHONY: flat-timing flat-clock test-flat-timing test-flat-clock
+.PHONY: flat-timing flat-clock test-flat-timing test-flat-clock clock-report test-flat-clock-report
 
 # FLAT TIMING
 # Both levels with their parasitics, one corner a session. A run passes only
@@ -68,3 +68,25 @@ test-flat-clock:
 	! $(FLAT_SLOW) FLAT_SLICE_NETLIST=$(FLAT_TESTS)/late_clock.v \
 	  $(FLAT_STA) scripts/flat_clock.tcl > $(FLAT_TESTS)/clock_late.log 2>&1
 	grep -q "^FAIL skew slow: " $(FLAT_TESTS)/clock_late.log
+
+# CLOCK REPORT
+# The clock report handed to integration: flat_clock.tcl at SS and FF on the
+# files as they stand. Limit misses are figures of the report. It fails, with
+# no PASS line, when a section cannot be made.
+CLOCK_REPORT_FILE ?= $(FLAT_DIR)/clock_report.txt
+
+clock-report:
+	$(FLAT_INPUTS) scripts/flat_clock_report.sh $(CLOCK_REPORT_FILE) $(FLAT_DIR)/logs
+
+# The report must fail on a top of one slice whose axi_clk reaches no
+# register.
+SLICE_ALONE = tests/cases/clock_report/slice_alone
+
+test-flat-clock-report:
+	mkdir -p $(FLAT_TESTS)
+	! FLAT_TOP_NETLIST=$(SLICE_ALONE).v FLAT_TOP_SPEF=$(SLICE_ALONE).spef FLAT_SDC=$(SLICE_ALONE).sdc \
+	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	  scripts/flat_clock_report.sh $(FLAT_TESTS)/slice_alone.txt $(FLAT_TESTS)/slice_alone
+	grep -q "^FAIL sinks slow: no axi_clk register" $(FLAT_TESTS)/slice_alone.txt
+	grep -q "^FAIL clock-report: sections not made (slow: sinks, fast: sinks)" $(FLAT_TESTS)/slice_alone.txt
+	! grep -q "^PASS" $(FLAT_TESTS)/slice_alone.txt

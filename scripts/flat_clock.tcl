@@ -66,7 +66,7 @@ foreach sink $core_sinks {
   lassign $sink pin master latency
   set level [slice_of $pin]
   if {$master in $macros} {
-    dict lappend macro_pins [file dirname $pin] $latency
+    dict lappend macro_pins $pin $latency
     continue
   }
   if {$level eq ""} {
@@ -80,16 +80,17 @@ foreach sink $core_sinks {
   dict lappend groups $level $latency
 }
 puts [format "sinks %s: %d core_clk clock pins, %d of them on %d macros" $corner [llength $core_sinks] \
-  [llength [concat {*}[dict values $macro_pins]]] [dict size $macro_pins]]
+  [dict size $macro_pins] [llength [lsort -unique [lmap pin [dict keys $macro_pins] {file dirname $pin}]]]]
 
 # PLACEMENTS AND MACROS
-# The offset is taken from the mean of the slice's own registers.
+# A row a macro clock pin. The offset is taken from the mean of the slice's
+# own registers.
 proc row {label values {reference ""}} {
   lassign [spread $values] earliest mean latest
   set offset [expr {$reference eq "" ? "" : [format %.1f [expr {$mean - $reference}]]}]
-  puts [format "%-56s %6d %8.1f %8.1f %8.1f %8s" $label [llength $values] $earliest $mean $latest $offset]
+  puts [format "%-60s %6d %8.1f %8.1f %8.1f %8s" $label [llength $values] $earliest $mean $latest $offset]
 }
-puts [format "%-56s %6s %8s %8s %8s %8s" "core_clk insertion $corner (ps)" sinks min mean max offset]
+puts [format "%-60s %6s %8s %8s %8s %8s" "core_clk insertion $corner (ps)" sinks min mean max offset]
 dict for {level values} $groups {
   if {![llength $values]} {
     flat_stop sinks "no core_clk register in $level"
@@ -105,9 +106,9 @@ foreach slice $slices {
     row "${scope}* registers in the top" [dict get $groups $scope] $reference
   }
   set found 0
-  foreach macro [lsort [dict keys $macro_pins]] {
-    if {[slice_of $macro] eq $slice} {
-      row $macro [dict get $macro_pins $macro] $reference
+  foreach pin [lsort [dict keys $macro_pins]] {
+    if {[slice_of $pin] eq $slice} {
+      row $pin [dict get $macro_pins $pin] $reference
       incr found
     }
   }

@@ -66,18 +66,8 @@ foreach variable {FLAT_TOP_SPEF FLAT_SLICE_SPEF} {
 
 # LIBERTY
 suppress_msg 1212
-set libraries {}
-foreach group {AO_LVT AO_RVT AO_SLVT OA_LVT OA_RVT OA_SLVT SIMPLE_LVT SIMPLE_RVT SIMPLE_SLVT} {
-  lappend libraries $library_dir/asap7sc7p5t_${group}_${lib_code}_nldm_211120.lib.gz
-}
-foreach vt {LVT RVT SLVT} {
-  lappend libraries $library_dir/asap7sc7p5t_INVBUF_${vt}_${lib_code}_nldm_220122.lib.gz
-  lappend libraries $library_dir/asap7sc7p5t_SEQ_${vt}_${lib_code}_nldm_220123.lib
-}
-# The SRAM and register file views are typical only and serve both corners.
-foreach macro $macros {
-  lappend libraries $library_dir/$macro.lib
-}
+source [file join [file dirname [file normalize [info script]]] kit_liberty.tcl]
+set libraries [kit_libraries $library_dir $lib_code $macros]
 foreach library $libraries {
   if {![file readable $library] || [catch {read_liberty $library} message]} {
     flat_stop read "Liberty $library: [expr {[file readable $library] ? $message : {not readable}}]"
