@@ -44,3 +44,20 @@ bench-selftest:
 	  if grep -q "^BENCH PASS" build/bench_bad/$$case/run.log; then echo "bench-selftest: $$case passed"; exit 1; fi; \
 	  echo "bench-selftest: $$case fails, as it must"; \
 	done
+
+# BUDGETS
+# The slice's budgets as the document gives them, against its sign-off
+# configuration and constraints.
+.PHONY: check-budgets test-check-budgets
+
+check-budgets:
+	tclsh scripts/check_budgets.tcl
+
+# The check must fail on a copy of the table with the copy ports' maximum
+# input delay at 160 ps, and on a document that is not there.
+test-check-budgets:
+	mkdir -p build/tests
+	! BUDGET_DOC=tests/cases/budgets/copy_ports_160.rst tclsh scripts/check_budgets.tcl > build/tests/budgets_bad.log
+	grep -q "^FAIL budgets: .* gives 160 ps as the maximum of the input wk_\*, pt_\*, aps_ready in func" build/tests/budgets_bad.log
+	! BUDGET_DOC=build/tests/missing.rst tclsh scripts/check_budgets.tcl > build/tests/budgets_missing.log
+	grep -q "^FAIL budgets: cannot read build/tests/missing.rst" build/tests/budgets_missing.log

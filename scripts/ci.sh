@@ -19,6 +19,8 @@ step engine-unit make unit-engine
 step regs-unit make unit-regs
 step xcheck make xcheck
 step xcheck-selftest make xcheck-selftest
+step budgets make check-budgets
+step budgets-selftest make test-check-budgets
 
 # BENCH, COVERAGE AND MUTANTS
 step bench-top signoff_verdict signoff run signoff/aps_top.toml --only ${CI_TOP_CHECKS:-lock,design,bench,coverage,mutants} --out build/signoff/ci_top
