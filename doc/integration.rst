@@ -1,0 +1,319 @@
+Araucaria-APS integration notes
+===============================
+
+``aps_top`` is a hard block of 855.36 x 427.68 um in ASAP7, clocked at
+1.0625 GHz. It holds six ``aps_slice`` blocks (``NUM_SLICES`` = 6) in a
+floorplan of eight sites: slices 0 to 3 along the south edge, 4 and 5 along
+the north edge, and two north sites empty. The block routes signals on M1 to
+M7 and takes its supply on M8 and M9. Ports and registers are specified in
+Araucaria-APS interface, and the slice's port budgets in Slice budgets.
+
+The block is not signed off. The last routed top is that of run
+``p7_top_decap``, on the slice of run ``p7_slice_halo``, and every figure
+below names its run.
+
+Views
+-----
+
+``make views`` builds both levels from a clean checkout and writes the
+hand-off views into ``build/views``. Views are built, never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``gds``
+     - ``aps_top.gds`` with the slices merged, as the flow writes it, and
+       ``aps_slice.gds``
+   * - ``lef``
+     - ``aps_slice.lef``, the slice's abstract from the routed slice
+   * - ``lib``
+     - ``aps_slice_SS.lib``, ``aps_slice_TT.lib``, ``aps_slice_FF.lib``
+   * - ``netlist``
+     - ``aps_top.v`` (slices as instances of ``aps_slice``) and
+       ``aps_slice.v``, without physical-only cells
+   * - ``spef``
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef`` and ``LEVEL_FF.spef`` for each
+       level
+   * - ``sdc``
+     - ``LEVEL_MODE_CORNER.sdc`` for the modes ``func`` and ``shift`` at SS,
+       TT and FF
+
+The flow's own SPEF serves as TT. SS and FF are extracted again from the
+routed database, one corner a session (``scripts/view_spef.tcl``). ASAP7 has
+one set of extraction rules, and all three carry the same RC.
+
+Each SDC is the level's constraints for one mode as sign-off reads them,
+written out whole by OpenSTA on the routed database with its SPEF
+(``scripts/view_sdc.tcl``). The port budgets count from the mean clock
+arrival at the registers. In the written file that mean becomes a
+``-reference_pin`` on the register nearest it, chosen at each corner, and
+every corner has its own file. The written files carry no comments. The
+reason for each exception is in the constraint files under
+``constraints/``.
+
+Pins
+----
+
+Pins are placed by script. Slice ``i``'s data pins stand on its die edge
+directly outside the slice, over the span of the slice's own pins. Every
+other port is on the west edge beside the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position (um)
+   * - ``wk<i>_*``, ``pt<i>_*``, ``sel<i>_*``, ``aps<i>_*``, i = 0 to 3
+     - south
+     - M5
+     - x 73.0 to 240.2 for slice 0, then every 198.72 um east
+   * - the same, i = 4 and 5
+     - north
+     - M5
+     - above slices 0 and 1
+   * - ``core_clk``
+     - west
+     - M4
+     - y 213.85, the middle of the spine
+   * - ``rst_core_n``, ``rst_axi_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``, ``test_mode``
+     - west
+     - M4
+     - y 215.9 to 278.8
+   * - ``alarm_irq``, ``alarm_status``
+     - west
+     - M4
+     - y 202.9 to 211.8
+   * - ``axi_*``, ``axi_phase`` included
+     - west
+     - M4
+     - y 148.9 to 201.8
+
+Positions are read from the top placed at commit df1d3c7, whose
+``floorplan.tcl`` and ``pins.tcl`` are those of run ``p7_top_decap``. The top keeps the ports
+of slices 6 and 7 at six slices. Their inputs are not read and their outputs
+are held low, and the flow's pin placer puts their pins wherever it finds
+room, not at their sites.
+
+Clock
+-----
+
+``core_clk`` enters on the west edge and is the only clock to connect.
+``axi_clk`` is ``core_clk`` divided by two inside the block. The top builds
+a trunk along the spine, around the keep-out, with one tap a slice column,
+and every group of top registers has its own feeder and chain from its tap.
+
+The chip's interface registers must be balanced against the clock arrival at
+the top's port registers, because every top port budget counts from the
+mean of that arrival. The specification allows at most 595 ps of insertion
+on ``core_clk`` and 714 ps on ``axi_clk``. The routed top misses both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - SS
+     - FF
+     - source
+   * - ``core_clk``, earliest to latest sink
+     - 605.7 to 1074.7
+     - 463.4 to 819.2
+     - ``make flat-clock``, run ``p7_top_decap``
+   * - ``core_clk``, mean at the port registers
+     - 877
+     - not recorded
+     - sign-off ``clocks``, run ``p7_top_decap``
+   * - ``core_clk``, earliest port register
+     - 721.3
+     - not recorded
+     - sign-off ``clocks``, run ``p7_top_decap``
+   * - ``axi_clk``, latest sink
+     - 873.3
+     - 604.4
+     - ``make flat-clock``, run ``p7_top_decap``
+
+The earliest sink is the latest less the skew over all sinks (469.0 ps at
+SS, 355.8 ps at FF). Until the top meets its limits, the chip should balance
+to the mean at the port registers of the final database. ``make
+clock-report`` gives it at SS and FF with the insertion of every slice
+placement and every SRAM and register file clock pin. Its output will be
+committed as ``doc/clock_report.txt`` once it has run on a final top.
+
+Port budgets
+------------
+
+All delays count from the mean clock arrival at the top's port registers.
+Every input is driven as a BUFx4_ASAP7_75t_R, ``core_clk`` as a
+BUFx8_ASAP7_75t_R, and every output sees 10 fF.
+
+=============================================  ==========  ============
+ports                                          clock       max (ps)
+=============================================  ==========  ============
+``wk<i>_*``, ``pt<i>_*``, ``aps<i>_ready``     core_clk    490 input
+``sel<i>_*``, ``axi_phase``                    core_clk    420 output
+``aps<i>_valid``, ``aps<i>_data``              core_clk    375 output
+``alarm_*``                                    core_clk    330 output
+AXI4-Lite                                      axi_clk     750 each way
+``scan_en``, ``scan_in``                       core_clk    490 input
+``scan_out``                                   core_clk    420 output
+=============================================  ==========  ============
+
+Every minimum is 0. In shift mode every port gets 4 ns each way of the
+10 ns period. ``rst_core_n`` and ``rst_axi_n`` are bounded to 941 ps from
+the port with no clock latency and have no hold check, because they are
+synchronized inside.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in their own domain. Each acts two to four cycles of its clock
+after the port changes. ``core_clk`` must therefore run while a reset is
+asserted.
+
+- At power-on both are asserted together. Only then are the divider and
+  ``axi_phase`` reset.
+- Either may later be asserted alone, in any order (interface note, Clocks
+  and resets).
+- After ``rst_core_n`` is released each slice clears its register files in
+  64 cycles. Until every slice is ready, AXI4-Lite accesses get SLVERR. The
+  AXI4-Lite port accepts an access in the first ``axi_clk`` cycle after its
+  own reset ends.
+
+Test mode and scan
+------------------
+
+``test_mode`` is 0 in functional operation. At 1, ``axi_clk`` is
+``core_clk``, the reset synchronizers are bypassed so that a reset acts at
+the next edge, and ``axi_phase`` is undefined. ``scan_en`` selects shift.
+Scan shifts at 100 MHz through ten chains:
+
+=======  ==================================================  ================
+chain    flops                                               length
+=======  ==================================================  ================
+0 to 7   chain ``k`` of slice 0, then of slices 1 to 5       5,664 to 5,670
+8        the top's ``core_clk`` registers                    3,728
+9        the top's ``axi_clk`` registers                     262
+=======  ==================================================  ================
+
+A slice chain holds 944 or 945 flops. Lengths are from ``make scan-sim-top``
+in run ``p6_top_groups``, and the same target flushed every chain of the top
+of run ``p7_top_decap``.
+
+Supply and IR drop
+------------------
+
+``VDD`` and ``VSS`` are the only supplies. The block's supply pins are its
+M9 straps, 1.6 um wide and repeated every 25 um across the die for each
+rail, the two rails 3.2 um apart. M8 straps run under them at the same
+pitch, and the top's M7 straps join the slices' M6 straps. Sign-off feeds
+each rail from 16 um bumps on a 50 um pitch on M9. The drop figures below
+hold only if the chip feeds each rail at least that densely.
+
+The 2% drop limit counts from those bumps to the cells and is shared out,
+because the drops of the two levels add:
+
+==========================  =========  ================================  ============================
+level                       share      measured                          run
+==========================  =========  ================================  ============================
+top, bumps to slice pins    1.5%       2.80% VDD, 3.34% VSS (miss)       ``p7_top_decap``
+slice, pins to cells        0.5%       0.400%                            ``p7_slice_halo``
+total                       2%         3.74% on VSS (miss)               both
+==========================  =========  ================================  ============================
+
+Drop rests on the specification's SRAM powers (2.5 mW per 256x128, 1.0 mW
+per 256x32, 0.5 mW per register file) and is an estimate. Each slice draws
+76.1 mW in the bench's workload at TT (run ``p7_slice_halo``).
+
+Keep-out
+--------
+
+The chip's thermal and process monitor sits in a 36 x 36 um square centred
+at (530.32, 213.84) um, 0.62 of the width and half the height, in the spine.
+With its 4 um halo the block keeps the square from 508.32 to 552.32 um in x
+and 191.84 to 235.84 um in y free of cells and of M1 to M7 wires (a hard
+placement blockage and routing obstructions). Only the M8 and M9 supply
+straps cross it. ``make check-floorplan-top`` found no cell and no wire
+there on the routed top of run ``p7_top_decap``.
+
+Empty north sites
+-----------------
+
+The north row keeps room for slices 6 and 7 in columns 2 and 3 (x 460.08 to
+648.00 and 658.80 to 846.72 um, y 280.80 to 419.04 um). At six slices they
+hold no slice and the block outline is the same as at eight. An eight-slice
+build needs:
+
+- ``NUM_SLICES`` set to 8, a change of the frozen RTL that needs its reason,
+  and the whole top flow run again. The floorplan script then places slices
+  6 and 7 in MX at these sites and their data pins on the north edge above
+  them, as for slices 4 and 5.
+- Retiming registers for the two slices in the north strip. The clock taps of
+  columns 2 and 3 then drive two slices each, as the slice pin chains
+  already allow for.
+- Supply for two more slices (about 152 mW at TT). The top's drop already
+  misses at six.
+
+Abstract limits
+---------------
+
+- The SRAM and register file views of the kit are typical only. They serve
+  every corner with a 10% derate. Slice timing through the macros, the
+  slice's Liberty at SS and FF, power and drop are therefore estimates.
+- The slice's Liberty is a timing model written from the routed slice, one
+  corner a session, without input drivers. It has no internal paths, and
+  timing at the top by the model leaves out paths inside the slice.
+  ``make flat-timing`` times both levels flat with their SPEF.
+- The slice's LEF blocks M1 to M6 over the whole slice.
+- This hand-off gives no LEF or Liberty of ``aps_top`` itself. The chip can
+  time the block flat from its netlists, SPEF and SDC.
+
+Not signed off
+--------------
+
+Both levels are routed to GDS. The slice passes its own sign-off (run
+``p7_slice_halo``). These items of the top miss and stand in
+``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - setup and hold at the top
+     - setup -381.8 ps at SS (scan hop from slice 3 to slice 4), hold
+       -160.0 ps at FF (slice outputs into the strips)
+     - ``p7_top_decap``
+   * - flat timing
+     - setup WNS -886.6 ps at SS (scan hop), -315.4 ps on functional paths,
+       hold WNS -222.2 ps at FF
+     - ``p7_top_decap``
+   * - skew over all ``core_clk`` sinks
+     - 469.0 ps at SS, 355.8 ps at FF, against 100 ps
+     - ``p7_top_decap``
+   * - insertion delay
+     - 1074.7 ps at SS, ``axi_clk`` 873.3 ps, against 595 and 714 ps
+     - ``p7_top_decap``
+   * - port skew at the top
+     - 155.8 ps at SS against 47.05 ps
+     - ``p7_top_decap``
+   * - slew and capacitance
+     - 286 pins over the slew limit at SS, one net of 307.6 fF
+     - ``p7_top_decap``
+   * - IR drop
+     - top 3.34% on VSS, total 3.74%, against 1.5% and 2%
+     - ``p7_top_decap``, ``p7_slice_halo``
+   * - DRC
+     - 1,097 markers of M4.W.3
+     - ``p7_top_decap``
+   * - hold buffers at the top
+     - 14.23% of cell area against 10%
+     - ``p7_top_decap``
+   * - cell count
+     - 258,287 placed at six slices against 208,000 planned
+     - ``p4_slice_grid``, ``p5_top_route``

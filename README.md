@@ -116,7 +116,7 @@ give the height. The 36 x 36 um keep-out and its 4 um halo sit in the spine.
 | `flow/` | ORFS-driven flow: per block `config.mk`, `floorplan.tcl`, `pdn.tcl`, `clock.tcl` |
 | `scripts/` | own checks (floorplan, clock, hold and SLVT shares, flat timing, scan chains), bump sites, CI and sign-off steps |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `doc/` | specification (`plan.rst`, `interface.rst`), review table, protocol models |
+| `doc/` | specification (`plan.rst`, `interface.rst`), integration notes (`integration.rst`), slice budgets (`budgets.rst`), review table, protocol models |
 | `runs/` | run table and run records |
 
 ## Tools
@@ -131,11 +131,14 @@ Verilog, OpenROAD with its `sta` (flat timing) and KLayout. `make model` also ne
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 40 minutes): lock, unit tests, four-state check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels |
+| `make ci` | the test command (about 40 minutes): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on each, and the own checks below (hours, outside CI) |
 | `make final-slice`, `make abstract-slice` | the slice through clock tree, routing and GDS (8 threads), and its LEF and Liberty views, one corner a session |
 | `make final-top` | the top through its clock trunk, routing and GDS (8 threads), on the slice's views |
 | `make flat-timing`, `make flat-clock` | timing and clock insertion and skew across both levels with extracted parasitics, at SS and FF (`sta`) |
+| `make clock-report` | the clock report for integration: insertion by slice placement and by macro clock pin, skew and `axi_clk` insertion at SS and FF, in `build/flat/clock_report.txt` |
+| `make views` | both levels to GDS, then the hand-off views in `build/views`: GDS, the slice's LEF and Liberty, netlists, SPEF and SDC by mode at SS, TT and FF |
+| `make check-budgets` | the slice budgets in `doc/budgets.rst` against the slice's sign-off configuration and constraints (in CI) |
 | `make clock-report-slice`, `make hold-share-slice`, `make vt-share-slice`, `make hold-share-top`, `make vt-share-top` | the slice's own clock report, and the hold-buffer and SLVT shares of each level |
 | `make scan-sim-slice`, `make scan-sim-top` | scan shift through every chain of the slice, and of the top with six slice netlists (about 48 minutes) |
 | `make check-floorplan` | floorplan and scan targets on the placed or routed databases (`CHECK_STAGE`) |
