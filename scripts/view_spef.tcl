@@ -24,5 +24,9 @@ define_process_corner -ext_model_index 0 X
 if {[catch {extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)} message]} {
   view_stop "extraction: $message"
 }
+file delete $::env(VIEW_SPEF)
 write_spef $::env(VIEW_SPEF)
+if {![file exists $::env(VIEW_SPEF)] || [file size $::env(VIEW_SPEF)] == 0} {
+  view_stop "no parasitics written, the database may have no routes"
+}
 puts "view_spef: [[ord::get_db_block] getName] written to $::env(VIEW_SPEF)"
