@@ -6,11 +6,10 @@ Araucaria-APS integration notes
 floorplan of eight sites: slices 0 to 3 along the south edge, 4 and 5 along
 the north edge, and two north sites empty. The block routes signals on M1 to
 M7 and takes its supply on M8 and M9. Ports and registers are specified in
-Araucaria-APS interface, and the slice's port budgets in Slice budgets.
+:doc:`interface`, and the slice's port budgets in :doc:`budgets`.
 
 The block is not signed off. The last routed top is that of run
-``p7_top_decap``, on the slice of run ``p7_slice_halo``, and every figure
-below names its run.
+``p7_top_decap``, on the slice of run ``p7_slice_halo``.
 
 Views
 -----
@@ -93,9 +92,9 @@ other port is on the west edge beside the spine.
      - M4
      - y 148.9 to 201.8
 
-Positions are read from the top placed at commit df1d3c7, whose
-``floorplan.tcl`` and ``pins.tcl`` are those of run ``p7_top_decap``. The top keeps the ports
-of slices 6 and 7 at six slices. Their inputs are not read and their outputs
+Positions are read from the top placed at commit df1d3c7, whose floorplan
+and pin scripts are those of run ``p7_top_decap``. The top keeps the ports of
+slices 6 and 7 at six slices. Their inputs are not read and their outputs
 are held low, and the flow's pin placer puts their pins wherever it finds
 room, not at their sites.
 
@@ -177,8 +176,8 @@ asserted.
 
 - At power-on both are asserted together. Only then are the divider and
   ``axi_phase`` reset.
-- Either may later be asserted alone, in any order (interface note, Clocks
-  and resets).
+- Either may later be asserted alone, in any order, with the outcome that
+  :doc:`interface` gives under Clocks and resets.
 - After ``rst_core_n`` is released each slice clears its register files in
   64 cycles. Until every slice is ready, AXI4-Lite accesses get SLVERR. The
   AXI4-Lite port accepts an access in the first ``axi_clk`` cycle after its
