@@ -52,6 +52,12 @@ every corner has its own file. The written files carry no comments. The
 reason for each exception is in the constraint files under
 ``constraints/``.
 
+On the slice routed at commit df1d3c7, the written SDC gave the same worst
+setup and hold slack as the committed constraints (func at SS and FF, shift
+at SS), and the extracted SS and FF SPEF equalled the flow's but for the date
+line. The top's views were not built, since no routed top existed at that
+commit.
+
 Pins
 ----
 
