@@ -30,6 +30,8 @@ own_tests() {
   step regs-unit make unit-regs
   step xcheck make xcheck
   step xcheck-selftest make xcheck-selftest
+  step budgets make check-budgets
+  step budgets-selftest make test-check-budgets
   step bench-slice signoff_verdict signoff run signoff/aps_slice.toml \
     --only ${CI_SLICE_CHECKS:-lock,design,bench,coverage} --out build/signoff/ci_slice
 }
