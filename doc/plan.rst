@@ -258,9 +258,16 @@ strip registers, and the spine registers nearest the column. The west logic
 and the ``axi_clk`` registers have their own groups at a west tap. Every
 group is clocked one slice latency after the slice pins, so that it meets the
 slice's port registers. Clock nets route on M6 and M7, so that they cross
-the slices on M7. ``axi_clk`` is generated after the divider's clock mux. Inside each slice one tree serves all registers and
-the SRAM clock pins, which are taken off the tree builder's macro tree and
-balanced with the registers about 20 ps early.
+the slices on M7. ``axi_clk`` is generated after the divider's clock mux.
+
+Inside each slice one tree serves all registers and the SRAM clock pins.
+A root buffer beside the clock pin drives a trunk to the middle of the
+registers. There a centre buffer drives 16 tap buffers, one for each region
+of equal register count, and a gate buffer drives the clock gates. The tree
+builder makes the levels below each tap and each gate, and each tap is then
+sized so that its region is clocked with the latest one. The SRAM clock pins
+are taken off the tree builder's macro tree and hang on the register tree
+through buffers of their own, about 20 ps ahead of the registers.
 
 ===========================================  ========
 skew budget over all core_clk sinks          ps

@@ -1,36 +1,163 @@
+# TAP SIZES
+# The regions differ in their distance from the bank and in the depth of the
+# tree built below them. Each tap, and the gate buffer with all the gated
+# registers, takes the size from CLOCK_TAP_SIZES that brings the mean clock
+# arrival of its registers nearest the latest group's at the fastest size.
+# Every size is timed on all of them at once. A tap's input loads the
+# centre, so a change in the mix of sizes moves every tap group by up to
+# 15 ps. Later rounds correct each table by the offset seen in the current
+# mix, and a driver changes size only for a gain of 2 ps. The rounds need not
+# settle, so at most eight are run. The sizing runs again, to the same
+# target, once the SRAM buffers hang on the tap trees, since they load them.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match clk_tap_buf_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set_propagated_clock [all_clocks]
+
+proc tree_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+      if {[string match BUF* [[$inst getMaster] getName]] || $output eq "GCLK"} {
+        if {[[$inst findITerm $output] getNet] ne "NULL"} {
+          lappend pending [[$inst findITerm $output] getNet]
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend sinks [get_pins [$iterm getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc size_taps {block sizes target} {
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {[string match clk_tap_buf_* [$inst getName]] || [$inst getName] eq "clk_gate_buf"} {
+      dict set drivers $inst [tree_sinks [[$inst findITerm Y] getNet]]
+    }
+  }
+
+  set means {}
+  foreach size $sizes {
+    dict for {inst pins} $drivers {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+    dict for {inst pins} $drivers {
+      dict set means $inst $size [mean_arrival $pins]
+    }
+  }
+  set fixed [expr {$target ne ""}]
+  if {!$fixed} {
+    set target [tcl::mathfunc::max {*}[lmap {inst table} $means {dict get $table [lindex $sizes 0]}]]
+  }
+
+  set offsets {}
+  foreach round {0 1 2 3 4 5 6 7} {
+    set changed 0
+    dict for {inst table} $means {
+      set size [[$inst getMaster] getName]
+      set offset [expr {[dict exists $offsets $inst] ? [dict get $offsets $inst] : 0.0}]
+      set best $size
+      dict for {candidate mean} $table {
+        if {abs($mean + $offset - $target) < abs([dict get $table $best] + $offset - $target) - 2.0} {
+          set best $candidate
+        }
+      }
+      if {$best ne $size} {
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        incr changed
+      }
+    }
+    if {$round > 0 && !$changed} {
+      break
+    }
+    estimate_parasitics -placement
+    dict for {inst pins} $drivers {
+      set size [[$inst getMaster] getName]
+      dict set offsets $inst [expr {[mean_arrival $pins] - [dict get $means $inst $size]}]
+    }
+    if {!$fixed} {
+      set target [tcl::mathfunc::max {*}[lmap {inst table} $means {
+        expr {[dict get $table [lindex $sizes 0]] + [dict get $offsets $inst]}
+      }]]
+    }
+  }
+
+  set arrivals {}
+  dict for {inst pins} $drivers {
+    lappend arrivals [mean_arrival $pins]
+    puts [format "%s: %s, registers at %.1f ps" [$inst getName] [[$inst getMaster] getName] [lindex $arrivals end]]
+  }
+  puts [format "Clock groups sized to %.1f ps in %d rounds: %.1f to %.1f ps" $target [expr {$round + 1}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  return $target
+}
+
+set group_target [size_taps $block $::env(CLOCK_TAP_SIZES) ""]
+
 # SRAM CLOCK PINS
 # clock_prepare.tcl took the SRAM clock pins off the clock net. Each SRAM gets
-# a BUFx12 of its own beside its clock pin, because a smaller buffer gives
-# its 25 fF pin too slow an edge at the slow corner. The buffer is fed from a
-# pin of the ungated register tree within 100 um, chosen so that the SRAM is
-# clocked SRAM_CLOCK_ADVANCE ps ahead of the registers' mean arrival at the
-# slow corner. The buffer takes about 50 ps there, so the feed is usually one
-# level above the leaf buffers, and for SRAMs in the corners those stand far
-# off. Up to six guesses are tried for each SRAM, until one lands within 5 ps,
-# and the measured best is kept.
-set block [ord::get_db_block]
+# an SRAM_CLOCK_BUFFER of its own beside its clock pin, because a smaller
+# buffer gives its 25 fF pin too slow an edge at the slow corner. The buffer
+# is fed from a pin of the ungated register tree within 100 um, chosen so
+# that the SRAM is clocked SRAM_CLOCK_ADVANCE ps ahead of the registers' mean
+# arrival at the slow corner. The buffer must be about as fast as a level of
+# the tree, or no pin of the tree is early enough: a BUFx12 took 50 to 70 ps
+# where a tree level takes 25 to 30. Up to six guesses are tried for each
+# SRAM, until one lands within 5 ps, and the measured best is kept.
 set scale [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm core_clk] getNet]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
-    continue
+proc register_mean {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
   }
-  lappend arrivals [get_property $pin arrival_max_rise]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set register_mean [register_mean]
 set target [expr {$register_mean - $::env(SRAM_CLOCK_ADVANCE)}]
-puts [format "Register clock arrival %.1f ps over %d pins, SRAM target %.1f ps" \
-  $register_mean [llength $arrivals] $target]
+puts [format "Register clock arrival %.1f ps, SRAM target %.1f ps" $register_mean $target]
 
-# Feed points are the input pins on the ungated tree's nets: buffers reached
-# from the clock port without passing a clock gate, clock gates and registers.
+# Feed points are the input pins on the nets that the tree builder made
+# below the taps: buffers and registers. The tap nets and the nets above them
+# are left alone. A tap net is a long wire from the bank, often driven by a
+# small tap, and an SRAM buffer on it made its region up to 45 ps late.
 set feed_points {}
-set pending [list $clock_net]
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match clk_tap_buf_* [$inst getName]]} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] findITerm Y] ne "NULL"} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+}
 while {[llength $pending]} {
   set pending [lassign $pending net]
   foreach iterm [$net getITerms] {
@@ -62,7 +189,7 @@ foreach name $::sram_clock_pins {
   # sign-off run, against the slice's 0.5% share.
   set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - 4 * $scale : [$box xMax] + 3 * $scale}]
   set index [dict size $sram_buffers]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_clock_buffer_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
@@ -70,7 +197,7 @@ foreach name $::sram_clock_pins {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
-  dict set sram_buffers [$macro getName] [dict create buffer $buffer x $x y $y delay 50.0 tried {} best {}]
+  dict set sram_buffers [$macro getName] [dict create buffer $buffer x $x y $y delay 30.0 tried {} best {}]
 }
 
 # Feed points for a buffer, best first, taking its delay as given
@@ -143,6 +270,14 @@ dict for {macro item} $sram_buffers {
   set arrival [sram_arrival [dict get $item buffer]]
   puts [format "%s fed from %s, %.1f um from %s, clocked %.1f ps ahead of the registers" \
     $macro [$feed_net getName] $distance $pin [expr {$register_mean - $arrival}]]
+}
+
+# The SRAM buffers load the tap trees, so the taps are sized again.
+size_taps $block $::env(CLOCK_TAP_SIZES) $group_target
+set register_mean [register_mean]
+dict for {macro item} $sram_buffers {
+  puts [format "%s clocked %.1f ps ahead of the registers' %.1f ps" $macro \
+    [expr {$register_mean - [sram_arrival [dict get $item buffer]]}] $register_mean]
 }
 
 # CONSTRAINTS AFTER THE TREE
