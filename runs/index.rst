@@ -152,3 +152,14 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - not routed
      - 19,667
      - 2,870
+   * - :doc:`p8_slice_tree`
+     - f9ab121
+     - aps_slice
+     - clock tree, seven trials
+     - +33.8
+     - 0
+     - +9.8
+     - not routed
+     - not routed
+     - 45,466
+     - 6,295
