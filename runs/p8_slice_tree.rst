@@ -1,9 +1,9 @@
 Slice clock tree with scripted upper levels
 ===========================================
 
-The top's trunk needs about 300 ps at SS to reach the farthest slice pin,
-so the slice's own tree must reach every sink, SRAM clock pins included, in
-about 250 ps at SS with the late derate. The tree builder's tree did not:
+The slice's share of the 595 ps insertion limit is about 250 ps at SS with
+the late derate, SRAM clock pins included, since the top's trunk takes about
+300 ps to the farthest slice pin. The tree builder's tree did not meet it:
 its latest register came at 315.6 ps. We ran seven trials of the tree stage
 alone (``do-4_1_cts``, 4 threads) on a copy of the placed slice from the
 current build of main, and judged each with ``scripts/clock_report.tcl`` at
@@ -181,8 +181,9 @@ What is left and what was not run
   (taps 5 and 12) stay about 20 ps early even at BUFx2. Sizing the tree
   builder's first buffer below each tap and each gate instead, which loads
   only its own tap's wire, should remove the coupling. It was not tried.
-- Seven SRAMs are 12 to 24 ps early, but the two payload SRAMs of the
-  protect copy come 0.7 and 2.1 ps after the register mean.
+- Six SRAMs are 12 to 24 ps early. The working copy's monitor register
+  file is only 0.6 ps early, and the protect copy's two payload SRAMs come
+  0.7 and 2.1 ps after the register mean.
 - Only the tree stage ran. There was no global or detailed route, no
   extraction, no sign-off run and no flat clock or flat timing run, so the
   figures rest on placement estimates. The SRAM views are typical only,
