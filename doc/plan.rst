@@ -286,6 +286,53 @@ a 50 um pitch per rail to the slice pins) and 0.5% inside a slice. Macro power
 for the analysis is 2.5 mW per 256x128, 1.0 mW per 256x32 and 0.5 mW per
 register file.
 
+The top's grid is sized for its 1.5% (10.5 mV at 0.7 V) with the slices'
+current, which dominates. A slice draws 76.1 mW (108.8 mA) over 187.92 x
+138.24 um, which is 4.2 uA/um2 (2.9 W/mm2), and the top's own logic adds
+17.4 mW over the whole die. Sheet resistances are 0.40 ohm/sq on M7 and about
+0.4 ohm/sq on M8 and M9, so the upper layers are no thicker than the lower
+ones and the drop is set by how much of each layer the straps cover.
+
+=====  ========  ========  ============  ===========================
+layer  width     pitch     direction     role
+=====  ========  ========  ============  ===========================
+M9     1.8 um    8.0 um    vertical      bump landing, carries no signal
+M8     1.8 um    8.0 um    horizontal    spreading, carries no signal
+M7     0.544 um  10.8 um   vertical      over the slices, into their M6 pins
+M6     0.288 um  5.4 um    horizontal    strips, spine and west logic
+M5     0.12 um   5.4 um    vertical      strips, spine and west logic
+=====  ========  ========  ============  ===========================
+
+Pitch is per rail, and each pitch holds one VDD and one VSS strap. The M8
+and M9 straps stay under the deck's 2 um maximum width, so the grid was made
+denser rather than wider. M7 is left as it was, so its straps take 10% of the
+M7 tracks over a slice and the clock feeders and strip signals keep the rest.
+
+The expected drop per layer over a slice, per rail, is derived as follows
+(sheet resistance 0.4 ohm/sq on M8 and M9):
+
+- M9 and M8 spread each bump's current (about 10.5 mA per bump over a slice,
+  one bump per 50 x 50 um per rail) across a mesh whose sheet resistance is
+  0.4 ohm/sq times pitch over width, 1.8 ohm/sq per direction. For a 16 um
+  bump in a 50 um cell this gives about 2.4 mV (0.34%). At the former
+  1.6 um on 25 um (6.25 ohm/sq) it was about 8.3 mV (1.2%).
+- M8 between M9 crossings carries an 8 um band of load over 8 um spans,
+  under 0.1 mV. At 25 um spans it was 2.0 mV (0.29%).
+- M7 carries a 10.8 um band (45 uA per um of strap at 0.74 ohm/um) between
+  M8 straps 8 um apart, 0.3 mV. With M8 every 25 um it was 2.6 mV (0.37%).
+- The vias into the slices' M6 pins carry about 0.25 mA each, a few tenths of
+  a millivolt.
+
+The estimate for the new grid is about 3.5 mV (0.5%) at a slice, against about
+14 mV (2.0%) for the former grid, which sign-off measured at 2.80% on VDD and
+3.34% on VSS (run ``p7_top_decap``). OpenROAD's own analysis of the new grid
+on the placed top reads 1.62% on VDD and 1.92% on VSS at the slices, against
+3.59% and 4.55% for the former grid (run ``p8_top_grid``). That analysis draws
+a hard block's current through the standard-cell rails nearest to it, which
+sign-off does not, so its figures are high at the slices and far too high in
+the strips. Sign-off on the rebuilt top decides. The bump sites follow the M9
+straps, so ``make bump-sources`` must be run again on every new floorplan.
+
 Scan
 ----
 
