@@ -43,9 +43,9 @@ VSS       4.55% (slice 4)           1.92% (slice 0)           1.5%
 ========  ========================  ========================  ========
 
 The analysis misses the 1.5% share on both rails, and its model differs from
-sign-off's in a way that makes it read high. It attaches a hard block's
-current to the nearest standard-cell rails, so the slices' 109 mA each was
-drawn through the strips along both long edges (0.54 A down the M6 to M7 vias
+sign-off's in a way that makes it read high. Its via currents show that it
+attaches a hard block's current to the nearest standard-cell rails, so the
+slices' 109 mA each was drawn through the strips along both long edges (0.54 A down the M6 to M7 vias
 of the south strip, 0.27 A in the north strip, in the former grid). That is
 why its worst figures (the 104 mV and 117 mV above) lie on strip and west-logic
 cells, which draw a few milliamperes in total. Sign-off feeds the slices
