@@ -255,16 +255,41 @@ it for the clock trunk and the ``cfg_*``, ``alm_*`` and ``tick_*`` buses.
 Clocking
 --------
 
-``core_clk`` enters on the west edge. The top builds a trunk along the spine,
-around the keep-out, with one tap per slice column. Nearer taps are padded
-with chains of trunk buffers to the farthest. Each tap drives its slices'
-clock pins and, through a feeder and a chain of its own, each group of top
-registers that belongs to the column: a slice's input-side and output-side
-strip registers, and the spine registers nearest the column. The west logic
-and the ``axi_clk`` registers have their own groups at a west tap. Every
-group is clocked one slice latency after the slice pins, so that it meets the
-slice's port registers. Clock nets route on M6 and M7, so that they cross
-the slices on M7. ``axi_clk`` is generated after the divider's clock mux.
+``core_clk`` enters on the west edge, in the middle of the spine. Insertion
+is at most 595 ps on ``core_clk`` and 714 ps on ``axi_clk``, and skew at most
+100 ps over every ``core_clk`` sink of both levels, the SRAM clock pins and
+the divider register included. We measure both at SS with the late derate
+(5%) on every clock path, from the ``core_clk`` port, with the extracted
+parasitics of both levels (``make flat-clock``). Before routing the same
+figures come from the tree stage's estimate, which draws clock wire as
+default-width M6 and M7.
+
+Distribution
+~~~~~~~~~~~~
+
+The trunk runs from the pin along the spine, below the keep-out, to the
+farthest slice column. It is a chain of BUFx16f buffers, evenly spaced at no
+more than 180 um. A column of two slices has its tap on the spine's middle,
+between the two clock pins, and a column of one slice has it beside that
+slice's pin, so the slice pins hang on their tap's net. Taps nearer than the
+farthest are padded with chains of the same buffers and wire, so that the
+padding tracks the trunk across corners. The padding is tuned on the slice
+pins' arrivals.
+
+Each group of top registers has a feeder from its column's tap and a chain
+of its own, and the tree builder works below the chain only: a slice's
+input-side and output-side strip registers, the spine registers nearest the
+column, the west logic and the divider of ``axi_clk``. A group is clocked one
+slice latency after its slice's pin, so that it meets the slice's port
+registers. A feeder to a strip goes down the channel beside its slice, with
+a buffer at each end of the channel, because global routing takes no wire
+over a slice. No trunk, feeder or chain net is longer than a stage, except a
+channel crossing of about 145 um.
+
+The divider register is clocked at the early edge of the ``core_clk``
+window, 10 ps before the slice's earliest registers, so that it counts
+inside the skew window. The ``axi_clk`` registers follow one divider and one
+small tree later.
 
 Inside each slice one tree serves all registers and the SRAM clock pins.
 A root buffer beside the clock pin drives a trunk to the middle of the
@@ -275,16 +300,64 @@ sized so that its region is clocked with the latest one. The SRAM clock pins
 are taken off the tree builder's macro tree and hang on the register tree
 through buffers of their own, about 20 ps ahead of the registers.
 
+Trunk, feeder and chain nets keep twice the default spacing on M6 and M7
+and the default width everywhere, because the deck's width table takes no
+double width (M4.W.3) and the extraction rules hold only the default width.
+The tree builder adds no rule of its own.
+
+Stage delay
+~~~~~~~~~~~
+
+A chain of BUFx16f buffers, each driving the next over default-width wire,
+measured in the tree stage's estimate (OpenROAD, platform layer RC):
+
+==========  ===========  ============  ===========  ============
+stage (um)  M6 at SS     M6 at SS      M7 at SS     M6 at FF
+            (ps)         (ps/um)       (ps/um)      (ps/um)
+==========  ===========  ============  ===========  ============
+100         43.5         0.435         0.411        0.300
+140         57.4         0.410         0.382        0.294
+180         73.8         0.410         0.379        0.304
+240         103.0        0.429         0.394        0.330
+==========  ===========  ============  ===========  ============
+
+BUFx12f and BUFx24 gave the same delay per um within 10%, so the wire's RC,
+not the buffer, sets it. Stages of 140 to 180 um give the least delay. In
+the trunk the stage takes about 72 ps at 159 um, more than alone, because
+each stage also drives the branches to the taps.
+
+Budget
+~~~~~~
+
+The farthest slice pin (column 3) lies 815 um of Manhattan distance from the
+pin. At 0.41 ps/um that is at least 335 ps at SS before derate, and the tree
+stage's estimate gives 396 ps (415 ps with the derate), root and tap
+buffers included.
+
+=================================================  =========================
+part (SS, late derate)                             ps
+=================================================  =========================
+port to every slice clock pin (estimate)           415
+slice pin to its registers and SRAM clock pins     251 (tree stage, p8_slice_tree)
+total                                              666 against 595
+=================================================  =========================
+
+The slice's own tree came down from 316 to 251 ps with its upper levels
+built as a balanced tree of large buffers. Insertion still misses 595 ps by
+about 70 ps at the tree stage. Meeting it needs a trunk on faster wire than
+the default width that the deck and the extraction rules allow, or a slice
+tree of about 180 ps. The skew budget is met inside the window:
+
 ===========================================  ========
 skew budget over all core_clk sinks          ps
 ===========================================  ========
-SRAM clock pins early                        20
-slice port registers against retiming        20
-tap matching across corners and slice tree   60
+slice registers, SRAM clock pins included    60
+slice pins across columns                    10
+top groups against their slice               20
+divider register at the window's edge        10
 total (limit)                                100
 ===========================================  ========
 
-Insertion delay is at most 595 ps on ``core_clk`` and 714 ps on ``axi_clk``.
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion is outside them, and the integration notes give that arrival.
 
