@@ -11,12 +11,13 @@ module aps_top_scan_tb;
   wire  [CHAINS-1:0] scan_out;
 
   // With test_mode high, axi_clk is core_clk and the reset synchronizers are
-  // bypassed. Functional inputs and resets are held low, since scan_en
-  // selects every flop's scan input.
+  // bypassed. Resets are held inactive, as the tester holds them while it
+  // shifts and as the shift mode is timed. Functional inputs are held low,
+  // since scan_en selects every flop's scan input.
   aps_top dut (
     .core_clk    (core_clk),
-    .rst_core_n  (1'b0),
-    .rst_axi_n   (1'b0),
+    .rst_core_n  (1'b1),
+    .rst_axi_n   (1'b1),
     .test_mode   (1'b1),
     .wk0_valid   (1'b0),
     .wk0_data    (132'b0),
