@@ -152,6 +152,17 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - not routed
      - 19,667
      - 2,870
+   * - :doc:`p8a_slice_rebuild`
+     - df1d3c7
+     - aps_slice
+     - sign-off (extracted), rebuilt
+     - +26.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 50,485
+     - 6,679
    * - :doc:`p8_slice_tree`
      - f9ab121
      - aps_slice
