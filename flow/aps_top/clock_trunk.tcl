@@ -168,6 +168,23 @@ proc sink_group {name} {
   return west
 }
 
+# CLOCK MUX
+# Synthesis makes the scan clock mux of axi_clk an AO21x1 of RVT, and from
+# the divider's clock pin through it to the root of the axi_clk tree took
+# 172 ps at SS. It gets the LVT cell of twice the drive, as the trunk's
+# buffers are LVT.
+set axi_driver [[$block findNet axi_clk] getFirstOutput]
+if {$axi_driver eq "NULL"} {
+  error "axi_clk has no driver"
+}
+set mux_master [[$axi_driver getInst] getMaster]
+regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [$mux_master getName] {x2_ASAP7_75t_L} stronger
+set stronger_master [[ord::get_db] findMaster $stronger]
+if {$stronger_master ne "NULL" && $stronger_master ne $mux_master} {
+  [$axi_driver getInst] swapMaster $stronger_master
+  puts "Clock mux [[$axi_driver getInst] getName]: [$mux_master getName] to $stronger"
+}
+
 variable sinks {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
