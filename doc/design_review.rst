@@ -196,3 +196,148 @@ Second pass
      - Each slice has a registered ready output, and the bridge answers SLVERR
        until every slice is ready.
      - bench ``reset_core`` (``core_reset_sweep_access``) and ``registers`` (``slverr_core_reset_and_sweep``)
+
+Third review: clock distribution and top grid
+---------------------------------------------
+
+A third pass read the Clocking and Power sections of the plan against the
+requirements. Cell delays are taken from the ASAP7 RVT libraries at SS
+(0.63 V, 100 C) and FF, and wire RC from the platform's layer table. The
+figures are hand calculations from the plan's numbers, and nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - Insertion at SS with the late derate is 415 ps from the port to the
+       farthest slice pin plus 251 ps inside the slice, 666 ps against
+       595 ps. Neither remedy in the plan can be built. Wider trunk wire is
+       excluded by the plan's width and extraction rules, the M7 column of
+       the stage table does not apply because the trunk runs east along the
+       spine on M6, and no design is given for a 180 ps slice tree.
+     - Open. We propose a slice tree budget of 180 ps at SS with derate
+       (595 ps less the 415 ps trunk), set before the slice's clock work and
+       checked at its tree stage.
+     - ``make flat-clock`` insertion at SS on the routed top,
+       ``make clock-report-slice`` on the slice tree
+   * - C2
+     - serious
+     - The skew budget has no OCV term, and measuring with the late derate
+       on every path cancels it. A register in column 0 and one in column 3
+       share only the port and the first trunk stage (about 72 ps). Their
+       non-common delay is about 560 ps at SS (634 ps before derate, less
+       72), and 5% early on one with 5% late on the other adds 56 ps, so the
+       budget, already full at 100 ps, becomes about 156 ps. Skew is also
+       checked at SS only.
+     - Open. We propose budgeting OCV as 10% of the non-common delay after
+       common-path pessimism removal, at SS and FF. A common trunk to the die
+       centre with the columns branched from there brings it to about 35 to
+       40 ps, and the other four terms must then fit in about 60 ps.
+     - ``make flat-clock`` skew over all ``core_clk`` sinks with early and
+       late derate, at SS and FF
+   * - C3
+     - serious
+     - ``axi_clk`` insertion has no budget and misses 714 ps on the plan's
+       figures. The divider is clocked 10 ps before the slice's earliest
+       registers, at about 596 ps (666 ps less the slice's 60 ps window and
+       10 ps). DFFHQNx1
+       clock-to-Q is 89 ps at SS (40 ps slew, 1.44 fF), and two levels of
+       the small tree take about 50 ps each (BUFx4f at 11.5 fF). With the
+       derate that is 794 ps before the ``test_mode`` mux. With ``core_clk``
+       at 595 ps the same sum is still 723 ps.
+     - Open. The divider must stay within 100 ps of every ``core_clk`` sink
+       and also leave about 200 ps for its clock-to-Q and tree, which no
+       window in the plan allows. We propose deriving ``axi_clk`` by an
+       ``aps_icg`` gate enabled every other cycle by ``axi_phase``, placed
+       at the west logic's level of the ``core_clk`` tree, so that its
+       insertion equals that level's. Its high phase is then 470 ps.
+     - ``make flat-clock`` ``axi_clk`` insertion at SS, ``make flat-timing``
+       setup and hold between ``axi_clk`` and ``core_clk`` registers at SS
+       and FF
+   * - C4
+     - moderate
+     - Hold on the slice-to-strip hops at FF under OCV leaves room for 1 to
+       12 ps of adverse skew, while the top groups are allowed 20 ps against
+       their slice. From the column tap each side of a hop takes 150 to
+       200 ps at FF (278 ps at SS, scaled by 0.53 for cells and by 0.72 for
+       the plan's 140 um stages). OCV of 5% on both sides adds 15 to 20 ps,
+       then hold uncertainty 8 ps and DFFHQNx1 hold up to 12 ps, against a
+       clock-to-Q of 41 to 45 ps. The groups are balanced at SS only, and a
+       feeder made mostly of wire keeps more of its delay at FF than the
+       slice tree, which is mostly cells, so the group moves later. About
+       1,500 output bits at eight slices (``sel_*`` and outgoing ``aps_*``)
+       would each need a hold buffer in the top.
+     - Set the group offset at FF with OCV instead of at SS. We propose
+       clocking each strip group about 15 ps ahead of its slice's port
+       registers at FF, so that slice-to-strip hops need no buffer in the
+       top, and counting the extra input hold in the slice's share, where
+       the plan already repairs it.
+     - ``make flat-timing`` hold on the hop bits at FF and SS with OCV,
+       ``make hold-share-top`` and ``make hold-share-slice``
+   * - C5
+     - moderate
+     - The plan sets spacing on M6 and M7 but no routing layers for trunk,
+       feeder and chain nets, while its estimate assumes M6 and M7. The
+       wire delay of a 145 um channel crossing (half of RCL², platform layer
+       RC) is 19.4 ps on M7, 34.8 ps on M5 and 58.8 ps on M3. Two columns
+       whose crossings land on different vertical layers differ by 15 to
+       39 ps against the 20 ps group budget. The platform has one RC set for
+       every corner, so the difference stays at FF while cell delays halve.
+     - Route trunk, feeder and chain nets on M6 and M7 only, with every
+       channel crossing on M7, and check the layer of each crossing after
+       global routing.
+     - ``make flat-clock`` at SS and FF on the routed top, a layer check of
+       the clock nets in ``make check-floorplan-top``
+   * - C6
+     - moderate
+     - With no wire over a slice, the feeder to the far end of a strip runs
+       166 um from the tap to the channel, 143 um down it and 193 um back
+       along the strip. That is 502 um, about 206 ps at SS at the stage
+       table's best rate, before the strip's last level. The slice side from
+       the same tap is 67 um of wire and the slice tree. With the 180 ps
+       tree that insertion needs (C1), each strip group lands about 50 ps
+       after its slice's registers. The Power section meanwhile keeps 90% of
+       M7 over each slice for the clock feeders and strip signals.
+     - Drop each strip feeder straight over its slice on M7 between the
+       power straps. The path is then 67, 143 and 94 um, about 124 ps, which
+       can be padded to the slice latency.
+     - ``make flat-clock`` and ``make flat-timing`` hold at FF with the
+       180 ps slice tree
+   * - C7
+     - moderate
+     - The width table (60 + 4 x 187.92 + 3 x 10.8 + 8.64) sums to
+       852.72 um, not 855.36 um. With column 0 starting at 60 um, column 2's
+       clock pins and its tap, on the spine's middle between them, lie at
+       x = 551.40 um, inside the halo (508.32 to 552.32 um around 0.62 of
+       855.36 um). The tap cell and both pin nets then sit in the halo. The
+       spine also leaves 44.96 um beside the halo, not about 49 um.
+     - Give each column's x origin, and place column 2's tap and its pin
+       nets at x of at least 553 um.
+     - ``make check-floorplan-top`` on the clocked and routed top (no cell
+       and no M1 to M7 wire in the keep-out or its halo)
+   * - C8
+     - serious
+     - The per-layer derivation gives 14 mV (2.0%) for the former grid, but
+       sign-off measured 19.6 mV (2.80%) on VDD and 23.4 mV (3.34%) on VSS.
+       It covers only the area over a slice and is the same for both rails,
+       so it explains neither the extra 5.6 and 9.4 mV nor VSS at about 1.2
+       times VDD, which OpenROAD also shows on both grids. If that part does
+       not scale with the M8 and M9 mesh, the new grid reads 1.30% on VDD
+       and 1.84% on VSS, over the 1.5% share, as do OpenROAD's 1.62% and
+       1.92%. The plan also does not say at which supply the percentage is
+       taken. At the SS corner's 0.63 V the same power draws 11% more
+       current against a share of 9.45 mV.
+     - Open. We propose locating the former grid's worst drop and deriving
+       the drop there (strips, spine and west logic on M5 and M6, and the V6
+       to V8 stacks at 8.2, 8.2 and 6.3 ohm per cut), finding the cause of
+       the rail asymmetry and stating the analysis supply before the grid
+       is frozen.
+     - IR drop at the top's sign-off on the rebuilt grid, per rail, and the
+       total with the slice's share
