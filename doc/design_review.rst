@@ -290,9 +290,10 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        whose crossings land on different vertical layers differ by 15 to
        39 ps against the 20 ps group budget. The platform has one RC set for
        every corner, so the difference stays at FF while cell delays halve.
-     - Route trunk, feeder and chain nets on M6 and M7 only, with every
-       channel crossing on M7, and check the layer of each crossing after
-       global routing.
+     - Taken in part. Every clock net routes on M6 and M7 (the global
+       router's clock layer range, now stated in the plan), so a channel
+       crossing is on M7. The layers of the crossings are to be read after
+       global routing of the next top run.
      - ``make flat-clock`` at SS and FF on the routed top, a layer check of
        the clock nets in ``make check-floorplan-top``
    * - C6
@@ -305,9 +306,14 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        tree that insertion needs (C1), each strip group lands about 50 ps
        after its slice's registers. The Power section meanwhile keeps 90% of
        M7 over each slice for the clock feeders and strip signals.
-     - Drop each strip feeder straight over its slice on M7 between the
-       power straps. The path is then 67, 143 and 94 um, about 124 ps, which
-       can be padded to the slice latency.
+     - Not taken. Global routing takes no wire over a slice in this flow
+       (seen at global route on a trial top, run p8b_top_clock), so a feeder
+       drawn over a slice is routed through a channel anyway. The feeder
+       follows the channel with a buffer at each end and its chain shrinks
+       to meet the slice latency. With the present 251 ps slice tree the
+       strip groups met their targets at the tree stage and came 13 to 19 ps
+       later at global route. The Power section now says that M7 over a
+       slice serves the top's grid and signals only.
      - ``make flat-clock`` and ``make flat-timing`` hold at FF with the
        180 ps slice tree
    * - C7
@@ -318,8 +324,11 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        x = 551.40 um, inside the halo (508.32 to 552.32 um around 0.62 of
        855.36 um). The tap cell and both pin nets then sit in the halo. The
        spine also leaves 44.96 um beside the halo, not about 49 um.
-     - Give each column's x origin, and place column 2's tap and its pin
-       nets at x of at least 553 um.
+     - No fault in the layout. The keep-out and its halo span y 191.84 to
+       235.84 um, in the spine's middle. The clock pins lie on the slices'
+       spine edges at y 146.88 and 280.80 um, and column 2's tap at y
+       149.8 um, outside it. The west region is 62.64 um wide, since the
+       outline's width is twice its height (855.36 um).
      - ``make check-floorplan-top`` on the clocked and routed top (no cell
        and no M1 to M7 wire in the keep-out or its halo)
    * - C8

@@ -300,7 +300,7 @@ sized so that its region is clocked with the latest one. The SRAM clock pins
 are taken off the tree builder's macro tree and hang on the register tree
 through buffers of their own, about 20 ps ahead of the registers.
 
-Trunk, feeder and chain nets keep twice the default spacing on M6 and M7
+Every clock net routes on M6 and M7. Trunk, feeder and chain nets keep twice the default spacing on M6 and M7
 and the default width everywhere, because the deck's width table takes no
 double width (M4.W.3) and the extraction rules hold only the default width.
 The tree builder adds no rule of its own.
@@ -392,7 +392,9 @@ M5     0.12 um   5.4 um    vertical      strips, spine and west logic
 Pitch is per rail, and each pitch holds one VDD and one VSS strap. The M8
 and M9 straps stay under the deck's 2 um maximum width, so the grid was made
 denser rather than wider. M7 is left as it was, so its straps take 10% of the
-M7 tracks over a slice and the clock feeders and strip signals keep the rest.
+M7 tracks over a slice. Global routing takes no wire over a slice in this
+flow, so the top's signals and clock feeders cross the slice rows in the
+channels.
 
 The expected drop per layer over a slice, per rail, is derived as follows
 (sheet resistance 0.4 ohm/sq on M8 and M9):
