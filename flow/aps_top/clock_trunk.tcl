@@ -723,7 +723,8 @@ proc group_target {name} {
   variable slice_latency
   variable slice_latency_min
   if {[dict exists $groups $name slice]} {
-    return [expr {[slice_arrival [dict get $groups $name slice]] + $slice_latency}]
+    set advance [expr {[string match output_* $name] ? $::env(TRUNK_OUTPUT_ADVANCE) : 0.0}]
+    return [expr {[slice_arrival [dict get $groups $name slice]] + $slice_latency - $advance}]
   }
   set sum 0.0
   foreach index [dict keys $slice_pins] {

@@ -24,6 +24,12 @@ export TRUNK_TREE_DELAYS = port 150 west 200 axi 5
 # The divider register is clocked this many ps before the slice's earliest
 # registers, inside the 100 ps skew window.
 export TRUNK_DIVIDER_ADVANCE = 10
+# The output-side strip registers are clocked this many ps before their
+# slice's port registers. On a trial top the strips' groups came 13 to 19 ps
+# later at global route than at the tree stage, against 0 to 6 ps for the
+# slice pins, and the slice-to-strip hops then needed hold buffers at the
+# top (1,292 endpoints).
+export TRUNK_OUTPUT_ADVANCE = 10
 
 # ROUTING
 # Clock nets route on M6 and M7, as their estimate in the tree stage assumes.
@@ -32,9 +38,11 @@ export TRUNK_DIVIDER_ADVANCE = 10
 # channels on M4 and M5, and the port registers came 100 to 150 ps later
 # than the tree stage had balanced them for.
 export MIN_CLK_ROUTING_LAYER = M6
-# Timing repair after global routing churned for an hour on the reset paths
-# from the west logic to the far strips without gaining, so it is left out.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired again on the global routes, whose wires to the strips
+# go round the slices through the channels, which the placement's estimate
+# draws straight across. On a trial top that took the column reset paths
+# from -203.5 ps to met.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/aps_top/route.tcl
 
 # The rows are filled before detailed routing (decap.tcl), since decap cells
