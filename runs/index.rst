@@ -174,6 +174,28 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - not routed
      - 45,466
      - 6,295
+   * - :doc:`p8_top_grid`
+     - bb2d401
+     - aps_top (6 slices)
+     - power grid study (OpenROAD drop analysis)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`p8b_top_clock`
+     - fcadde6
+     - aps_top (6 slices)
+     - global route, trial B
+     - +0.2 (flow)
+     - 0
+     - +9.8 (flow)
+     - 0
+     - not routed
+     - 21,545
+     - 3,076
 
 CI time
 -------
