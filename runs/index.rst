@@ -185,6 +185,17 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - n/a
      - n/a
      - n/a
+   * - :doc:`p8c_slice_tree_routed`
+     - 775b4e0
+     - aps_slice
+     - sign-off (extracted), new tree
+     - +45.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 49,293
+     - 6,576
    * - :doc:`p8b_top_clock`
      - fcadde6
      - aps_top (6 slices)
