@@ -75,12 +75,6 @@ modes = ["func"]
 reason = "asynchronous resets, each synchronized in its own domain on both edges by aps_rst_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_axi_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers while shifting"
-
-[[crossing]]
 scheme = "static"
 from = [
   "g_slice[*].g_present.u_slice.aps_data[9]", "g_slice[*].g_present.u_slice.aps_data[10]",
