@@ -160,3 +160,8 @@ What could not be made faster
 
 The two runs were not taken on an idle machine, and CI's own time after the
 change has not been measured.
+
+A third dry run, at commit 775b4e0 after the clock, grid and RTL changes had
+landed, took 679.6 s of wall time (81 min 29 s of user CPU) in a fresh clone
+with an empty HOME, with one slice route beside it: 17 steps passed, none
+failed, with the budget check and its bad-input case added.

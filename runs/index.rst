@@ -241,3 +241,9 @@ beside them.
      - 943
      - 5,067
      - 15 passed, 0 failed
+   * - :doc:`ci_time`
+     - 775b4e0
+     - three lanes, dry run of ``.ci/run``
+     - 680
+     - 5,088
+     - 17 passed, 0 failed

@@ -12,61 +12,63 @@ and the port retiming registers.
 
 ![aps_top routed](doc/images/aps_top_routed.png)
 
-The top routed at six slices (run `p7_top_decap`): slices 0 to 3 along the
+The top routed at six slices (run `p8d_top_route`): slices 0 to 3 along the
 south edge, 4 and 5 mirrored along the north edge with the last two north
 sites empty, the keep-out in the spine, the retiming strips along both long
 edges and the west logic beside the pin.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (below). Both levels are
-routed to GDS.
+The design is **not signed off**. Both levels are routed to GDS from the
+committed files, on a rebuilt clock distribution at both levels.
 
-The slice is signed off at its own level: its whole sign-off run ends in
-SIGNOFF PASS with 28 checks passed (run `p7_slice_halo`), and its own clock,
-hold-share, SLVT and scan checks pass.
+The slice with its scripted clock tree (run `p8c_slice_tree_routed`) passes
+28 of its 29 sign-off checks and misses static IR drop by 0.013 points
+(0.513% on VSS against its 0.5% share), at the bank of tap buffers in the
+middle of the tree. The slice built with the tree builder's own tree signed
+off at its level (run `p8a_slice_rebuild`, SIGNOFF PASS, 29 checks), and
+its tree took 316 ps where the new one takes 235 ps.
 
-The top routes with no router violation (run `p7_top_decap`). Its sign-off
-ran in parts, since a whole run had not fitted in memory before the rows
-were filled with decap cells. Every check has run. Lock, bench, coverage,
-mutants, the netlist checks, crossings, placement, macros, grid, routing,
-power, LVS, levels and the timing set-up checks pass. Slack, clocks (port
-skew), electrical, IR drop and DRC (1,097 markers of one M4 width rule)
-miss. Flat timing across both levels misses setup on a scan hop and on the
-configuration and reset paths across the die, and hold at the top's ports
-and strips. The top's clock misses skew and insertion by far, because the
-feeders to the strips do not route where the tree stage's estimate puts
-them. Each miss stands in `signoff/pending` with its figure.
+The top routes in 48 minutes from synthesis with no router violation and
+meets setup and hold in the flow's own timing (run `p8d_top_route`). Across
+both levels (`make flat-timing`), every functional hop meets setup at SS and
+hold at FF; setup misses only on scan paths that the functional mode times
+at the ports, and hold on the first `axi_clk` scan flop, on the crossings
+into the `axi_clk` bridge registers and on a few copy inputs. The clock
+meets insertion and skew at FF and misses them at SS by 8.5 ps and 41.7 ps,
+because the strips' trees come after the slices' faster tree; `axi_clk`
+misses its insertion by 16.8 ps at SS. The top's whole sign-off run is
+recorded in `runs/p8d_top_route.rst` with the checks it had finished when
+this was written. Each miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +26.9 ps | `p7_slice_halo`, 65c3930 |
-| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +4.8 ps | `p7_slice_halo`, 65c3930 |
-| slice clock skew and insertion, sign-off | 100 ps, 595 ps | 40.0 ps, 256.0 ps | `p7_slice_halo`, 65c3930 |
-| slice skew and insertion with SRAM clock pins (`make clock-report-slice`) | 100 ps, 595 ps | 73.0 ps, 299.1 ps at SS | `p7_slice_halo`, 65c3930 |
-| static IR drop, slice share | at most 0.5% | 0.400% | `p7_slice_halo`, 65c3930 |
-| core_clk setup at SS, top, sign-off (extracted) | 941 ps | slack -381.8 ps (miss, scan hop between slices) | `p7_top_decap`, a9857fa |
-| hold at FF, top, sign-off (extracted) | no violation | slack -160.0 ps (miss, slice outputs into the strips) | `p7_top_decap`, a9857fa |
-| core_clk setup at SS, flat (extracted, `make flat-timing`) | 941 ps | WNS -886.6 ps on a scan hop, -315.4 ps on functional paths (miss) | `p7_top_decap`, a9857fa |
-| hold at FF, flat (extracted) | no violation | WNS -222.2 ps (miss, the top's ports and strips) | `p7_top_decap`, a9857fa |
-| skew over all core_clk sinks (`make flat-clock`) | at most 100 ps | 469.0 ps at SS, 355.8 ps at FF (miss) | `p7_top_decap`, a9857fa |
-| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 1074.7 ps at SS, 819.2 ps at FF; axi_clk 873.3 ps at SS (miss) | `p7_top_decap`, a9857fa |
-| static IR drop, top share, sign-off | at most 1.5% | 2.80% VDD, 3.34% VSS (miss) | `p7_top_decap`, a9857fa |
-| static IR drop, total | at most 2% per rail | 3.74% on VSS, top and slice added (miss) | `p7_top_decap`, `p7_slice_halo` |
+| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +45.0 ps | `p8c_slice_tree_routed`, 775b4e0 |
+| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +7.4 ps | `p8c_slice_tree_routed`, 775b4e0 |
+| slice clock skew and latency, sign-off | 100 ps, 595 ps | 38.8 ps, 196.6 ps | `p8c_slice_tree_routed`, 775b4e0 |
+| slice skew and insertion with SRAM clock pins (`make clock-report-slice`) | 100 ps, 595 ps | 47.5 ps, 234.7 ps at SS | `p8c_slice_tree_routed`, 775b4e0 |
+| static IR drop, slice share | at most 0.5% | 0.513% on VSS (miss) | `p8c_slice_tree_routed`, 775b4e0 |
+| core_clk setup at SS, top, flow (extracted) | 941 ps | slack -0.1 ps | `p8d_top_route`, fcadde6 |
+| hold at FF, top, flow (extracted) | no violation | slack -1.7 ps | `p8d_top_route`, fcadde6 |
+| core_clk setup at SS, flat (extracted, `make flat-timing`) | 941 ps | WNS -65.4 ps on scan port paths in functional mode; functional hops met (miss) | `p8d_top_route`, fcadde6 |
+| hold at FF, flat (extracted) | no violation | WNS -143.5 ps on `scan_in[9]`; functional hops between levels +12.3 ps (miss) | `p8d_top_route`, fcadde6 |
+| skew over all core_clk sinks (`make flat-clock`) | at most 100 ps | 141.7 ps at SS (miss), 96.9 ps at FF | `p8d_top_route`, fcadde6 |
+| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 603.5 ps at SS (miss), 427.9 ps at FF; axi_clk 730.8 ps at SS (miss), 475.1 ps at FF | `p8d_top_route`, fcadde6 |
+| static IR drop, top share, sign-off | at most 1.5% | see `runs/p8d_top_route.rst` | `p8d_top_route`, fcadde6 |
 | throughput per slice | at least 100 Gb/s | 103.10 Gb/s | bench `workload`, 5f17b70 |
 | latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, 5f17b70 |
-| hold buffers | at most 10% of cell area | slice 8.78%, top 14.23% (miss) | `p7_slice_halo`, `p7_top_decap` |
-| SLVT share of cells | at most 32% | slice 6.15%, top 2.46% | `p7_slice_halo`, `p7_top_decap` |
+| hold buffers | at most 10% of cell area | slice 8.53%, top 18.97% (miss) | `p8c_slice_tree_routed`, `p8d_top_route` |
+| SLVT share of cells | at most 32% | slice 7.99%, top 2.49% | `p8c_slice_tree_routed`, `p8d_top_route` |
 | slice utilization | 53% | 53.8% routed | `p7_slice_halo`, 65c3930 |
 | cells as placed | about 208,000 | 258,287 at six slices (6 x 40,555 + 14,957) | `p4_slice_grid`, `p5_top_route` |
+| CI time | about 20 minutes | 11 min 20 s (dry run in a fresh clone, shared machine) | `ci_time`, 775b4e0 |
 
-The top of `p7_top_decap` was placed, clocked and routed on the slice's
-views written after its tree, while the slice was routed beside it; the
-routed slice's LEF is identical, and its GDS is the one merged. Figures
-marked sign-off come from `signoff run` and stand in `runs/signoff.csv`; flat
-figures come from `make flat-timing` and `make flat-clock` (`sta`, extracted
-parasitics of both levels). Drop figures rest on the specification's SRAM
-powers and are estimates.
+Figures marked sign-off come from `signoff run` and stand in
+`runs/signoff.csv`; flow figures from the flow's final report on extracted
+parasitics; flat figures from `make flat-timing` and `make flat-clock`
+(`sta`, extracted parasitics of both levels, late derate on every clock
+path). Drop figures rest on the specification's SRAM powers and are
+estimates.
 
 The routed slice:
 
@@ -87,6 +89,10 @@ columns with the last two north sites empty.
 The RTL is frozen at commit 11c543d. From here an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit names it.
 The outline below follows from the measured areas and is fixed with the RTL.
+Two changes have landed since, each on a flat timing report of run
+`p7_top_decap`: one write-bus register set kept per slice (492aeca, -315.4 ps
+on the merged set) and the core reset taken through one register per slice
+column (96e86e2, -204.7 ps to the far strip).
 
 | level | logic cells | cell area | macro area | outline |
 |---|---|---|---|---|
