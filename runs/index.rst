@@ -207,6 +207,17 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - not routed
      - 21,545
      - 3,076
+   * - :doc:`p8d_top_route`
+     - fcadde6
+     - aps_top (6 slices)
+     - routed, GDS (flow, extracted)
+     - -0.1
+     - -0.1
+     - -1.7
+     - 0
+     - 0 (router)
+     - 22,345
+     - 3,155
 
 CI time
 -------
