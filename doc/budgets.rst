@@ -116,33 +116,41 @@ slice's own. Every placement must meet these, at SS and at FF:
   within the specification's 595 ps of insertion.
 
 The slice's own tree sets the second bound. Figures are from
-``make clock-report-slice`` on the routed slice of run ``p7_slice_halo``,
-SRAM clock pins included:
+``make clock-report-slice`` on the routed slice of run
+``p8c_slice_tree_routed``, SRAM clock pins included:
 
 ==========================================  ========  ========
 figure                                      SS        FF
 ==========================================  ========  ========
-insertion, clock pin to latest sink         299.1 ps  178.1 ps
-skew over the slice's sinks                 73.0 ps   36.6 ps
-latest arrival allowed at the clock pin     295.9 ps  416.9 ps
+insertion, clock pin to latest sink         234.7 ps  160.4 ps
+skew over the slice's sinks                 47.5 ps   36.2 ps
+latest arrival allowed at the clock pin     360.3 ps  434.6 ps
 ==========================================  ========  ========
 
-The last row is 595 ps less the first. The top of run ``p7_top_decap`` does
-not meet either bound: its trunk reaches the farthest tap at about 465 ps at
-SS, and its strip trees are not balanced with the slices (both listed in
-``signoff/pending``).
+The last row is 595 ps less the first. On the routed top of run
+``p8d_top_route`` (``make flat-clock``) every slice's registers stay within
+565.1 ps at SS, so the second bound is met. The first is missed by slices
+0, 3, 4 and 5 at SS and by slices 0 and 4 at FF. The top registers that face
+a slice are on average 15.0 to 39.5 ps after the slice's own mean at SS and
+4.8 to 24.3 ps at FF, because a feeder, its channel and a strip's tree take
+about 80 ps more than the slice's tree from its pin. Skew and insertion at
+the top are listed in ``signoff/pending``.
 
 Known misses at these budgets
 -----------------------------
 
 - The scan hop from slice 3 to slice 4 crosses the die. With ``scan_en`` at
-  0 it is timed at 941 ps and misses setup by 381.8 ps at sign-off and by
-  886.6 ps in flat timing (run ``p7_top_decap``). It needs a chain order in
-  which no hop crosses the die.
-- Hold into the strips misses at FF (-160.0 ps at sign-off, slice outputs
+  0 it was timed at 941 ps and missed setup by 381.8 ps at sign-off and by
+  886.6 ps in flat timing (run ``p7_top_decap``). No slice takes ``scan_in``
+  with ``scan_en`` at 0, so the top's constraints now leave the setup of the
+  hops between slices to the shift mode, and flat timing on the routed top
+  of run ``p8d_top_route`` no longer reports them.
+- Hold into the strips missed at FF (-160.0 ps at sign-off, slice outputs
   into their retiming registers), because the top's hold repair saw slice
   views written after the slice's tree, whose clock to output is about 80 ps
-  longer than the routed slice's (run ``p7_top_decap``).
+  longer than the routed slice's (run ``p7_top_decap``). In flat timing on
+  the routed top of run ``p8d_top_route`` slice to top hold is +20.5 ps at
+  FF, and only a few copy inputs into the strips still miss.
 
 The check reads the numbers in the table only. The 20 ps window and the
 figures of the clock latency table are not in the constraints, and are

@@ -9,7 +9,8 @@ M7 and takes its supply on M8 and M9. Ports and registers are specified in
 :doc:`interface`, and the slice's port budgets in :doc:`budgets`.
 
 The block is not signed off. The last routed top is that of run
-``p7_top_decap``, on the slice of run ``p7_slice_halo``.
+``p8d_top_route``, on the slice with its scripted clock tree of run
+``p8c_slice_tree_routed``.
 
 Views
 -----
@@ -111,11 +112,14 @@ Clock
 ``axi_clk`` is ``core_clk`` divided by two inside the block. The top builds
 a trunk along the spine, around the keep-out, with one tap a slice column,
 and every group of top registers has its own feeder and chain from its tap.
+Each feeder to a strip is drawn down the nearest channel, with a buffer at
+each end.
 
 The chip's interface registers must be balanced against the clock arrival at
 the top's port registers, because every top port budget counts from the
 mean of that arrival. The specification allows at most 595 ps of insertion
-on ``core_clk`` and 714 ps on ``axi_clk``. The routed top misses both:
+on ``core_clk`` and 714 ps on ``axi_clk``. The routed top meets both at FF
+and misses both at SS:
 
 .. list-table::
    :header-rows: 1
@@ -125,28 +129,45 @@ on ``core_clk`` and 714 ps on ``axi_clk``. The routed top misses both:
      - FF
      - source
    * - ``core_clk``, earliest to latest sink
-     - 605.7 to 1074.7
-     - 463.4 to 819.2
-     - ``make flat-clock``, run ``p7_top_decap``
-   * - ``core_clk``, mean at the port registers
-     - 877
-     - not recorded
-     - sign-off ``clocks``, run ``p7_top_decap``
+     - 461.9 to 603.5
+     - 331.0 to 427.9
+     - ``make flat-clock``, run ``p8d_top_route``
+   * - ``core_clk``, mean at the top's registers
+     - 522.4
+     - 364.5
+     - top constraints (func), run ``p8d_top_route``
    * - ``core_clk``, earliest port register
-     - 721.3
-     - not recorded
-     - sign-off ``clocks``, run ``p7_top_decap``
+     - 486.9
+     - 335.4
+     - top constraints (func), run ``p8d_top_route``
+   * - ``axi_clk``, mean at the top's registers
+     - 672.0
+     - 437.9
+     - top constraints (func), run ``p8d_top_route``
    * - ``axi_clk``, latest sink
-     - 873.3
-     - 604.4
-     - ``make flat-clock``, run ``p7_top_decap``
+     - 730.8
+     - 475.1
+     - ``make flat-clock``, run ``p8d_top_route``
 
-The earliest sink is the latest less the skew over all sinks (469.0 ps at
-SS, 355.8 ps at FF). Until the top meets its limits, the chip should balance
-to the mean at the port registers of the final database. ``make
-clock-report`` gives it at SS and FF with the insertion of every slice
-placement and every SRAM and register file clock pin. Its output will be
-committed as ``doc/clock_report.txt`` once it has run on a final top.
+The earliest sink is the latest less the skew over all sinks (141.7 ps at
+SS, 96.9 ps at FF). The SS misses come from the strips' registers, which
+reach 601.7 and 603.5 ps in column 0, and from the divider's late
+``axi_clk`` tree.
+
+The means were read on the routed top in OpenROAD, with the slices as their
+Liberty views, the extracted SPEF and ``constraints/aps_top.sdc`` in func
+mode as sign-off reads it, by ``mean_clock_arrival``, the helper behind the
+port budgets. Each is the midpoint of early and late latency, derates
+included, averaged over the top's registers (3,957 on ``core_clk``). The
+port registers are the 2,821 ``core_clk`` registers in the fanout of an
+input port or the fanin of an output port, and the earliest of them is
+``u_alarm.alarm_status[11]`` at both corners. This read is not the sign-off
+``clocks`` check.
+
+Until the top meets its limits, the chip should balance to these means.
+``make clock-report`` gives the insertion of every slice placement and every
+SRAM and register file clock pin at SS and FF, and its output on the routed
+top of run ``p8d_top_route`` is committed as ``doc/clock_report.txt``.
 
 Port budgets
 ------------
@@ -213,8 +234,8 @@ Supply and IR drop
 ------------------
 
 ``VDD`` and ``VSS`` are the only supplies. The block's supply pins are its
-M9 straps, 1.6 um wide and repeated every 25 um across the die for each
-rail, the two rails 3.2 um apart. M8 straps run under them at the same
+M9 straps, 1.8 um wide and repeated every 8 um across the die for each
+rail, the two rails 4 um apart. M8 straps run under them at the same
 pitch, and the top's M7 straps join the slices' M6 straps. Sign-off feeds
 each rail from 16 um bumps on a 50 um pitch on M9. The drop figures below
 hold only if the chip feeds each rail at least that densely.
@@ -225,14 +246,19 @@ because the drops of the two levels add:
 ==========================  =========  ================================  ============================
 level                       share      measured                          run
 ==========================  =========  ================================  ============================
-top, bumps to slice pins    1.5%       2.80% VDD, 3.34% VSS (miss)       ``p7_top_decap``
-slice, pins to cells        0.5%       0.400%                            ``p7_slice_halo``
-total                       2%         3.74% on VSS (miss)               both
+top, bumps to slice pins    1.5%       1.65% VDD, 1.95% VSS (miss)       ``p8d_top_route``
+slice, pins to cells        0.5%       0.434% VDD, 0.513% VSS (miss)     ``p8c_slice_tree_routed``
+total                       2%         2.08% VDD, 2.46% VSS (miss)       both
 ==========================  =========  ================================  ============================
 
 Drop rests on the specification's SRAM powers (2.5 mW per 256x128, 1.0 mW
 per 256x32, 0.5 mW per register file) and is an estimate. Each slice draws
-76.1 mW in the bench's workload at TT (run ``p7_slice_halo``).
+75.0 mW in the bench's workload at TT (run ``p8c_slice_tree_routed``).
+
+The top's figures are read from the log of sign-off's ``ir`` check on the
+routed top of run ``p8d_top_route``, while the rest of that sign-off run was
+still going. The slice's worst drop sits on a first-level clock buffer below
+the bank of tap buffers in the middle of its registers.
 
 Keep-out
 --------
@@ -243,7 +269,7 @@ With its 4 um halo the block keeps the square from 508.32 to 552.32 um in x
 and 191.84 to 235.84 um in y free of cells and of M1 to M7 wires (a hard
 placement blockage and routing obstructions). Only the M8 and M9 supply
 straps cross it. ``make check-floorplan-top`` found no cell and no wire
-there on the routed top of run ``p7_top_decap``.
+there on the routed top of run ``p8d_top_route``.
 
 Empty north sites
 -----------------
@@ -260,7 +286,7 @@ build needs:
 - Retiming registers for the two slices in the north strip. The clock taps of
   columns 2 and 3 then drive two slices each, as the slice pin chains
   already allow for.
-- Supply for two more slices (about 152 mW at TT). The top's drop already
+- Supply for two more slices (about 150 mW at TT). The top's drop already
   misses at six.
 
 Abstract limits
@@ -280,9 +306,11 @@ Abstract limits
 Not signed off
 --------------
 
-Both levels are routed to GDS. The slice passes its own sign-off (run
-``p7_slice_halo``). These items of the top miss and stand in
-``signoff/pending``:
+Both levels are routed to GDS. The slice with its scripted clock tree (run
+``p8c_slice_tree_routed``) passes 28 of its 29 sign-off checks and misses
+static IR drop. The slice built with the tree builder's own tree passed all
+29 (run ``p8a_slice_rebuild``). These items miss and stand in
+``signoff/pending``, each with the figure of the last run that measured it:
 
 .. list-table::
    :header-rows: 1
@@ -290,35 +318,46 @@ Both levels are routed to GDS. The slice passes its own sign-off (run
    * - item
      - figure
      - run
+   * - IR drop in the slice
+     - 0.513% on VSS against the slice's 0.5% share
+     - ``p8c_slice_tree_routed``
    * - setup and hold at the top
      - setup -381.8 ps at SS (scan hop from slice 3 to slice 4), hold
        -160.0 ps at FF (slice outputs into the strips)
      - ``p7_top_decap``
    * - flat timing
-     - setup WNS -886.6 ps at SS (scan hop), -315.4 ps on functional paths,
-       hold WNS -222.2 ps at FF
-     - ``p7_top_decap``
+     - setup WNS -65.4 ps at SS on scan paths that func mode times at the
+       ports, every functional hop met. Hold WNS -257.9 ps at SS and
+       -143.5 ps at FF (``scan_in[9]``, ``core_clk`` to ``axi_clk``
+       crossings, a few copy inputs)
+     - ``p8d_top_route``
    * - skew over all ``core_clk`` sinks
-     - 469.0 ps at SS, 355.8 ps at FF, against 100 ps
-     - ``p7_top_decap``
+     - 141.7 ps at SS against 100 ps (96.9 ps at FF)
+     - ``p8d_top_route``
    * - insertion delay
-     - 1074.7 ps at SS, ``axi_clk`` 873.3 ps, against 595 and 714 ps
-     - ``p7_top_decap``
+     - 603.5 ps at SS against 595 ps, ``axi_clk`` 730.8 ps against 714 ps
+       (both met at FF)
+     - ``p8d_top_route``
    * - port skew at the top
      - 155.8 ps at SS against 47.05 ps
      - ``p7_top_decap``
    * - slew and capacitance
      - 286 pins over the slew limit at SS, one net of 307.6 fF
      - ``p7_top_decap``
-   * - IR drop
-     - top 3.34% on VSS, total 3.74%, against 1.5% and 2%
-     - ``p7_top_decap``, ``p7_slice_halo``
+   * - IR drop at the top
+     - top 1.95% on VSS, total 2.46%, against 1.5% and 2%
+     - ``p8d_top_route``, ``p8c_slice_tree_routed``
    * - DRC
      - 1,097 markers of M4.W.3
      - ``p7_top_decap``
    * - hold buffers at the top
-     - 14.23% of cell area against 10%
-     - ``p7_top_decap``
+     - 18.97% of cell area against 10%
+     - ``p8d_top_route``
    * - cell count
      - 258,287 placed at six slices against 208,000 planned
      - ``p4_slice_grid``, ``p5_top_route``
+
+The rows of run ``p7_top_decap`` wait for the sign-off run on the routed top
+of run ``p8d_top_route``, which had not finished when these notes were
+written. The flow's own timing on that top gave setup -0.1 ps at SS and hold
+-1.7 ps at FF.
