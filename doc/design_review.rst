@@ -226,7 +226,7 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        (595 ps less the 415 ps trunk), set before the slice's clock work and
        checked at its tree stage.
      - ``make flat-clock`` insertion at SS on the routed top,
-       ``make clock-report-slice`` on the slice tree
+       ``make clock-report-slice`` on the slice tree; run p8d_top_route: 603.5 ps at SS (miss), 427.9 ps at FF
    * - C2
      - serious
      - The skew budget has no OCV term, and measuring with the late derate
@@ -241,7 +241,7 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        centre with the columns branched from there brings it to about 35 to
        40 ps, and the other four terms must then fit in about 60 ps.
      - ``make flat-clock`` skew over all ``core_clk`` sinks with early and
-       late derate, at SS and FF
+       late derate, at SS and FF; run p8d_top_route, late derate only: 141.7 ps at SS (miss), 96.9 ps at FF
    * - C3
      - serious
      - ``axi_clk`` insertion has no budget and misses 714 ps on the plan's
@@ -260,7 +260,7 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        insertion equals that level's. Its high phase is then 470 ps.
      - ``make flat-clock`` ``axi_clk`` insertion at SS, ``make flat-timing``
        setup and hold between ``axi_clk`` and ``core_clk`` registers at SS
-       and FF
+       and FF; run p8d_top_route: 730.8 ps at SS (miss), 475.1 ps at FF
    * - C4
      - moderate
      - Hold on the slice-to-strip hops at FF under OCV leaves room for 1 to
