@@ -66,3 +66,37 @@ top to slice +12.3 ps and slice to top +20.5 ps.
 Own checks: ``make check-floorplan-top CHECK_STAGE=6_final`` passes every
 item (keep-out free of cells and M1 to M7 wire, pins, orientation, chains,
 layers), SLVT 2.49% passes, hold buffers 18.97% miss.
+
+Sign-off
+--------
+
+One whole ``signoff run signoff/aps_top.toml`` on this database (commit
+e22cfc5's parent for the configuration, run beside the flat checks)::
+
+  SIGNOFF FAIL aps_top (not signed off): 22 passed; failed: crossings, levels, record; open: ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+- crossings failed on the shift-mode entry for the resets, which matched
+  nothing once the resets became constants in shift. The entry was dropped
+  (e22cfc5) and ``--only crossings`` then passed on the same database.
+- levels fails because the slice's own run (:doc:`p8c_slice_tree_routed`)
+  misses its IR share. record failed against the figures of the last top
+  run; ``runs/signoff.csv`` now holds this run's.
+- slack: setup -3.4 ps at SS in func on one copy input, -31.2 ps on a scan
+  output port, -602.4 ps in shift on ``scan_en``, which reaches the far
+  strips through a chain of about twenty placement buffers because the flow
+  leaves ``scan_en`` out of its setup repair; removal -126.3 ps on the
+  power-on reset into the ``axi_clk`` synchronizer and hold -235.9 ps on
+  ``scan_in[9]`` and on the crossings into the ``axi_clk`` bridge, both from
+  the ``axi_clk`` tree coming about 150 ps after the ``core_clk`` window.
+- clocks: port skew now passes (155.8 ps in p7); clock slew at TT misses on
+  6 of 4,223 pins (99.8 ps against 60).
+- electrical: slew over on 91 pins at SS (worst 1.271 ns), against 286 pins
+  and 4.469 ns before; capacitance and port buffers pass.
+- ir: 1.647% on VDD and 1.95% on VSS against the top's 1.5% (2.80% and 3.34%
+  before).
+- drc: 1,097 markers of M4.W.3, the same count on the same windows as in
+  p7, so the tree builder's rule was not their source. They lie inside slice
+  1's outline near its clock pin, and their source is still to be read.
+- LVS, routing, grid, power, placement, macros, equivalence, gate-level
+  simulation, bench, coverage, mutants and the constraint checks pass.
+  DRC took 45 minutes, IR 32, the whole run 77.
