@@ -37,9 +37,12 @@ at the ports, and hold on the first `axi_clk` scan flop, on the crossings
 into the `axi_clk` bridge registers and on a few copy inputs. The clock
 meets insertion and skew at FF and misses them at SS by 8.5 ps and 41.7 ps,
 because the strips' trees come after the slices' faster tree; `axi_clk`
-misses its insertion by 16.8 ps at SS. The top's whole sign-off run is
-recorded in `runs/p8d_top_route.rst` with the checks it had finished when
-this was written. Each miss stands in `signoff/pending` with its figure.
+misses its insertion by 16.8 ps at SS. The top's whole sign-off run ends in
+SIGNOFF FAIL with 22 checks passed (port skew, LVS, routing and the grid
+among them); slack, clocks (slew on 6 pins), electrical, IR drop and DRC
+(1,097 markers of one M4 width rule, unchanged from the last run and still
+to be traced) stay open, and the shift mode misses setup on `scan_en` by
+602 ps. Each miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -54,7 +57,10 @@ this was written. Each miss stands in `signoff/pending` with its figure.
 | hold at FF, flat (extracted) | no violation | WNS -143.5 ps on `scan_in[9]`; functional hops between levels +12.3 ps (miss) | `p8d_top_route`, fcadde6 |
 | skew over all core_clk sinks (`make flat-clock`) | at most 100 ps | 141.7 ps at SS (miss), 96.9 ps at FF | `p8d_top_route`, fcadde6 |
 | insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 603.5 ps at SS (miss), 427.9 ps at FF; axi_clk 730.8 ps at SS (miss), 475.1 ps at FF | `p8d_top_route`, fcadde6 |
-| static IR drop, top share, sign-off | at most 1.5% | see `runs/p8d_top_route.rst` | `p8d_top_route`, fcadde6 |
+| core_clk setup at SS, top, sign-off (extracted) | 941 ps | func -3.4 ps on one input, -31.2 ps on a scan output port; shift -602.4 ps on `scan_en` (miss) | `p8d_top_route`, fcadde6 |
+| hold, top, sign-off (extracted) | no violation | -235.9 ps at SS, -131.8 ps at FF on `scan_in[9]` and the `axi_clk` crossings (miss) | `p8d_top_route`, fcadde6 |
+| static IR drop, top share, sign-off | at most 1.5% | 1.647% VDD, 1.95% VSS (miss) | `p8d_top_route`, fcadde6 |
+| static IR drop, total | at most 2% per rail | 2.08% VDD, 2.46% VSS, top and slice added (miss) | `p8d_top_route`, `p8c_slice_tree_routed` |
 | throughput per slice | at least 100 Gb/s | 103.10 Gb/s | bench `workload`, 5f17b70 |
 | latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, 5f17b70 |
 | hold buffers | at most 10% of cell area | slice 8.53%, top 18.97% (miss) | `p8c_slice_tree_routed`, `p8d_top_route` |
