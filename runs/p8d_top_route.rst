@@ -100,3 +100,8 @@ e22cfc5's parent for the configuration, run beside the flat checks)::
 - LVS, routing, grid, power, placement, macros, equivalence, gate-level
   simulation, bench, coverage, mutants and the constraint checks pass.
   DRC took 45 minutes, IR 32, the whole run 77.
+
+``make views`` then built every hand-off view from these two databases into
+``build/views``: both GDS, both netlists, the slice's LEF and Liberty at SS,
+TT and FF, SPEF of both levels at SS, TT and FF, and the SDC of each level by
+mode and corner.
