@@ -165,3 +165,6 @@ A third dry run, at commit 775b4e0 after the clock, grid and RTL changes had
 landed, took 679.6 s of wall time (81 min 29 s of user CPU) in a fresh clone
 with an empty HOME, with one slice route beside it: 17 steps passed, none
 failed, with the budget check and its bad-input case added.
+
+A fourth dry run, at commit 5e9d046 with no flow run beside it, took 514.6 s
+of wall time (72 min 41 s of user CPU): 17 steps passed, none failed.

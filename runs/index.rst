@@ -258,3 +258,9 @@ beside them.
      - 680
      - 5,088
      - 17 passed, 0 failed
+   * - :doc:`ci_time`
+     - 5e9d046
+     - three lanes, dry run of ``.ci/run``, machine otherwise idle
+     - 515
+     - 4,541
+     - 17 passed, 0 failed

@@ -67,7 +67,7 @@ to be traced) stay open, and the shift mode misses setup on `scan_en` by
 | SLVT share of cells | at most 32% | slice 7.99%, top 2.49% | `p8c_slice_tree_routed`, `p8d_top_route` |
 | slice utilization | 53% | 53.8% routed | `p7_slice_halo`, 65c3930 |
 | cells as placed | about 208,000 | 258,287 at six slices (6 x 40,555 + 14,957) | `p4_slice_grid`, `p5_top_route` |
-| CI time | about 20 minutes | 11 min 20 s (dry run in a fresh clone, shared machine) | `ci_time`, 775b4e0 |
+| CI time | about 20 minutes | 8 min 35 s (dry run in a fresh clone, machine otherwise idle) | `ci_time`, 5e9d046 |
 
 Figures marked sign-off come from `signoff run` and stand in
 `runs/signoff.csv`; flow figures from the flow's final report on extracted
