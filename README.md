@@ -143,7 +143,7 @@ Verilog, OpenROAD with its `sta` (flat timing) and KLayout. `make model` also ne
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (1,118 s on the shared machine in run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
+| `make ci` | the test command (515 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on each, and the own checks below (hours, outside CI) |
 | `make final-slice`, `make abstract-slice` | the slice through clock tree, routing and GDS (8 threads), and its LEF and Liberty views, one corner a session |
 | `make final-top` | the top through its clock trunk, routing and GDS (8 threads), on the slice's views |
