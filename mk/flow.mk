@@ -291,11 +291,23 @@ test-vt-share: $(SLICE_STAMPS)/clock.done
 # The top's functional false path on the scan hops between slices holds only
 # while every scan_in of the slice reaches SI pins alone. The target takes the
 # database as it stands and builds nothing.
-.PHONY: scan-inputs-slice test-scan-inputs
+.PHONY: scan-inputs-slice scan-inputs-top test-scan-inputs test-scan-inputs-top
 SCAN_INPUTS_ODB ?= $(SLICE_RESULTS)/6_final.odb
 
 scan-inputs-slice:
 	SCAN_ODB=$(SCAN_INPUTS_ODB) openroad -no_init -exit scripts/scan_inputs.tcl
+
+scan-inputs-top:
+	SCAN_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit scripts/scan_inputs.tcl
+
+# The check must fail on a top whose scan_in[0] also drives a slice's wk_valid.
+test-scan-inputs-top:
+	mkdir -p build/tests
+	BAD_INPUT=$(TOP_RESULTS)/6_final.odb BAD_OUTPUT=build/tests/slice_data_pin.odb \
+	  openroad -no_init -exit tests/cases/scan_inputs/slice_data_pin.tcl
+	! SCAN_ODB=build/tests/slice_data_pin.odb openroad -no_init -exit scripts/scan_inputs.tcl \
+	  > build/tests/slice_data_pin.log
+	grep -q '^FAIL scan_in\[0\]: reaches .*/wk_valid (aps_slice)' build/tests/slice_data_pin.log
 
 # The check must fail on a slice whose scan_in[3] also drives a D pin, and on
 # a database that is not there.

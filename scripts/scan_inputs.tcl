@@ -1,7 +1,9 @@
 # SCAN INPUT LOADS
 # Every load of each scan_in[k] port of SCAN_ODB, reached through buffers,
-# inverters and delay cells, must be the SI pin of a scan flop. The top's
-# functional false path on the scan hops between slices rests on this.
+# inverters and delay cells, must be the SI pin of a scan flop, or at the top
+# a slice's scan_in pin, which the slice's own run of this check covers. The
+# top's functional false paths on the scan hops between slices and from its
+# scan_in ports rest on this.
 if {![info exists ::env(SCAN_ODB)] || [catch {read_db $::env(SCAN_ODB)} message]} {
   puts "FAIL read: [expr {[info exists ::env(SCAN_ODB)] ? $message : {SCAN_ODB is not set}}]"
   exit 1
@@ -55,14 +57,16 @@ foreach bterm [$block getBTerms] {
   foreach load $loads {
     lassign $load kind name master pin
     if {$kind eq "load" && [string match SDFH* $master] && $pin eq "SI"} {
-      lappend flops $name
+      lappend flops $name/SI
+    } elseif {$kind eq "load" && $master eq "aps_slice" && [regexp {^scan_in\[\d+\]$} $pin]} {
+      lappend flops $name/$pin
     } else {
       puts "FAIL $port: reaches [expr {$kind eq "port" ? "port $name" : "$name/$pin ($master)"}]"
       set failed 1
     }
   }
   if {[llength $flops] == [llength $loads]} {
-    puts "$port: SI of [join $flops {, }]"
+    puts "$port: [join $flops {, }]"
   }
 }
 
