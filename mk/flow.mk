@@ -31,6 +31,7 @@ SYNTH_SCRIPTS = flow/common/config.mk flow/common/synth_icg.tcl flow/common/aps_
   constraints/electrical.sdc
 FLOORPLAN_SCRIPTS = flow/common/scan.tcl flow/common/pins.tcl flow/common/blocks.tcl
 PLACE_SCRIPTS = flow/common/stitch.tcl flow/common/place_repair.tcl
+TOP_PLACE_SCRIPTS = $(PLACE_SCRIPTS) flow/aps_top/global_place.tcl flow/aps_top/scan_enable_tree.tcl
 
 SLICE_CLOCK_SCRIPTS = flow/aps_slice/layout.mk flow/aps_slice/clock_prepare.tcl flow/aps_slice/clock.tcl
 SLICE_ROUTE_SCRIPTS = flow/aps_slice/route.tcl
@@ -47,7 +48,7 @@ $(call stage_key,$(SLICE_STAMPS)/route.key,$(call content_hash,$(SLICE_ROUTE_SCR
 TOP_STAMPS = build/aps_top/stamps
 $(call stage_key,$(TOP_STAMPS)/synth.key,$(call content_hash,$(TOP_SOURCES) $(SYNTH_SCRIPTS) $(wildcard constraints/aps_top*.sdc) flow/aps_top/config.mk) $(DONT_USE) $(sort $(TOP_SOURCES)))
 $(call stage_key,$(TOP_STAMPS)/floorplan.key,$(call content_hash,$(FLOORPLAN_SCRIPTS) flow/aps_top/floorplan.tcl flow/aps_top/pdn.tcl))
-$(call stage_key,$(TOP_STAMPS)/place.key,$(call content_hash,$(PLACE_SCRIPTS)))
+$(call stage_key,$(TOP_STAMPS)/place.key,$(call content_hash,$(TOP_PLACE_SCRIPTS)))
 $(call stage_key,$(TOP_STAMPS)/clock.key,$(call content_hash,$(TOP_CLOCK_SCRIPTS)))
 $(call stage_key,$(TOP_STAMPS)/route.key,$(call content_hash,$(TOP_ROUTE_SCRIPTS)))
 

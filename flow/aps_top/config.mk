@@ -39,6 +39,9 @@ export MAX_ROUTING_LAYER = M7
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.50
 export SCAN_CHAINS = core_clk 8 1 axi_clk 9 1
+# The top's hook after global placement stitches the chains and then builds
+# the scan_en tree, which the slice does not need.
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
 
 # The clock tree, routing and finishing settings are kept apart, so that a
 # change there restarts the flow at the tree and not at synthesis.
