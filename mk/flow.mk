@@ -232,6 +232,18 @@ test-check-floorplan-top:
 	  CHECK_CONFIG=flow/aps_top/config.mk $(CHECK_FLOORPLAN) > build/tests/wire_in_keepout.log
 	grep -q "^FAIL keepout: 1 wires on M1 to M7" build/tests/wire_in_keepout.log
 
+# The scan_en tree must stop on a top without a scan_en port, and on a top
+# whose scan_en reaches no SE pin.
+.PHONY: test-scan-enable-tree
+test-scan-enable-tree:
+	mkdir -p build/tests
+	! BAD_INPUT=$(TOP_RESULTS)/$(CHECK_STAGE).odb openroad -no_init -exit \
+	  tests/cases/scan_enable_tree/no_port.tcl > build/tests/scan_enable_no_port.log 2>&1
+	grep -q "scan_en tree: no scan_en port" build/tests/scan_enable_no_port.log
+	! BAD_INPUT=$(TOP_RESULTS)/$(CHECK_STAGE).odb openroad -no_init -exit \
+	  tests/cases/scan_enable_tree/no_enable_pins.tcl > build/tests/scan_enable_no_pins.log 2>&1
+	grep -q "scan_en tree: .* reaches no SE pin" build/tests/scan_enable_no_pins.log
+
 # SLICE TARGETS
 # Clock insertion and skew are taken with one corner loaded a session, over
 # every core_clk register and macro clock pin. Each check prints its figure
