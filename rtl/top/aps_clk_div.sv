@@ -30,6 +30,11 @@ module aps_clk_div (
   always_ff @(posedge core_clk)
     axi_phase <= por_n & (divided | ~run);
 
-  assign axi_clk = test_mode ? core_clk : divided;
+  aps_icg u_axi_gate (
+    .clk         (core_clk),
+    .enable      (run & ~divided),
+    .test_enable (test_mode),
+    .gated_clk   (axi_clk)
+  );
 
 endmodule
