@@ -1848,7 +1848,8 @@ module aps_tb;
   //   defects           loss of lock, BIP degrade, path ID mismatch, loss of OAM, OAM in the second
   //                     block, later and earlier copy silent, a slice that starts with one copy, and
   //                     with each slot in a group of its own, loss of lock, OAM timeout, OAM in the
-  //                     second block and SD on every slot of each copy
+  //                     second block and SD on every slot of each copy, then SLOT_CFG writes just
+  //                     after a BAS block that change a slot's expected path ID or enable the slot
   //   protection        wait-to-restore at 5 and 12 minutes, non-revertive groups, commands and their
   //                     priorities, far-end requests, protocol failure, APS blocks on the working
   //                     copy, a signal fail shorter than the hold-off, on every slice a far-end SF
@@ -2471,6 +2472,82 @@ module aps_tb;
     report_case("one_copy_start", slice_errors[s] == 0);
   endtask
 
+  // SLOT_CFG AFTER A BAS BLOCK
+  // Writes SLOT_CFG[slot] once the slot's BAS block has passed on both copies
+  // and reads the group's SF bits 48 cycles after the write response. The
+  // slot's next BAS block comes about 435 cycles later, so a path ID verdict
+  // kept from the last BAS block would still show.
+  task automatic slot_cfg_after_bas(int s, int slot, int g, logic [31:0] word, bit sf_w, bit sf_p, string what);
+    longint deadline;
+    logic [31:0] status;
+    for (int c = 0; c < 2; c++)
+      bas_probe[s][c][slot] = -1;
+    deadline = cycle + 2000;
+    while ((bas_probe[s][WORKING][slot] < 0 || bas_probe[s][PROTECT][slot] < 0) && cycle < deadline)
+      wait_cycles(1);
+    if (bas_probe[s][WORKING][slot] < 0 || bas_probe[s][PROTECT][slot] < 0)
+      fail(s, $sformatf("%0s: no BAS block of slot %0d on both copies", what, slot));
+    wait_cycles(8);
+    for (int c = 0; c < 2; c++)
+      bas_probe[s][c][slot] = -1;
+    take_defects(s, g, sf_w, sf_p, 0, 0, 800);
+    write_slice(s, REG_SLOT_CFG + 12'(4 * slot), word);
+    wait_cycles(48);
+    read_slice(s, REG_GROUP_STATUS + 12'(4 * g), status);
+    $display("INFO cycle %0d slice %0d group %0d: %0s, status %08h", cycle, s, g, what, status);
+    if (bas_probe[s][WORKING][slot] >= 0 || bas_probe[s][PROTECT][slot] >= 0)
+      fail(s, $sformatf("%0s: the next BAS block of slot %0d came before the status read", what, slot));
+    if (status[3:2] !== {sf_p, sf_w})
+      fail(s, $sformatf("%0s: group %0d SF working %0d, SF protect %0d, %0d and %0d expected 48 cycles after SLOT_CFG",
+                        what, g, status[2], status[3], sf_w, sf_p));
+  endtask
+
+  // Working carries another path ID on slot 3 of group 2. SLOT_CFG then takes
+  // it as the expected ID, which clears SF on working and raises it on
+  // protect, and back again. Last, slot 3 sees a BAS block while disabled
+  // with another expected ID and is enabled with the ID it carries, which
+  // must raise no SF at all.
+  task automatic defects_path_id_config(int s);
+    logic [7:0] carried;
+    bit alarm_seen;
+    carried = path_id[s][3];
+    inject_path[s][WORKING][3] = 1;
+    take_defects(s, 2, 1, 0, 0, 0, 800);
+    wait_cycles(900);
+    check_group(s, 2, "working carries another path ID");
+    slot_cfg_after_bas(s, 3, 2, encode_slot_cfg(1, 2, ~carried), 0, 1, "expected path ID now working's");
+    wait_cycles(900);
+    check_group(s, 2, "expected path ID now working's");
+    slot_cfg_after_bas(s, 3, 2, encode_slot_cfg(1, 2, carried), 1, 0, "expected path ID back to protect's");
+    wait_cycles(900);
+    check_group(s, 2, "expected path ID back to protect's");
+
+    inject_path[s][WORKING][3] = 0;
+    take_defects(s, 2, 0, 0, 0, 0, 0);
+    wait_cycles(900);
+    command(s, 2, CMD_CLEAR);
+    wait_cycles(SETTLE);
+    check_group(s, 2, "both copies carry the expected path ID");
+    write_slice(s, REG_SLOT_CFG + 12'(4 * 3), encode_slot_cfg(0, 2, ~carried));
+    slot_group[s][3] = -1;
+    wait_cycles(900);
+    expect_alarm(s, 0, 0, "slot 3 disabled with another expected path ID");
+    alarm_seen = 0;
+    fork
+      slot_cfg_after_bas(s, 3, 2, encode_slot_cfg(1, 2, carried), 0, 0, "slot 3 enabled with the path ID it carries");
+      for (int i = 0; i < 1200; i++) begin
+        alarm_seen |= alarm_bit(s, 0);
+        wait_cycles(1);
+      end
+    join
+    if (alarm_seen)
+      fail(s, "slot 3 enabled with the path ID it carries: alarm_status SF bit rose");
+    slot_group[s][3] = 2;
+    wait_cycles(900);
+    check_group(s, 2, "slot 3 enabled with the path ID it carries");
+    report_case("sf_path_id_slot_cfg", slice_errors[s] == 0);
+  endtask
+
   // EVERY SLOT
   // Each slot is a group of its own, numbered as the slot. A defect hits half
   // of the slots on working and the others on protect, then the other way.
@@ -2617,7 +2694,7 @@ module aps_tb;
     report_case("sd_every_group", slice_errors[s] == 0);
   endtask
 
-  localparam int DEFECT_CASES = 12;
+  localparam int DEFECT_CASES = 13;
 
   function automatic void defects_plan(int s, int k);
     case (k)
@@ -2655,6 +2732,10 @@ module aps_tb;
       7: begin
         plan_block(s, 2, 0, 9, group_of(0, 0, 1, 5, 0));
         plan_block(s, 6, 10, 19, group_of(1, 0, 1, 5, 0));
+      end
+      12: begin
+        plan_block(s, 2, 0, 4, group_of(0, 0, 1, 5, 0));
+        plan_block(s, 6, 5, 19, group_of(0, 0, 1, 5, 0));
       end
       default: begin
         for (int g = 0; g < group_count; g++)
@@ -2703,6 +2784,7 @@ module aps_tb;
       8: defects_each_slot(s, EACH_LOCK, "sf_loss_of_lock_every_slot");
       9: defects_each_slot(s, EACH_OAM, "sf_oam_timeout_every_slot");
       10: defects_each_slot(s, EACH_LANE, "oam_second_block_every_slot");
+      12: defects_path_id_config(s);
       default: defects_degrade_each(s);
     endcase
   endtask
