@@ -8,13 +8,14 @@ module aps_defect (
   input  logic [15:0]  sd_threshold,
   input  logic [19:0]  slot_enable,
   input  logic [99:0]  slot_group,
+  input  logic [159:0] slot_path_id,
   input  logic         silent,
 
   input  logic         update_valid,
   input  logic [4:0]   update_slot,
   input  logic         update_locked,
   input  logic         update_bas,
-  input  logic         update_path_mismatch,
+  input  logic [7:0]   update_path_id,
   input  logic [7:0]   update_bip_difference,
   input  logic         update_lane_error,
 
@@ -45,6 +46,7 @@ module aps_defect (
   logic [19:0] path_bad;
   logic [19:0] lane_bad;
   logic [19:0] oam_running;              // a BAS block was seen since reset
+  logic [7:0]  last_path_id [20];        // path ID of the last BAS block
   logic [15:0] oam_count [20];           // cycles left before loss of OAM
   logic [19:0] slot_fail;
 
@@ -55,14 +57,11 @@ module aps_defect (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         lock_lost[s] <= 1'b1;
-        path_bad[s] <= 1'b0;
         lane_bad[s] <= 1'b0;
         oam_running[s] <= 1'b0;
       end else begin
         if (hit)
           lock_lost[s] <= ~update_locked;
-        if (bas_hit)
-          path_bad[s] <= update_path_mismatch;
         if (hit && update_lane_error)
           lane_bad[s] <= 1'b1;
         else if (bas_hit)
@@ -71,6 +70,15 @@ module aps_defect (
           oam_running[s] <= 1'b1;
       end
     end
+
+    always_ff @(posedge clk)
+      if (bas_hit)
+        last_path_id[s] <= update_path_id;
+
+    // The path ID is compared in every cycle, so that a SLOT_CFG write acts at
+    // once and not at the slot's next BAS block. The compare is left
+    // unregistered to change in the same cycle as slot_enable.
+    assign path_bad[s] = last_path_id[s] != slot_path_id[8 * s +: 8];
 
     always_ff @(posedge clk) begin
       if (bas_hit)

@@ -1,10 +1,9 @@
-// OAM monitor of one copy, with block lock, BIP-8, path ID check and OAM block extraction per slot.
+// OAM monitor of one copy, with block lock, BIP-8 and OAM block extraction per slot.
 module aps_oam_mon (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         sweep_active,
   input  logic [5:0]   sweep_row,
-  input  logic [159:0] slot_path_id,
 
   input  logic         in_valid,
   input  logic [131:0] in_data,
@@ -17,7 +16,6 @@ module aps_oam_mon (
   output logic         out_locked,         // slot lock after this pair
   output logic         out_bas,            // BAS block in the first block
   output logic [7:0]   out_sequence,
-  output logic         out_path_mismatch,
   output logic [7:0]   out_bip_difference,
   output logic         out_lane_error,     // BAS or APS block in the second block
 
@@ -50,13 +48,6 @@ module aps_oam_mon (
   wire        bas_block1 = oam1 & (payload1[11:8] == 4'd1);
   wire        aps_block1 = oam1 & (payload1[11:8] == 4'd2);
 
-  logic [7:0] path_id_of [32];
-
-  always_comb begin
-    for (int s = 0; s < 32; s++)
-      path_id_of[s] = (s < 20) ? slot_path_id[8 * (s % 20) +: 8] : 8'd0;
-  end
-
   // STAGE 1
   logic         s1_valid;
   logic [4:0]   s1_slot;
@@ -67,7 +58,6 @@ module aps_oam_mon (
   logic         s1_lane_error;
   logic [7:0]   s1_parity0;
   logic [7:0]   s1_parity1;
-  logic [7:0]   s1_expected_id;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -85,7 +75,6 @@ module aps_oam_mon (
     s1_lane_error <= bas_block1 | aps_block1;
     s1_parity0 <= byte_parity(payload0);
     s1_parity1 <= byte_parity(payload1);
-    s1_expected_id <= path_id_of[in_slot];
   end
 
   // ROW BYPASS
@@ -148,12 +137,11 @@ module aps_oam_mon (
     end
   end
 
-  // BIP-8 AND PATH ID
+  // BIP-8
   wire        compare = s1_bas & armed & locked_next;
   wire [7:0]  bip_difference = compare ? (parity ^ s1_data[33:26]) : 8'd0;
   wire [7:0]  parity_next = s1_bas ? s1_parity1 : (parity ^ s1_parity0 ^ s1_parity1);
   wire        armed_next = locked_next & (armed | s1_bas);
-  wire        path_mismatch = s1_bas & (s1_data[45:38] != s1_expected_id);
 
   // STAGE 2
   logic       s2_bas;
@@ -178,7 +166,6 @@ module aps_oam_mon (
     s2_bas <= s1_bas;
     s2_aps <= s1_aps;
     out_bip_difference <= bip_difference;
-    out_path_mismatch <= path_mismatch;
     s3_slot <= s2_slot;
     s3_row <= s2_row;
   end

@@ -185,7 +185,6 @@ module aps_slice (
   logic         wk_mon_locked;
   logic         wk_mon_bas;
   logic [7:0]   wk_mon_sequence;
-  logic         wk_mon_path_mismatch;
   logic [7:0]   wk_mon_bip_difference;
   logic         pt_mon_valid;
   logic [131:0] pt_mon_data;
@@ -193,7 +192,6 @@ module aps_slice (
   logic         pt_mon_locked;
   logic         pt_mon_bas;
   logic [7:0]   pt_mon_sequence;
-  logic         pt_mon_path_mismatch;
   logic [7:0]   pt_mon_bip_difference;
   logic         far_valid;
   logic [3:0]   far_request;
@@ -207,7 +205,6 @@ module aps_slice (
     .rst_n              (reset_n),
     .sweep_active       (sweep_active),
     .sweep_row          (sweep_row),
-    .slot_path_id       (slot_path_id),
     .in_valid           (wk_in_valid),
     .in_data            (wk_in_data),
     .in_slot            (wk_in_slot),
@@ -217,7 +214,6 @@ module aps_slice (
     .out_locked         (wk_mon_locked),
     .out_bas            (wk_mon_bas),
     .out_sequence       (wk_mon_sequence),
-    .out_path_mismatch  (wk_mon_path_mismatch),
     .out_bip_difference (wk_mon_bip_difference),
     .out_lane_error     (wk_lane_error),
     .aps_valid          (),
@@ -233,7 +229,6 @@ module aps_slice (
     .rst_n              (reset_n),
     .sweep_active       (sweep_active),
     .sweep_row          (sweep_row),
-    .slot_path_id       (slot_path_id),
     .in_valid           (pt_in_valid),
     .in_data            (pt_in_data),
     .in_slot            (pt_in_slot),
@@ -243,7 +238,6 @@ module aps_slice (
     .out_locked         (pt_mon_locked),
     .out_bas            (pt_mon_bas),
     .out_sequence       (pt_mon_sequence),
-    .out_path_mismatch  (pt_mon_path_mismatch),
     .out_bip_difference (pt_mon_bip_difference),
     .out_lane_error     (pt_lane_error),
     .aps_valid          (far_valid),
@@ -403,12 +397,13 @@ module aps_slice (
     .sd_threshold          (sd_threshold),
     .slot_enable           (slot_enable),
     .slot_group            (slot_group),
+    .slot_path_id          (slot_path_id),
     .silent                (wk_silent),
     .update_valid          (wk_mon_valid),
     .update_slot           (wk_mon_slot),
     .update_locked         (wk_mon_locked),
     .update_bas            (wk_mon_bas),
-    .update_path_mismatch  (wk_mon_path_mismatch),
+    .update_path_id        (wk_mon_data[45:38]),
     .update_bip_difference (wk_mon_bip_difference),
     .update_lane_error     (wk_lane_error),
     .sf                    (sf_w),
@@ -424,12 +419,13 @@ module aps_slice (
     .sd_threshold          (sd_threshold),
     .slot_enable           (slot_enable),
     .slot_group            (slot_group),
+    .slot_path_id          (slot_path_id),
     .silent                (pt_silent),
     .update_valid          (pt_mon_valid),
     .update_slot           (pt_mon_slot),
     .update_locked         (pt_mon_locked),
     .update_bas            (pt_mon_bas),
-    .update_path_mismatch  (pt_mon_path_mismatch),
+    .update_path_id        (pt_mon_data[45:38]),
     .update_bip_difference (pt_mon_bip_difference),
     .update_lane_error     (pt_lane_error),
     .sf                    (sf_p),
