@@ -350,3 +350,35 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        is frozen.
      - IR drop at the top's sign-off on the rebuilt grid, per rail, and the
        total with the slice's share
+
+Findings after RTL freeze
+-------------------------
+
+A fault found in the bench's waveforms after the RTL freeze is kept here in the
+same form. The bench's bring-up writes the slot table before the first BAS
+blocks arrive, which is why no earlier run showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - serious
+     - ``SLOT_CFG`` changes a slot's expected path ID, or enables the slot,
+       after the slot's last BAS block. The path ID was compared only as the
+       BAS block arrived and the verdict held until the next one, so SF on
+       that copy stayed wrong for up to one OAM period (16 pairs of the slot,
+       about 435 cycles at 100G fill) against the 48 cycles that the
+       interface allows. A group enabled or given a new slot within that
+       time made a false switch, and a revertive group with hold-off 0 then
+       stayed on protect through wait-to-restore.
+     - ``aps_defect`` keeps the path ID of each slot's last BAS block and
+       compares it with the expected ID in every cycle. The compare in
+       ``aps_oam_mon`` is removed.
+     - bench ``defects`` (``sf_path_id_slot_cfg``), which fails on the
+       former RTL

@@ -121,16 +121,21 @@ Monitor and defects
 ~~~~~~~~~~~~~~~~~~~
 
 ``aps_oam_mon`` keeps the per-slot state of each copy in a 32x46 register file:
-lock, sync-header window and bad counts, BIP-8 accumulator and armed flag, the
-last BAS path ID and sequence. It reads the row by slot tag at the first stage
-and writes it two cycles later. A slot that returns one or two cycles later
+lock, sync-header window and bad counts, BIP-8 accumulator and armed flag. It
+reads the row by slot tag at the first stage and writes it two cycles later. A slot that returns one or two cycles later
 takes the value in flight from that stage. The register file returns the old
 row when read and written at the same address on one edge; the bypass from the
 second stage covers it.
 
 ``aps_defect`` keeps, per copy, a loss-of-OAM timer per slot, the SF and SD
 flags per slot and the BIP error counts per group over the SD window, and
-gives SF and SD per group.
+gives SF and SD per group. It also keeps the path ID of each slot's last BAS
+block and compares it in every cycle with the expected ID in ``SLOT_CFG``. A
+write that changes the expected ID or enables the slot then reaches the group's
+SF within 48 cycles, like any other change of the slot's state. A compare made
+only at the BAS block would hold its result until the slot's next BAS block,
+up to one OAM period later (design review, findings after RTL freeze, case
+P1).
 
 APS engine
 ~~~~~~~~~~
