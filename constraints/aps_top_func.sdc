@@ -1,8 +1,8 @@
 # CLOCKS
 create_clock -name core_clk -period 941 [get_ports core_clk]
 
-# test_mode is 0 in functional operation, so the aps_clk_div mux passes the
-# divided clock and not core_clk.
+# test_mode is 0 in functional operation, so the axi_clk gate passes every
+# other core_clk pulse and not every one.
 set_case_analysis 0 [get_ports test_mode]
 
 # The flow reads this file without SIGNOFF_MODE and leaves scan_en free, so
@@ -17,20 +17,21 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
-# axi_clk is defined on the output of the aps_clk_div mux, the one net that
-# clocks the AXI4-Lite side. The net is named exactly, because the clock tree
-# adds nets whose names end in axi_clk.
+# axi_clk is defined on the output of the aps_clk_div clock gate, the one net
+# that clocks the AXI4-Lite side. The net is named exactly, because the clock
+# tree adds nets whose names end in axi_clk. The gate passes the first of
+# every two core_clk pulses, so the clock is high for half a core_clk period.
 set axi_clock_pin [get_pins -of_objects [get_nets axi_clk] -filter "direction == output"]
 if {[llength $axi_clock_pin] != 1} {
   error "axi_clk: expected one driver of the aps_clk_div output, found [llength $axi_clock_pin]"
 }
-create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 $axi_clock_pin
+create_generated_clock -name axi_clk -source [get_ports core_clk] -edges {1 2 5} $axi_clock_pin
 
 # The flow loads the slow and fast corners in one session, and there axi_clk
-# takes the slow corner's latency up to its divider at the fast corner too.
-# Its hold repair then pads core_clk to axi_clk paths for a miss of several
-# hundred ps that does not exist. The flow leaves their hold to sign-off,
-# which times one corner at a time.
+# takes the slow corner's latency up to its gate at the fast corner too. Its
+# hold repair then pads core_clk to axi_clk paths for a miss of over 100 ps
+# that does not exist. The flow leaves their hold to sign-off and to the
+# hold ECO, which time one corner at a time.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
 }

@@ -1,8 +1,8 @@
 # CLOCKS
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 
-# test_mode is 1 in shift, so the aps_clk_div mux passes core_clk to the AXI4-Lite side
-# and the reset synchronizers are bypassed.
+# test_mode is 1 in shift, so the axi_clk gate passes every core_clk pulse to
+# the AXI4-Lite side and the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports test_mode]
 
 # RESETS

@@ -13,7 +13,9 @@ Clocks and resets
 -----------------
 
 ``core_clk`` clocks everything except the AXI4-Lite slave, which runs on
-``axi_clk``, ``core_clk`` divided by two inside the top. There are no
+``axi_clk`` at half the rate. ``axi_clk`` is made inside the top by a clock
+gate that passes every other ``core_clk`` pulse, so it is high for half a
+``core_clk`` period, and in test mode it passes every pulse. There are no
 asynchronous clocks. ``axi_phase`` is high in the ``core_clk`` cycle that ends
 on a rising ``axi_clk`` edge, so an AXI master clocked from ``core_clk`` can
 sample and drive the AXI4-Lite ports on those cycles only.

@@ -177,8 +177,8 @@ Top
 - ``aps_retime``: one register on every copy and selected port bit, and a
   two-entry skid buffer on each APS port, placed in the strip between its
   slice and the die edge.
-- ``aps_clk_div``: the divide by two, ``axi_phase``, and the ``test_mode``
-  clock mux.
+- ``aps_clk_div``: the divide by two, ``axi_phase``, and the clock gate that
+  makes ``axi_clk`` from ``core_clk`` (every pulse in test mode).
 - ``aps_rst_sync``: two asynchronous-assert stages, then two plain stages, so
   that every synchronous reset asserts and releases on the clock.
 - Core reset distribution: the synchronized core reset feeds the west logic

@@ -1,7 +1,7 @@
 include = "signoff/aps_top.limits.toml"
 design = "designs/aps_top.json"
 
-# axi_clk is core_clk divided by two inside the top, with a fixed phase.
+# axi_clk is core_clk gated to every other pulse inside the top, with a fixed phase.
 related_clocks = [["core_clk", "axi_clk"]]
 
 # The synthesized netlist is the one before the scan flops are swapped in, so

@@ -126,7 +126,7 @@ proc chain_order {flops port} {
 }
 
 # A flop that several listed clocks reach, such as an axi_clk flop behind the
-# divider of core_clk, joins the group with the fewest flops.
+# clock gate on core_clk, joins the group with the fewest flops.
 proc scan_groups {chains} {
   set members {}
   foreach {clock first count} $chains {

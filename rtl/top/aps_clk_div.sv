@@ -1,4 +1,4 @@
-// Divide-by-two AXI clock with its phase flag and the scan clock mux.
+// AXI clock at half the core rate, gated from core_clk, with its phase flag.
 module aps_clk_div (
   input  logic core_clk,
   input  logic rst_core_n,  // core reset, synchronized
@@ -30,6 +30,11 @@ module aps_clk_div (
   always_ff @(posedge core_clk)
     axi_phase <= por_n & (divided | ~run);
 
+  // AXI CLOCK GATE
+  // The gate passes the core_clk pulses at which divided rises, and every
+  // pulse in test mode. Its tree then starts at a core_clk pin rather than
+  // behind a register, and simulation samples core_clk to axi_clk transfers
+  // at the edge the hardware does.
   aps_icg u_axi_gate (
     .clk         (core_clk),
     .enable      (run & ~divided),
