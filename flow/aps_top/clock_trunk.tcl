@@ -148,11 +148,11 @@ lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 # SINKS
 # Each slice's port registers in the strip hang on two nets of their own
 # below the column's tap, one for the registers behind the top's input ports
-# and one for those ahead of its output ports. The divider of axi_clk gets
-# an early branch, so that the axi_clk registers are clocked with the west
-# logic and not one divider and tree later. Every other sink of core_clk goes
-# to the west branch: the west logic, the clock mux of axi_clk and the
-# slices' configuration, alarm, reset and tick registers.
+# and one for those ahead of its output ports. The clock gate of axi_clk gets
+# an early branch, so that the axi_clk registers, one gate and tree later,
+# are clocked with the west logic. Every other sink of core_clk goes to the
+# west branch: the west logic and the slices' configuration, alarm, reset
+# and tick registers.
 proc sink_group {name} {
   if {[regexp {^g_slice\\?\[(\d+)\\?\]\.g_present\.u_retime\.(\w+)} $name -> index signal]} {
     if {[regexp {^slice_(wk|pt|aps_ready)} $signal]} {
@@ -162,27 +162,29 @@ proc sink_group {name} {
       return output_$index
     }
   }
-  if {[regexp {^u_clk_div\.divided} $name]} {
-    return divider
+  if {[regexp {^u_clk_div\.u_axi_gate} $name]} {
+    return axi_gate
   }
   return west
 }
 
-# CLOCK MUX
-# Synthesis makes the scan clock mux of axi_clk an AO21x1 of RVT, and from
-# the divider's clock pin through it to the root of the axi_clk tree took
-# 172 ps at SS. It gets the LVT cell of twice the drive, as the trunk's
-# buffers are LVT.
+# CLOCK GATE
+# Synthesis maps the axi_clk gate to an ICGx1 of RVT. It drives the root of
+# the axi_clk tree and gets the SLVT cell of twice the drive, as the trunk's
+# buffers are SLVT.
 set axi_driver [[$block findNet axi_clk] getFirstOutput]
 if {$axi_driver eq "NULL"} {
   error "axi_clk has no driver"
 }
-set mux_master [[$axi_driver getInst] getMaster]
-regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [$mux_master getName] {x2_ASAP7_75t_L} stronger
+set gate_master [[$axi_driver getInst] getMaster]
+if {![string match ICG* [$gate_master getName]]} {
+  error "axi_clk is driven by [$gate_master getName], not by its clock gate"
+}
+regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [$gate_master getName] {x2_ASAP7_75t_SL} stronger
 set stronger_master [[ord::get_db] findMaster $stronger]
-if {$stronger_master ne "NULL" && $stronger_master ne $mux_master} {
+if {$stronger_master ne "NULL" && $stronger_master ne $gate_master} {
   [$axi_driver getInst] swapMaster $stronger_master
-  puts "Clock mux [[$axi_driver getInst] getName]: [$mux_master getName] to $stronger"
+  puts "Clock gate [[$axi_driver getInst] getName]: [$gate_master getName] to $stronger"
 }
 
 variable sinks {}
@@ -192,8 +194,8 @@ foreach iterm [$clock_net getITerms] {
     dict lappend sinks [sink_group [$inst getName]] $iterm
   }
 }
-if {![dict exists $sinks divider]} {
-  error "no axi_clk divider register on [$clock_net getName]"
+if {![dict exists $sinks axi_gate]} {
+  error "no axi_clk gate on [$clock_net getName]"
 }
 
 # The west logic ends where the first slice column's middle is. Registers of
@@ -551,10 +553,10 @@ dict for {name tap} $taps {
 # group has a feeder from its tap to the middle of its registers and a chain
 # there, so that the tree below it spans the group only. The slice pins hang
 # on their column's tap net, and the columns' padding chains are tuned on
-# the pins. The divider of axi_clk is clocked at the early edge of the
-# core_clk window, TRUNK_DIVIDER_ADVANCE ps before the slice's earliest
-# registers, so that it counts inside the skew window and the axi_clk
-# registers one divider and tree later stay within their insertion limit.
+# the pins. The axi_clk gate is clocked one gate and tree ahead of the
+# core_clk window's mean, so that the axi_clk registers come TRUNK_AXI_ADVANCE
+# ps before the mean, with the west logic. The gate is no register, so its
+# early clock counts in no skew window.
 # Before the tree is built, the tree below a group's root is taken from
 # TRUNK_TREE_DELAYS (ps at the slow corner, per kind of group); after it,
 # balance_tree tunes the same chains on the registers' arrivals.
@@ -644,11 +646,11 @@ dict for {column slices} $columns {
   }
 }
 
-# The divider's chain drives the divider register alone; the axi_clk tree
-# below it is that group's tree.
+# The gate's chain drives the axi_clk gate alone; the axi_clk tree below it
+# is that group's tree.
 set tap [dict get $taps west]
 group_chain west west $tap [dict get $sinks west] clk_west
-group_chain axi axi $tap [dict get $sinks divider] clk_divider
+group_chain axi axi $tap [dict get $sinks axi_gate] clk_axi_gate
 
 # The tree builder works below each group's root only; the trunk and the
 # chains above are left as they stand. Its repair of long clock wires would
@@ -732,7 +734,7 @@ proc group_target {name} {
   }
   set pins [expr {$sum / [dict size $slice_pins]}]
   if {$name eq "axi"} {
-    return [expr {$pins + $slice_latency_min - $::env(TRUNK_DIVIDER_ADVANCE)}]
+    return [expr {$pins + $slice_latency - $::env(TRUNK_AXI_ADVANCE)}]
   }
   return [expr {$pins + $slice_latency}]
 }
@@ -849,14 +851,15 @@ proc balance_tree {} {
     }
     set key [string map {\\ {}} $name]
     set group [expr {[dict exists $sink_groups $key] ? [dict get $sink_groups $key] : [sink_group $name]}]
-    if {$group eq "divider"} {
-      set group axi
-    }
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {[sta::is_clock $pin]} {
         dict lappend group_pins $group $pin
       }
     }
+  }
+  # The axi group is tuned on the axi_clk registers below its gate.
+  foreach pin [all_registers -clock axi_clk -clock_pins] {
+    dict lappend group_pins axi $pin
   }
   foreach name [dict keys $groups] {
     if {![dict exists $group_pins $name]} {

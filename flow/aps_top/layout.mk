@@ -1,29 +1,33 @@
 # CLOCK TREE
 # clock_trunk.tcl builds the trunk along the spine, one tap a slice column
 # and a chain a register group, and sets CTS_ARGS itself, so that the tree
-# builder works only below the groups' roots and on the divided clock.
+# builder works only below the groups' roots and on the gated clock.
 # balance_tree in clock.tcl tunes the chains again once the tree stands.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/aps_top/clock_trunk.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The clock cells are SLVT, as in the slice. With LVT the strips' feeders and
+# trees came 60 to 90 ps after their targets with their chains at no stage
+# at all (run p8d_top_route, tree stage), so only faster stages can bring
+# them into the window, and every path then loses insertion delay alike.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 # The trunk and its chains are BUFx16f stages of about 180 um, evenly spaced
 # along the trunk. At the slow corner that stage gave the least delay per um
-# on M6 and M7, about 0.4 ps/um (doc/plan.rst, clock distribution). Their
+# on M6 and M7, about 0.4 ps/um in LVT (doc/plan.rst, clock distribution). Their
 # nets keep twice the default spacing on M6 and M7, which lowers their
 # coupling, and the default width everywhere: the deck's width table takes
 # no double width, and the extraction rules hold the default width only.
 # Clock wires are estimated as routed, horizontal runs on M6 and vertical
 # ones on M7. The tree delays are first guesses, in ps at the slow corner
-# from a group's root to its registers (axi: from the divider's chain to the
-# divider register), which only set the chains' stage counts before the
-# tree.
+# from a group's root to its registers (axi: through the axi_clk gate and its
+# tree), which only set the chains' stage counts before the tree.
 export CLOCK_WIRE_LAYERS = M6 M7
-export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TRUNK_STAGE = 180
 export TRUNK_NDR_SPACING = M6 0.064 M7 0.064
-export TRUNK_TREE_DELAYS = port 150 west 200 axi 5
-# The divider register is clocked this many ps before the slice's earliest
-# registers, inside the 100 ps skew window.
-export TRUNK_DIVIDER_ADVANCE = 10
+export TRUNK_TREE_DELAYS = port 150 west 200 axi 150
+# The axi_clk registers are clocked this many ps before the core_clk
+# window's mean, so that the crossings between the two clocks see the skew
+# of the window and no more.
+export TRUNK_AXI_ADVANCE = 0
 # The output-side strip registers are clocked this many ps before their
 # slice's port registers. On a trial top the strips' groups came 13 to 19 ps
 # later at global route than at the tree stage, against 0 to 6 ps for the
