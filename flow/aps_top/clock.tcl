@@ -13,7 +13,13 @@ estimate_parasitics -placement
 # The trunk stage moves port registers into their strips after the
 # placement's repair, and no later stage repaired slew, capacitance or
 # fanout, so that is done here first.
+# test_mode is constant in the SDC, and repair_design leaves constant nets
+# alone, so its port net and the gates behind it (up to 300 um long) kept a
+# 1.27 ns slew. The constant is lifted for this repair only, which times
+# nothing.
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
 # HOLD REPAIR
