@@ -11,26 +11,45 @@ signoff_pass() {
   "$@" | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'
 }
 
+# SLICE CHECKS
+# They read only the routed slice, so they run beside the top's layout.
+slice_checks() {
+  step signoff-slice signoff_pass signoff run signoff/aps_slice.toml
+  step clock-slice make clock-report-slice
+  step hold-share-slice make hold-share-slice
+  step vt-share-slice make vt-share-slice
+  step scan-slice make scan-sim-slice
+  step scan-inputs-slice make scan-inputs-slice
+}
+
+# TOP CHECKS
+# The own checks read the routed top and take a few threads, so they run
+# beside its sign-off, which is mostly the rule deck and the drop analysis.
+top_signoff() {
+  step signoff-top signoff_pass signoff run signoff/aps_top.toml
+}
+
+top_checks() {
+  step hold-share-top make hold-share-top
+  step vt-share-top make vt-share-top
+  step floorplan-top make check-floorplan-top CHECK_STAGE=6_final
+  step scan-top make scan-sim-top
+  step scan-inputs-top make scan-inputs-top
+  step flat-timing make flat-timing
+  step flat-clock make flat-clock
+  step clock-report make clock-report
+}
+
+top() {
+  step top make final-top
+  lane signoff-top top_signoff
+  lane top-checks top_checks
+  join_lanes
+}
+
 # LAYOUT
 step slice make final-slice abstract-slice
-step top make final-top
-
-# SIGN-OFF
-step signoff-slice signoff_pass signoff run signoff/aps_slice.toml
-step signoff-top signoff_pass signoff run signoff/aps_top.toml
-
-# OWN CHECKS
 step xcheck make xcheck
-step clock-slice make clock-report-slice
-step hold-share-slice make hold-share-slice
-step hold-share-top make hold-share-top
-step vt-share-slice make vt-share-slice
-step vt-share-top make vt-share-top
-step floorplan-top make check-floorplan-top CHECK_STAGE=6_final
-step scan-slice make scan-sim-slice
-step scan-inputs-slice make scan-inputs-slice
-step scan-top make scan-sim-top
-step flat-timing make flat-timing
-step flat-clock make flat-clock
-
+lane slice-checks slice_checks
+lane top top
 finish signoff
