@@ -252,15 +252,15 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        the small tree take about 50 ps each (BUFx4f at 11.5 fF). With the
        derate that is 794 ps before the ``test_mode`` mux. With ``core_clk``
        at 595 ps the same sum is still 723 ps.
-     - Open. The divider must stay within 100 ps of every ``core_clk`` sink
-       and also leave about 200 ps for its clock-to-Q and tree, which no
-       window in the plan allows. We propose deriving ``axi_clk`` by an
-       ``aps_icg`` gate enabled every other cycle by ``axi_phase``, placed
-       at the west logic's level of the ``core_clk`` tree, so that its
-       insertion equals that level's. Its high phase is then 470 ps.
+     - Done as proposed, with the gate enabled by ``run & ~divided`` so that
+       it passes the pulses at which the divider rises. The gate's chain is
+       tuned on the ``axi_clk`` registers' mean, which came at the window's
+       mean (533.1 ps) at the tree stage of run p9_top_trials. The divider
+       stays as a plain ``core_clk`` register for ``axi_phase``.
      - ``make flat-clock`` ``axi_clk`` insertion at SS, ``make flat-timing``
        setup and hold between ``axi_clk`` and ``core_clk`` registers at SS
-       and FF; run p8d_top_route: 730.8 ps at SS (miss), 475.1 ps at FF
+       and FF; run p8d_top_route with the divider: 730.8 ps at SS (miss),
+       475.1 ps at FF; the gate's figures come from run r1_release
    * - C4
      - moderate
      - Hold on the slice-to-strip hops at FF under OCV leaves room for 1 to
@@ -354,7 +354,7 @@ figures are hand calculations from the plan's numbers, and nothing was run.
 Findings after RTL freeze
 -------------------------
 
-A fault found in the bench's waveforms after the RTL freeze is kept here in the
+Faults found in the bench's waveforms after the RTL freeze are kept here in the
 same form. The bench's bring-up writes the slot table before the first BAS
 blocks arrive, which is why no earlier run showed it.
 
@@ -382,3 +382,16 @@ blocks arrive, which is why no earlier run showed it.
        ``aps_oam_mon`` is removed.
      - bench ``defects`` (``sf_path_id_slot_cfg``), which fails on the
        former RTL
+   * - P2
+     - moderate
+     - ``axi_clk`` came from the divider register, so in RTL and zero-delay
+       gate simulation it rose a delta after the ``core_clk`` registers took
+       their new values, and every ``axi_clk`` register sampled a
+       ``core_clk`` transfer one edge later than the hardware does, where
+       hold is met. Completions reached the AXI side one ``axi_clk`` cycle
+       earlier in simulation than in the layout.
+     - ``axi_clk`` comes from a clock gate on ``core_clk`` that passes every
+       other pulse, so simulation and hardware sample alike. The layout gains
+       too: the gate is clocked ahead of the window and its registers come
+       at the window's mean (run ``p9_top_trials``).
+     - top bench, all 14 runs, with the gate (P1 showed there first)

@@ -262,8 +262,7 @@ Clocking
 
 ``core_clk`` enters on the west edge, in the middle of the spine. Insertion
 is at most 595 ps on ``core_clk`` and 714 ps on ``axi_clk``, and skew at most
-100 ps over every ``core_clk`` sink of both levels, the SRAM clock pins and
-the divider register included. We measure both at SS with the late derate
+100 ps over every ``core_clk`` register and SRAM clock pin of both levels. We measure both at SS with the late derate
 (5%) on every clock path, from the ``core_clk`` port, with the extracted
 parasitics of both levels (``make flat-clock``). Before routing the same
 figures come from the tree stage's estimate, which draws clock wire as
@@ -273,8 +272,9 @@ Distribution
 ~~~~~~~~~~~~
 
 The trunk runs from the pin along the spine, below the keep-out, to the
-farthest slice column. It is a chain of BUFx16f buffers, evenly spaced at no
-more than 180 um. A column of two slices has its tap on the spine's middle,
+farthest slice column. It is a chain of BUFx16f buffers of SLVT, evenly
+spaced at no more than 180 um, and every clock buffer of the top is SLVT, as
+in the slice. A column of two slices has its tap on the spine's middle,
 between the two clock pins, and a column of one slice has it beside that
 slice's pin, so the slice pins hang on their tap's net. Taps nearer than the
 farthest are padded with chains of the same buffers and wire, so that the
@@ -284,17 +284,18 @@ pins' arrivals.
 Each group of top registers has a feeder from its column's tap and a chain
 of its own, and the tree builder works below the chain only: a slice's
 input-side and output-side strip registers, the spine registers nearest the
-column, the west logic and the divider of ``axi_clk``. A group is clocked one
+column, the west logic and the clock gate of ``axi_clk``. A group is clocked one
 slice latency after its slice's pin, so that it meets the slice's port
 registers. A feeder to a strip goes down the channel beside its slice, with
 a buffer at each end of the channel, because global routing takes no wire
 over a slice. No trunk, feeder or chain net is longer than a stage, except a
 channel crossing of about 145 um.
 
-The divider register is clocked at the early edge of the ``core_clk``
-window, 10 ps before the slice's earliest registers, so that it counts
-inside the skew window. The ``axi_clk`` registers follow one divider and one
-small tree later.
+``axi_clk`` comes from a clock gate on ``core_clk`` that passes every other
+pulse. The gate's chain is tuned so that the ``axi_clk`` registers, one gate
+and a small tree after it, come at the mean of the ``core_clk`` window, so
+that the crossings between the two clocks see the window's skew and no
+more. The gate itself is no register and counts in no window.
 
 Inside each slice one tree serves all registers and the SRAM clock pins.
 A root buffer beside the clock pin drives a trunk to the middle of the
@@ -359,7 +360,7 @@ skew budget over all core_clk sinks          ps
 slice registers, SRAM clock pins included    60
 slice pins across columns                    10
 top groups against their slice               20
-divider register at the window's edge        10
+margin                                       10
 total (limit)                                100
 ===========================================  ========
 
