@@ -1,3 +1,58 @@
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match clk_tap_buf_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set_propagated_clock [all_clocks]
+
+# CLOCK BUFFERS OFF ROW ENDS
+# A rail cut by a macro halo is fed from one side only, by the last M5 strap
+# pair up to 2.7 um back from the cut. A tree buffer and an SRAM buffer at
+# such ends beside a register file dropped 0.513% of VSS in the slice's
+# sign-off run, against the slice's 0.5% share. Every clock buffer is
+# therefore moved at least one strap pitch in from the end of its row, so
+# that straps feed it from both sides.
+proc keep_off_row_end {block inst} {
+  set gap [expr {round(2.7 * [$block getDbUnitsPerMicron])}]
+  set box [$inst getBBox]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$box yMin] < [$row_box yMin] || [$box yMin] >= [$row_box yMax]
+        || $centre_x < [$row_box xMin] || $centre_x > [$row_box xMax]} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set row_x [$row_box xMin]
+    if {[$box xMax] > [$row_box xMax] - $gap} {
+      set x [expr {$row_x + ([$row_box xMax] - $gap - [$box getDX] - $row_x) / $site * $site}]
+    } elseif {[$box xMin] < $row_x + $gap} {
+      set x [expr {$row_x + ($gap + $site - 1) / $site * $site}]
+    } else {
+      return 0
+    }
+    if {$x < $row_x || $x + [$box getDX] > [$row_box xMax]} {
+      return 0
+    }
+    $inst setLocation $x [$box yMin]
+    return 1
+  }
+  return 0
+}
+
+set clock_buffers 0
+set moved 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  incr clock_buffers
+  incr moved [keep_off_row_end $block $inst]
+}
+puts "Moved $moved of $clock_buffers clock buffers off row ends"
+
 # TAP SIZES
 # The regions differ in their distance from the bank and in the depth of the
 # tree built below them. Each tap, and the gate buffer with all the gated
@@ -9,14 +64,6 @@
 # mix, and a driver changes size only for a gain of 2 ps. The rounds need not
 # settle, so at most eight are run. The sizing runs again, to the same
 # target, once the SRAM buffers hang on the tap trees, since they load them.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[string match clk_tap_buf_* [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-set_propagated_clock [all_clocks]
-
 proc tree_sinks {net} {
   set sinks {}
   set pending [list $net]
@@ -184,9 +231,9 @@ foreach name $::sram_clock_pins {
   }
   lassign [$iterm getAvgXY] found x y
   set box [$macro getBBox]
-  # The buffer stands just outside the 2 um macro halo, where the cut rails
-  # end. Placed inside it, the buffer dropped 0.514% of VSS in the slice's
-  # sign-off run, against the slice's 0.5% share.
+  # The buffer is placed outside the 2 um macro halo and then a strap pitch
+  # in from the cut rails' end. Placed inside the halo, the buffer dropped
+  # 0.514% of VSS in the slice's sign-off run, against the slice's 0.5% share.
   set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - 4 * $scale : [$box xMax] + 3 * $scale}]
   set index [dict size $sram_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] sram_clock_buffer_$index]
@@ -196,6 +243,8 @@ foreach name $::sram_clock_pins {
   $iterm connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  keep_off_row_end $block $buffer
+  lassign [$buffer getLocation] x y
 
   dict set sram_buffers [$macro getName] [dict create buffer $buffer x $x y $y delay 30.0 tried {} best {}]
 }
