@@ -218,6 +218,39 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0 (router)
      - 22,345
      - 3,155
+   * - :doc:`p9_top_trials`
+     - f9f41ed
+     - aps_top (6 slices)
+     - global route (flow, estimate), not detail-routed
+     - +0.3
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 21,595
+     - 3,121
+   * - :doc:`p9b_slice_ir`
+     - 3557738
+     - aps_slice
+     - sign-off (extracted), buffers off row ends
+     - +18.5
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - not read
+     - not read
+   * - :doc:`p9c_top_grid`
+     - 0851fcc
+     - aps_top (6 slices)
+     - grid rebuilt on the routed p8d_top_route, ir only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 22,345
+     - 3,155
 
 CI time
 -------
