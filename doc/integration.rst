@@ -109,7 +109,9 @@ Clock
 -----
 
 ``core_clk`` enters on the west edge and is the only clock to connect.
-``axi_clk`` is ``core_clk`` divided by two inside the block. The top builds
+``axi_clk`` is made inside the block by a clock gate that passes every other
+``core_clk`` pulse, so it runs at half the rate and is high for half a
+``core_clk`` period. The top builds
 a trunk along the spine, around the keep-out, with one tap a slice column,
 and every group of top registers has its own feeder and chain from its tap.
 Each feeder to a strip is drawn down the nearest channel, with a buffer at
@@ -213,8 +215,8 @@ asserted.
 Test mode and scan
 ------------------
 
-``test_mode`` is 0 in functional operation. At 1, ``axi_clk`` is
-``core_clk``, the reset synchronizers are bypassed so that a reset acts at
+``test_mode`` is 0 in functional operation. At 1, the gate passes every
+``core_clk`` pulse to ``axi_clk``, the reset synchronizers are bypassed so that a reset acts at
 the next edge, and ``axi_phase`` is undefined. ``scan_en`` selects shift.
 Scan shifts at 100 MHz through ten chains:
 
