@@ -74,15 +74,19 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # scan_in port is an SI pin or a slice's scan_in pin (make scan-inputs-top,
   # and make scan-inputs-slice inside the slice). The tester reads scan_out
   # only while it shifts. Both port groups are timed in the shift mode alone.
-  set scan_port_loads [get_pins -hierarchical */SI]
-  if {[llength $slice_macros]} {
-    set scan_port_loads [concat $scan_port_loads \
-      [get_pins -of_objects $slice_macros -filter "name =~ scan_in*"]]
+  # A netlist before scan insertion has neither SI pins nor driven scan ports.
+  set scan_data_pins [get_pins -quiet -hierarchical */SI]
+  if {[llength $scan_data_pins]} {
+    set scan_port_loads $scan_data_pins
+    if {[llength $slice_macros]} {
+      set scan_port_loads [concat $scan_port_loads \
+        [get_pins -of_objects $slice_macros -filter "name =~ scan_in*"]]
+    }
+    # scan_in ports reach SI pins only, which scan_en at 0 never selects
+    set_false_path -from [get_ports scan_in*] -to $scan_port_loads
+    # scan_out is read by the tester in the shift mode only
+    set_false_path -to [get_ports scan_out*]
   }
-  # scan_in ports reach SI pins only, which scan_en at 0 never selects
-  set_false_path -from [get_ports scan_in*] -to $scan_port_loads
-  # scan_out is read by the tester in the shift mode only
-  set_false_path -to [get_ports scan_out*]
 }
 
 source constraints/electrical.sdc

@@ -19,7 +19,7 @@ for n in $slices; do
   rm -rf "$obj"
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
       -GNUM_SLICES=$n --top-module top_tb -Mdir "$obj" -o top_tb \
-      "$root/tb/unit/top_tb.sv" "$rtl"/aps_*.sv "$standin" > "$obj.log" 2>&1; then
+      "$root/tb/unit/top_tb.sv" "$rtl"/aps_*.sv "$root"/rtl/common/*.sv "$standin" > "$obj.log" 2>&1; then
     echo "FAIL build NUM_SLICES=$n (see $obj.log)"
     failed=1
     continue
