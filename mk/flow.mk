@@ -36,7 +36,7 @@ TOP_PLACE_SCRIPTS = $(PLACE_SCRIPTS) flow/aps_top/global_place.tcl flow/aps_top/
 SLICE_CLOCK_SCRIPTS = flow/aps_slice/layout.mk flow/aps_slice/clock_prepare.tcl flow/aps_slice/clock.tcl
 SLICE_ROUTE_SCRIPTS = flow/aps_slice/route.tcl
 TOP_CLOCK_SCRIPTS = flow/aps_top/layout.mk flow/aps_top/clock.tcl flow/aps_top/clock_trunk.tcl
-TOP_ROUTE_SCRIPTS = flow/aps_top/route.tcl flow/aps_top/decap.tcl flow/aps_top/final.tcl
+TOP_ROUTE_SCRIPTS = flow/aps_top/route.tcl flow/aps_top/slice_crossings.tcl flow/aps_top/decap.tcl flow/aps_top/final.tcl
 
 SLICE_STAMPS = build/aps_slice/stamps
 $(call stage_key,$(SLICE_STAMPS)/synth.key,$(call content_hash,$(SLICE_SOURCES) $(SYNTH_SCRIPTS) $(wildcard constraints/aps_slice*.sdc) flow/aps_slice/config.mk) $(DONT_USE) $(sort $(SLICE_SOURCES)))

@@ -6,6 +6,8 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # LAYER ADJUSTMENT
 set_global_routing_layer_adjustment M2-M7 0.25
 
+source [file join [file dirname [info script]] slice_crossings.tcl]
+
 # REPAIR MARGIN
 # The repair on the global routes gets a slew margin. On the routed top the
 # extracted slew of nets that detour round the slices came up to 1.35 times
