@@ -23,6 +23,10 @@ export GDS_ALLOW_EMPTY = fake.*
 export DIE_AREA = 0 0 152.064 138.24
 export CORE_AREA = 0 2.16 152.064 136.08
 export SLICE_UTILIZATION = 0.53
+# The outline goal is at most 26,000 um2, so at 138.24 um of height the width
+# stops at 187.92 um, the last 0.432 um step below it. The RTL's growth since
+# the freeze then raises the utilization instead of the outline.
+export SLICE_MAX_WIDTH = 187.92
 export SLICE_PLACEMENT_GROWTH = 1.06
 export MAX_ROUTING_LAYER = M6
 

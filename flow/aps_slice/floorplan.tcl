@@ -31,6 +31,11 @@ set core_top [lindex $::env(CORE_AREA) 3]
 set area [expr {($cell_area * $::env(SLICE_PLACEMENT_GROWTH) + $macro_area) / $::env(SLICE_UTILIZATION)}]
 set width [expr {ceil($area / ($core_top - $core_bottom) / 0.432) * 0.432}]
 set width [expr {max($width, [lindex $::env(DIE_AREA) 2])}]
+if {$width > $::env(SLICE_MAX_WIDTH)} {
+  puts [format "Slice outline held at %.3f um wide, %.1f%% utilization" $::env(SLICE_MAX_WIDTH) \
+    [expr {100.0 * ($cell_area * $::env(SLICE_PLACEMENT_GROWTH) + $macro_area) / ($::env(SLICE_MAX_WIDTH) * ($core_top - $core_bottom))}]]
+  set width $::env(SLICE_MAX_WIDTH)
+}
 puts [format "Slice outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2" $width $height $cell_area $macro_area]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $core_bottom $width $core_top] \
   -site $::env(PLACE_SITE)
