@@ -1,19 +1,19 @@
 name,figure,value
-aps_slice,bench_cycles,10204
+aps_slice,bench_cycles,10752
 aps_slice,bench_latency_cycles,9
-aps_slice,bench_slice_gbps,103.1
-aps_slice,cell_area_um2,6576.18
-aps_slice,core_area_um2,25166.2
-aps_slice,die_area_um2,25978.1
+aps_slice,bench_slice_gbps,103.06
+aps_slice,cell_area_um2,6742.05
+aps_slice,core_area_um2,25513.37
+aps_slice,die_area_um2,26336.38
 aps_slice,excepted_endpoints,0
 aps_slice,exceptions,1
-aps_slice,hold_slack_ns,0.00735
+aps_slice,hold_slack_ns,0.004568
 aps_slice,period_ns,0.941
-aps_slice,power_mw,74.9827
-aps_slice,setup_slack_ns,0.044977
-aps_slice,synth_cells,41654
-aps_slice,timed_endpoints,39744
-aps_slice,wire_length_um,304572
+aps_slice,power_mw,75.64
+aps_slice,setup_slack_ns,0.006745
+aps_slice,synth_cells,42713
+aps_slice,timed_endpoints,41054
+aps_slice,wire_length_um,326119.1
 aps_top,bench_cycles,10204
 aps_top,bench_latency_cycles,9
 aps_top,bench_slice_gbps,103.1

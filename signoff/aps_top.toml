@@ -76,6 +76,13 @@ reason = "asynchronous resets, each synchronized in its own domain on both edges
 
 [[crossing]]
 scheme = "static"
+from = ["scan_in*"]
+to = ["g_slice[*].g_present.u_slice.scan_in"]
+modes = ["func"]
+reason = "scan data: the functional constraints leave scan_in out of timing, since every load of a scan_in port is an SI pin or a slice's scan_in (make scan-inputs-top) and scan_en at 0 selects none of them; the shift mode times these paths"
+
+[[crossing]]
+scheme = "static"
 from = [
   "g_slice[*].g_present.u_slice.aps_data[9]", "g_slice[*].g_present.u_slice.aps_data[10]",
   "g_slice[*].g_present.u_slice.aps_data[11]", "g_slice[*].g_present.u_slice.aps_data[12]",
