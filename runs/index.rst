@@ -240,6 +240,28 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0
      - not read
      - not read
+   * - :doc:`r1_release`
+     - baccc3f
+     - aps_slice
+     - sign-off (extracted), release
+     - +6.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 50,291
+     - 6,742
+   * - :doc:`r1_release`
+     - baccc3f
+     - aps_top (6 slices)
+     - sign-off (extracted), release
+     - met
+     - 0
+     - -20.7
+     - 0
+     - 0 (router)
+     - 21,648
+     - 3,145
    * - :doc:`p9c_top_grid`
      - 0851fcc
      - aps_top (6 slices)

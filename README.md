@@ -12,62 +12,69 @@ and the port retiming registers.
 
 ![aps_top routed](doc/images/aps_top_routed.png)
 
-The top routed at six slices (run `p8d_top_route`): slices 0 to 3 along the
+The top routed at six slices (run `r1_release`): slices 0 to 3 along the
 south edge, 4 and 5 mirrored along the north edge with the last two north
 sites empty, the keep-out in the spine, the retiming strips along both long
 edges and the west logic beside the pin.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS from the
-committed files, on a rebuilt clock distribution at both levels.
+**Release 1.0** is commit baccc3f, run once through `make signoff` in a
+fresh clone (run `r1_release`). The design is **not signed off**: neither
+level ends in SIGNOFF PASS. The slice was built from RTL to GDS at 1de9de1,
+whose slice inputs equal baccc3f's, and the top from its global routing on
+at baccc3f, in the same work folder (the record gives the three starts).
+Commits after baccc3f change no layout: they add the crossing entry and
+open items below, the run records and this text, and on main the slice's
+outline cap (f631d59), which is not built yet.
 
-The slice with its scripted clock tree (run `p8c_slice_tree_routed`) passes
-28 of its 29 sign-off checks and misses static IR drop by 0.013 points
-(0.513% on VSS against its 0.5% share), at the bank of tap buffers in the
-middle of the tree. The slice built with the tree builder's own tree signed
-off at its level (run `p8a_slice_rebuild`, SIGNOFF PASS, 29 checks), and
-its tree took 316 ps where the new one takes 235 ps.
+The slice passes 27 sign-off checks and fails two. Its outline grew to
+190.51 um (26,336 um2 against the goal of 26,000) when the path ID fix added
+about 1,000 cells, because the floorplan holds 53% utilization, and the
+record check compared it with the figures of the run before. Setup is +6.7 ps
+at SS, hold +4.6 ps at FF, the static drop 0.362%, and its scan, clock,
+hold-buffer and SLVT checks pass.
 
-The top routes in 48 minutes from synthesis with no router violation and
-meets setup and hold in the flow's own timing (run `p8d_top_route`). Across
-both levels (`make flat-timing`), every functional hop meets setup at SS and
-hold at FF; setup misses only on scan paths that the functional mode times
-at the ports, and hold on the first `axi_clk` scan flop, on the crossings
-into the `axi_clk` bridge registers and on a few copy inputs. The clock
-meets insertion and skew at FF and misses them at SS by 8.5 ps and 41.7 ps,
-because the strips' trees come after the slices' faster tree; `axi_clk`
-misses its insertion by 16.8 ps at SS. The top's whole sign-off run ends in
-SIGNOFF FAIL with 22 checks passed (port skew, LVS, routing and the grid
-among them); slack, clocks (slew on 6 pins), electrical, IR drop and DRC
-(1,097 markers of one M4 width rule, unchanged from the last run and still
-to be traced) stay open, and the shift mode misses setup on `scan_en` by
-602 ps. Each miss stands in `signoff/pending` with its figure.
+The top routes with no router violation. Its own sign-off run passes lock,
+design, bench, coverage, mutants, equivalence, gate-level simulation, LVS,
+routing, the grid, power, macros, placement, parasitics and every
+constraint check. Setup now meets in every mode and corner, `scan_en`
+included, and `axi_clk` comes from a clock gate at the `core_clk` window's
+mean, which took its insertion from 730.8 to 454.8 ps and cleared every
+crossing's hold and removal miss. What stays open is small and listed in
+`signoff/pending` with its cause: hold on `aps3_ready` (-20.7 ps at FF) and
+`scan_in[9]` in shift (-25.0 ps), slew on three repeaters, clock slew and
+port skew on two strip registers, the VSS drop (1.79% against 1.5%, where the
+wider slices moved their pins off the new M7 straps), the outline goal,
+which follows the slice's width, and DRC. The crossings check failed on
+eight functional scan inputs, which main now lists as static scan data
+(passing on the release layout). Across both levels insertion meets 595 ps
+and `axi_clk` 714 ps, while skew (131.3 ps at SS) and the hold-buffer share
+(15.05%) miss.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +45.0 ps | `p8c_slice_tree_routed`, 775b4e0 |
-| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +7.4 ps | `p8c_slice_tree_routed`, 775b4e0 |
-| slice clock skew and latency, sign-off | 100 ps, 595 ps | 38.8 ps, 196.6 ps | `p8c_slice_tree_routed`, 775b4e0 |
-| slice skew and insertion with SRAM clock pins (`make clock-report-slice`) | 100 ps, 595 ps | 47.5 ps, 234.7 ps at SS | `p8c_slice_tree_routed`, 775b4e0 |
-| static IR drop, slice share | at most 0.5% | 0.513% on VSS (miss) | `p8c_slice_tree_routed`, 775b4e0 |
-| core_clk setup at SS, top, flow (extracted) | 941 ps | slack -0.1 ps | `p8d_top_route`, fcadde6 |
-| hold at FF, top, flow (extracted) | no violation | slack -1.7 ps | `p8d_top_route`, fcadde6 |
-| core_clk setup at SS, flat (extracted, `make flat-timing`) | 941 ps | WNS -65.4 ps on scan port paths in functional mode; functional hops met (miss) | `p8d_top_route`, fcadde6 |
-| hold at FF, flat (extracted) | no violation | WNS -143.5 ps on `scan_in[9]`; functional hops between levels +12.3 ps (miss) | `p8d_top_route`, fcadde6 |
-| skew over all core_clk sinks (`make flat-clock`) | at most 100 ps | 141.7 ps at SS (miss), 96.9 ps at FF | `p8d_top_route`, fcadde6 |
-| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 603.5 ps at SS (miss), 427.9 ps at FF; axi_clk 730.8 ps at SS (miss), 475.1 ps at FF | `p8d_top_route`, fcadde6 |
-| core_clk setup at SS, top, sign-off (extracted) | 941 ps | func -3.4 ps on one input, -31.2 ps on a scan output port; shift -602.4 ps on `scan_en` (miss) | `p8d_top_route`, fcadde6 |
-| hold, top, sign-off (extracted) | no violation | -235.9 ps at SS, -131.8 ps at FF on `scan_in[9]` and the `axi_clk` crossings (miss) | `p8d_top_route`, fcadde6 |
-| static IR drop, top share, sign-off | at most 1.5% | 1.647% VDD, 1.95% VSS (miss) | `p8d_top_route`, fcadde6 |
-| static IR drop, total | at most 2% per rail | 2.08% VDD, 2.46% VSS, top and slice added (miss) | `p8d_top_route`, `p8c_slice_tree_routed` |
-| throughput per slice | at least 100 Gb/s | 103.10 Gb/s | bench `workload`, 5f17b70 |
-| latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, 5f17b70 |
-| hold buffers | at most 10% of cell area | slice 8.53%, top 18.97% (miss) | `p8c_slice_tree_routed`, `p8d_top_route` |
-| SLVT share of cells | at most 32% | slice 7.99%, top 2.49% | `p8c_slice_tree_routed`, `p8d_top_route` |
-| slice utilization | 53% | 53.8% routed | `p7_slice_halo`, 65c3930 |
-| cells as placed | about 208,000 | 258,287 at six slices (6 x 40,555 + 14,957) | `p4_slice_grid`, `p5_top_route` |
-| CI time | about 20 minutes | 8 min 35 s (dry run in a fresh clone, machine otherwise idle) | `ci_time`, 5e9d046 |
+| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +6.7 ps | `r1_release`, baccc3f |
+| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +4.6 ps (margin short) | `r1_release`, baccc3f |
+| slice clock latency and skew, sign-off | 595 ps, 100 ps | 194.5 ps, 36.6 ps | `r1_release`, baccc3f |
+| static IR drop, slice share | at most 0.5% | 0.362% | `r1_release`, baccc3f |
+| slice outline | at most 26,000 um2 | 26,336 um2 (miss) | `r1_release`, baccc3f |
+| core_clk setup at SS, top, sign-off (extracted) | 941 ps | met in func and shift | `r1_release`, baccc3f |
+| hold, top, sign-off (extracted) | no violation | -20.7 ps at FF (`aps3_ready`), -25.0 ps in shift (`scan_in[9]`) (miss) | `r1_release`, baccc3f |
+| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | WNS -5.7 ps on `aps3_ready` (miss) | `r1_release`, baccc3f |
+| hold at FF, flat | no violation | WNS -22.8 ps on `aps3_ready` (miss); +11.1 ps at SS | `r1_release`, baccc3f |
+| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 539.3 ps at SS, 416.7 ps at FF; axi_clk 454.8 ps at SS | `r1_release`, baccc3f |
+| skew over all core_clk sinks | at most 100 ps | 131.3 ps at SS, 103.8 ps at FF (miss) | `r1_release`, baccc3f |
+| static IR drop, top share, sign-off | at most 1.5% | VDD within, VSS 1.79% (miss) | `r1_release`, baccc3f |
+| static IR drop, total | at most 2% per rail | VSS 2.15% (1.79% + 0.362%) (miss) | `r1_release`, baccc3f |
+| top outline | at most 366,000 um2 | 373,248 um2 (miss, follows the slice) | `r1_release`, baccc3f |
+| throughput per slice | at least 100 Gb/s | 103.06 Gb/s | bench `workload`, `r1_release` |
+| latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, `r1_release` |
+| hold buffers | at most 10% of cell area | slice 8.25%, top 15.05% (miss) | `r1_release`, baccc3f |
+| SLVT share of cells | at most 32% | slice 8.2%, top 10.8% | `r1_release`, baccc3f |
+| slice utilization | 53% | 53.3% | `r1_release`, baccc3f |
+| cells routed, hold buffers included | about 208,000 | 323,394 at six slices (6 x 50,291 + 21,648); 258,287 as placed in `p4_slice_grid` | `r1_release`, baccc3f |
+| CI time | about 20 minutes | 20 min 7 s (dry run in a fresh clone beside the release run) | f631d59 |
 
 Figures marked sign-off come from `signoff run` and stand in
 `runs/signoff.csv`; flow figures from the flow's final report on extracted
