@@ -8,9 +8,9 @@ the north edge, and two north sites empty. The block routes signals on M1 to
 M7 and takes its supply on M8 and M9. Ports and registers are specified in
 :doc:`interface`, and the slice's port budgets in :doc:`budgets`.
 
-The block is not signed off. The last routed top is that of run
-``p8d_top_route``, on the slice with its scripted clock tree of run
-``p8c_slice_tree_routed``.
+The block is not signed off. Release 1.0 is commit baccc3f, whose ``make
+signoff`` run is ``r1_release``. Figures in these notes come from that run
+unless a section names another.
 
 Views
 -----
@@ -120,8 +120,8 @@ each end.
 The chip's interface registers must be balanced against the clock arrival at
 the top's port registers, because every top port budget counts from the
 mean of that arrival. The specification allows at most 595 ps of insertion
-on ``core_clk`` and 714 ps on ``axi_clk``. The routed top meets both at FF
-and misses both at SS:
+on ``core_clk`` and 714 ps on ``axi_clk``. The release top meets both at
+both corners:
 
 .. list-table::
    :header-rows: 1
@@ -131,42 +131,28 @@ and misses both at SS:
      - FF
      - source
    * - ``core_clk``, earliest to latest sink
-     - 461.9 to 603.5
-     - 331.0 to 427.9
-     - ``make flat-clock``, run ``p8d_top_route``
-   * - ``core_clk``, mean at the top's registers
-     - 522.4
-     - 364.5
-     - top constraints (func), run ``p8d_top_route``
-   * - ``core_clk``, earliest port register
-     - 486.9
-     - 335.4
-     - top constraints (func), run ``p8d_top_route``
-   * - ``axi_clk``, mean at the top's registers
-     - 672.0
-     - 437.9
-     - top constraints (func), run ``p8d_top_route``
+     - 408.0 to 539.3
+     - 312.9 to 416.7
+     - ``make flat-clock``, run ``r1_release``
+   * - ``core_clk``, reference register of the port budgets
+     - 460.6
+     - 342.8
+     - ``make flat-timing``, run ``r1_release``
+   * - ``axi_clk``, reference register of the port budgets
+     - 420.7
+     - 314.2
+     - ``make flat-timing``, run ``r1_release``
    * - ``axi_clk``, latest sink
-     - 730.8
-     - 475.1
-     - ``make flat-clock``, run ``p8d_top_route``
+     - 454.8
+     - 339.9
+     - ``make flat-clock``, run ``r1_release``
 
-The earliest sink is the latest less the skew over all sinks (141.7 ps at
-SS, 96.9 ps at FF). The SS misses come from the strips' registers, which
-reach 601.7 and 603.5 ps in column 0, and from the divider's late
-``axi_clk`` tree.
-
-The means were read on the routed top in OpenROAD, with the slices as their
-Liberty views, the extracted SPEF and ``constraints/aps_top.sdc`` in func
-mode as sign-off reads it, by ``mean_clock_arrival``, the helper behind the
-port budgets. Each is the midpoint of early and late latency, derates
-included, averaged over the top's registers (3,957 on ``core_clk``). The
-port registers are the 2,821 ``core_clk`` registers in the fanout of an
-input port or the fanin of an output port, and the earliest of them is
-``u_alarm.alarm_status[11]`` at both corners. This read is not the sign-off
-``clocks`` check.
-
-Until the top meets its limits, the chip should balance to these means.
+The earliest sink is the latest less the skew over all sinks (131.3 ps at
+SS, 103.8 ps at FF, both over the 100 ps limit). The spine and west
+registers come earliest and a strip of slice 0 latest. The reference
+register is the one that ``make flat-timing`` picks within 10 ps of the
+mean arrival at the top's registers, which the port budgets count from.
+The chip should balance its interface registers to it.
 ``make clock-report`` gives the insertion of every slice placement and every
 SRAM and register file clock pin at SS and FF, and its output on the routed
 top of run ``p8d_top_route`` is committed as ``doc/clock_report.txt``.
@@ -237,8 +223,8 @@ Supply and IR drop
 
 ``VDD`` and ``VSS`` are the only supplies. The block's supply pins are its
 M9 straps, 1.8 um wide and repeated every 8 um across the die for each
-rail, the two rails 4 um apart. M8 straps run under them at the same
-pitch, and the top's M7 straps join the slices' M6 straps. Sign-off feeds
+rail, the two rails 4 um apart. M8 straps run under them every 6 um, and
+the top's M7 straps, on an 11.04 um pitch, join the slices' M6 straps. Sign-off feeds
 each rail from 16 um bumps on a 50 um pitch on M9. The drop figures below
 hold only if the chip feeds each rail at least that densely.
 
@@ -248,19 +234,19 @@ because the drops of the two levels add:
 ==========================  =========  ================================  ============================
 level                       share      measured                          run
 ==========================  =========  ================================  ============================
-top, bumps to slice pins    1.5%       1.65% VDD, 1.95% VSS (miss)       ``p8d_top_route``
-slice, pins to cells        0.5%       0.434% VDD, 0.513% VSS (miss)     ``p8c_slice_tree_routed``
-total                       2%         2.08% VDD, 2.46% VSS (miss)       both
+top, bumps to slice pins    1.5%       1.47% VDD, 1.79% VSS (miss)       ``r1_release``
+slice, pins to cells        0.5%       0.362% (both rails within)        ``r1_release``
+total                       2%         1.83% VDD, 2.15% VSS (miss)       ``r1_release``
 ==========================  =========  ================================  ============================
 
 Drop rests on the specification's SRAM powers (2.5 mW per 256x128, 1.0 mW
 per 256x32, 0.5 mW per register file) and is an estimate. Each slice draws
-75.0 mW in the bench's workload at TT (run ``p8c_slice_tree_routed``).
+75.6 mW in the bench's workload at TT (run ``r1_release``).
 
-The top's figures are read from the log of sign-off's ``ir`` check on the
-routed top of run ``p8d_top_route``, while the rest of that sign-off run was
-still going. The slice's worst drop sits on a first-level clock buffer below
-the bank of tap buffers in the middle of its registers.
+The top's figures are read from the log of sign-off's ``ir`` check. Its VSS
+miss sits at slice 3: the M7 pitch places a strap pair beside each slice
+pin for slices 187.92 um wide, and the release's slices came 190.51 um
+wide. The slice's worst drop sits at a register file's own supply pin.
 
 Keep-out
 --------
@@ -308,58 +294,38 @@ Abstract limits
 Not signed off
 --------------
 
-Both levels are routed to GDS. The slice with its scripted clock tree (run
-``p8c_slice_tree_routed``) passes 28 of its 29 sign-off checks and misses
-static IR drop. The slice built with the tree builder's own tree passed all
-29 (run ``p8a_slice_rebuild``). These items miss and stand in
-``signoff/pending``, each with the figure of the last run that measured it:
+Both levels are routed to GDS in run ``r1_release``. The slice passes 27 of
+its sign-off checks and the top 22 or more; these items miss and stand in
+``signoff/pending`` with their causes:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-     - run
-   * - IR drop in the slice
-     - 0.513% on VSS against the slice's 0.5% share
-     - ``p8c_slice_tree_routed``
-   * - setup and hold at the top
-     - setup -381.8 ps at SS (scan hop from slice 3 to slice 4), hold
-       -160.0 ps at FF (slice outputs into the strips)
-     - ``p7_top_decap``
+   * - slice outline
+     - 26,336 um2 against 26,000 (190.51 um wide); the top follows at
+       373,248 um2 against 366,000
+   * - hold at the top
+     - -20.7 ps at FF on ``aps3_ready`` (func), -25.0 ps at SS on
+       ``scan_in[9]`` (shift)
    * - flat timing
-     - setup WNS -65.4 ps at SS on scan paths that func mode times at the
-       ports, every functional hop met. Hold WNS -257.9 ps at SS and
-       -143.5 ps at FF (``scan_in[9]``, ``core_clk`` to ``axi_clk``
-       crossings, a few copy inputs)
-     - ``p8d_top_route``
+     - setup -5.7 ps at SS and hold -22.8 ps at FF, both on ``aps3_ready``
    * - skew over all ``core_clk`` sinks
-     - 141.7 ps at SS against 100 ps (96.9 ps at FF)
-     - ``p8d_top_route``
-   * - insertion delay
-     - 603.5 ps at SS against 595 ps, ``axi_clk`` 730.8 ps against 714 ps
-       (both met at FF)
-     - ``p8d_top_route``
-   * - port skew at the top
-     - 155.8 ps at SS against 47.05 ps
-     - ``p7_top_decap``
-   * - slew and capacitance
-     - 286 pins over the slew limit at SS, one net of 307.6 fF
-     - ``p7_top_decap``
+     - 131.3 ps at SS, 103.8 ps at FF, against 100 ps
+   * - clock slew and port skew
+     - 69.2 ps against 60 ps at TT and 53.2 ps against 47.05 ps at SS, on
+       two strip registers of slice 0
+   * - slew
+     - 3 repeater inputs, worst 0.387 ns against 0.32 ns
    * - IR drop at the top
-     - top 1.95% on VSS, total 2.46%, against 1.5% and 2%
-     - ``p8d_top_route``, ``p8c_slice_tree_routed``
+     - 1.79% on VSS against 1.5%, total 2.15% against 2%
    * - DRC
-     - 1,097 markers of M4.W.3
-     - ``p7_top_decap``
+     - M4.W.3 on the slice's register-file power vias (see the pending row)
    * - hold buffers at the top
-     - 18.97% of cell area against 10%
-     - ``p8d_top_route``
+     - 15.05% of cell area against 10%
    * - cell count
-     - 258,287 placed at six slices against 208,000 planned
-     - ``p4_slice_grid``, ``p5_top_route``
+     - 323,394 routed at six slices against 208,000 planned
 
-The rows of run ``p7_top_decap`` wait for the sign-off run on the routed top
-of run ``p8d_top_route``, which had not finished when these notes were
-written. The flow's own timing on that top gave setup -0.1 ps at SS and hold
--1.7 ps at FF.
+Insertion meets its limits at both corners (539.3 ps at SS, ``axi_clk``
+454.8 ps), and setup meets in every mode at the top.
