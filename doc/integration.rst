@@ -295,7 +295,7 @@ Not signed off
 --------------
 
 Both levels are routed to GDS in run ``r1_release``. The slice passes 27 of
-its sign-off checks and the top 22 or more; these items miss and stand in
+its sign-off checks and the top 21; these items miss and stand in
 ``signoff/pending`` with their causes:
 
 .. list-table::

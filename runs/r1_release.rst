@@ -73,3 +73,44 @@ The skew runs from the spine and west registers (408 to 463 ps), which came
 40 to 80 ps before the slices' registers (471 to 528 ps), to a strip of slice
 0 at 539.3 ps; the strips now come 2 to 19 ps before their slices on average.
 In p8d_top_route the strips came late and the divider set the lower end.
+
+``signoff run signoff/aps_top.toml``: SIGNOFF FAIL, 21 checks passed
+(design, bench, coverage, mutants, equivalence, gate-level simulation, LVS,
+routing, grid, power, macros, placement, parasitics, corners, structure,
+size, rtl, sdc, constrained, exceptions, lock). Open, with a row in
+``signoff/pending``: ``slack``, ``clocks``, ``electrical`` and ``drc``.
+Failed: ``crossings``, ``ir``, ``levels`` (the slice's own verdict),
+``goals`` and ``record``.
+
+::
+
+    OPEN  slack        37 of 42 items passed
+      fail hold/func/FF: -0.020676 ns, aps3_ready to g_slice[3]...slice_aps_ready/D; 7 of 10363 endpoints
+      fail hold/shift/SS: -0.025011 ns, scan_in[9] to u_axil.rd_addr[2]/SI; 1 of 14581 endpoints
+    OPEN  clocks       9 of 13 items passed
+      fail slew/func/TT: 69.178 ps (at most 60), g_slice[0]...slice_wk_data[83]/CLK; 2 of 4223 pins
+      fail port_skew/func/SS/core_clk: 0.053242 ns (at most 0.04705); 2 of 2816 port registers
+    OPEN  electrical   slew on 3 pins, worst wire7998/A 0.3873 ns (at most 0.32)
+    FAIL  crossings    8 crossings with no [[crossing]] entry: scan_in[7] to g_slice[0]...scan_in[7]
+    FAIL  ir           drop/VSS: 1.7864 % (at most 1.5), 12.5 mV at g_slice[3] (760.104, 76.113)
+    OPEN  drc          969 of M4.W.3 on 766 of 3828 windows
+    FAIL  goals        die_area_um2: 3.7325e+05 (at most 3.66e+05)
+
+Setup met in every mode and corner (worst +5.5 ps), where p8d_top_route
+missed by -602.4 ps on ``scan_en`` in shift. Every hold and removal miss on
+the ``axi_clk`` side is gone; the worst hold is now -25.0 ps (was -235.9).
+The crossings entry for the functional scan inputs was added on main after
+the run (``--only crossings`` then passes on this layout). The VSS drop
+misses because the M7 pitch places a strap pair beside each slice pin only
+for 187.92 um slices. The top's outline follows the slice's width.
+
+Own checks: ``scan-sim-top``, ``scan-inputs-top``, ``check-floorplan-top``
+and ``vt-share-top`` pass; ``hold-share-top`` (15.05%), ``flat-timing`` and
+``flat-clock`` fail with the figures above.
+
+Not run
+-------
+
+The top's TT drop and the hand-off views (``make views``) were not run on
+these databases. The capped slice outline on main (commit f631d59) is not
+built.

@@ -14,19 +14,19 @@ aps_slice,setup_slack_ns,0.006745
 aps_slice,synth_cells,42713
 aps_slice,timed_endpoints,41054
 aps_slice,wire_length_um,326119.1
-aps_top,bench_cycles,10204
+aps_top,bench_cycles,10752
 aps_top,bench_latency_cycles,9
-aps_top,bench_slice_gbps,103.1
-aps_top,cell_area_um2,3154.85
-aps_top,core_area_um2,362125
-aps_top,die_area_um2,365820
-aps_top,excepted_endpoints,58
-aps_top,exceptions,7
-aps_top,hold_slack_ns,-0.2359
+aps_top,bench_slice_gbps,103.06
+aps_top,cell_area_um2,3145.17
+aps_top,core_area_um2,369515.52
+aps_top,die_area_um2,373248
+aps_top,excepted_endpoints,80
+aps_top,exceptions,9
+aps_top,hold_slack_ns,-0.025011
 aps_top,max_delays_ns,0.941
 aps_top,period_ns,0.941
-aps_top,power_mw,467.245
-aps_top,setup_slack_ns,-0.602435
-aps_top,synth_cells,11678
-aps_top,timed_endpoints,27319
-aps_top,wire_length_um,275241
+aps_top,power_mw,471.98
+aps_top,setup_slack_ns,0.005531
+aps_top,synth_cells,11760
+aps_top,timed_endpoints,27302
+aps_top,wire_length_um,295280.1
