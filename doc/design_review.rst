@@ -260,7 +260,8 @@ figures are hand calculations from the plan's numbers, and nothing was run.
      - ``make flat-clock`` ``axi_clk`` insertion at SS, ``make flat-timing``
        setup and hold between ``axi_clk`` and ``core_clk`` registers at SS
        and FF; run p8d_top_route with the divider: 730.8 ps at SS (miss),
-       475.1 ps at FF; the gate's figures come from run r1_release
+       475.1 ps at FF; with the gate, run r1_release: 454.8 ps at SS,
+       339.9 ps at FF, and no hold or removal miss between the clocks
    * - C4
      - moderate
      - Hold on the slice-to-strip hops at FF under OCV leaves room for 1 to
