@@ -28,6 +28,12 @@ Commits after baccc3f change no layout: they add the crossing entry and
 open items below, the run records and this text, and on main the slice's
 outline cap (f631d59), which is not built yet.
 
+`make signoff` ended with 13 of its 19 steps passed. The failed steps are
+the two sign-off runs, the top's hold-buffer share, flat timing and flat
+clock, and the lane that carries the slice's run; the scan simulations of
+both levels, the scan input traces, the floorplan check, the SLVT shares and
+the clock report passed.
+
 The slice passes 27 sign-off checks and fails two. Its outline grew to
 190.51 um (26,336 um2 against the goal of 26,000) when the path ID fix added
 about 1,000 cells, because the floorplan holds 53% utilization, and the
@@ -35,7 +41,8 @@ record check compared it with the figures of the run before. Setup is +6.7 ps
 at SS, hold +4.6 ps at FF, the static drop 0.362%, and its scan, clock,
 hold-buffer and SLVT checks pass.
 
-The top routes with no router violation. Its own sign-off run passes lock,
+The top routes with no router violation. Its own sign-off run passes 21
+checks, among them lock,
 design, bench, coverage, mutants, equivalence, gate-level simulation, LVS,
 routing, the grid, power, macros, placement, parasitics and every
 constraint check. Setup now meets in every mode and corner, `scan_en`
