@@ -112,7 +112,12 @@ The outline below follows from the measured areas and is fixed with the RTL.
 Two changes have landed since, each on a flat timing report of run
 `p7_top_decap`: one write-bus register set kept per slice (492aeca, -315.4 ps
 on the merged set) and the core reset taken through one register per slice
-column (96e86e2, -204.7 ps to the far strip).
+column (96e86e2, -204.7 ps to the far strip). Two more landed for this
+release: the path ID verdict kept per slot and compared in every cycle
+(e0650ec, for the failing bench case `sf_path_id_slot_cfg`, review row P1),
+and `axi_clk` made by a clock gate in place of the divider register
+(9ec8725, for the removal and crossing hold misses and `axi_clk` insertion of
+p8d_top_route and the simulation race of review row P2).
 
 | level | logic cells | cell area | macro area | outline |
 |---|---|---|---|---|
