@@ -168,3 +168,12 @@ failed, with the budget check and its bad-input case added.
 
 A fourth dry run, at commit 5e9d046 with no flow run beside it, took 514.6 s
 of wall time (72 min 41 s of user CPU): 17 steps passed, none failed.
+
+A fifth dry run, at commit 19af643 after release 1.0, took 496.7 s of wall time
+(72 min 39 s of user CPU) in a fresh clone with an empty HOME and no flow
+run beside it: 17 steps passed, none failed. An earlier dry run that day,
+at f9c23d9's predecessor, failed two steps (the top unit tests, built
+without the clock gate wrapper, and the top's early sign-off, whose new
+scan-port exceptions matched nothing before scan insertion); both were
+mended in f9c23d9, and a run at f631d59 beside the release build passed
+all 17 in 20 min 7 s.

@@ -81,7 +81,7 @@ and `axi_clk` 714 ps, while skew (131.3 ps at SS) and the hold-buffer share
 | SLVT share of cells | at most 32% | slice 8.2%, top 10.8% | `r1_release`, baccc3f |
 | slice utilization | 53% | 53.3% | `r1_release`, baccc3f |
 | cells routed, hold buffers included | about 208,000 | 323,394 at six slices (6 x 50,291 + 21,648); 258,287 as placed in `p4_slice_grid` | `r1_release`, baccc3f |
-| CI time | about 20 minutes | 20 min 7 s (dry run in a fresh clone beside the release run) | f631d59 |
+| CI time | about 20 minutes | 8 min 17 s, 17 steps passed (dry run in a fresh clone, empty HOME, machine otherwise idle) | `ci_time`, 19af643 |
 
 Figures marked sign-off come from `signoff run` and stand in
 `runs/signoff.csv`; flow figures from the flow's final report on extracted
@@ -162,7 +162,7 @@ Verilog, OpenROAD with its `sta` (flat timing) and KLayout. `make model` also ne
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (515 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
+| `make ci` | the test command (497 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on each, and the own checks below (hours, outside CI) |
 | `make final-slice`, `make abstract-slice` | the slice through clock tree, routing and GDS (8 threads), and its LEF and Liberty views, one corner a session |
 | `make final-top` | the top through its clock trunk, routing and GDS (8 threads), on the slice's views |
