@@ -319,3 +319,9 @@ beside them.
      - 515
      - 4,541
      - 17 passed, 0 failed
+   * - :doc:`ci_time`
+     - 19af643
+     - three lanes, dry run of ``.ci/run``, machine otherwise idle
+     - 497
+     - 4,359
+     - 17 passed, 0 failed
