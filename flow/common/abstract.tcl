@@ -20,6 +20,28 @@ if {$view_stage eq "6_final"} {
   estimate_parasitics -placement
 }
 
+# REGISTER INSERTION
+# The top balances its own registers on the mean clock insertion of the
+# slice's registers. The view gives only the earliest and latest clock path,
+# whose mean lay 30 ps short of the registers' mean on the release layout.
+if {$view_corner eq "slow" && $::clock_tree_built} {
+  set port_arrival [get_property [sta::get_port_pin [get_ports core_clk]] arrival_max_rise]
+  set insertion {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend insertion [expr {[get_property $pin arrival_max_rise] - $port_arrival}]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$insertion] / [llength $insertion]}]
+  if {[llength $insertion] < 1000 || $mean < 50.0} {
+    error "register insertion: mean [format %.1f $mean] ps over [llength $insertion] clock pins"
+  }
+  set insertion_file [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_insertion.txt w]
+  puts $insertion_file [format "core_clk register insertion mean %.1f ps over %d registers at the slow corner" \
+    $mean [llength $insertion]]
+  close $insertion_file
+}
+
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
