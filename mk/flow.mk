@@ -1,6 +1,6 @@
 .PHONY: synth-slice floorplan-slice gpl-slice place-slice clock-slice grt-slice route-slice final-slice
 .PHONY: abstract-slice
-.PHONY: synth-top floorplan-top place-top clock-top grt-top route-top final-top
+.PHONY: synth-top floorplan-top place-top clock-top grt-top route-top eco-top final-top
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top test-check-floorplan
 
 # ORFS
@@ -37,6 +37,8 @@ SLICE_CLOCK_SCRIPTS = flow/aps_slice/layout.mk flow/aps_slice/clock_prepare.tcl 
 SLICE_ROUTE_SCRIPTS = flow/aps_slice/route.tcl
 TOP_CLOCK_SCRIPTS = flow/aps_top/layout.mk flow/aps_top/clock.tcl flow/aps_top/clock_trunk.tcl
 TOP_ROUTE_SCRIPTS = flow/aps_top/route.tcl flow/aps_top/slice_crossings.tcl flow/aps_top/decap.tcl flow/aps_top/final.tcl
+TOP_ECO_SCRIPTS = flow/aps_top/eco_extract.tcl flow/aps_top/eco_session.tcl flow/aps_top/eco_table.tcl \
+  flow/aps_top/eco_hold.tcl flow/aps_top/eco_route.tcl flow/aps_top/eco_report.tcl
 
 SLICE_STAMPS = build/aps_slice/stamps
 $(call stage_key,$(SLICE_STAMPS)/synth.key,$(call content_hash,$(SLICE_SOURCES) $(SYNTH_SCRIPTS) $(wildcard constraints/aps_slice*.sdc) flow/aps_slice/config.mk) $(DONT_USE) $(sort $(SLICE_SOURCES)))
@@ -51,6 +53,7 @@ $(call stage_key,$(TOP_STAMPS)/floorplan.key,$(call content_hash,$(FLOORPLAN_SCR
 $(call stage_key,$(TOP_STAMPS)/place.key,$(call content_hash,$(TOP_PLACE_SCRIPTS)))
 $(call stage_key,$(TOP_STAMPS)/clock.key,$(call content_hash,$(TOP_CLOCK_SCRIPTS)))
 $(call stage_key,$(TOP_STAMPS)/route.key,$(call content_hash,$(TOP_ROUTE_SCRIPTS)))
+$(call stage_key,$(TOP_STAMPS)/eco.key,$(call content_hash,$(TOP_ECO_SCRIPTS)))
 
 # SLICE
 synth-slice: $(SLICE_STAMPS)/synth.done
@@ -147,6 +150,7 @@ place-top: $(TOP_STAMPS)/place.done
 clock-top: $(TOP_STAMPS)/clock.done
 grt-top: $(TOP_STAMPS)/grt.done
 route-top: $(TOP_STAMPS)/route.done
+eco-top: $(TOP_STAMPS)/eco.done
 final-top: $(TOP_STAMPS)/final.done
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.key $(ABSTRACT_DONE)
@@ -181,11 +185,42 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# HOLD ECO
+# Hold is repaired on the routed top against tables of every endpoint's
+# slack, taken with one mode and one corner loaded a session on parasitics
+# extracted from the router's database. The repair session at the fast
+# corner places delay cells and reroutes globally, and detailed routing
+# follows in a session of its own. The router's 5_3_fillcell.odb is kept as
+# it is, so that the stage can run again, and the ECO writes 5_route.odb,
+# which the final stage reads.
+ECO_TABLES = $(CURDIR)/build/aps_top/reports/asap7/aps_top/base/eco
+ECO_RUN = $(TOP_FLOW) run ECO_TABLE_DIR=$(ECO_TABLES)
+ECO_MODES = func shift
+ECO_CORNERS = slow typical fast
+
+define eco_tables
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$(2) ECO_STAGE=$(1)
+	for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_table.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$${mode}_$${corner} \
+	    ECO_STAGE=$(1) ECO_MODE=$${mode} ECO_CORNER=$${corner} ECO_TABLE=$(ECO_TABLES)/$(2)_$${mode}_$${corner}.tsv || exit 1; \
+	done; done
+endef
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.key
+	mkdir -p $(ECO_TABLES)
+	$(call eco_tables,5_3_fillcell,before)
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
+	  ECO_STAGE=5_3_fillcell ECO_MODE=func ECO_CORNER=fast
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route ECO_ROUTE_THREADS=8
+	$(call eco_tables,5_route,after)
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report
+	touch $@
+
 # The flow's own drop analysis of the top took over half an hour a rail on
 # one thread, and it feeds the grid over its whole top layer. Sign-off measures
 # the drop from the bumps, so the flow's analysis is left out here. The
 # slices' register file macros have no layout, as in the slice's own merge.
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/eco.done
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 	$(TOP_FLOW) do-gds GDS_ALLOW_EMPTY='fake.*'
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=6_summary REPORT_STAGE=6_final
