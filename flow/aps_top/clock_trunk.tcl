@@ -339,7 +339,10 @@ puts [format "Clock trunk %.1f um in %d stages of %s, taps reach up to %.1f um" 
 # first buffer on the anchor, so that the trunk's net carries no leg. A
 # group's chain, fed from its own feeder, starts one leg away, so that even
 # a chain of no stages has a leg to tune. The length is tuned to the arrival
-# wanted at the end.
+# wanted at the end. A chain keeps the direction that holds its longest leg.
+# Where a leg turned round as it grew, the arrival of slice 3's spine group
+# jumped by 58 ps between legs of 169 and 171 um, and the tuning never
+# settled.
 proc bounce_direction {x y length} {
   variable keepout
   variable die_width
@@ -355,9 +358,10 @@ proc bounce_direction {x y length} {
 proc build_chain {name input count x y length end_name {offset 1}} {
   variable chains
   variable block
+  variable stage_length
   set buffers {}
   set net $input
-  set direction [bounce_direction $x $y $length]
+  set direction [bounce_direction $x $y [expr {1.5 * $stage_length}]]
   for {set index 0} {$index <= $count} {incr index} {
     set bx [expr {($index + $offset) % 2 ? $x + $direction * $length : $x}]
     set out [expr {$index == $count ? $end_name : "${name}_$index"}]
@@ -365,7 +369,7 @@ proc build_chain {name input count x y length end_name {offset 1}} {
     lappend buffers [$block findInst ${name}_buf_$index]
   }
   dict set chains $name [dict create input $input count $count x $x y $y length $length \
-    buffers $buffers net $net offset $offset]
+    buffers $buffers net $net offset $offset direction $direction]
   return $net
 }
 
@@ -432,7 +436,7 @@ proc stretch {name length} {
   }
   set length [expr {min($longest, max(2.0, $length))}]
   set x [dict get $chain x]
-  set direction [bounce_direction $x [dict get $chain y] $length]
+  set direction [dict get $chain direction]
   set index [dict get $chain offset]
   foreach buffer [dict get $chain buffers] {
     if {$index % 2} {
@@ -545,8 +549,9 @@ dict for {name tap} $taps {
 }
 
 # LOCAL BALANCE
-# The slice clocks its port registers one slice latency after its pin, the
-# mean of the view's earliest and latest clock paths at the slow corner.
+# The slice clocks its registers one slice latency after its pin, the mean
+# insertion of its registers at the slow corner, which the slice's view
+# session writes beside the views.
 # Every group of top registers is clocked one slice latency after a slice
 # pin: a slice's port registers and the spine registers nearest its column
 # after that slice's pin, the west logic after the mean of the pins. Each
@@ -560,16 +565,14 @@ dict for {name tap} $taps {
 # Before the tree is built, the tree below a group's root is taken from
 # TRUNK_TREE_DELAYS (ps at the slow corner, per kind of group); after it,
 # balance_tree tunes the same chains on the registers' arrivals.
-set view [open [lindex $::env(MACRO_SLOW_LIBS) 0]]
-set text [read $view]
-close $view
-if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $text -> latency_min] ||
-    ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $text -> latency_max]} {
-  error "no clock tree path in [lindex $::env(MACRO_SLOW_LIBS) 0]"
+set insertion_file [open $::env(TRUNK_SLICE_INSERTION)]
+set text [read $insertion_file]
+close $insertion_file
+if {![regexp {register insertion mean ([0-9.]+) ps} $text -> slice_latency_mean]} {
+  error "no register insertion in $::env(TRUNK_SLICE_INSERTION)"
 }
-variable slice_latency [expr {($latency_min + $latency_max) / 2}]
-variable slice_latency_min $latency_min
-puts [format "Slice latency %.1f ps (%.1f to %.1f) at the slow corner" $slice_latency $latency_min $latency_max]
+variable slice_latency $slice_latency_mean
+puts [format "Slice latency %.1f ps at the slow corner" $slice_latency]
 
 variable tree_delays $::env(TRUNK_TREE_DELAYS)
 foreach kind {port west axi} {
@@ -662,9 +665,13 @@ set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -buf_list
 
 # TUNING
 # Rounds at the slow corner. Each round moves every chain by its error over
-# its gain, in ps per um of leg, learnt from the chain's last move.
+# its gain, in ps per um of leg, learnt from the chain's last move. A chain's
+# moves are halved each time its error changes sign and doubled again, up to
+# the full move, while it keeps its sign, because the short spine group of
+# slice 3 swung by 70 ps a round for 16 rounds (run r1_release).
 variable gains {}
 variable last {}
+variable damping {}
 proc tune {name error} {
   variable chains
   variable gains
@@ -683,8 +690,17 @@ proc tune {name error} {
       dict set gains $name [list $gain [dict get $chain count]]
     }
   }
+  variable damping
+  if {![dict exists $damping $name]} {
+    dict set damping $name 1.0
+  }
+  if {[dict exists $last $name]} {
+    set factor [expr {$last_error * $error < 0 ? 0.5 : 2.0}]
+    dict set damping $name [expr {min(1.0, [dict get $damping $name] * $factor)}]
+  }
+  set step [expr {[dict get $damping $name] * $error / $gain}]
   dict set last $name [list $length $error [dict get $chain count]]
-  stretch $name [expr {$length + $error / $gain}]
+  stretch $name [expr {$length + $step}]
 }
 
 proc tap_arrival {name} {
@@ -723,7 +739,6 @@ proc group_target {name} {
   variable groups
   variable slice_pins
   variable slice_latency
-  variable slice_latency_min
   if {[dict exists $groups $name slice]} {
     set advance [expr {[string match output_* $name] ? $::env(TRUNK_OUTPUT_ADVANCE) : 0.0}]
     return [expr {[slice_arrival [dict get $groups $name slice]] + $slice_latency - $advance}]
@@ -878,8 +893,10 @@ proc balance_tree {} {
     }
   }
 
+  variable damping
   set gains {}
   set last {}
+  set damping {}
   balance 16 2.0
   report_balance
   detailed_placement

@@ -18,6 +18,7 @@ SLICE_RESULTS = $(PROJECT_DIR)/build/aps_slice/results/asap7/aps_slice/base
 export ADDITIONAL_LEFS = $(SLICE_RESULTS)/aps_slice.lef
 export MACRO_SLOW_LIBS = $(SLICE_RESULTS)/aps_slice_slow.lib
 export MACRO_FAST_LIBS = $(SLICE_RESULTS)/aps_slice_fast.lib
+export TRUNK_SLICE_INSERTION = $(SLICE_RESULTS)/aps_slice_insertion.txt
 export ADDITIONAL_GDS = $(SLICE_RESULTS)/6_final.gds
 export SYNTH_BLACKBOXES = aps_slice
 
