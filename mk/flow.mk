@@ -109,8 +109,11 @@ $(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/grt.done
 	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The GDS merge reads its LEFs from klayout.lyt, which the flow writes once
+# and never again when a LEF is added, so it is written anew each time.
 $(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/route.done
 	$(SLICE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	rm -f build/aps_slice/objects/asap7/aps_slice/base/klayout.lyt
 	$(SLICE_FLOW) do-gds
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=6_summary REPORT_STAGE=6_final
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=6_image \

@@ -10,7 +10,10 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/aps_slice.sdc
 # MACROS
 # The SRAM and register file views are typical only, and serve both corners.
 SLICE_MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_32x46 fakeregfile_64x64
-export ADDITIONAL_LEFS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+# rf_via.lef holds the register files' power via, which the router, the GDS
+# merge and the grid all read as a technology via.
+export ADDITIONAL_LEFS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(PROJECT_DIR)/flow/aps_slice/rf_via.lef
 export MACRO_SLOW_LIBS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export MACRO_FAST_LIBS = $(MACRO_SLOW_LIBS)
 export GDS_ALLOW_EMPTY = fake.*

@@ -32,21 +32,8 @@ add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.072 -pitch
 
 # The generated via had one 216 x 96 nm M4 patch under its two cuts. In the
 # top the register files are empty cells, so each patch stood alone and broke
-# M4.W.3 (M4 height an even multiple of 24 nm). This via keeps the two
-# 216 x 24 nm cuts and puts each on its own M4 strip of the same size, which
-# the cut class of a 216 nm strap allows with no enclosure.
-# pdngen takes only a tech via and write_def lists only block vias, so the
-# same boxes are also made as a block via of the same name for the GDS merge.
-# Units are the tech LEF's 1000 per micron.
-set tech [ord::get_db_tech]
-set tech_via [odb::dbTechVia_create $tech VIA45_RF_2CUT]
-set block_via [odb::dbVia_create [ord::get_db_block] VIA45_RF_2CUT]
-foreach via [list $tech_via $block_via] {
-  foreach layer {M4 V4} {
-    odb::dbBox_create $via [$tech findLayer $layer] -108 -41 108 -17
-    odb::dbBox_create $via [$tech findLayer $layer] -108 17 108 41
-  }
-  odb::dbBox_create $via [$tech findLayer M5] -108 -41 108 41
-}
+# M4.W.3 (M4 height an even multiple of 24 nm). VIA45_RF_2CUT (rf_via.lef)
+# keeps the two 216 x 24 nm cuts and puts each on its own M4 strip of the
+# same size, which the cut class of a 216 nm strap allows with no enclosure.
 add_pdn_connect -grid register_files -layers {M4 M5} -fixed_vias VIA45_RF_2CUT
 add_pdn_connect -grid register_files -layers {M5 M6}
