@@ -411,6 +411,7 @@ module aps_tb;
   bit          sparse_sync    [NS][2];        // second header invalid in 7 of every 16 pairs of each slot
   int          lag            [NS][2][NUM_SLOTS];
   int          inject_tag     [NS][2];        // pairs still to send with a wrong slot tag
+  bit          inject_bas_tag [NS][2][NUM_SLOTS];   // the slot's BAS pairs carry the next slot's tag
   int          lane_count     [NS][2];        // OAM blocks sent in the second position
   int          slot_sent      [NS][2][NUM_SLOTS];
   bit          effect_armed   [NS][2];
@@ -582,6 +583,10 @@ module aps_tb;
     if (inject_tag[s][c] > 0) begin
       tag = 5'((slot + 1) % NUM_SLOTS);
       inject_tag[s][c]--;
+      injected = 1;
+    end
+    if (inject_bas_tag[s][c][slot] && is_bas(b0)) begin
+      tag = 5'((slot + 1) % NUM_SLOTS);
       injected = 1;
     end
     if (injected && effect_armed[s][c]) begin
@@ -1086,6 +1091,7 @@ module aps_tb;
         inject_bip[s][c][slot] = 8'h00;
         inject_drop[s][c][slot] = 0;
         inject_lane[s][c][slot] = 0;
+        inject_bas_tag[s][c][slot] = 0;
         lag[s][c][slot] = 0;
         bas_probe[s][c][slot] = -2;
         first_bas_error[s][c][slot] = 0;
@@ -1843,8 +1849,9 @@ module aps_tb;
   //                     both ways, with the figures slice_gbps and latency_cycles
   //   skew              mid-range and 200 ns skew both ways, skew beyond the buffer, one group offset
   //                     by one of its pairs and by 100 ns, idle cycles placed differently, slot tags
-  //                     that differ, and on every slice each slot in a group of its own, offset on
-  //                     either copy
+  //                     that differ, on every slice each slot in a group of its own, offset on
+  //                     either copy, and BAS pairs tagged with the next slot while the skew is
+  //                     beyond the buffer
   //   defects           loss of lock, BIP degrade, path ID mismatch, loss of OAM, OAM in the second
   //                     block, later and earlier copy silent, a slice that starts with one copy, and
   //                     with each slot in a group of its own, loss of lock, OAM timeout, OAM in the
@@ -2184,6 +2191,7 @@ module aps_tb;
           skew_slot_tags(s);
     end
     skew_every_slot();
+    skew_tags_beyond_buffer();
   endtask
 
   // Every slot in a group of its own. In a phase half the slots have one
@@ -2234,6 +2242,45 @@ module aps_tb;
       check_offset(s, "after the slot offsets");
       report_case($sformatf("group_offset_every_slot_%0d", s), slice_errors[s] == 0);
     end
+  endtask
+
+  // A BAS pair tagged with the next slot lands in that slot's match entry,
+  // and the next slot's own BAS block follows with the same sequence number.
+  // Those are two blocks of one copy, not a match between the copies, so with
+  // the skew beyond the buffer every slice must stay on working alone.
+  task automatic skew_tags_beyond_buffer();
+    bit reached;
+    logic [31:0] status;
+    string what;
+    power_on_again();
+    for (int s = 0; s < slice_count; s++)
+      start_both(s, 0, 800);
+    for (int s = 0; s < slice_count; s++) begin
+      wait_mode(s, MODE_WORKING, 2000, reached);
+      if (reached)
+        expect_mode(s, MODE_WORKING, 0);
+    end
+    wait_cycles(1000);
+
+    for (int c = 0; c < 2; c++) begin
+      what = $sformatf("%0s BAS pairs of even slots tagged with the next slot, skew beyond the buffer",
+                       c == WORKING ? "working" : "protect");
+      for (int s = 0; s < slice_count; s++)
+        for (int slot = 0; slot < slot_count; slot++) begin
+          inject_bas_tag[s][c][slot] = slot % 2 == 0;
+          inject_bas_tag[s][1 - c][slot] = 0;
+        end
+      wait_cycles(2000);
+      for (int s = 0; s < slice_count; s++) begin
+        read_slice(s, REG_STATUS, status);
+        if (status[1:0] !== MODE_WORKING)
+          fail(s, $sformatf("%0s: STATUS %08h, working alone expected", what, status));
+        expect_counter(s, REG_ALIGN_ERRORS, 32'd0, what);
+        expect_alarm(s, 2, 1, what);
+      end
+    end
+    for (int s = 0; s < slice_count; s++)
+      report_case($sformatf("bas_tags_beyond_buffer_%0d", s), slice_errors[s] == 0);
   endtask
 
   task automatic skew_one_copy(int s);
