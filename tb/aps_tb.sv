@@ -1877,8 +1877,9 @@ module aps_tb;
   //   bip_lock          the same slot at gaps of 0, 1 and 2 cycles, which must keep BIP-8 and lock
   //                     with invalid headers just under the loss threshold,
   //                     then on both copies of every slice a wrong BIP-8 in the first BAS blocks,
-  //                     exact SD windows with thresholds just reached and just missed, and OAM blocks
-  //                     in the second block
+  //                     exact SD windows with thresholds just reached and just missed, OAM blocks
+  //                     in the second block, and with each slot in a group of its own, BIP errors
+  //                     that reach the SD threshold only as a sum over the window
   //   slot_table_empty  copies that align on their BAS blocks with no slot configured, on every slice
   //                     at zero skew and with either copy later
   // Skew, defects and protection give every slice a case of its own, NUM_SLICES cases a round.
@@ -4197,6 +4198,7 @@ module aps_tb;
     report_case("loss_of_lock_detected", slice_errors[5] == 0);
     report_case("bip_lock_alarms", slice_errors[GLOBAL] == 0);
     run_degrade();
+    degrade_sums();
   endtask
 
   // SD WINDOWS AND SECOND-BLOCK OAM
@@ -4412,6 +4414,56 @@ module aps_tb;
       wait_cycles(1);
   endtask
 
+  // SD SUMS PER GROUP
+  // Every slot is a group of its own. Half of the slots of each copy carry
+  // eight BIP errors in every BAS block and the others one, then the halves
+  // swap. A window holds two or three BAS blocks of a slot, so the eights
+  // reach SD_THRESHOLD 16 only as a sum and the ones stay under it.
+  localparam int SD_SUM_WINDOW = 10;           // ms ticks of 128 cycles
+
+  task automatic degrade_sums();
+    bit working_sums;
+    longint window;
+    power_on_again();
+    set_ticks(128, 1);
+    window = ms_cycles(SD_SUM_WINDOW);
+    plan_reset();
+    for (int s = 0; s < slice_count; s++) begin
+      for (int g = 0; g < group_count; g++)
+        plan_block(s, g, g, g, group_of(0, 0, 1, 5, 0));
+      start_both(s, 0, 0);
+      write_slice(s, REG_SD_WINDOW, SD_SUM_WINDOW);
+      write_slice(s, REG_SD_THRESHOLD, 16);
+    end
+    bring_up(6000);
+    wait_cycles(300);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int s = 0; s < slice_count; s++) begin
+        for (int slot = 0; slot < slot_count; slot++) begin
+          inject_bip[s][each_copy(slot, phase)][slot] = 8'hFF;
+          inject_bip[s][1 - each_copy(slot, phase)][slot] = 8'h01;
+        end
+        for (int g = 0; g < group_count; g++) begin
+          working_sums = each_copy(g, phase) == WORKING;
+          take_defects(s, g, 0, 0, working_sums, !working_sums, 3 * window);
+        end
+      end
+      wait_cycles(3 * window);
+      for (int s = 0; s < slice_count; s++) begin
+        check_active_status(s, $sformatf("BIP errors summed over the SD window, pattern %0d on working", phase));
+        expect_alarm(s, 1, 1, "BIP errors summed over the SD window");
+      end
+    end
+    for (int s = 0; s < slice_count; s++) begin
+      for (int slot = 0; slot < slot_count; slot++) begin
+        inject_bip[s][WORKING][slot] = 8'h00;
+        inject_bip[s][PROTECT][slot] = 8'h00;
+      end
+      report_case($sformatf("sd_sum_every_group_%0d", s), slice_errors[s] == 0);
+    end
+  endtask
+
   initial begin
     longint limit;
     if (!$value$plusargs("test=%s", test_name))
@@ -4419,7 +4471,7 @@ module aps_tb;
     case (test_name)
       "protection": limit = 120000;
       "holdoff_maximum": limit = 700000;
-      "bip_lock":   limit = 70000;
+      "bip_lock":   limit = 90000;
       "skew":       limit = 70000;
       default:      limit = 40000;
     endcase
