@@ -2,23 +2,23 @@ name,figure,value
 aps_slice,bench_cycles,10752
 aps_slice,bench_latency_cycles,9
 aps_slice,bench_slice_gbps,103.06
-aps_slice,cell_area_um2,6742.05
-aps_slice,core_area_um2,25513.37
-aps_slice,die_area_um2,26336.38
+aps_slice,cell_area_um2,6758.4
+aps_slice,core_area_um2,25166.2
+aps_slice,die_area_um2,25978.1
 aps_slice,excepted_endpoints,0
 aps_slice,exceptions,1
-aps_slice,hold_slack_ns,0.004568
+aps_slice,hold_slack_ns,0.00158
 aps_slice,period_ns,0.941
-aps_slice,power_mw,75.64
-aps_slice,setup_slack_ns,0.006745
+aps_slice,power_mw,75.8576
+aps_slice,setup_slack_ns,0.030734
 aps_slice,synth_cells,42713
 aps_slice,timed_endpoints,41054
-aps_slice,wire_length_um,326119.1
+aps_slice,wire_length_um,325285
 aps_top,bench_cycles,10752
 aps_top,bench_latency_cycles,9
 aps_top,bench_slice_gbps,103.06
 aps_top,cell_area_um2,3145.17
-aps_top,core_area_um2,369515.52
+aps_top,core_area_um2,369516
 aps_top,die_area_um2,373248
 aps_top,excepted_endpoints,80
 aps_top,exceptions,9
@@ -29,4 +29,4 @@ aps_top,power_mw,471.98
 aps_top,setup_slack_ns,0.005531
 aps_top,synth_cells,11760
 aps_top,timed_endpoints,27302
-aps_top,wire_length_um,295280.1
+aps_top,wire_length_um,295280
