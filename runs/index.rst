@@ -273,6 +273,28 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - not run
      - 22,345
      - 3,155
+   * - :doc:`r2_release`
+     - b899e42
+     - aps_slice
+     - sign-off (extracted), release 1.1
+     - +30.7
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 50,469
+     - 6,758
+   * - :doc:`r2_release`
+     - b899e42
+     - aps_top (6 slices)
+     - sign-off (extracted), release 1.1, after the hold ECO
+     - -1.6
+     - -5.0
+     - met
+     - 0
+     - 0 (router)
+     - 21,600
+     - 3,136
 
 CI time
 -------

@@ -22,11 +22,11 @@ aps_top,core_area_um2,369516
 aps_top,die_area_um2,373248
 aps_top,excepted_endpoints,80
 aps_top,exceptions,9
-aps_top,hold_slack_ns,-0.025011
+aps_top,hold_slack_ns,0.010007
 aps_top,max_delays_ns,0.941
 aps_top,period_ns,0.941
-aps_top,power_mw,471.98
-aps_top,setup_slack_ns,0.005531
+aps_top,power_mw,473.306
+aps_top,setup_slack_ns,-0.001642
 aps_top,synth_cells,11760
 aps_top,timed_endpoints,27302
-aps_top,wire_length_um,295280
+aps_top,wire_length_um,293928
