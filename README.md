@@ -12,76 +12,67 @@ and the port retiming registers.
 
 ![aps_top routed](doc/images/aps_top_routed.png)
 
-The top routed at six slices (run `r1_release`): slices 0 to 3 along the
+The top routed at six slices (run `r2_release`): slices 0 to 3 along the
 south edge, 4 and 5 mirrored along the north edge with the last two north
 sites empty, the keep-out in the spine, the retiming strips along both long
 edges and the west logic beside the pin.
 
 ## Status
 
-**Release 1.0** is commit baccc3f, run once through `make signoff` in a
-fresh clone (run `r1_release`). The design is **not signed off**: neither
-level ends in SIGNOFF PASS. The slice was built from RTL to GDS at 1de9de1,
-whose slice inputs equal baccc3f's, and the top from its global routing on
-at baccc3f, in the same work folder (the record gives the three starts).
-Commits after baccc3f change no layout: they add the crossing entry and
-open items below, the run records and this text, and on main the slice's
-outline cap (f631d59), which is not built yet.
+**Release 1.1** is commit b899e42, run once through `make signoff` in a
+fresh clone with an empty work folder (run `r2_release`). The design is
+**not signed off**: the slice ends in SIGNOFF PASS, the top does not.
+Release 1.0 (baccc3f, run `r1_release`) is superseded. Commits after
+b899e42 change no layout: they add bench checks for two surviving mutants,
+the closed pending rows, the recorded figures and the run record.
 
-`make signoff` ended with 13 of its 19 steps passed. The failed steps are
-the two sign-off runs, the top's hold-buffer share, flat timing and flat
-clock, and the lane that carries the slice's run; the scan simulations of
-both levels, the scan input traces, the floorplan check, the SLVT shares and
-the clock report passed.
+The slice's sign-off in the run failed only on the stale pending row of its
+outline goal, which now passes at 25,978 um2, and on `record`. Run again on
+the same databases with the row removed and `--record`, it ends in
+**SIGNOFF PASS** with 28 checks: setup +30.7 ps at SS, hold +1.6 ps at FF,
+drop 0.362% on VDD and 0.356% on VSS. Its own checks pass.
 
-The slice passes 27 sign-off checks and fails two. Its outline grew to
-190.51 um (26,336 um2 against the goal of 26,000) when the path ID fix added
-about 1,000 cells, because the floorplan holds 53% utilization, and the
-record check compared it with the figures of the run before. Setup is +6.7 ps
-at SS, hold +4.6 ps at FF, the static drop 0.362%, and its scan, clock,
-hold-buffer and SLVT checks pass.
-
-The top routes with no router violation. Its own sign-off run passes 21
-checks, among them lock,
-design, bench, coverage, mutants, equivalence, gate-level simulation, LVS,
-routing, the grid, power, macros, placement, parasitics and every
-constraint check. Setup now meets in every mode and corner, `scan_en`
-included, and `axi_clk` comes from a clock gate at the `core_clk` window's
-mean, which took its insertion from 730.8 to 454.8 ps and cleared every
-crossing's hold and removal miss. What stays open is small and listed in
-`signoff/pending` with its cause: hold on `aps3_ready` (-20.7 ps at FF) and
-`scan_in[9]` in shift (-25.0 ps), slew on three repeaters, clock slew and
-port skew on two strip registers, the VSS drop (1.79% against 1.5%, where the
-wider slices moved their pins off the new M7 straps), the outline goal,
-which follows the slice's width, and DRC. The crossings check failed on
-eight functional scan inputs, which main now lists as static scan data
-(passing on the release layout). Across both levels insertion meets 595 ps
-and `axi_clk` 714 ps, while skew (131.3 ps at SS) and the hold-buffer share
-(15.05%) miss.
+The top's sign-off in the run was stopped for lack of memory after 26
+checks, because a second sign-off run had been started beside it; the
+remaining checks ran afterwards on the same databases, so the top has no
+whole run in this release. The hold ECO between routing and the final
+stage met hold in every mode and corner (+10.0 ps at FF, where release 1.0
+missed by 20.7 ps and 25.0 ps in shift), and cleared the slew misses. The
+trunk now balances to the slice's register insertion, and skew across both
+levels meets at 88.7 ps at SS and 79.0 ps at FF (131.3 and 103.8 ps before).
+What stays open is listed in `signoff/pending` with its cause: setup at SS
+misses by 1.6 ps on six `aps2_ready` strip registers of slice 2 (-6.1 ps
+flat), behind a hold buffer on a shared net; clock slew and port skew on the
+`slice_pt_valid` strip register of two slices, at the end of 155 um leaf
+nets; the top's hold-buffer share (14.93%) and the cell count. The top's
+DRC, static drop and routing checks had not reported when this was written
+(see the run record), so their rows stay open.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +6.7 ps | `r1_release`, baccc3f |
-| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +4.6 ps (margin short) | `r1_release`, baccc3f |
-| slice clock latency and skew, sign-off | 595 ps, 100 ps | 194.5 ps, 36.6 ps | `r1_release`, baccc3f |
-| static IR drop, slice share | at most 0.5% | 0.362% | `r1_release`, baccc3f |
-| slice outline | at most 26,000 um2 | 26,336 um2 (miss) | `r1_release`, baccc3f |
-| core_clk setup at SS, top, sign-off (extracted) | 941 ps | met in func and shift | `r1_release`, baccc3f |
-| hold, top, sign-off (extracted) | no violation | -20.7 ps at FF (`aps3_ready`), -25.0 ps in shift (`scan_in[9]`) (miss) | `r1_release`, baccc3f |
-| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | WNS -5.7 ps on `aps3_ready` (miss) | `r1_release`, baccc3f |
-| hold at FF, flat | no violation | WNS -22.8 ps on `aps3_ready` (miss); +11.1 ps at SS | `r1_release`, baccc3f |
-| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 539.3 ps at SS, 416.7 ps at FF; axi_clk 454.8 ps at SS | `r1_release`, baccc3f |
-| skew over all core_clk sinks | at most 100 ps | 131.3 ps at SS, 103.8 ps at FF (miss) | `r1_release`, baccc3f |
-| static IR drop, top share, sign-off | at most 1.5% | VDD within, VSS 1.79% (miss) | `r1_release`, baccc3f |
-| static IR drop, total | at most 2% per rail | VSS 2.15% (1.79% + 0.362%) (miss) | `r1_release`, baccc3f |
-| top outline | at most 366,000 um2 | 373,248 um2 (miss, follows the slice) | `r1_release`, baccc3f |
-| throughput per slice | at least 100 Gb/s | 103.06 Gb/s | bench `workload`, `r1_release` |
-| latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, `r1_release` |
-| hold buffers | at most 10% of cell area | slice 8.25%, top 15.05% (miss) | `r1_release`, baccc3f |
-| SLVT share of cells | at most 32% | slice 8.2%, top 10.8% | `r1_release`, baccc3f |
-| slice utilization | 53% | 53.3% | `r1_release`, baccc3f |
-| cells routed, hold buffers included | about 208,000 | 323,394 at six slices (6 x 50,291 + 21,648); 258,287 as placed in `p4_slice_grid` | `r1_release`, baccc3f |
-| CI time | about 20 minutes | 8 min 17 s, 17 steps passed (dry run in a fresh clone, empty HOME, machine otherwise idle) | `ci_time`, 19af643 |
+| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +30.7 ps | `r2_release`, b899e42 |
+| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +1.6 ps (margin short) | `r2_release`, b899e42 |
+| slice clock latency and skew, sign-off | 595 ps, 100 ps | 198.2 ps, 45.8 ps | `r2_release`, b899e42 |
+| static IR drop, slice share | at most 0.5% | 0.362% | `r2_release`, b899e42 |
+| slice outline | at most 26,000 um2 | 25,978 um2 | `r2_release`, b899e42 |
+| core_clk setup at SS, top, sign-off (extracted) | 941 ps | -1.6 ps on 6 endpoints (miss); met in shift | `r2_release`, b899e42 |
+| hold, top, sign-off (extracted) | no violation | +10.0 ps at FF, +17.6 ps at TT, +32.0 ps at SS, both modes | `r2_release`, b899e42 |
+| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | WNS -6.1 ps on `aps2_ready` (miss) | `r2_release`, b899e42 |
+| hold at FF, flat | no violation | +1.6 ps; +21.8 ps at SS | `r2_release`, b899e42 |
+| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 545.0 ps at SS, 421.2 ps at FF; axi_clk 492.6 ps at SS | `r2_release`, b899e42 |
+| skew over all core_clk sinks | at most 100 ps | 88.7 ps at SS, 79.0 ps at FF | `r2_release`, b899e42 |
+| top clock slew and port skew, sign-off | 60 ps, 47.05 ps | 106.5 ps on 7 pins, 53.0 ps on 2 registers (miss) | `r2_release`, b899e42 |
+| static IR drop, top share, sign-off | at most 1.5% | not reported when written (1.79% on VSS in `r1_release`) | `r2_release`, b899e42 |
+| static IR drop, total | at most 2% per rail | not reported when written (2.15% on VSS in `r1_release`) | `r2_release`, b899e42 |
+| top outline | at most 366,000 um2 | 365,821 um2 (855.36 x 427.68 um, from the DEF; the goals check had not reported) | `r2_release`, b899e42 |
+| DRC, top | no class beyond a stock block's | not reported when written; no M4.W.3 marker in 596 of 740 windows read (969 in `r1_release`) | `r2_release`, b899e42 |
+| throughput per slice | at least 100 Gb/s | 103.06 Gb/s | bench `workload`, `r2_release` |
+| latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, `r2_release` |
+| hold buffers | at most 10% of cell area | slice 8.36%, top 14.93% (miss) | `r2_release`, b899e42 |
+| SLVT share of cells | at most 32% | slice 8.19%, top 10.82% | `r2_release`, b899e42 |
+| slice utilization | 53% | 54.1% | `r2_release`, b899e42 |
+| cells routed, hold buffers included | about 208,000 | 324,414 at six slices (6 x 50,469 + 21,600) | `r2_release`, b899e42 |
+| CI time | about 20 minutes | 8 min 17 s, 17 steps passed (dry run in a fresh clone, empty HOME, machine otherwise idle); 19 min 44 s beside the release run | `ci_time`, 19af643; `r2_release`, b899e42 |
 
 Figures marked sign-off come from `signoff run` and stand in
 `runs/signoff.csv`; flow figures from the flow's final report on extracted
