@@ -190,6 +190,204 @@ foreach violation [slew_violators $::env(REPORTS_DIR)/5_4_eco_slew_before.rpt] {
     $pin_name $slew $added_name {*}$location [$net getName]]
 }
 
+# CLOCK SINKS
+# The tree builder ends each strip group with one leaf that collects the
+# registers left over from its clusters, scattered along the strip. In run
+# r2_release two such leaves ran 155 to 158 um from their driver: the far
+# registers saw a clock slew of 106.5 ps at the typical corner, against the
+# specification's 60 ps, and came 25 to 35 ps after the rest of their group,
+# which broke the port skew window at the slow corner. A sink 66 um from its
+# leaf driver saw 49 ps there, so each sink further than 60 um from its leaf
+# driver moves to the leaf of the same group whose driver is nearest to it,
+# if that driver lies within 30 um and keeps at most 20 sinks. Those leaves
+# came within 10 ps of each other at the typical corner. Both nets of a move
+# lose their wires and are routed again; until then this session times them
+# without wire parasitics, which makes the moved register launch a few ps
+# early, and the hold rounds below see that.
+set leaf_reach 60.0
+set leaf_target_reach 30.0
+set leaf_fanout 20
+set leaf_drivers {}
+set leaf_groups {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![regexp {^clknet_leaf_[0-9]+_(.+)$} $name -> group]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  dict set leaf_drivers $name [list [expr {$x / double($scale)}] [expr {$y / double($scale)}]]
+  dict lappend leaf_groups $group $name
+}
+set moved_sinks 0
+set clock_nets {}
+dict for {group names} $leaf_groups {
+  foreach name $names {
+    set net [$block findNet $name]
+    lassign [dict get $leaf_drivers $name] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set x [expr {$x / double($scale)}]
+      set y [expr {$y / double($scale)}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $leaf_reach} {
+        continue
+      }
+      set best ""
+      set best_distance 0
+      foreach other $names {
+        if {$other eq $name} {
+          continue
+        }
+        lassign [dict get $leaf_drivers $other] other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        set sinks [expr {[llength [[$block findNet $other] getITerms]] - 1}]
+        if {$other_distance <= $leaf_target_reach && $sinks < $leaf_fanout
+            && ($best eq "" || $other_distance < $best_distance)} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$best eq ""} {
+        puts [format "ECO clock: %s stays %.1f um from its leaf driver on %s, no leaf of its group within %.0f um" \
+          $pin_name $distance $name $leaf_target_reach]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [$block findNet $best]
+      dict set clock_nets $name 1
+      dict set clock_nets $best 1
+      incr moved_sinks
+      puts [format "ECO clock: %s moved from %s (%.1f um) to %s (%.1f um)" \
+        $pin_name $name $distance $best $best_distance]
+    }
+  }
+}
+puts "ECO clock: $moved_sinks clock sinks moved, [dict size $clock_nets] leaf nets changed"
+
+# SETUP RECOVERY
+# The flow's hold repair sizes its delay cells on the placement's estimate.
+# In run r2_release one HB4xp67 (129.8 ps at SS, 58.7 ps at FF) between the
+# aps2_ready port and the enable buffer of slice 2's aps_data strip left six
+# of those registers 1.6 ps short of setup at SS (6.1 ps short in flat
+# timing), while the worst hold through it stood at +40.6 ps at FF. Every
+# endpoint below the setup floor at the slow corner, in either mode, has its
+# worst path traced in this session; a flow delay cell on it is swapped for
+# the next smaller one while the worst hold through its output stays 10 ps
+# above the margin in this session, and until the slow-corner gain, taken
+# as twice the fast-corner gain (129.8 against 58.7 ps above), covers the
+# shortfall with 10 ps to spare. Hold at the fast corner binds on these
+# paths: at SS the worst hold through that cell was +111.8 ps.
+set setup_floor 15.0
+set delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+set setup_short {}
+foreach key {func,slow shift,slow} {
+  dict for {pin values} $slack($key) {
+    set setup [lindex $values 1]
+    if {$setup ne "" && $setup < $setup_floor
+        && (![dict exists $setup_short $pin] || $setup < [dict get $setup_short $pin])} {
+      dict set setup_short $pin $setup
+    }
+  }
+}
+proc delay_cell_type {inst} {
+  if {[regexp {^(HB[1-4]xp67)_ASAP7_75t_} [[$inst getMaster] getName] -> type]} {
+    return $type
+  }
+  return ""
+}
+proc through_hold {name} {
+  set value [get_property [get_pins $name/Y] slack_min]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+set downsized 0
+set cell_gain {}
+dict for {pin setup} $setup_short {
+  set need [expr {$setup_floor - $setup + 10.0}]
+  set path [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1]
+  if {![llength $path]} {
+    puts "ECO setup: $pin has no path in this session"
+    continue
+  }
+  set cells {}
+  foreach point_pin [[[lindex $path 0] path] pins] {
+    if {[$point_pin is_top_level_port] || ![$point_pin is_driver]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$point_pin instance]]
+    if {[delay_cell_type $inst] ne ""} {
+      lappend cells $inst
+    }
+  }
+  # Gains of cells already downsized for an earlier endpoint count here too.
+  set gained 0.0
+  foreach inst $cells {
+    set name [$inst getName]
+    if {[dict exists $cell_gain $name]} {
+      set gained [expr {$gained + [dict get $cell_gain $name]}]
+    }
+  }
+  foreach inst $cells {
+    if {$gained >= $need} {
+      break
+    }
+    set name [$inst getName]
+    set type [delay_cell_type $inst]
+    set delay_before [cell_delay $name]
+    set index [lsearch $delay_cells $type]
+    while {$index > 0 && $gained < $need} {
+      set master_before [[$inst getMaster] getName]
+      set step_delay [cell_delay $name]
+      replace_cell [get_cells $name] [get_lib_cells [lindex $delay_cells [expr {$index - 1}]]_ASAP7_75t_R]
+      set hold [through_hold $name]
+      if {$hold eq "" || $hold < $margin + 10.0} {
+        replace_cell [get_cells $name] [get_lib_cells $master_before]
+        break
+      }
+      incr index -1
+      set step_gain [expr {2.0 * ($step_delay - [cell_delay $name])}]
+      set gained [expr {$gained + $step_gain}]
+      dict set cell_gain $name [expr {([dict exists $cell_gain $name] ? [dict get $cell_gain $name] : 0.0) + $step_gain}]
+      dict set resized $name 1
+    }
+    if {[delay_cell_type $inst] ne $type} {
+      incr downsized
+      puts [format "ECO setup: %s on the path to %s (%.1f ps at SS) from %s to %s, fast delay %.1f to %.1f ps, hold through it %.1f ps" \
+        $name $pin $setup $type [delay_cell_type $inst] $delay_before [cell_delay $name] [through_hold $name]]
+    }
+  }
+  if {$gained < $need} {
+    puts [format "ECO setup: %s at %.1f ps at SS, %.1f ps estimated gain of the %.1f ps sought" $pin $setup $gained $need]
+  }
+}
+puts "ECO setup: [dict size $setup_short] endpoints below $setup_floor ps at SS, $downsized downsizing steps on [dict size $cell_gain] delay cells"
+
+# HOLD PINS AFTER THE MOVES
+# The moved clock sinks launch earlier and the downsized cells are faster, so
+# endpoints that the tables put above the margin may now fall below it. Each
+# endpoint below the margin in this session joins the hold pins.
+set joined 0
+foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$margin - 0.01}] \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_full_name [$path_end pin]]
+  if {[lsearch -exact -sorted $hold_pins $pin] < 0} {
+    set hold_pins [lsort [concat $hold_pins [list $pin]]]
+    incr joined
+  }
+}
+puts "ECO hold: $joined pins below $margin ps in this session after the clock moves and setup recovery join the [expr {[llength $hold_pins] - $joined}] from the tables"
+
 # DELAY CELLS
 # Each round gives every pin still short of the margin one more delay cell
 # on its own pin, the smallest whose delay covers the shortfall, from the
@@ -199,8 +397,6 @@ foreach violation [slew_violators $::env(REPORTS_DIR)/5_4_eco_slew_before.rpt] {
 # the smallest breaks that rule. With the first guesses alone, one pin took
 # 31 ps at FF for the 12.7 ps it needed, and slow setup went from +70.6 to
 # -5.8 ps.
-set delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 set estimate [dict create HB1xp67 8.0 HB2xp67 12.0 HB3xp67 16.0 HB4xp67 20.0]
 set measured [dict create HB1xp67 {} HB2xp67 {} HB3xp67 {} HB4xp67 {}]
 set added {}
@@ -318,7 +514,7 @@ check_placement -verbose
 # CHANGED NETS
 # Every net on a new or resized cell loses its wires and is routed again.
 set changed_cells [concat $new_cells [dict keys $resized]]
-set changed_nets {}
+set changed_nets $clock_nets
 foreach name $changed_cells {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
