@@ -1,6 +1,6 @@
 .PHONY: synth-slice floorplan-slice gpl-slice place-slice clock-slice grt-slice route-slice final-slice
 .PHONY: abstract-slice
-.PHONY: synth-top floorplan-top place-top clock-top grt-top route-top eco-top final-top
+.PHONY: synth-top floorplan-top place-top clock-top grt-top route-top eco-top vt-top final-top
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top test-check-floorplan
 
 # ORFS
@@ -39,6 +39,7 @@ TOP_CLOCK_SCRIPTS = flow/aps_top/layout.mk flow/aps_top/clock.tcl flow/aps_top/c
 TOP_ROUTE_SCRIPTS = flow/aps_top/route.tcl flow/aps_top/slice_crossings.tcl flow/aps_top/decap.tcl flow/aps_top/final.tcl
 TOP_ECO_SCRIPTS = flow/aps_top/eco_extract.tcl flow/aps_top/eco_session.tcl flow/aps_top/eco_table.tcl \
   flow/aps_top/eco_hold.tcl flow/aps_top/eco_route.tcl flow/aps_top/eco_report.tcl
+TOP_VT_SCRIPTS = flow/aps_top/eco_vt_pick.tcl flow/aps_top/eco_vt_apply.tcl
 
 SLICE_STAMPS = build/aps_slice/stamps
 $(call stage_key,$(SLICE_STAMPS)/synth.key,$(call content_hash,$(SLICE_SOURCES) $(SYNTH_SCRIPTS) $(wildcard constraints/aps_slice*.sdc) flow/aps_slice/config.mk) $(DONT_USE) $(sort $(SLICE_SOURCES)))
@@ -54,6 +55,7 @@ $(call stage_key,$(TOP_STAMPS)/place.key,$(call content_hash,$(TOP_PLACE_SCRIPTS
 $(call stage_key,$(TOP_STAMPS)/clock.key,$(call content_hash,$(TOP_CLOCK_SCRIPTS)))
 $(call stage_key,$(TOP_STAMPS)/route.key,$(call content_hash,$(TOP_ROUTE_SCRIPTS)))
 $(call stage_key,$(TOP_STAMPS)/eco.key,$(call content_hash,$(TOP_ECO_SCRIPTS)))
+$(call stage_key,$(TOP_STAMPS)/vt.key,$(call content_hash,$(TOP_VT_SCRIPTS)))
 
 # SLICE
 synth-slice: $(SLICE_STAMPS)/synth.done
@@ -154,6 +156,7 @@ clock-top: $(TOP_STAMPS)/clock.done
 grt-top: $(TOP_STAMPS)/grt.done
 route-top: $(TOP_STAMPS)/route.done
 eco-top: $(TOP_STAMPS)/eco.done
+vt-top: $(TOP_STAMPS)/vt.done
 final-top: $(TOP_STAMPS)/final.done
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.key $(ABSTRACT_DONE)
@@ -219,11 +222,32 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.key
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report
 	touch $@
 
+# SETUP ECO BY THRESHOLD VOLTAGE
+# Endpoints still short of the setup floor after the hold ECO get cells on
+# their worst path swapped for their SLVT twins, which keep footprint and
+# pins, so that no wire changes and the ECO's parasitics stand. A session
+# at the slow corner measures each swap, one at the fast corner makes those
+# that hold allows and writes 5_route.odb again. Run again, the stage finds
+# the swapped cells already SLVT and changes nothing. The tables after it
+# are taken on the same parasitics.
+ECO_VT_LIST = $(ECO_TABLES)/vt_swaps.tsv
+$(TOP_STAMPS)/vt.done: $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/vt.key
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_vt_pick.tcl RUN_LOG_NAME_STEM=5_5_vt_pick \
+	  ECO_STAGE=5_route ECO_MODE=func ECO_CORNER=slow ECO_VT_LIST=$(ECO_VT_LIST)
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply \
+	  ECO_STAGE=5_route ECO_MODE=func ECO_CORNER=fast ECO_VT_LIST=$(ECO_VT_LIST)
+	set -o pipefail; for mode in $(ECO_MODES); do for corner in slow fast; do \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_table.tcl RUN_LOG_NAME_STEM=5_5_vt_$${mode}_$${corner} \
+	    ECO_STAGE=5_route ECO_MODE=$${mode} ECO_CORNER=$${corner} ECO_TABLE=$(ECO_TABLES)/vt_$${mode}_$${corner}.tsv \
+	    | grep '^ECO 5_route' || exit 1; \
+	done; done
+	touch $@
+
 # The flow's own drop analysis of the top took over half an hour a rail on
 # one thread, and it feeds the grid over its whole top layer. Sign-off measures
 # the drop from the bumps, so the flow's analysis is left out here. The
 # slices' register file macros have no layout, as in the slice's own merge.
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/eco.done
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/vt.done
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 	$(TOP_FLOW) do-gds GDS_ALLOW_EMPTY='fake.*'
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=6_summary REPORT_STAGE=6_final
