@@ -196,10 +196,13 @@ foreach violation [slew_violators $::env(REPORTS_DIR)/5_4_eco_slew_before.rpt] {
 # r2_release two such leaves ran 155 to 158 um from their driver: the far
 # registers saw a clock slew of 106.5 ps at the typical corner, against the
 # specification's 60 ps, and came 25 to 35 ps after the rest of their group,
-# which broke the port skew window at the slow corner. A sink 66 um from its
-# leaf driver saw 49 ps there, so each sink further than 60 um from its leaf
-# driver moves to the leaf of the same group whose driver is nearest to it,
-# if that driver lies within 30 um and keeps at most 20 sinks. Those leaves
+# which broke the port skew window at the slow corner. The tree builder
+# names a leaf clknet_leaf_N_ROOT or clknet_L_N__leaf_ROOT; run r3_top_eco
+# read only the first form and left a spine leaf with a sink 93 um from its
+# driver (74.3 ps at TT). A sink 66 um from its leaf driver saw 49 ps there,
+# so each sink further than 60 um from its leaf driver moves to the leaf of
+# the same group whose driver is nearest to it, if that driver lies within
+# 30 um and keeps at most 20 sinks. Those leaves
 # came within 10 ps of each other at the typical corner. Both nets of a move
 # lose their wires and are routed again; until then this session times them
 # without wire parasitics, which makes the moved register launch a few ps
@@ -211,7 +214,7 @@ set leaf_drivers {}
 set leaf_groups {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![regexp {^clknet_leaf_[0-9]+_(.+)$} $name -> group]} {
+  if {![regexp {^clknet_(?:leaf_[0-9]+_|[0-9]+_[0-9]+__leaf_)(.+)$} $name -> group]} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -224,6 +227,7 @@ foreach net [$block getNets] {
 }
 set moved_sinks 0
 set clock_nets {}
+set clock_repeat {}
 dict for {group names} $leaf_groups {
   foreach name $names {
     set net [$block findNet $name]
@@ -256,8 +260,7 @@ dict for {group names} $leaf_groups {
       }
       set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       if {$best eq ""} {
-        puts [format "ECO clock: %s stays %.1f um from its leaf driver on %s, no leaf of its group within %.0f um" \
-          $pin_name $distance $name $leaf_target_reach]
+        lappend clock_repeat [list $iterm $name $driver_x $driver_y $x $y $distance]
         continue
       }
       $iterm disconnect
@@ -270,7 +273,26 @@ dict for {group names} $leaf_groups {
     }
   }
 }
-puts "ECO clock: $moved_sinks clock sinks moved, [dict size $clock_nets] leaf nets changed"
+# A far sink with no leaf of its group near it gets a clock repeater of the
+# tree's smallest size half-way along the straight line from its leaf
+# driver, so that neither wire is longer than half the distance.
+set clock_repeaters 0
+foreach far $clock_repeat {
+  lassign $far iterm name driver_x driver_y x y distance
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set location [list [expr {($driver_x + $x) / 2.0}] [expr {($driver_y + $y) / 2.0}]]
+  set repeater eco_clock_$clock_repeaters
+  insert_buffer -net $name -load_pins [get_pins $pin_name] -buffer_cell [get_lib_cells BUFx4_ASAP7_75t_SL] \
+    -location $location -buffer_name $repeater -net_name ${repeater}_net
+  set added_name [pin_driver $block $pin_name]
+  lappend new_cells $added_name
+  dict set clock_nets $name 1
+  dict set clock_nets [[[[$block findInst $added_name] findITerm Y] getNet] getName] 1
+  incr clock_repeaters
+  puts [format "ECO clock: %s %.1f um from its leaf driver on %s, no leaf of its group within %.0f um: repeater %s at (%.1f, %.1f) um" \
+    $pin_name $distance $name $leaf_target_reach $added_name {*}$location]
+}
+puts "ECO clock: $moved_sinks clock sinks moved, $clock_repeaters repeaters, [dict size $clock_nets] leaf nets changed"
 
 # SETUP RECOVERY
 # The flow's hold repair sizes its delay cells on the placement's estimate.
