@@ -8,9 +8,11 @@ the north edge, and two north sites empty. The block routes signals on M1 to
 M7 and takes its supply on M8 and M9. Ports and registers are specified in
 :doc:`interface`, and the slice's port budgets in :doc:`budgets`.
 
-The block is not signed off. Release 1.0 is commit baccc3f, whose ``make
-signoff`` run is ``r1_release``. Figures in these notes come from that run
-unless a section names another.
+The block is not signed off. Release 1.1 is commit b899e42, whose ``make
+signoff`` run is ``r2_release``. The top's ECO and final stages were run
+again on that build at commit c1b3751 and signed off whole at 06385b4 (run
+``r3_top_eco``). Slice figures in these notes come from ``r2_release`` and
+top figures from ``r3_top_eco`` unless a section names another.
 
 Views
 -----
@@ -130,32 +132,27 @@ both corners:
      - SS
      - FF
      - source
-   * - ``core_clk``, earliest to latest sink
-     - 408.0 to 539.3
-     - 312.9 to 416.7
-     - ``make flat-clock``, run ``r1_release``
-   * - ``core_clk``, reference register of the port budgets
-     - 460.6
-     - 342.8
-     - ``make flat-timing``, run ``r1_release``
-   * - ``axi_clk``, reference register of the port budgets
-     - 420.7
-     - 314.2
-     - ``make flat-timing``, run ``r1_release``
+   * - ``core_clk``, latest sink
+     - 523.9
+     - 400.2
+     - ``make flat-clock``, run ``r3_top_eco``
+   * - ``core_clk``, skew over all sinks
+     - 67.7
+     - 58.0
+     - ``make flat-clock``, run ``r3_top_eco``
    * - ``axi_clk``, latest sink
-     - 454.8
-     - 339.9
-     - ``make flat-clock``, run ``r1_release``
+     - 492.6
+     - 380.7
+     - ``make flat-clock``, run ``r3_top_eco``
 
-The earliest sink is the latest less the skew over all sinks (131.3 ps at
-SS, 103.8 ps at FF, both over the 100 ps limit). The spine and west
-registers come earliest and a strip of slice 0 latest. The reference
+The earliest sink is the latest less the skew over all sinks, which meets
+the 100 ps limit at both corners. The reference
 register is the one that ``make flat-timing`` picks within 10 ps of the
 mean arrival at the top's registers, which the port budgets count from.
 The chip should balance its interface registers to it.
 ``make clock-report`` gives the insertion of every slice placement and every
 SRAM and register file clock pin at SS and FF, and its output on the routed
-top of run ``p8d_top_route`` is committed as ``doc/clock_report.txt``.
+top of run ``r3_top_eco`` is committed as ``doc/clock_report.txt``.
 
 Port budgets
 ------------
@@ -234,19 +231,20 @@ because the drops of the two levels add:
 ==========================  =========  ================================  ============================
 level                       share      measured                          run
 ==========================  =========  ================================  ============================
-top, bumps to slice pins    1.5%       1.47% VDD, 1.79% VSS (miss)       ``r1_release``
-slice, pins to cells        0.5%       0.362% (both rails within)        ``r1_release``
-total                       2%         1.83% VDD, 2.15% VSS (miss)       ``r1_release``
+top, bumps to slice pins    1.5%       1.15% VDD, 1.37% VSS              ``r3_top_eco``
+slice, pins to cells        0.5%       0.362% VDD, 0.356% VSS            ``r2_release``
+total                       2%         1.51% VDD, 1.73% VSS              both
 ==========================  =========  ================================  ============================
 
 Drop rests on the specification's SRAM powers (2.5 mW per 256x128, 1.0 mW
 per 256x32, 0.5 mW per register file) and is an estimate. Each slice draws
-75.6 mW in the bench's workload at TT (run ``r1_release``).
+75.9 mW in the bench's workload at TT (run ``r2_release``).
 
-The top's figures are read from the log of sign-off's ``ir`` check. Its VSS
-miss sits at slice 3: the M7 pitch places a strap pair beside each slice
-pin for slices 187.92 um wide, and the release's slices came 190.51 um
-wide. The slice's worst drop sits at a register file's own supply pin.
+The top's figures are read from the log of sign-off's ``ir`` check. In
+``r1_release`` the top missed its share on VSS (1.79%) because slices
+190.51 um wide moved their pins off the M7 strap pairs; the slices are
+187.92 um wide again. The slice's worst drop sits at a register file's own
+supply pin.
 
 Keep-out
 --------
@@ -257,7 +255,7 @@ With its 4 um halo the block keeps the square from 508.32 to 552.32 um in x
 and 191.84 to 235.84 um in y free of cells and of M1 to M7 wires (a hard
 placement blockage and routing obstructions). Only the M8 and M9 supply
 straps cross it. ``make check-floorplan-top`` found no cell and no wire
-there on the routed top of run ``p8d_top_route``.
+there on the routed top of run ``r3_top_eco``.
 
 Empty north sites
 -----------------
@@ -274,8 +272,8 @@ build needs:
 - Retiming registers for the two slices in the north strip. The clock taps of
   columns 2 and 3 then drive two slices each, as the slice pin chains
   already allow for.
-- Supply for two more slices (about 150 mW at TT). The top's drop already
-  misses at six.
+- Supply for two more slices (about 150 mW at TT). At six the top drops
+  1.37% of its 1.5% share on VSS.
 
 Abstract limits
 ---------------
@@ -294,8 +292,8 @@ Abstract limits
 Not signed off
 --------------
 
-Both levels are routed to GDS in run ``r1_release``. The slice passes 27 of
-its sign-off checks and the top 21; these items miss and stand in
+The slice ends in SIGNOFF PASS (``r2_release``). The top's whole sign-off
+run (``r3_top_eco``) fails one check; these items stand in
 ``signoff/pending`` with their causes:
 
 .. list-table::
@@ -303,29 +301,14 @@ its sign-off checks and the top 21; these items miss and stand in
 
    * - item
      - figure
-   * - slice outline
-     - 26,336 um2 against 26,000 (190.51 um wide); the top follows at
-       373,248 um2 against 366,000
-   * - hold at the top
-     - -20.7 ps at FF on ``aps3_ready`` (func), -25.0 ps at SS on
-       ``scan_in[9]`` (shift)
-   * - flat timing
-     - setup -5.7 ps at SS and hold -22.8 ps at FF, both on ``aps3_ready``
-   * - skew over all ``core_clk`` sinks
-     - 131.3 ps at SS, 103.8 ps at FF, against 100 ps
-   * - clock slew and port skew
-     - 69.2 ps against 60 ps at TT and 53.2 ps against 47.05 ps at SS, on
-       two strip registers of slice 0
-   * - slew
-     - 3 repeater inputs, worst 0.387 ns against 0.32 ns
-   * - IR drop at the top
-     - 1.79% on VSS against 1.5%, total 2.15% against 2%
-   * - DRC
-     - M4.W.3 on the slice's register-file power vias (see the pending row)
+   * - clock slew at the top
+     - 74.3 ps against 60 ps at TT on 4 register clock pins, each far out
+       on its leaf net; the flow's fix is committed and not yet run
    * - hold buffers at the top
-     - 15.05% of cell area against 10%
+     - 14.92% of cell area against 10%
    * - cell count
-     - 323,394 routed at six slices against 208,000 planned
+     - 324,416 routed at six slices against 208,000 planned
 
-Insertion meets its limits at both corners (539.3 ps at SS, ``axi_clk``
-454.8 ps), and setup meets in every mode at the top.
+Setup and hold meet at the top in every mode and corner and flat across
+both levels (setup +11.9 ps at SS, hold +0.3 ps at FF), and insertion and
+skew meet at both corners.

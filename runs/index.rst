@@ -295,6 +295,17 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0 (router)
      - 21,600
      - 3,136
+   * - :doc:`r3_top_eco`
+     - 06385b4
+     - aps_top (6 slices)
+     - sign-off (extracted), ECO and final stages again on r2_release's route
+     - +16.6
+     - 0
+     - +7.3
+     - 0
+     - 0 (sign-off DRC passes)
+     - 21,602
+     - 3,135
 
 CI time
 -------

@@ -12,74 +12,75 @@ and the port retiming registers.
 
 ![aps_top routed](doc/images/aps_top_routed.png)
 
-The top routed at six slices (run `r2_release`): slices 0 to 3 along the
+The top routed at six slices (run `r3_top_eco`): slices 0 to 3 along the
 south edge, 4 and 5 mirrored along the north edge with the last two north
 sites empty, the keep-out in the spine, the retiming strips along both long
 edges and the west logic beside the pin.
 
 ## Status
 
+The design is **not signed off**. The slice ends in SIGNOFF PASS; the top's
+last whole sign-off run fails on clock slew at 4 register clock pins.
+
 **Release 1.1** is commit b899e42, run once through `make signoff` in a
-fresh clone with an empty work folder (run `r2_release`). The design is
-**not signed off**: the slice ends in SIGNOFF PASS, the top does not.
-Release 1.0 (baccc3f, run `r1_release`) is superseded. Commits after
-b899e42 change no layout: they add bench checks for two surviving mutants,
-the closed pending rows, the recorded figures and the run record.
+fresh clone with an empty work folder (run `r2_release`); release 1.0
+(baccc3f, run `r1_release`) is superseded. No clean `make signoff` has run
+since. Run `r3_top_eco` then took the top's ECO and final stages again with
+`make final-top` in the release run's work folder, pulled to commit c1b3751
+(the slice and every earlier top stage unchanged), and ran one whole
+`signoff run signoff/aps_top.toml --record` and the top's own checks at
+06385b4. The top figures below are that run's; the slice's are
+`r2_release`'s.
 
-The slice's sign-off in the run failed only on the stale pending row of its
-outline goal, which now passes at 25,978 um2, and on `record`. Run again on
-the same databases with the row removed and `--record`, it ends in
-**SIGNOFF PASS** with 28 checks: setup +30.7 ps at SS, hold +1.6 ps at FF,
-drop 0.362% on VDD and 0.356% on VSS. Its own checks pass.
+The slice's sign-off (`r2_release`, rerun on the same databases with
+`--record` after its stale outline row was removed) ends in **SIGNOFF
+PASS** with 28 checks: setup +30.7 ps at SS, hold +1.6 ps at FF, drop
+0.362% on VDD and 0.356% on VSS. Its own checks pass.
 
-The top's sign-off in the run was stopped for lack of memory after 26
-checks, because a second sign-off run had been started beside it; the
-remaining checks ran afterwards on the same databases, so the top has no
-whole run in this release. The hold ECO between routing and the final
-stage met hold in every mode and corner (+10.0 ps at FF, where release 1.0
-missed by 20.7 ps and 25.0 ps in shift), and cleared the slew misses. The
-trunk now balances to the slice's register insertion, and skew across both
-levels meets at 88.7 ps at SS and 79.0 ps at FF (131.3 and 103.8 ps before).
-What stays open is listed in `signoff/pending` with its cause: setup at SS
-misses by 1.6 ps on six `aps2_ready` strip registers of slice 2 (-6.1 ps
-flat), behind a hold buffer on a shared net; clock slew and port skew on the
-`slice_pt_valid` strip register of two slices, at the end of 155 um leaf
-nets; the top's hold-buffer share (14.93%) and the cell count. The top's
-DRC, static drop and routing checks had not reported when this was written
-(see the run record), so their rows stay open.
+The top's whole run in `r3_top_eco`: SIGNOFF FAIL, 28 checks passed and `clocks` failed. Setup, hold,
+electrical, port skew, drop, LVS and DRC pass; clock slew fails at 4 of
+4,223 clock pins (74.3 ps at TT against 60 ps, on leaf nets whose far sink
+stands 64 to 105 um from the driver). The ECO's sink move read only one of
+the tree builder's two leaf name forms; commit c6de346 reads both and gives
+a far sink with no near leaf a clock repeater, and has been run only in the
+repair session, not routed or signed off. Flat timing across both levels
+now passes at SS and FF, and every own check of the top passes but the
+hold-buffer share (14.92%). What stays open is in `signoff/pending` with
+its cause: the top's clock slew, the top's hold-buffer share and the cell
+count.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +30.7 ps | `r2_release`, b899e42 |
 | hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +1.6 ps (margin short) | `r2_release`, b899e42 |
 | slice clock latency and skew, sign-off | 595 ps, 100 ps | 198.2 ps, 45.8 ps | `r2_release`, b899e42 |
-| static IR drop, slice share | at most 0.5% | 0.362% | `r2_release`, b899e42 |
+| static IR drop, slice share | at most 0.5% | 0.362% VDD, 0.356% VSS | `r2_release`, b899e42 |
 | slice outline | at most 26,000 um2 | 25,978 um2 | `r2_release`, b899e42 |
-| core_clk setup at SS, top, sign-off (extracted) | 941 ps | -1.6 ps on 6 endpoints (miss); met in shift | `r2_release`, b899e42 |
-| hold, top, sign-off (extracted) | no violation | +10.0 ps at FF, +17.6 ps at TT, +32.0 ps at SS, both modes | `r2_release`, b899e42 |
-| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | WNS -6.1 ps on `aps2_ready` (miss) | `r2_release`, b899e42 |
-| hold at FF, flat | no violation | +1.6 ps; +21.8 ps at SS | `r2_release`, b899e42 |
-| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 545.0 ps at SS, 421.2 ps at FF; axi_clk 492.6 ps at SS | `r2_release`, b899e42 |
-| skew over all core_clk sinks | at most 100 ps | 88.7 ps at SS, 79.0 ps at FF | `r2_release`, b899e42 |
-| top clock slew and port skew, sign-off | 60 ps, 47.05 ps | 106.5 ps on 7 pins, 53.0 ps on 2 registers (miss) | `r2_release`, b899e42 |
-| static IR drop, top share, sign-off | at most 1.5% | not reported when written (1.79% on VSS in `r1_release`) | `r2_release`, b899e42 |
-| static IR drop, total | at most 2% per rail | not reported when written (2.15% on VSS in `r1_release`) | `r2_release`, b899e42 |
-| top outline | at most 366,000 um2 | 365,821 um2 (855.36 x 427.68 um, from the DEF; the goals check had not reported) | `r2_release`, b899e42 |
-| DRC, top | no class beyond a stock block's | not reported when written; no M4.W.3 marker in 596 of 740 windows read (969 in `r1_release`) | `r2_release`, b899e42 |
+| core_clk setup at SS, top, sign-off (extracted) | 941 ps | slack +16.6 ps; met in shift | `r3_top_eco`, 06385b4 |
+| hold, top, sign-off (extracted) | no violation | +7.3 ps, worst over both modes and all corners | `r3_top_eco`, 06385b4 |
+| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | WNS +11.9 ps (`pt4_data[1]` into slice 4's strip) | `r3_top_eco`, 06385b4 |
+| hold at FF, flat | no violation | +0.3 ps (`aps4_ready` into slice 4's `aps_data[0]`); +21.8 ps at SS | `r3_top_eco`, 06385b4 |
+| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 523.9 ps at SS, 400.2 ps at FF; axi_clk 492.6 ps at SS, 380.7 ps at FF | `r3_top_eco`, 06385b4 |
+| skew over all core_clk sinks | at most 100 ps | 67.7 ps at SS, 58.0 ps at FF | `r3_top_eco`, 06385b4 |
+| top clock slew, sign-off | 60 ps at TT | 74.3 ps on 4 pins (miss) | `r3_top_eco`, 06385b4 |
+| top port skew, sign-off | 47.05 ps | met (53.0 ps in `r2_release`) | `r3_top_eco`, 06385b4 |
+| static IR drop, top share, sign-off | at most 1.5% | 1.15% VDD, 1.37% VSS | `r3_top_eco`, 06385b4 |
+| static IR drop, total | at most 2% per rail | 1.51% VDD, 1.73% VSS (top plus slice) | `r3_top_eco` and `r2_release` |
+| top outline | at most 366,000 um2 | 365,820 um2 (855.36 x 427.68 um), goals check passes | `r3_top_eco`, 06385b4 |
+| DRC, top | no class beyond a stock block's | met on the 740 of 3,698 windows that the check draws (592,694 markers in stock rules, not judged) | `r3_top_eco`, 06385b4 |
 | throughput per slice | at least 100 Gb/s | 103.06 Gb/s | bench `workload`, `r2_release` |
 | latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, `r2_release` |
-| hold buffers | at most 10% of cell area | slice 8.36%, top 14.93% (miss) | `r2_release`, b899e42 |
-| SLVT share of cells | at most 32% | slice 8.19%, top 10.82% | `r2_release`, b899e42 |
+| hold buffers | at most 10% of cell area | slice 8.36% (`r2_release`), top 14.92% (miss) | `r3_top_eco`, 06385b4 |
+| SLVT share of cells | at most 32% | slice 8.19% (`r2_release`), top 10.88% | `r3_top_eco`, 06385b4 |
 | slice utilization | 53% | 54.1% | `r2_release`, b899e42 |
-| cells routed, hold buffers included | about 208,000 | 324,414 at six slices (6 x 50,469 + 21,600) | `r2_release`, b899e42 |
-| CI time | about 20 minutes | 8 min 17 s, 17 steps passed (dry run in a fresh clone, empty HOME, machine otherwise idle); 19 min 44 s beside the release run | `ci_time`, 19af643; `r2_release`, b899e42 |
+| cells routed, hold buffers included | about 208,000 | 324,416 at six slices (6 x 50,469 + 21,602) | `r3_top_eco`, 06385b4 |
+| CI time | about 20 minutes | 8 min 17 s, 17 steps passed (dry run in a fresh clone, empty HOME, machine otherwise idle) | `ci_time`, 19af643 |
 
 Figures marked sign-off come from `signoff run` and stand in
-`runs/signoff.csv`; flow figures from the flow's final report on extracted
-parasitics; flat figures from `make flat-timing` and `make flat-clock`
-(`sta`, extracted parasitics of both levels, late derate on every clock
-path). Drop figures rest on the specification's SRAM powers and are
-estimates.
+`runs/signoff.csv`; flat figures from `make flat-timing` and `make
+flat-clock` (`sta`, extracted parasitics of both levels, late derate on
+every clock path). Drop figures rest on the specification's SRAM powers and
+are estimates. The views (`make views`) were not built on these databases.
 
 The routed slice:
 
@@ -156,7 +157,7 @@ Verilog, OpenROAD with its `sta` (flat timing) and KLayout. `make model` also ne
 | `make ci` | the test command (497 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on each, and the own checks below (hours, outside CI) |
 | `make final-slice`, `make abstract-slice` | the slice through clock tree, routing and GDS (8 threads), and its LEF and Liberty views, one corner a session |
-| `make final-top` | the top through its clock trunk, routing and GDS (8 threads), on the slice's views |
+| `make final-top` | the top through its clock trunk, routing, hold ECO, setup ECO by SLVT swaps and GDS (8 threads), on the slice's views |
 | `make flat-timing`, `make flat-clock` | timing and clock insertion and skew across both levels with extracted parasitics, at SS and FF (`sta`) |
 | `make clock-report` | the clock report for integration: insertion by slice placement and by macro clock pin, skew and `axi_clk` insertion at SS and FF, in `build/flat/clock_report.txt` |
 | `make views` | both levels to GDS, then the hand-off views in `build/views`: GDS, the slice's LEF and Liberty, netlists, SPEF and SDC by mode at SS, TT and FF |
