@@ -222,7 +222,7 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        excluded by the plan's width and extraction rules, the M7 column of
        the stage table does not apply because the trunk runs east along the
        spine on M6, and no design is given for a 180 ps slice tree.
-     - Open. We propose a slice tree budget of 180 ps at SS with derate
+     - Open. Proposed: a slice tree budget of 180 ps at SS with derate
        (595 ps less the 415 ps trunk), set before the slice's clock work and
        checked at its tree stage.
      - ``make flat-clock`` insertion at SS on the routed top,
@@ -236,7 +236,7 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        72), and 5% early on one with 5% late on the other adds 56 ps, so the
        budget, already full at 100 ps, becomes about 156 ps. Skew is also
        checked at SS only.
-     - Open. We propose budgeting OCV as 10% of the non-common delay after
+     - Open. Proposed: budgeting OCV as 10% of the non-common delay after
        common-path pessimism removal, at SS and FF. A common trunk to the die
        centre with the columns branched from there brings it to about 35 to
        40 ps, and the other four terms must then fit in about 60 ps.
@@ -275,7 +275,7 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        slice tree, which is mostly cells, so the group moves later. About
        1,500 output bits at eight slices (``sel_*`` and outgoing ``aps_*``)
        would each need a hold buffer in the top.
-     - Set the group offset at FF with OCV instead of at SS. We propose
+     - Set the group offset at FF with OCV instead of at SS. Proposed:
        clocking each strip group about 15 ps ahead of its slice's port
        registers at FF, so that slice-to-strip hops need no buffer in the
        top, and counting the extra input hold in the slice's share, where
@@ -344,7 +344,7 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        1.92%. The plan also does not say at which supply the percentage is
        taken. At the SS corner's 0.63 V the same power draws 11% more
        current against a share of 9.45 mV.
-     - Open. We propose locating the former grid's worst drop and deriving
+     - Open. Proposed: locating the former grid's worst drop and deriving
        the drop there (strips, spine and west logic on M5 and M6, and the V6
        to V8 stacks at 8.2, 8.2 and 6.3 ohm per cut), finding the cause of
        the rail asymmetry and stating the analysis supply before the grid

@@ -262,7 +262,7 @@ Clocking
 
 ``core_clk`` enters on the west edge, in the middle of the spine. Insertion
 is at most 595 ps on ``core_clk`` and 714 ps on ``axi_clk``, and skew at most
-100 ps over every ``core_clk`` register and SRAM clock pin of both levels. We measure both at SS with the late derate
+100 ps over every ``core_clk`` register and SRAM clock pin of both levels. Both are measured at SS with the late derate
 (5%) on every clock path, from the ``core_clk`` port, with the extracted
 parasitics of both levels (``make flat-clock``). Before routing the same
 figures come from the tree stage's estimate, which draws clock wire as

@@ -1,8 +1,8 @@
 CI time
 =======
 
-CI used to run its fifteen steps one after another. We timed each step from a
-clean build folder at commit df1d3c7, then split the steps into lanes that run
+CI used to run its fifteen steps one after another. Each step was timed from a
+clean build folder at commit df1d3c7; the steps were then split into lanes that run
 side by side and trimmed what the placed slice does for the full flow only
 (commits 7a00620 and e0e0ccf). Every step still runs and still fails CI when
 it fails.
