@@ -4,9 +4,9 @@ Slice clock tree with scripted upper levels
 The slice's share of the 595 ps insertion limit is about 250 ps at SS with
 the late derate, SRAM clock pins included, since the top's trunk takes about
 300 ps to the farthest slice pin. The tree builder's tree did not meet it:
-its latest register came at 315.6 ps. We ran seven trials of the tree stage
+its latest register came at 315.6 ps. Seven trials of the tree stage ran
 alone (``do-4_1_cts``, 4 threads) on a copy of the placed slice from the
-current build of main, and judged each with ``scripts/clock_report.tcl`` at
+current build of main, each judged with ``scripts/clock_report.tcl`` at
 both corners and with the flow's stage report. Trial 0 is the flow as it
 was, and it repeated the main build's tree figures exactly.
 

@@ -4,7 +4,7 @@ Top clock distribution rebuilt, judged on trial tops
 The clock of :doc:`p7_top_decap` reached the slice pins at about 550 ps at
 SS and its feeders to the strips took the channels on M4 and M5, 49 to 84 ps
 later than the tree stage had balanced them for (:doc:`p7b_top_clock_grt`).
-We rebuilt the distribution (commits bf61a48, 92f37ee, fcadde6) and judged it
+The distribution was rebuilt (commits bf61a48, 92f37ee, fcadde6) and judged
 on two trial tops run with the flow's own steps in scratch work folders, not
 through ``make``: trial A on the slice's tree-stage views and the RTL of
 df1d3c7, trial B on the routed slice's views of :doc:`p8a_slice_rebuild`,

@@ -4,7 +4,7 @@ Top clock in SLVT, axi_clk gate and scan_en tree, judged to global route
 The routed top of :doc:`p8d_top_route` missed insertion and skew at SS
 because its strips came late, missed setup in shift on ``scan_en``, and
 missed hold and removal on the ``axi_clk`` side because that tree started
-behind the divider register. We changed all three and judged them on trial
+behind the divider register. All three were changed and judged on trial
 tops in the work folder, through ``make`` and the flow's own stage targets,
 with the slice's views of :doc:`p8c_slice_tree_routed`. No trial was
 detail-routed to the end: the first was killed by the kernel for memory at

@@ -2,8 +2,8 @@ Slice clock buffers off the row ends
 ===================================
 
 The slice of :doc:`p8c_slice_tree_routed` dropped 0.513% on VSS against its
-0.5% share. We read sign-off's drop map of that run and traced the worst
-point, then routed the slice again with the fix (commit 3557738) and ran
+0.5% share. Sign-off's drop map of that run was read and the worst
+point traced; the slice was then routed again with the fix (commit 3557738) and ran
 its whole sign-off once, in a separate work folder.
 
 Cause

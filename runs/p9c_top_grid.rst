@@ -2,10 +2,10 @@ Top grid beside the slice pins
 ==============================
 
 The top of :doc:`p8d_top_route` dropped 1.647% on VDD (slice 4) and 1.95% on
-VSS (slice 0) against the top's 1.5% share. We traced each slice pin's
-current back to its bump from sign-off's own current files of that run,
-then rebuilt the grid with ``pdngen`` on a copy of the routed database and
-ran sign-off's ``ir`` check on it. The new grid was not routed in this
+VSS (slice 0) against the top's 1.5% share. Each slice pin's
+current was traced back to its bump from sign-off's own current files of that run,
+and the grid rebuilt with ``pdngen`` on a copy of the routed database and
+sign-off's ``ir`` check run on it. The new grid was not routed in this
 trial.
 
 Where the drop is taken
