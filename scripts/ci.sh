@@ -32,6 +32,7 @@ own_tests() {
   step xcheck-selftest make xcheck-selftest
   step budgets make check-budgets
   step budgets-selftest make test-check-budgets
+  step steps-selftest tests/steps/selftest.sh
   step bench-slice signoff_verdict signoff run signoff/aps_slice.toml \
     --only ${CI_SLICE_CHECKS:-lock,design,bench,coverage} --out build/signoff/ci_slice
 }

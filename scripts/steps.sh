@@ -44,15 +44,30 @@ finish() {
   local prefix=$1
   join_lanes
 
-  local passed failed
+  # Without its results file the run cannot be judged, and fails.
+  if [[ ! -r $STEP_LOGS/results ]]; then
+    echo "$prefix: no results file $STEP_LOGS/results, run not judged"
+    return 1
+  fi
+  local passed failed listing
   local failed_steps=()
   passed=$(grep -c '^PASS ' "$STEP_LOGS/results")
-  mapfile -t failed_steps < <(awk '
+  if ! listing=$(awk '
     !($2 in seen) { seen[$2] = 1; order[++count] = $2 }
     { last[$2] = $1 }
     END { for (i = 1; i <= count; i++) if (last[order[i]] != "PASS") print order[i] }
-  ' "$STEP_LOGS/results")
+  ' "$STEP_LOGS/results"); then
+    echo "$prefix: results file $STEP_LOGS/results not read, run not judged"
+    return 1
+  fi
+  if [[ -n $listing ]]; then
+    mapfile -t failed_steps <<< "$listing"
+  fi
   failed=${#failed_steps[@]}
+  if ((passed + failed == 0)); then
+    echo "$prefix: no step recorded in $STEP_LOGS/results, run not judged"
+    return 1
+  fi
 
   echo "$prefix: $passed passed, $failed failed"
   if ((failed)); then
