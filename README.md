@@ -134,7 +134,7 @@ give the height. The 36 x 36 um keep-out and its 4 um halo sit in the spine.
 | `models/` | simulation models of the four SRAM macros with the kit's pin names |
 | `model/` | reference model (`aps_model_pkg.sv`) and the Murphi protocol models |
 | `tb/` | top-level testbench (`aps_tb.sv`), unit tests in `tb/unit/` |
-| `tests/` | four-state check, scan shift benches, test inputs in `tests/cases/` |
+| `tests/` | four-state check, scan shift benches, the step runner's self-test, test inputs in `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS-driven flow: per block `config.mk`, `floorplan.tcl`, `pdn.tcl`, `clock.tcl` |
 | `scripts/` | own checks (floorplan, clock, hold and SLVT shares, flat timing, scan chains), bump sites, CI and sign-off steps |
