@@ -177,3 +177,13 @@ without the clock gate wrapper, and the top's early sign-off, whose new
 scan-port exceptions matched nothing before scan insertion); both were
 mended in f9c23d9, and a run at f631d59 beside the release build passed
 all 17 in 20 min 7 s.
+
+A sixth dry run, at commit ee48173 with the step runner's self-test added,
+took 937 s of wall time in a fresh clone with an empty HOME and no flow run
+beside it: 18 steps passed, none failed. The slice's flow through placement
+took 828 s of it (the lanes run side by side); its cause was not looked
+into. An earlier attempt that day was stopped by hand and its clone removed
+while one of its lanes still ran: that run ended on ``ci:  passed, 0
+failed`` with exit 0 although a step had failed, because the summary read
+the missing results file as no failure. The runner now fails such a run
+(59744ce).

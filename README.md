@@ -74,7 +74,7 @@ count.
 | SLVT share of cells | at most 32% | slice 8.19% (`r2_release`), top 10.88% | `r3_top_eco`, 06385b4 |
 | slice utilization | 53% | 54.1% | `r2_release`, b899e42 |
 | cells routed, hold buffers included | about 208,000 | 324,416 at six slices (6 x 50,469 + 21,602) | `r3_top_eco`, 06385b4 |
-| CI time | about 20 minutes | 8 min 17 s, 17 steps passed (dry run in a fresh clone, empty HOME, machine otherwise idle) | `ci_time`, 19af643 |
+| CI time | about 20 minutes | 15 min 37 s, 18 steps passed (dry run in a fresh clone, empty HOME, no flow run beside it) | `ci_time`, ee48173 |
 
 Figures marked sign-off come from `signoff run` and stand in
 `runs/signoff.csv`; flat figures from `make flat-timing` and `make
@@ -154,7 +154,7 @@ Verilog, OpenROAD with its `sta` (flat timing) and KLayout. `make model` also ne
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (497 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
+| `make ci` | the test command (937 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on each, and the own checks below (hours, outside CI) |
 | `make final-slice`, `make abstract-slice` | the slice through clock tree, routing and GDS (8 threads), and its LEF and Liberty views, one corner a session |
 | `make final-top` | the top through its clock trunk, routing, hold ECO, setup ECO by SLVT swaps and GDS (8 threads), on the slice's views |
