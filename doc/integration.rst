@@ -293,8 +293,8 @@ Not signed off
 --------------
 
 The slice ends in SIGNOFF PASS (``r2_release``). The top's whole sign-off
-run (``r3_top_eco``) fails one check; these items stand in
-``signoff/pending`` with their causes:
+run (``r3_top_eco``) fails one check, listed first; the other items stand
+in ``signoff/pending`` with their causes:
 
 .. list-table::
    :header-rows: 1
@@ -302,8 +302,10 @@ run (``r3_top_eco``) fails one check; these items stand in
    * - item
      - figure
    * - clock slew at the top
-     - 74.3 ps against 60 ps at TT on 4 register clock pins, each far out
-       on its leaf net; the flow's fix is committed and not yet run
+     - 74.3 ps against 60 ps at TT on 4 register clock pins in
+       ``r3_top_eco``, each far out on its leaf net; with the flow's fix
+       (run ``r4_top_eco``) the clock check passes in a partial sign-off
+       run, and no whole run of those databases exists
    * - hold buffers at the top
      - 14.92% of cell area against 10%
    * - cell count

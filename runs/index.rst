@@ -306,6 +306,17 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0 (sign-off DRC passes)
      - 21,602
      - 3,135
+   * - :doc:`r4_top_eco`
+     - 4f9b7d8
+     - aps_top (6 slices)
+     - sign-off slack, electrical and clocks only (extracted), after the hold ECO's clock fix
+     - +16.0
+     - 0
+     - +7.3
+     - 0
+     - not run
+     - not counted
+     - not counted
 
 CI time
 -------

@@ -20,7 +20,8 @@ edges and the west logic beside the pin.
 ## Status
 
 The design is **not signed off**. The slice ends in SIGNOFF PASS; the top's
-last whole sign-off run fails on clock slew at 4 register clock pins.
+last whole sign-off run failed on clock slew at 4 register clock pins, and
+the fix has passed only a partial sign-off run.
 
 **Release 1.1** is commit b899e42, run once through `make signoff` in a
 fresh clone with an empty work folder (run `r2_release`); release 1.0
@@ -37,17 +38,21 @@ The slice's sign-off (`r2_release`, rerun on the same databases with
 PASS** with 28 checks: setup +30.7 ps at SS, hold +1.6 ps at FF, drop
 0.362% on VDD and 0.356% on VSS. Its own checks pass.
 
-The top's whole run in `r3_top_eco`: SIGNOFF FAIL, 28 checks passed and `clocks` failed. Setup, hold,
-electrical, port skew, drop, LVS and DRC pass; clock slew fails at 4 of
-4,223 clock pins (74.3 ps at TT against 60 ps, on leaf nets whose far sink
-stands 64 to 105 um from the driver). The ECO's sink move read only one of
-the tree builder's two leaf name forms; commit c6de346 reads both and gives
-a far sink with no near leaf a clock repeater, and has been run only in the
-repair session, not routed or signed off. Flat timing across both levels
-now passes at SS and FF, and every own check of the top passes but the
-hold-buffer share (14.92%). What stays open is in `signoff/pending` with
-its cause: the top's clock slew, the top's hold-buffer share and the cell
-count.
+The top's whole run in `r3_top_eco`: SIGNOFF FAIL, 28 checks passed and
+`clocks` failed. Setup, hold, electrical, port skew, drop, LVS and DRC
+pass; clock slew failed at 4 of 4,223 clock pins (74.3 ps at TT against
+60 ps, on leaf nets whose far sink stood 64 to 105 um from the driver),
+because the ECO's sink move read only one of the tree builder's two leaf
+name forms. Commit c6de346 reads both and gives a far sink with no near
+leaf a clock repeater. Run `r4_top_eco` took the ECO and final stages again
+with it, and `signoff run --only clocks,slack,electrical` on those
+databases passes all three (setup +16.0 ps at SS, hold +7.3 ps); the other
+sign-off checks and the own checks have not run on them, so the top has no
+whole passing run. Flat timing across both levels passes at SS and FF on
+the `r3_top_eco` databases, and every own check of the top passes there but
+the hold-buffer share (14.92%). What stays open is in `signoff/pending`
+with its cause: the top's hold-buffer share and the cell count; and the
+top needs one whole sign-off run on its current databases.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -62,7 +67,7 @@ count.
 | hold at FF, flat | no violation | +0.3 ps (`aps4_ready` into slice 4's `aps_data[0]`); +21.8 ps at SS | `r3_top_eco`, 06385b4 |
 | insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 523.9 ps at SS, 400.2 ps at FF; axi_clk 492.6 ps at SS, 380.7 ps at FF | `r3_top_eco`, 06385b4 |
 | skew over all core_clk sinks | at most 100 ps | 67.7 ps at SS, 58.0 ps at FF | `r3_top_eco`, 06385b4 |
-| top clock slew, sign-off | 60 ps at TT | 74.3 ps on 4 pins (miss) | `r3_top_eco`, 06385b4 |
+| top clock slew, sign-off | 60 ps at TT | 74.3 ps on 4 pins (miss) in `r3_top_eco`; met in `r4_top_eco` (clocks, slack and electrical only) | `r3_top_eco`, 06385b4; `r4_top_eco`, 4f9b7d8 |
 | top port skew, sign-off | 47.05 ps | met (53.0 ps in `r2_release`) | `r3_top_eco`, 06385b4 |
 | static IR drop, top share, sign-off | at most 1.5% | 1.15% VDD, 1.37% VSS | `r3_top_eco`, 06385b4 |
 | static IR drop, total | at most 2% per rail | 1.51% VDD, 1.73% VSS (top plus slice) | `r3_top_eco` and `r2_release` |
