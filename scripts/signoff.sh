@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Builds both levels to GDS, runs sign-off on each and the project's own checks, and ends on one summary line.
+# Builds both levels to GDS, runs sign-off on each and the project's own
+# checks, writes the hand-off views, and ends on one summary line.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_all
@@ -38,6 +39,7 @@ top_checks() {
   step flat-timing make flat-timing
   step flat-clock make flat-clock
   step clock-report make clock-report
+  step views make views
 }
 
 top() {

@@ -22,10 +22,16 @@ step() {
   fi
 }
 
+# A lane starts with no lanes of its own, so that a join_lanes inside it
+# waits only for the lanes that it started: the lanes of its parent are not
+# its children.
 lane() {
   local name=$1
   shift
-  "$@" &
+  {
+    lanes=()
+    "$@"
+  } &
   lanes+=("$name:$!")
 }
 

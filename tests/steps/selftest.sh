@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The step runner's summary must fail when its results file is gone or holds
-# no step, and when a step failed; and pass when every step passed.
+# no step, and when a step failed, in a lane inside a lane too; and pass when
+# every step passed, a lane that starts lanes of its own included.
 set -u
 cd "$(dirname "$0")/../.."
 work=$(mktemp -d)
@@ -30,4 +31,10 @@ run_case all_pass pass 'step one true; step two true'
 run_case one_fails fail 'step one true; step two false'
 run_case results_removed fail 'step one true; rm -f "$STEP_LOGS/results"'
 run_case no_step fail ':'
+nested_body='inner() { step inner_step true; }
+outer() { lane inner inner; join_lanes; }
+lane first step first_step true
+lane outer outer'
+run_case nested_lanes pass "$nested_body"
+run_case nested_lane_fails fail "${nested_body/inner_step true/inner_step false}"
 exit $status
