@@ -65,12 +65,12 @@ First pass
        buffers.
      - Port delays count from the mean clock arrival at the port registers
        (``at_mean_arrival`` in the constraints).
-     - slice sign-off: setup +26.9 ps at SS, port skew 22.6 ps (run
-       ``p7_slice_halo``); top sign-off: port skew 155.8 ps at SS, hold
-       -160.0 ps at FF into the strips (run ``p7_top_decap``, a miss);
-       ``make flat-timing``: setup -315.4 ps at SS on the configuration
-       write bus, -204.7 ps on the reset to the far strip, hold -222.2 ps at
-       FF at the top's ports (a miss, in ``signoff/pending``)
+     - slice sign-off: setup +30.7 ps at SS, port skew 26.5 ps; top
+       sign-off: setup +16.0 ps at SS, hold +7.3 ps at FF, port skew
+       32.1 ps at SS against 47.05 ps; ``make flat-timing``: setup
+       +11.9 ps at SS, hold +0.3 ps at FF (all run ``r5_release``). Earlier,
+       run ``p7_top_decap`` missed port skew (155.8 ps) and flat setup
+       (-315.4 ps on the configuration write bus)
    * - R7
      - serious
      - Hold on the 280-bit top-to-slice hops repaired at the top would use most
@@ -78,21 +78,21 @@ First pass
      - The slice's input budgets assume the earliest arrival of any placement,
        so hold is repaired once inside the slice, after a local clock balance
        of 20 ps.
-     - ``make hold-share-slice``: 8.78% (run ``p7_slice_halo``); slice hold at
-       FF +4.8 ps at sign-off; top share 14.23% on the routed top (run
-       ``p7_top_decap``, a miss, from 26.49% in ``p5_top_route``), most of
-       it on the input ports; flat hold inside a slice +10.9 ps at FF
+     - ``make hold-share-slice``: 8.36%; slice hold at FF +1.6 ps at
+       sign-off; top share 14.92% (a miss, in ``signoff/pending``), most of
+       it on the top's input ports, not on the top-to-slice hops; flat hold
+       top to slice +36.1 ps at FF (all run ``r5_release``)
    * - R8
      - moderate
      - SRAM clocks 40 ps early plus 20 ps on the hops spend 60 of the 100 ps of
        skew. Tap padding made of cells drifts between corners.
      - SRAM offset about 20 ps, SRAM input hold by buffers in the slice, tap
        padding of wire and buffers checked at both corners.
-     - ``make clock-report-slice``: skew 73.0 ps at SS with the SRAM clock
-       pins (run ``p7_slice_halo``); ``make flat-clock`` on the routed top
-       (run ``p7_top_decap``): 469.0 ps of skew over all sinks at SS (a
-       miss), since the feeders to the strips route off the layers that the
-       tree stage's estimate assumes (``p7b_top_clock_grt``)
+     - ``make clock-report-slice``: skew 52.8 ps at SS and 43.1 ps at FF
+       with the SRAM clock pins, which come 5 to 19 ps ahead of the
+       registers' mean; ``make flat-clock``: 67.7 ps of skew over all sinks
+       at SS and 58.0 ps at FF (both run ``r5_release``; 469.0 ps at SS in
+       ``p7_top_decap``)
    * - R9
      - moderate
      - A 700 x 350 um outline does not hold the rows, strips and spine, and a
@@ -100,8 +100,8 @@ First pass
      - Outline about 720 x 360 um, spine at least 64 um.
      - floorplan check in CI; ``make check-floorplan-top``: outline 855.36 x
        427.68 um, spine 133.92 um, no cell and no M1 to M7 wire in the
-       keep-out or its halo on the routed top; routed without overflow and
-       with no router violation (run ``p7_top_decap``)
+       keep-out or its halo on the routed top; sign-off's routing check
+       finds no open, short or rule violation (run ``r5_release``)
    * - R10
      - moderate
      - 84 + 42 um of macros in a 138 um slice, an odd row count for MX
@@ -110,7 +110,7 @@ First pass
        channels under a hard placement blockage.
      - floorplan check (channels, taps, orientation); slices 4 and 5 placed
        in MX at the top, routed, and traced by sign-off's LVS, which passes
-       (run ``p7_top_decap``)
+       (run ``r5_release``)
    * - R11
      - serious
      - ``rst_core_n`` asserts while a write is in the core half of the bridge
@@ -138,7 +138,7 @@ First pass
      - Slices 0 to 3 south at every count, four columns kept.
      - pin-side check in the floorplan script: slices 0 to 3 on the south
        edge, 4 and 5 on the north edge (``make check-floorplan-top`` on the
-       routed top, run ``p7_top_decap``)
+       routed top, run ``r5_release``)
    * - R15
      - moderate
      - A core-only reset drops ``axi_phase`` while the AXI port stays live.
@@ -182,7 +182,7 @@ Second pass
      - Reset synchronizers assert and release on the clock (two
        asynchronous-assert stages and two plain stages), each bridge half sees
        the other's reset through two registers.
-     - ``crossings`` at the top's sign-off (not run yet), bench ``reset_axi`` (``axi_reset_accesses``)
+     - ``crossings`` at the top's sign-off, 7 of 7 items (run ``r5_release``), bench ``reset_axi`` (``axi_reset_accesses``)
    * - S4
      - serious
      - The request tag restarts after an AXI-only reset, so a stale completion
@@ -222,11 +222,14 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        excluded by the plan's width and extraction rules, the M7 column of
        the stage table does not apply because the trunk runs east along the
        spine on M6, and no design is given for a 180 ps slice tree.
-     - Open. Proposed: a slice tree budget of 180 ps at SS with derate
-       (595 ps less the 415 ps trunk), set before the slice's clock work and
-       checked at its tree stage.
+     - Open at review. Proposed: a slice tree budget of 180 ps at SS with
+       derate (595 ps less the 415 ps trunk). Not taken: routed and
+       extracted, the slice tree takes 237.8 ps at SS and insertion meets
+       595 ps without it.
      - ``make flat-clock`` insertion at SS on the routed top,
-       ``make clock-report-slice`` on the slice tree; run p8d_top_route: 603.5 ps at SS (miss), 427.9 ps at FF
+       ``make clock-report-slice`` on the slice tree; run p8d_top_route:
+       603.5 ps at SS (miss), 427.9 ps at FF; run ``r5_release``: 523.9 ps
+       at SS, 400.2 ps at FF
    * - C2
      - serious
      - The skew budget has no OCV term, and measuring with the late derate
@@ -240,8 +243,11 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        common-path pessimism removal, at SS and FF. A common trunk to the die
        centre with the columns branched from there brings it to about 35 to
        40 ps, and the other four terms must then fit in about 60 ps.
-     - ``make flat-clock`` skew over all ``core_clk`` sinks with early and
-       late derate, at SS and FF; run p8d_top_route, late derate only: 141.7 ps at SS (miss), 96.9 ps at FF
+     - ``make flat-clock`` skew over all ``core_clk`` sinks at SS and FF,
+       late derate only: run p8d_top_route 141.7 ps at SS (miss), 96.9 ps
+       at FF; run ``r5_release`` 67.7 ps at SS, 58.0 ps at FF. Skew with
+       early and late derate after common-path pessimism removal was not
+       measured; the proposal stays open
    * - C3
      - serious
      - ``axi_clk`` insertion has no budget and misses 714 ps on the plan's
@@ -261,7 +267,8 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        setup and hold between ``axi_clk`` and ``core_clk`` registers at SS
        and FF; run p8d_top_route with the divider: 730.8 ps at SS (miss),
        475.1 ps at FF; with the gate, run r1_release: 454.8 ps at SS,
-       339.9 ps at FF, and no hold or removal miss between the clocks
+       339.9 ps at FF, and no hold or removal miss between the clocks; run
+       ``r5_release``: 492.6 ps at SS, 380.7 ps at FF
    * - C4
      - moderate
      - Hold on the slice-to-strip hops at FF under OCV leaves room for 1 to
@@ -281,7 +288,11 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        top, and counting the extra input hold in the slice's share, where
        the plan already repairs it.
      - ``make flat-timing`` hold on the hop bits at FF and SS with OCV,
-       ``make hold-share-top`` and ``make hold-share-slice``
+       ``make hold-share-top`` and ``make hold-share-slice``; run
+       ``r5_release``: slice to top hold +6.6 ps at FF and +67.4 ps at SS,
+       top to slice +36.1 and +84.4 ps; hold buffers 14.92% of the top's
+       cell area (a miss, mostly on the input ports) and 8.36% of the
+       slice's
    * - C5
      - moderate
      - The plan sets spacing on M6 and M7 but no routing layers for trunk,
@@ -295,8 +306,10 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        router's clock layer range, now stated in the plan), so a channel
        crossing is on M7. The layers of the crossings are to be read after
        global routing of the next top run.
-     - ``make flat-clock`` at SS and FF on the routed top, a layer check of
-       the clock nets in ``make check-floorplan-top``
+     - ``make flat-clock`` at SS and FF on the routed top, run
+       ``r5_release``: skew 67.7 ps at SS and 58.0 ps at FF. No project
+       check reads the clock nets' layers: ``make check-floorplan-top``
+       checks only that signals route up to M7
    * - C6
      - moderate
      - With no wire over a slice, the feeder to the far end of a strip runs
@@ -315,8 +328,9 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        strip groups met their targets at the tree stage and came 13 to 19 ps
        later at global route. The Power section now says that M7 over a
        slice serves the top's grid and signals only.
-     - ``make flat-clock`` and ``make flat-timing`` hold at FF with the
-       180 ps slice tree
+     - ``make flat-clock`` and ``make flat-timing`` hold at FF; with the
+       237.8 ps slice tree (no 180 ps tree was built), run ``r5_release``:
+       flat hold +0.3 ps at FF, skew 58.0 ps at FF
    * - C7
      - moderate
      - The width table (60 + 4 x 187.92 + 3 x 10.8 + 8.64) sums to
@@ -331,7 +345,7 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        149.8 um, outside it. The west region is 62.64 um wide, since the
        outline's width is twice its height (855.36 um).
      - ``make check-floorplan-top`` on the clocked and routed top (no cell
-       and no M1 to M7 wire in the keep-out or its halo)
+       and no M1 to M7 wire in the keep-out or its halo), run ``r5_release``
    * - C8
      - serious
      - The per-layer derivation gives 14 mV (2.0%) for the former grid, but
@@ -350,7 +364,9 @@ figures are hand calculations from the plan's numbers, and nothing was run.
        the rail asymmetry and stating the analysis supply before the grid
        is frozen.
      - IR drop at the top's sign-off on the rebuilt grid, per rail, and the
-       total with the slice's share
+       total with the slice's share; run ``r5_release``: 1.15% on VDD and
+       1.37% on VSS against 1.5%, 1.51% and 1.73% in total against 2%. VSS
+       still reads about 1.2 times VDD, and that cause was not located
 
 Findings after RTL freeze
 -------------------------

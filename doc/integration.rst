@@ -8,11 +8,11 @@ the north edge, and two north sites empty. The block routes signals on M1 to
 M7 and takes its supply on M8 and M9. Ports and registers are specified in
 :doc:`interface`, and the slice's port budgets in :doc:`budgets`.
 
-The block is not signed off. Release 1.1 is commit b899e42, whose ``make
-signoff`` run is ``r2_release``. The top's ECO and final stages were run
-again on that build at commit c1b3751 and signed off whole at 06385b4 (run
-``r3_top_eco``). Slice figures in these notes come from ``r2_release`` and
-top figures from ``r3_top_eco`` unless a section names another.
+Both levels end in SIGNOFF PASS in release 1.2, commit 7de15c6, whose
+``make signoff`` run from a clean checkout is ``r5_release``. The block is
+still not signed off as a whole: two targets stay open (see the last
+section). Figures in these notes come from ``r5_release`` unless a section
+names another run.
 
 Views
 -----
@@ -135,15 +135,15 @@ both corners:
    * - ``core_clk``, latest sink
      - 523.9
      - 400.2
-     - ``make flat-clock``, run ``r3_top_eco``
+     - ``make flat-clock``, run ``r5_release``
    * - ``core_clk``, skew over all sinks
      - 67.7
      - 58.0
-     - ``make flat-clock``, run ``r3_top_eco``
+     - ``make flat-clock``, run ``r5_release``
    * - ``axi_clk``, latest sink
      - 492.6
      - 380.7
-     - ``make flat-clock``, run ``r3_top_eco``
+     - ``make flat-clock``, run ``r5_release``
 
 The earliest sink is the latest less the skew over all sinks, which meets
 the 100 ps limit at both corners. The reference
@@ -152,7 +152,7 @@ mean arrival at the top's registers, which the port budgets count from.
 The chip should balance its interface registers to it.
 ``make clock-report`` gives the insertion of every slice placement and every
 SRAM and register file clock pin at SS and FF, and its output on the routed
-top of run ``r3_top_eco`` is committed as ``doc/clock_report.txt``.
+top of run ``r5_release`` is committed as ``doc/clock_report.txt``.
 
 Port budgets
 ------------
@@ -206,14 +206,14 @@ Scan shifts at 100 MHz through ten chains:
 =======  ==================================================  ================
 chain    flops                                               length
 =======  ==================================================  ================
-0 to 7   chain ``k`` of slice 0, then of slices 1 to 5       5,664 to 5,670
-8        the top's ``core_clk`` registers                    3,728
+0 to 7   chain ``k`` of slice 0, then of slices 1 to 5       5,862 to 5,868
+8        the top's ``core_clk`` registers                    3,953
 9        the top's ``axi_clk`` registers                     262
 =======  ==================================================  ================
 
-A slice chain holds 944 or 945 flops. Lengths are from ``make scan-sim-top``
-in run ``p6_top_groups``, and the same target flushed every chain of the top
-of run ``p7_top_decap``.
+A slice chain holds 977 or 978 flops. Lengths are from ``make scan-sim-top``
+and ``make scan-sim-slice`` in run ``r5_release``, which flushed every chain
+with no wrong bit.
 
 Supply and IR drop
 ------------------
@@ -231,14 +231,14 @@ because the drops of the two levels add:
 ==========================  =========  ================================  ============================
 level                       share      measured                          run
 ==========================  =========  ================================  ============================
-top, bumps to slice pins    1.5%       1.15% VDD, 1.37% VSS              ``r3_top_eco``
-slice, pins to cells        0.5%       0.362% VDD, 0.356% VSS            ``r2_release``
+top, bumps to slice pins    1.5%       1.15% VDD, 1.37% VSS              ``r5_release``
+slice, pins to cells        0.5%       0.362% VDD, 0.356% VSS            ``r5_release``
 total                       2%         1.51% VDD, 1.73% VSS              both
 ==========================  =========  ================================  ============================
 
 Drop rests on the specification's SRAM powers (2.5 mW per 256x128, 1.0 mW
 per 256x32, 0.5 mW per register file) and is an estimate. Each slice draws
-75.9 mW in the bench's workload at TT (run ``r2_release``).
+75.9 mW in the bench's workload at TT (run ``r5_release``).
 
 The top's figures are read from the log of sign-off's ``ir`` check. In
 ``r1_release`` the top missed its share on VSS (1.79%) because slices
@@ -255,7 +255,7 @@ With its 4 um halo the block keeps the square from 508.32 to 552.32 um in x
 and 191.84 to 235.84 um in y free of cells and of M1 to M7 wires (a hard
 placement blockage and routing obstructions). Only the M8 and M9 supply
 straps cross it. ``make check-floorplan-top`` found no cell and no wire
-there on the routed top of run ``r3_top_eco``.
+there on the routed top of run ``r5_release``.
 
 Empty north sites
 -----------------
@@ -292,25 +292,23 @@ Abstract limits
 Not signed off
 --------------
 
-The slice ends in SIGNOFF PASS (``r2_release``). The top's whole sign-off
-run (``r3_top_eco``) fails one check, listed first; the other items stand
-in ``signoff/pending`` with their causes:
+Both levels end in SIGNOFF PASS (``r5_release``: 29 checks at the slice,
+30 at the top). Two targets that the command does not measure stay open,
+each in ``signoff/pending`` with its cause:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - clock slew at the top
-     - 74.3 ps against 60 ps at TT on 4 register clock pins in
-       ``r3_top_eco``, each far out on its leaf net; with the flow's fix
-       (run ``r4_top_eco``) the clock check passes in a partial sign-off
-       run, and no whole run of those databases exists
    * - hold buffers at the top
-     - 14.92% of cell area against 10%
+     - 14.92% of cell area against 10% (``make hold-share-top``), most of
+       them on the input ports
    * - cell count
-     - 324,416 routed at six slices against 208,000 planned
+     - 324,418 routed at six slices against 208,000 planned
 
-Setup and hold meet at the top in every mode and corner and flat across
-both levels (setup +11.9 ps at SS, hold +0.3 ps at FF), and insertion and
-skew meet at both corners.
+Setup and hold meet at the top in every mode and corner (setup +16.0 ps at
+SS, hold +7.3 ps at FF) and flat across both levels (setup +11.9 ps at SS,
+hold +0.3 ps at FF), and insertion and skew meet at both corners. The
+slice keeps +1.6 ps of hold at FF, short of the 10 ps margin its flow
+repairs to, and flat timing found hold inside a slice no worse than alone.

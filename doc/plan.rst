@@ -349,10 +349,14 @@ total                                              666 against 595
 =================================================  =========================
 
 The slice's own tree came down from 316 to 251 ps with its upper levels
-built as a balanced tree of large buffers. Insertion still misses 595 ps by
-about 70 ps at the tree stage. Meeting it needs a trunk on faster wire than
-the default width that the deck and the extraction rules allow, or a slice
-tree of about 180 ps. The skew budget is met inside the window:
+built as a balanced tree of large buffers. Insertion still missed 595 ps by
+about 70 ps at the tree stage. Routed and extracted it meets: on the release
+layout (run ``r5_release``) ``make flat-clock`` reads 523.9 ps at SS and
+400.2 ps at FF from the port to the latest ``core_clk`` sink, and the
+slice's own tree takes 237.8 ps at SS from its pin to its latest sink
+(``make clock-report-slice``). The tree stage's estimate draws every clock
+wire as default-width M6 and M7 with the platform's layer RC, which reads
+slower than the extraction. The skew budget is met inside the window:
 
 ===========================================  ========
 skew budget over all core_clk sinks          ps
@@ -363,6 +367,10 @@ top groups against their slice               20
 margin                                       10
 total (limit)                                100
 ===========================================  ========
+
+Measured over all ``core_clk`` sinks of both levels on the release layout
+(``make flat-clock``, run ``r5_release``), skew is 67.7 ps at SS and 58.0 ps
+at FF, and ``axi_clk`` insertion 492.6 ps at SS and 380.7 ps at FF.
 
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion is outside them, and the integration notes give that arrival.
@@ -432,7 +440,7 @@ Scan
 
 Every flop is an ``SDFH`` scan flop, swapped in after the floorplan, and chains
 are stitched by location after global placement. A slice has eight chains of
-944 or 945 flops between its north-edge scan pins. Top chains 0 to 7 pass
+977 or 978 flops between its north-edge scan pins (run ``r5_release``). Top chains 0 to 7 pass
 through chain ``k`` of every slice in order; chain 8 holds the top's
 ``core_clk`` flops and chain 9 its ``axi_clk`` flops, so no chain mixes the
 two clocks. Clock gates are ``ICGx1`` cells behind ``aps_icg`` with their test

@@ -317,6 +317,28 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - not run
      - not counted
      - not counted
+   * - :doc:`r5_release`
+     - 7de15c6
+     - aps_slice
+     - sign-off (extracted), release 1.2, SIGNOFF PASS
+     - +30.7
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 50,469
+     - 6,758
+   * - :doc:`r5_release`
+     - 7de15c6
+     - aps_top (6 slices)
+     - sign-off (extracted), release 1.2, SIGNOFF PASS
+     - +16.0
+     - 0
+     - +7.3
+     - 0
+     - 0 (sign-off DRC passes)
+     - 21,604
+     - 3,136
 
 CI time
 -------

@@ -22,11 +22,11 @@ aps_top,core_area_um2,362125
 aps_top,die_area_um2,365820
 aps_top,excepted_endpoints,80
 aps_top,exceptions,9
-aps_top,hold_slack_ns,0.00726
+aps_top,hold_slack_ns,0.007259
 aps_top,max_delays_ns,0.941
 aps_top,period_ns,0.941
-aps_top,power_mw,473.288
-aps_top,setup_slack_ns,0.016581
+aps_top,power_mw,473.287
+aps_top,setup_slack_ns,0.016001
 aps_top,synth_cells,11760
 aps_top,timed_endpoints,27302
-aps_top,wire_length_um,293669
+aps_top,wire_length_um,293609

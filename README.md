@@ -12,80 +12,67 @@ and the port retiming registers.
 
 ![aps_top routed](doc/images/aps_top_routed.png)
 
-The top routed at six slices (run `r3_top_eco`): slices 0 to 3 along the
+The top routed at six slices (run `r5_release`): slices 0 to 3 along the
 south edge, 4 and 5 mirrored along the north edge with the last two north
 sites empty, the keep-out in the spine, the retiming strips along both long
 edges and the west logic beside the pin.
 
 ## Status
 
-The design is **not signed off**. The slice ends in SIGNOFF PASS; the top's
-last whole sign-off run failed on clock slew at 4 register clock pins, and
-the fix has passed only a partial sign-off run.
+Both levels end in **SIGNOFF PASS** in one clean `make signoff` run, and
+flat timing across the hierarchy meets every timing target at SS and FF.
+The design is still **not signed off as a whole**: the top's hold buffers
+take 14.92% of its cell area against 10%, and the design routes 324,420
+cells at six slices against the planned 208,000. Both stand in
+`signoff/pending` with their cause.
 
-**Release 1.1** is commit b899e42, run once through `make signoff` in a
-fresh clone with an empty work folder (run `r2_release`); release 1.0
-(baccc3f, run `r1_release`) is superseded. No clean `make signoff` has run
-since. Run `r3_top_eco` then took the top's ECO and final stages again with
-`make final-top` in the release run's work folder, pulled to commit c1b3751
-(the slice and every earlier top stage unchanged), and ran one whole
-`signoff run signoff/aps_top.toml --record` and the top's own checks at
-06385b4. The top figures below are that run's; the slice's are
-`r2_release`'s.
-
-The slice's sign-off (`r2_release`, rerun on the same databases with
-`--record` after its stale outline row was removed) ends in **SIGNOFF
-PASS** with 28 checks: setup +30.7 ps at SS, hold +1.6 ps at FF, drop
-0.362% on VDD and 0.356% on VSS. Its own checks pass.
-
-The top's whole run in `r3_top_eco`: SIGNOFF FAIL, 28 checks passed and
-`clocks` failed. Setup, hold, electrical, port skew, drop, LVS and DRC
-pass; clock slew failed at 4 of 4,223 clock pins (74.3 ps at TT against
-60 ps, on leaf nets whose far sink stood 64 to 105 um from the driver),
-because the ECO's sink move read only one of the tree builder's two leaf
-name forms. Commit c6de346 reads both and gives a far sink with no near
-leaf a clock repeater. Run `r4_top_eco` took the ECO and final stages again
-with it, and `signoff run --only clocks,slack,electrical` on those
-databases passes all three (setup +16.0 ps at SS, hold +7.3 ps); the other
-sign-off checks and the own checks have not run on them, so the top has no
-whole passing run. Flat timing across both levels passes at SS and FF on
-the `r3_top_eco` databases, and every own check of the top passes there but
-the hold-buffer share (14.92%). What stays open is in `signoff/pending`
-with its cause: the top's hold-buffer share and the cell count; and the
-top needs one whole sign-off run on its current databases.
+**Release 1.2** is commit 7de15c6, run once through `make signoff` in a
+fresh clone with an empty work folder on a machine with no earlier build
+(run `r5_release`, 3 h 3 min). Releases 1.1 (b899e42, `r2_release`) and
+1.0 (baccc3f, `r1_release`) are superseded. The run's summary counted two
+failed steps: the top's hold-buffer share, and the lane that carries the
+slice's checks, which is the step runner's own error (every step in that
+lane passed). Commit 6df33f4 fixes the runner and makes `make views` the
+last step of `make signoff`; it changes no design, constraint or flow file.
+The hand-off views were written from the release run's databases by
+`make views-slice views-top`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +30.7 ps | `r2_release`, b899e42 |
-| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +1.6 ps (margin short) | `r2_release`, b899e42 |
-| slice clock latency and skew, sign-off | 595 ps, 100 ps | 198.2 ps, 45.8 ps | `r2_release`, b899e42 |
-| static IR drop, slice share | at most 0.5% | 0.362% VDD, 0.356% VSS | `r2_release`, b899e42 |
-| slice outline | at most 26,000 um2 | 25,978 um2 | `r2_release`, b899e42 |
-| core_clk setup at SS, top, sign-off (extracted) | 941 ps | slack +16.6 ps; met in shift | `r3_top_eco`, 06385b4 |
-| hold, top, sign-off (extracted) | no violation | +7.3 ps, worst over both modes and all corners | `r3_top_eco`, 06385b4 |
-| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | WNS +11.9 ps (`pt4_data[1]` into slice 4's strip) | `r3_top_eco`, 06385b4 |
-| hold at FF, flat | no violation | +0.3 ps (`aps4_ready` into slice 4's `aps_data[0]`); +21.8 ps at SS | `r3_top_eco`, 06385b4 |
-| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 523.9 ps at SS, 400.2 ps at FF; axi_clk 492.6 ps at SS, 380.7 ps at FF | `r3_top_eco`, 06385b4 |
-| skew over all core_clk sinks | at most 100 ps | 67.7 ps at SS, 58.0 ps at FF | `r3_top_eco`, 06385b4 |
-| top clock slew, sign-off | 60 ps at TT | 74.3 ps on 4 pins (miss) in `r3_top_eco`; met in `r4_top_eco` (clocks, slack and electrical only) | `r3_top_eco`, 06385b4; `r4_top_eco`, 4f9b7d8 |
-| top port skew, sign-off | 47.05 ps | met (53.0 ps in `r2_release`) | `r3_top_eco`, 06385b4 |
-| static IR drop, top share, sign-off | at most 1.5% | 1.15% VDD, 1.37% VSS | `r3_top_eco`, 06385b4 |
-| static IR drop, total | at most 2% per rail | 1.51% VDD, 1.73% VSS (top plus slice) | `r3_top_eco` and `r2_release` |
-| top outline | at most 366,000 um2 | 365,820 um2 (855.36 x 427.68 um), goals check passes | `r3_top_eco`, 06385b4 |
-| DRC, top | no class beyond a stock block's | met on the 740 of 3,698 windows that the check draws (592,694 markers in stock rules, not judged) | `r3_top_eco`, 06385b4 |
-| throughput per slice | at least 100 Gb/s | 103.06 Gb/s | bench `workload`, `r2_release` |
-| latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, `r2_release` |
-| hold buffers | at most 10% of cell area | slice 8.36% (`r2_release`), top 14.92% (miss) | `r3_top_eco`, 06385b4 |
-| SLVT share of cells | at most 32% | slice 8.19% (`r2_release`), top 10.88% | `r3_top_eco`, 06385b4 |
-| slice utilization | 53% | 54.1% | `r2_release`, b899e42 |
-| cells routed, hold buffers included | about 208,000 | 324,416 at six slices (6 x 50,469 + 21,602) | `r3_top_eco`, 06385b4 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `r5_release`, 7de15c6 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `r5_release`, 7de15c6 |
+| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +30.7 ps | `r5_release`, 7de15c6 |
+| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +1.6 ps (margin short) | `r5_release`, 7de15c6 |
+| slice clock insertion and skew (`make clock-report-slice`) | 595 ps, 100 ps | 237.8 ps and 52.8 ps at SS, 169.1 ps and 43.1 ps at FF | `r5_release`, 7de15c6 |
+| static IR drop, slice share | at most 0.5% | 0.362% VDD, 0.356% VSS | `r5_release`, 7de15c6 |
+| slice outline | at most 26,000 um2 | 25,978 um2 | `r5_release`, 7de15c6 |
+| core_clk setup at SS, top, sign-off (extracted) | 941 ps | slack +16.0 ps; met in shift | `r5_release`, 7de15c6 |
+| hold, top, sign-off (extracted) | no violation | +7.3 ps at FF, worst over both modes and all corners | `r5_release`, 7de15c6 |
+| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | WNS +11.9 ps (`pt4_data[1]` into slice 4's strip) | `r5_release`, 7de15c6 |
+| hold at FF, flat | no violation | +0.3 ps (`aps4_ready` into slice 4's `aps_data[0]`); +21.8 ps at SS | `r5_release`, 7de15c6 |
+| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 523.9 ps at SS, 400.2 ps at FF; axi_clk 492.6 ps at SS, 380.7 ps at FF | `r5_release`, 7de15c6 |
+| skew over all core_clk sinks | at most 100 ps | 67.7 ps at SS, 58.0 ps at FF | `r5_release`, 7de15c6 |
+| top clock slew, sign-off | 60 ps at TT | 47.3 ps | `r5_release`, 7de15c6 |
+| top port skew, sign-off | 47.05 ps | 32.1 ps at SS (core_clk) | `r5_release`, 7de15c6 |
+| static IR drop, top share, sign-off | at most 1.5% | 1.15% VDD, 1.37% VSS | `r5_release`, 7de15c6 |
+| static IR drop, total | at most 2% per rail | 1.51% VDD, 1.73% VSS (top plus slice) | `r5_release`, 7de15c6 |
+| top outline | at most 366,000 um2 | 365,820 um2 (855.36 x 427.68 um), goals check passes | `r5_release`, 7de15c6 |
+| DRC, top | no class beyond a stock block's | met on the 740 of 3,698 windows that the check draws (592,693 markers in stock rules, not judged) | `r5_release`, 7de15c6 |
+| throughput per slice | at least 100 Gb/s | 103.06 Gb/s | bench `workload`, `r5_release` |
+| latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, `r5_release` |
+| hold buffers | at most 10% of cell area | slice 8.36%, top 14.92% (miss) | `r5_release`, 7de15c6 |
+| SLVT share of cells | at most 32% | slice 8.19%, top 10.89% | `r5_release`, 7de15c6 |
+| slice utilization | 53% | 54.1% | `r5_release`, 7de15c6 |
+| cells routed, hold buffers included | about 208,000 | 324,418 at six slices (6 x 50,469 + 21,604) | `r5_release`, 7de15c6 |
 | CI time | about 20 minutes | 15 min 37 s, 18 steps passed (dry run in a fresh clone, empty HOME, no flow run beside it) | `ci_time`, ee48173 |
 
 Figures marked sign-off come from `signoff run` and stand in
 `runs/signoff.csv`; flat figures from `make flat-timing` and `make
 flat-clock` (`sta`, extracted parasitics of both levels, late derate on
 every clock path). Drop figures rest on the specification's SRAM powers and
-are estimates. The views (`make views`) were not built on these databases.
+are estimates, as are timing figures on paths through the SRAMs, whose
+views are typical only. The slice keeps +1.6 ps of hold at FF where its
+flow repairs to 10 ps; the top's flat hold at FF is +0.3 ps.
 
 The routed slice:
 
@@ -160,7 +147,7 @@ Verilog, OpenROAD with its `sta` (flat timing) and KLayout. `make model` also ne
 | command | what it does |
 |---|---|
 | `make ci` | the test command (937 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on each, and the own checks below (hours, outside CI) |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on each, the own checks below and the hand-off views (about 3 hours on 15 cores, run `r5_release`; outside CI) |
 | `make final-slice`, `make abstract-slice` | the slice through clock tree, routing and GDS (8 threads), and its LEF and Liberty views, one corner a session |
 | `make final-top` | the top through its clock trunk, routing, hold ECO, setup ECO by SLVT swaps and GDS (8 threads), on the slice's views |
 | `make flat-timing`, `make flat-clock` | timing and clock insertion and skew across both levels with extracted parasitics, at SS and FF (`sta`) |
