@@ -187,3 +187,9 @@ while one of its lanes still ran: that run ended on ``ci:  passed, 0
 failed`` with exit 0 although a step had failed, because the summary read
 the missing results file as no failure. The runner now fails such a run
 (59744ce).
+
+A seventh dry run, at commit ef3ccc5 with the step runner's nested lane fix
+and its two new self-test cases, took 726.6 s of wall time (72 min 23 s of
+user CPU) in a fresh clone with an empty HOME, beside a ``make signoff`` run
+then in the slice's routing: 18 steps passed, none failed. The slice's flow
+through placement took 668 s of it.

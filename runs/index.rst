@@ -391,3 +391,15 @@ beside them.
      - 497
      - 4,359
      - 17 passed, 0 failed
+   * - :doc:`ci_time`
+     - ee48173
+     - three lanes, dry run of ``.ci/run``, machine otherwise idle
+     - 937
+     - not recorded
+     - 18 passed, 0 failed
+   * - :doc:`ci_time`
+     - ef3ccc5
+     - three lanes, dry run of ``.ci/run``, a ``make signoff`` run beside it
+     - 727
+     - 4,343
+     - 18 passed, 0 failed
