@@ -127,3 +127,49 @@ each corner and the SDC of each mode at each corner. Commit 6df33f4 makes
 design,size,bench,slack,power,exceptions,routing,constrained,sdc --record``
 on the same databases renewed the top's rows of ``runs/signoff.csv``. The
 slice's rows were already this run's figures.
+
+Hold-buffer survey
+------------------
+
+Two reports, added after the run (commit after 7177971) and run on its
+databases, look at the top's 14.92%. ``make hold-survey-top`` traces each
+hold buffer back and forward through single-input cells:
+
+::
+
+    start -> ends                          cells   area um2   share
+    port:copy_input -> register:D           3752      370.0   79.1%
+    register -> register:SI                  482       48.2   10.3%
+    slice -> register:D                      347       29.7    6.3%
+    (nine smaller classes)                   221       19.8    4.3%
+
+``make input-hold-study`` times the worst hold path from each of the 1,656
+connected copy-input ports in one corner a session, functional mode, on the
+routed database and its SPEF:
+
+::
+
+    input hold study fast: 1656 copy-input paths, 3779 hold buffers on them, 32.1 ps a buffer
+    input hold study fast: delay needed for 10 ps of hold, median 49.9 ps, 90th percentile 68.0 ps, largest 77.6 ps
+    input hold study fast: setup slack from the same ports, worst 220.5 ps, median 253.0 ps
+    input hold study fast: capture clock  0 ps earlier, 3718 hold buffers (now 3779)
+    input hold study fast: capture clock 10 ps earlier, 3131 hold buffers (now 3779)
+    input hold study fast: capture clock 20 ps earlier, 2292 hold buffers (now 3779)
+    input hold study fast: capture clock 25 ps earlier, 2192 hold buffers (now 3779)
+    input hold study slow: 1656 copy-input paths, 3779 hold buffers on them, 64.5 ps a buffer
+    input hold study slow: delay needed for 10 ps of hold, median 49.6 ps, 90th percentile 68.7 ps, largest 84.9 ps
+    input hold study slow: setup slack from the same ports, worst 16.0 ps, median 91.3 ps
+
+FF binds: a copy-input bit needs about 50 ps of added delay there, and the
+largest delay cell, HB4xp67, gives about 34 ps, so most bits take two. At
+SS the same need is met by one, since the cells slow down more than the
+need grows. The need comes from the port budget, which counts from the mean
+clock arrival, against strip registers that the clock reaches up to 32 ps
+after that mean (sign-off's port skew item), with the late derate on a
+clock path that shares nothing with the reference. The study's shift rows
+estimate that clocking the copy-input strip registers 20 to 25 ps earlier
+would leave about 1,500 fewer buffers (about 150 um2), which puts the share
+near 10.5 to 10.7%; they hold the budgets' reference arrival fixed,
+although those registers count in the mean it is taken from, and the
+strip-to-slice hop's hold (+36.1 ps at FF in flat timing) would lose the
+same shift. Neither change was tried.

@@ -155,6 +155,7 @@ Verilog, OpenROAD with its `sta` (flat timing) and KLayout. `make model` also ne
 | `make views` | both levels to GDS, then the hand-off views in `build/views`: GDS, the slice's LEF and Liberty, netlists, SPEF and SDC by mode at SS, TT and FF |
 | `make check-budgets` | the slice budgets in `doc/budgets.rst` against the slice's sign-off configuration and constraints (in CI) |
 | `make clock-report-slice`, `make hold-share-slice`, `make vt-share-slice`, `make hold-share-top`, `make vt-share-top` | the slice's own clock report, and the hold-buffer and SLVT shares of each level |
+| `make hold-survey-top`, `make input-hold-study` | reports on the top's hold buffers: where each sits between its start and end, and what the copy-input paths need at FF and SS |
 | `make scan-sim-slice`, `make scan-sim-top` | scan shift through every chain of the slice, and of the top with six slice netlists (about 48 minutes) |
 | `make scan-inputs-slice`, `make scan-inputs-top` | every load of a slice `scan_in` is the SI pin of a scan flop, and every load of a top `scan_in` port an SI pin or a slice's `scan_in`, which the top's functional false paths on the scan hops and the scan ports rest on |
 | `make check-floorplan` | floorplan and scan targets on the placed or routed databases (`CHECK_STAGE`) |
