@@ -131,7 +131,7 @@ slice's rows were already this run's figures.
 Hold-buffer survey
 ------------------
 
-Two reports, added after the run (commit after 7177971) and run on its
+Two reports, added after the run and run on its
 databases, look at the top's 14.92%. ``make hold-survey-top`` traces each
 hold buffer back and forward through single-input cells:
 
