@@ -22,7 +22,7 @@ edges and the west logic beside the pin.
 Both levels end in **SIGNOFF PASS** in one clean `make signoff` run, and
 flat timing across the hierarchy meets every timing target at SS and FF.
 The design is still **not signed off as a whole**: the top's hold buffers
-take 14.92% of its cell area against 10%, and the design routes 324,420
+take 14.92% of its cell area against 10%, and the design routes 324,418
 cells at six slices against the planned 208,000. Both stand in
 `signoff/pending` with their cause.
 
