@@ -8,11 +8,12 @@ the north edge, and two north sites empty. The block routes signals on M1 to
 M7 and takes its supply on M8 and M9. Ports and registers are specified in
 :doc:`interface`, and the slice's port budgets in :doc:`budgets`.
 
-Both levels end in SIGNOFF PASS in release 1.2, commit 7de15c6, whose
-``make signoff`` run from a clean checkout is ``r5_release``. The block is
-still not signed off as a whole: two targets stay open (see the last
-section). Figures in these notes come from ``r5_release`` unless a section
-names another run.
+Both levels end in SIGNOFF PASS in release 1.3, commit 6df33f4, whose
+``make signoff`` run from a clean checkout is ``r6_release``, and in
+release 1.2 (7de15c6, run ``r5_release``), which gave the same layouts and
+figures. The block is still not signed off as a whole: two targets stay
+open (see the last section). Figures in these notes come from
+``r5_release`` unless a section names another run.
 
 Views
 -----

@@ -339,6 +339,28 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0 (sign-off DRC passes)
      - 21,604
      - 3,136
+   * - :doc:`r6_release`
+     - 6df33f4
+     - aps_slice
+     - sign-off (extracted), release 1.3, SIGNOFF PASS
+     - +30.7
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 50,469
+     - 6,758
+   * - :doc:`r6_release`
+     - 6df33f4
+     - aps_top (6 slices)
+     - sign-off (extracted), release 1.3, SIGNOFF PASS
+     - +16.0
+     - 0
+     - +7.3
+     - 0
+     - 0 (sign-off DRC passes)
+     - 21,604
+     - 3,136
 
 CI time
 -------

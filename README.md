@@ -26,21 +26,22 @@ take 14.92% of its cell area against 10%, and the design routes 324,418
 cells at six slices against the planned 208,000. Both stand in
 `signoff/pending` with their cause.
 
-**Release 1.2** is commit 7de15c6, run once through `make signoff` in a
-fresh clone with an empty work folder on a machine with no earlier build
-(run `r5_release`, 3 h 3 min). Releases 1.1 (b899e42, `r2_release`) and
-1.0 (baccc3f, `r1_release`) are superseded. The run's summary counted two
-failed steps: the top's hold-buffer share, and the lane that carries the
-slice's checks, which is the step runner's own error (every step in that
-lane passed). Commit 6df33f4 fixes the runner and makes `make views` the
-last step of `make signoff`; it changes no design, constraint or flow file.
-The hand-off views were written from the release run's databases by
-`make views-slice views-top`.
+**Release 1.3** is commit 6df33f4, run once through `make signoff` in a
+fresh clone with an empty work folder (run `r6_release`, 3 h 13 min): both
+levels to GDS, sign-off on each, the own checks and the hand-off views. Its
+summary: 18 steps passed, and the top's hold-buffer share failed. Release
+1.2 (7de15c6, run `r5_release`, on a new machine with no earlier build)
+gave byte-identical layouts and the same figures; its summary also counted
+a false lane failure of the step runner, which 6df33f4 fixes. Releases 1.1
+(b899e42) and 1.0 (baccc3f) are superseded. Commits after 6df33f4 add the
+hold-buffer reports and documents only; nothing that `make signoff` builds
+or checks changed. The figures below are `r5_release`'s, which
+`r6_release` repeated.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `r5_release`, 7de15c6 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `r5_release`, 7de15c6 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `r5_release`, 7de15c6; `r6_release`, 6df33f4 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `r5_release`, 7de15c6; `r6_release`, 6df33f4 |
 | core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +30.7 ps | `r5_release`, 7de15c6 |
 | hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +1.6 ps (margin short) | `r5_release`, 7de15c6 |
 | slice clock insertion and skew (`make clock-report-slice`) | 595 ps, 100 ps | 237.8 ps and 52.8 ps at SS, 169.1 ps and 43.1 ps at FF | `r5_release`, 7de15c6 |
