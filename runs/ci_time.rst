@@ -193,3 +193,7 @@ and its two new self-test cases, took 726.6 s of wall time (72 min 23 s of
 user CPU) in a fresh clone with an empty HOME, beside a ``make signoff`` run
 then in the slice's routing: 18 steps passed, none failed. The slice's flow
 through placement took 668 s of it.
+
+An eighth dry run, at commit a129646 after release 1.3, took 490.4 s of
+wall time (67 min 52 s of user CPU) in a fresh clone with an empty HOME and
+no flow run beside it: 18 steps passed, none failed.

@@ -425,3 +425,9 @@ beside them.
      - 727
      - 4,343
      - 18 passed, 0 failed
+   * - :doc:`ci_time`
+     - a129646
+     - three lanes, dry run of ``.ci/run``, machine otherwise idle
+     - 490
+     - 4,072
+     - 18 passed, 0 failed

@@ -65,7 +65,7 @@ or checks changed. The figures below are `r5_release`'s, which
 | SLVT share of cells | at most 32% | slice 8.19%, top 10.89% | `r5_release`, 7de15c6 |
 | slice utilization | 53% | 54.1% | `r5_release`, 7de15c6 |
 | cells routed, hold buffers included | about 208,000 | 324,418 at six slices (6 x 50,469 + 21,604) | `r5_release`, 7de15c6 |
-| CI time | about 20 minutes | 12 min 7 s, 18 steps passed (dry run in a fresh clone, empty HOME, a `make signoff` run beside it) | `ci_time`, ef3ccc5 |
+| CI time | about 20 minutes | 8 min 10 s, 18 steps passed (dry run in a fresh clone, empty HOME, no flow run beside it) | `ci_time`, a129646 |
 
 Figures marked sign-off come from `signoff run` and stand in
 `runs/signoff.csv`; flat figures from `make flat-timing` and `make
@@ -147,7 +147,7 @@ Verilog, OpenROAD with its `sta` (flat timing) and KLayout. `make model` also ne
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (727 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
+| `make ci` | the test command (490 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on each, the own checks below and the hand-off views (about 3 hours on 15 cores, run `r5_release`; outside CI) |
 | `make final-slice`, `make abstract-slice` | the slice through clock tree, routing and GDS (8 threads), and its LEF and Liberty views, one corner a session |
 | `make final-top` | the top through its clock trunk, routing, hold ECO, setup ECO by SLVT swaps and GDS (8 threads), on the slice's views |
