@@ -286,10 +286,34 @@ of its own, and the tree builder works below the chain only: a slice's
 input-side and output-side strip registers, the spine registers nearest the
 column, the west logic and the clock gate of ``axi_clk``. A group is clocked one
 slice latency after its slice's pin, so that it meets the slice's port
-registers. A feeder to a strip goes down the channel beside its slice, with
+registers, less an advance for the strip: 10 ps for the output-side
+registers and 45 ps for the input-side ones (below). A feeder to a strip goes down the channel beside its slice, with
 a buffer at each end of the channel, because global routing takes no wire
 over a slice. No trunk, feeder or chain net is longer than a stage, except a
 channel crossing of about 145 um.
+
+A column's groups are fed from the trunk at the column's branch point,
+ahead of its padding chain, so that each group's own chain carries the
+padding and a group can come as early as its feeder and tree allow. The
+farthest column has no padding; its group tap branches from the trunk one
+stage earlier, beside the trunk buffer that it bypasses, and its feeders
+take the channel nearest that buffer. The chains are tuned on the
+placement's estimate after the tree. Tuned once more on a global route of
+the tree stage's own, they did not settle: from one round to the next the
+router's detours moved single groups by up to 238 ps (run
+``p10_top_hold``), so that tuning was left out. Hold is repaired in the
+routing stage, on its global routes, and not on the tree stage's estimate.
+
+The copy inputs' budgets count from the mean clock arrival over all
+registers, and their hold check takes the early arrival of that mean
+against the late arrival of the capturing register. With 5% derates a
+register at the mean is then about a tenth of the insertion delay, some
+35 ps at FF, short of hold before its hold time and the uncertainty, so
+that each copy-input bit needed two delay cells (run ``r5_release``). The
+input-side strip registers are clocked 45 ps before the slice's port
+registers at SS; since they are two fifths of the registers, the mean
+moves with them, and they stand about 25 ps before the mean. The hop from
+them into the slice had 57 to 77 ps of hold at FF, which pays for it.
 
 ``axi_clk`` comes from a clock gate on ``core_clk`` that passes every other
 pulse. The gate's chain is tuned so that the ``axi_clk`` registers, one gate
@@ -443,5 +467,7 @@ are stitched by location after global placement. A slice has eight chains of
 977 or 978 flops between its north-edge scan pins (run ``r5_release``). Top chains 0 to 7 pass
 through chain ``k`` of every slice in order; chain 8 holds the top's
 ``core_clk`` flops and chain 9 its ``axi_clk`` flops, so no chain mixes the
-two clocks. Clock gates are ``ICGx1`` cells behind ``aps_icg`` with their test
+two clocks. Chain 8 visits the top's clock groups one after another, each
+in its stitched order, since a strip's input-side and output-side
+registers are clocked apart and lie side by side. Clock gates are ``ICGx1`` cells behind ``aps_icg`` with their test
 enable on ``scan_en``.

@@ -31,7 +31,8 @@ SYNTH_SCRIPTS = flow/common/config.mk flow/common/synth_icg.tcl flow/common/aps_
   constraints/electrical.sdc
 FLOORPLAN_SCRIPTS = flow/common/scan.tcl flow/common/pins.tcl flow/common/blocks.tcl
 PLACE_SCRIPTS = flow/common/stitch.tcl flow/common/place_repair.tcl
-TOP_PLACE_SCRIPTS = $(PLACE_SCRIPTS) flow/aps_top/global_place.tcl flow/aps_top/scan_enable_tree.tcl
+TOP_PLACE_SCRIPTS = $(PLACE_SCRIPTS) flow/aps_top/global_place.tcl flow/aps_top/scan_groups.tcl \
+  flow/aps_top/scan_enable_tree.tcl
 
 SLICE_CLOCK_SCRIPTS = flow/aps_slice/layout.mk flow/aps_slice/clock_prepare.tcl flow/aps_slice/clock.tcl
 SLICE_ROUTE_SCRIPTS = flow/aps_slice/route.tcl

@@ -1,7 +1,10 @@
 # HOLD BUFFER SHARE
 # Hold buffers are the cells that repair_timing -hold inserts, which it
-# names hold*. Their area is taken over the area of all logic cells, without
-# macros, taps or fillers.
+# names hold*, and the delay cells of the top's hold ECO, which
+# flow/aps_top/eco_hold.tcl names eco_hold_*. Until release 1.3 the ECO's
+# cells were left out (123 cells, 9.5 um2, on the top of run r6_release).
+# Their area is taken over the area of all logic cells, without macros,
+# taps or fillers (decap cells are fillers).
 set limit 10.0
 if {[catch {read_db $::env(HOLD_ODB)} message]} {
   puts "FAIL read: $message"
@@ -19,7 +22,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($scale * $scale)}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
+  if {[string match hold* [$inst getName]] || [string match eco_hold_* [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }

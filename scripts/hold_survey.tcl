@@ -1,9 +1,9 @@
 # HOLD BUFFER SURVEY
 # A report, not a check: where the hold buffers of a routed database sit.
-# Each hold buffer (named hold* by repair_timing -hold) is traced backward
-# and forward through single-input cells (buffers, inverters, delay cells)
-# to the first other object on each side: a port, a register, a hardened
-# block's pin or a logic gate. Area is then summed by start and end. A
+# Each hold buffer (named hold* by repair_timing -hold, eco_hold_* by the
+# top's hold ECO) is traced backward and forward through single-input cells
+# (buffers, inverters, delay cells) to the first other object on each
+# side: a port, a register, a hardened block's pin or a logic gate. Area is then summed by start and end. A
 # database that cannot be read, or that holds no hold buffer, fails.
 proc survey_stop {message} {
   puts "FAIL hold survey: $message"
@@ -132,7 +132,7 @@ set totals [dict create]
 set hold_count 0
 set hold_area 0.0
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} {
+  if {![string match hold* [$inst getName]] && ![string match eco_hold_* [$inst getName]]} {
     continue
   }
   set master [$inst getMaster]

@@ -22,12 +22,12 @@ repair_design_helper
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
-# HOLD REPAIR
-# The input ports' delays count from one register near the mean arrival,
-# whose clock parts from theirs near the root, so that the derates leave
-# each input about a tenth of the insertion delay short of hold. The delay
-# cells, which the platform keeps out of synthesis, give that delay in
-# fewer cells than buffers, and the repair may add buffers for all of them.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing_helper -max_buffer_percent 100
+# SETUP REPAIR
+# Hold is repaired in the routing stage, on its global routes and with the
+# delay cells (route.tcl), once the wires that detour round the slices are
+# known: repaired here on the placement's estimate, the copy inputs of
+# column 0 got two delay cells a bit where the global routes clocked their
+# registers later than this estimate, and the routing stage added more
+# (run r5_release and the trials of run p10_top_hold).
+repair_timing_helper -setup
 detailed_placement

@@ -491,18 +491,21 @@ proc nearest_channel {x} {
   return $best
 }
 
+# The channel is the one nearest the registers' middle, or nearest
+# channel_by where that is given (a group tap that stands away from its
+# column, see PADDING).
 # The feeder returns its last net. A feeder to a strip ends at the strip end
 # of its channel, which becomes its chain's anchor; any other feeder ends at
 # its registers' middle.
 variable feeder_end {}
-proc feeder {name input x0 y0 x1 y1} {
+proc feeder {name input x0 y0 x1 y1 {channel_by ""}} {
   variable stage_length
   variable spine_low
   variable spine_high
   variable feeder_end
   set cross [expr {$y1 < $spine_low || $y1 > $spine_high}]
   if {$cross} {
-    set xs [nearest_channel $x1]
+    set xs [nearest_channel [expr {$channel_by eq "" ? $x1 : $channel_by}]]
     set ys [expr {$y1 < $spine_low ? $spine_low + 2.0 : $spine_high - 2.0}]
   } else {
     set xs $x1
@@ -529,22 +532,51 @@ proc feeder {name input x0 y0 x1 y1} {
 # PADDING
 # A tap short of the farthest reach gets a chain from its branch point on the
 # trunk, so that every tap is reached with the farthest one. A column's tap
-# is two buffers on the same net: one drives the slice pins, the other the
-# groups' feeders, so that the feeders do not load the slice pins.
+# is two buffers: one drives the slice pins, after the padding chain, and
+# the other the groups' feeders, fed from the branch point ahead of that
+# chain. Each group's own chain then carries the column's padding, so that a
+# group can be clocked as early as its feeder and tree allow. In run
+# r5_release the strip groups of columns 0 and 1 came 14 to 35 ps after
+# their targets at the tree stage with their chains at no stage, since their
+# feeders started after the padding, and their port registers then needed
+# up to 77 ps of hold delay at the fast corner. The feeders do not load the
+# slice pins. The farthest column has no padding, and with its feeders from
+# its own branch point its strip groups came 22 to 46 ps after their
+# targets at the tree stage (run p10_top_hold, first trial). Its group tap
+# branches from the trunk one stage earlier and stands beside the trunk
+# buffer that it bypasses, and its feeders take the channel nearest that
+# buffer.
 dict for {name tap} $taps {
   set stage [expr {min(int([dict get $tap arc] / $trunk_spacing), [llength $trunk_nets] - 1)}]
-  set feed [lindex $trunk_nets $stage]
+  set branch [lindex $trunk_nets $stage]
+  set feed $branch
   set count [expr {round(($reach - [dict get $tap reach]) / $stage_length)}]
   set lane [expr {[dict get $tap lane] + ($name eq "west" ? 4 : 2)}]
   if {$count > 0} {
     set feed [build_chain clk_pad_$name $feed [expr {$count - 1}] [dict get $tap x] $lane $stage_length clk_pad_$name 0]
   }
   dict set taps $name net [trunk_buffer clk_tap_buf_$name $feed [dict get $tap x] [dict get $tap y] clk_tap_$name]
+  dict set taps $name group_x [dict get $tap x]
+  dict set taps $name group_y [dict get $tap y]
+  dict set taps $name channel_by ""
   if {$name eq "west"} {
     dict set taps $name group_net [dict get $taps $name net]
+    dict set taps $name group_padding 0
+  } elseif {$count <= 0 && $stage > 0} {
+    set ahead [$block findInst clk_trunk_buf_$stage]
+    set ahead_box [$ahead getBBox]
+    lassign [microns [list [expr {([$ahead_box xMin] + [$ahead_box xMax]) / 2}] [$ahead_box yMax]]] ahead_x ahead_y
+    set ahead_y [expr {$ahead_y + 1.5}]
+    dict set taps $name group_net [trunk_buffer clk_group_tap_buf_$name [lindex $trunk_nets [expr {$stage - 1}]] \
+      $ahead_x $ahead_y clk_group_tap_$name]
+    dict set taps $name group_padding 1
+    dict set taps $name group_x $ahead_x
+    dict set taps $name group_y $ahead_y
+    dict set taps $name channel_by $ahead_x
   } else {
-    dict set taps $name group_net [trunk_buffer clk_group_tap_buf_$name $feed [dict get $tap x] \
+    dict set taps $name group_net [trunk_buffer clk_group_tap_buf_$name $branch [dict get $tap x] \
       [expr {[dict get $tap y] + 1.5}] clk_group_tap_$name]
+    dict set taps $name group_padding [expr {max(0, $count)}]
   }
 }
 
@@ -554,7 +586,9 @@ dict for {name tap} $taps {
 # session writes beside the views.
 # Every group of top registers is clocked one slice latency after a slice
 # pin: a slice's port registers and the spine registers nearest its column
-# after that slice's pin, the west logic after the mean of the pins. Each
+# after that slice's pin, the west logic after the mean of the pins. The
+# strip's output registers come TRUNK_OUTPUT_ADVANCE ps and its input
+# registers TRUNK_INPUT_ADVANCE ps before that (layout.mk says why). Each
 # group has a feeder from its tap to the middle of its registers and a chain
 # there, so that the tree below it spans the group only. The slice pins hang
 # on their column's tap net, and the columns' padding chains are tuned on
@@ -614,9 +648,11 @@ proc group_chain {name kind tap sinks root_name} {
   variable stage_length
   variable feeder_end
   lassign [centroid $sinks] x y
-  set input [feeder clk_$name [dict get $tap group_net] [dict get $tap x] [dict get $tap y] $x $y]
+  set input [feeder clk_$name [dict get $tap group_net] [dict get $tap group_x] [dict get $tap group_y] $x $y \
+    [dict get $tap channel_by]]
   lassign $feeder_end x y feeders
-  set count [expr {max(0, int(($slice_latency - [dict get $tree_delays $kind]) / $stage_delay) - $feeders - 1)}]
+  set count [expr {max(0, int(($slice_latency - [dict get $tree_delays $kind]) / $stage_delay) - $feeders - 1 + \
+    [dict get $tap group_padding])}]
   set root [build_chain clk_$name $input $count $x $y [expr {$count > 0 ? $stage_length : 10.0}] $root_name]
   foreach iterm $sinks {
     $iterm disconnect
@@ -740,7 +776,12 @@ proc group_target {name} {
   variable slice_pins
   variable slice_latency
   if {[dict exists $groups $name slice]} {
-    set advance [expr {[string match output_* $name] ? $::env(TRUNK_OUTPUT_ADVANCE) : 0.0}]
+    set advance 0.0
+    if {[string match output_* $name]} {
+      set advance $::env(TRUNK_OUTPUT_ADVANCE)
+    } elseif {[string match input_* $name]} {
+      set advance $::env(TRUNK_INPUT_ADVANCE)
+    }
     return [expr {[slice_arrival [dict get $groups $name slice]] + $slice_latency - $advance}]
   }
   set sum 0.0

@@ -34,6 +34,24 @@ export TRUNK_AXI_ADVANCE = 0
 # slice pins, and the slice-to-strip hops then needed hold buffers at the
 # top (1,292 endpoints).
 export TRUNK_OUTPUT_ADVANCE = 10
+# The input-side strip registers are clocked this many ps before their
+# slice's port registers. Input budgets count from the mean clock arrival
+# over all registers, and the hold check takes the early arrival of that
+# mean against the late arrival of the capturing register, so that with 5%
+# derates a register at the mean is about a tenth of the insertion, some
+# 35 ps at the fast corner, short of hold before its own hold time and the
+# uncertainty (make input-hold-study on run r5_release: a median of 49.9 ps
+# of delay a bit, two delay cells). A register clocked earlier needs less.
+# The hop from it into its slice had 57 to 77 ps of hold at the fast corner
+# in that run, which pays for the advance.
+export TRUNK_INPUT_ADVANCE = 45
+
+# HOLD MARGIN
+# The top repairs hold to 5 ps, the slice to 10. At the top the hold paths
+# are mostly the copy inputs' port paths, one delay cell each, and sign-off
+# read the routed top's fast-corner hold 2.7 ps below the flow's margin in
+# run r5_release (+7.3 ps against 10).
+export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 # Clock nets route on M6 and M7, as their estimate in the tree stage assumes.
