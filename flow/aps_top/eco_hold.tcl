@@ -419,6 +419,14 @@ puts "ECO hold: $joined pins below $margin ps in this session after the clock mo
 # the smallest breaks that rule. With the first guesses alone, one pin took
 # 31 ps at FF for the 12.7 ps it needed, and slow setup went from +70.6 to
 # -5.8 ps.
+# A pin whose setup cannot take the delay for the margin gets the delay for
+# a partial margin of 3 ps, under a guard of 15 ps in place of 20, where its
+# setup takes that: sign-off read the top's fast-corner hold 2.7 ps below
+# this session's in run r5_release. In run p10_top_hold, 17 output-strip
+# pins of slice 2 were left at -3.1 to -9.1 ps, with 29 to 42 ps of slow
+# setup slack, for want of this.
+set partial_margin 3.0
+set partial_guard 15.0
 set estimate [dict create HB1xp67 8.0 HB2xp67 12.0 HB3xp67 16.0 HB4xp67 20.0]
 set measured [dict create HB1xp67 {} HB2xp67 {} HB3xp67 {} HB4xp67 {}]
 set added {}
@@ -437,22 +445,32 @@ for {set round 1} {$round <= 6} {incr round} {
     if {$worst eq "" || $worst >= $margin} {
       continue
     }
-    set need [expr {$margin - $worst}]
-    set cell HB4xp67
-    foreach candidate $delay_cells {
-      if {[dict get $estimate $candidate] >= $need} {
-        set cell $candidate
+    set setup [slow_setup $pin]
+    set chosen ""
+    foreach {goal guard} [list $margin 20.0 $partial_margin $partial_guard] {
+      if {$worst >= $goal} {
+        break
+      }
+      set cell HB4xp67
+      foreach candidate $delay_cells {
+        if {[dict get $estimate $candidate] >= $goal - $worst} {
+          set cell $candidate
+          break
+        }
+      }
+      set total [expr {[dict get $added $pin] + [dict get $estimate $cell]}]
+      if {$setup eq "" || $setup > 2 * $total + $guard} {
+        set chosen $cell
         break
       }
     }
-    set total [expr {[dict get $added $pin] + [dict get $estimate $cell]}]
-    set setup [slow_setup $pin]
-    if {$setup ne "" && $setup <= 2 * $total + 20} {
+    if {$chosen eq ""} {
       puts [format "ECO hold: %s left at %.1f ps, %.1f ps of slow setup slack cannot take %.1f ps more" \
-        $pin $worst $setup $need]
+        $pin $worst $setup [expr {$margin - $worst}]]
       dict set left $pin [list $worst $setup]
       continue
     }
+    set cell $chosen
     set name eco_hold_$inserted
     insert_buffer -buffer_cell [get_lib_cells ${cell}_ASAP7_75t_R] -load_pins [get_pins $pin] \
       -buffer_name $name -net_name ${name}_net
@@ -460,7 +478,7 @@ for {set round 1} {$round <= 6} {incr round} {
     set delay [cell_delay $added_name]
     dict lappend measured $cell $delay
     set index [lsearch $delay_cells $cell]
-    while {$setup ne "" && $setup <= 2 * ([dict get $added $pin] + $delay) + 20 && $index > 0} {
+    while {$setup ne "" && $setup <= 2 * ([dict get $added $pin] + $delay) + $guard && $index > 0} {
       incr index -1
       set cell [lindex $delay_cells $index]
       replace_cell [get_cells $added_name] [get_lib_cells ${cell}_ASAP7_75t_R]
@@ -473,7 +491,7 @@ for {set round 1} {$round <= 6} {incr round} {
         dict set estimate $type [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       }
     }
-    if {$setup ne "" && $setup <= 2 * ([dict get $added $pin] + $delay) + 20} {
+    if {$setup ne "" && $setup <= 2 * ([dict get $added $pin] + $delay) + $guard} {
       set removed [get_cells $added_name]
       if {[llength $removed] != 1} {
         error "eco hold: no single cell $added_name to remove"
