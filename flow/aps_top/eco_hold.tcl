@@ -420,13 +420,16 @@ puts "ECO hold: $joined pins below $margin ps in this session after the clock mo
 # 31 ps at FF for the 12.7 ps it needed, and slow setup went from +70.6 to
 # -5.8 ps.
 # A pin whose setup cannot take the delay for the margin gets the delay for
-# a partial margin of 3 ps, under a guard of 15 ps in place of 20, where its
-# setup takes that: sign-off read the top's fast-corner hold 2.7 ps below
-# this session's in run r5_release. In run p10_top_hold, 17 output-strip
-# pins of slice 2 were left at -3.1 to -9.1 ps, with 29 to 42 ps of slow
-# setup slack, for want of this.
+# a partial margin of 3 ps where its slow setup slack exceeds twice that
+# delay: sign-off read the top's fast-corner hold 2.7 ps below this
+# session's in run r5_release. Such a pin keeps no guard beyond the doubled
+# delay; the SLVT stage after this one swaps cells on any path below its
+# 15 ps setup floor where hold allows. In run p10_top_hold, 21 output-strip
+# pins were left at -7.9 to +4.9 ps with 26 to 48 ps of slow setup slack,
+# first with no partial margin and then with it under a 15 ps guard, since
+# the smallest delay cell measured 12.4 ps at FF.
 set partial_margin 3.0
-set partial_guard 15.0
+set partial_guard 0.0
 set estimate [dict create HB1xp67 8.0 HB2xp67 12.0 HB3xp67 16.0 HB4xp67 20.0]
 set measured [dict create HB1xp67 {} HB2xp67 {} HB3xp67 {} HB4xp67 {}]
 set added {}
