@@ -39,7 +39,7 @@ SLICE_ROUTE_SCRIPTS = flow/aps_slice/route.tcl
 TOP_CLOCK_SCRIPTS = flow/aps_top/layout.mk flow/aps_top/clock.tcl flow/aps_top/clock_trunk.tcl
 TOP_ROUTE_SCRIPTS = flow/aps_top/route.tcl flow/aps_top/slice_crossings.tcl flow/aps_top/decap.tcl flow/aps_top/final.tcl
 TOP_ECO_SCRIPTS = flow/aps_top/eco_extract.tcl flow/aps_top/eco_session.tcl flow/aps_top/eco_table.tcl \
-  flow/aps_top/eco_hold.tcl flow/aps_top/eco_route.tcl flow/aps_top/eco_report.tcl
+  flow/aps_top/eco_hold.tcl flow/aps_top/eco_route.tcl flow/aps_top/eco_drc.tcl flow/aps_top/eco_report.tcl
 TOP_VT_SCRIPTS = flow/aps_top/eco_vt_pick.tcl flow/aps_top/eco_vt_apply.tcl
 
 SLICE_STAMPS = build/aps_slice/stamps
@@ -219,6 +219,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.key
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
 	  ECO_STAGE=5_3_fillcell ECO_MODE=func ECO_CORNER=fast
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route ECO_ROUTE_THREADS=8
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_drc.tcl RUN_LOG_NAME_STEM=5_4_eco_drc ECO_ROUTE_THREADS=8
 	$(call eco_tables,5_route,after)
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report
 	touch $@
