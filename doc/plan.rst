@@ -385,12 +385,15 @@ slower than the extraction. The skew budget is met inside the window:
 ===========================================  ========
 skew budget over all core_clk sinks          ps
 ===========================================  ========
-slice registers, SRAM clock pins included    60
-slice pins across columns                    10
-top groups against their slice               20
+slice's latest sink after its mean latency   35
+input-side strip registers ahead of it       45
+slice pins and groups across columns         10
 margin                                       10
 total (limit)                                100
 ===========================================  ========
+
+The input-side strip registers are the earliest sinks by design (see
+Distribution), so the budget holds little margin.
 
 Measured over all ``core_clk`` sinks of both levels on the release layout
 (``make flat-clock``, run ``r5_release``), skew is 67.7 ps at SS and 58.0 ps
