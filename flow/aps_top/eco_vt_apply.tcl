@@ -6,8 +6,13 @@ set margin $::env(HOLD_SLACK_MARGIN)
 # there alone. Per endpoint the largest gains go first, until they cover the
 # shortfall to the floor. A swap stands only while the worst hold through the
 # cell's output stays 10 ps above the margin in this fast-corner session, as
-# in the hold ECO's setup recovery. Footprints are equal, so no cell moves
-# and no wire changes.
+# in the hold ECO's setup recovery. An endpoint below zero, whose need
+# passes the floor (15 ps, as in eco_vt_pick.tcl), may take swaps down to
+# the margin itself: in run r7_top_hold seven output-strip registers of
+# slice 2 stood at -1.6 to -4.4 ps of setup at SS, behind partial hold
+# cells that kept 6 ps of hold through them, and no swap was made.
+# Footprints are equal, so no cell moves and no wire changes.
+set setup_floor 15.0
 set candidates {}
 set file [open $::env(ECO_VT_LIST)]
 foreach line [split [read $file] \n] {
@@ -50,7 +55,8 @@ dict for {pin list} $candidates {
     }
     replace_cell [get_cells $name] [get_lib_cells $swap]
     set hold [through_hold $name]
-    if {$hold ne "" && $hold < $margin + 10.0} {
+    set guard [expr {$need > $setup_floor ? 0.0 : 10.0}]
+    if {$hold ne "" && $hold < $margin + $guard} {
       replace_cell [get_cells $name] [get_lib_cells $master]
       puts [format "ECO vt: %s kept as %s, hold through it would be %.1f ps" $name $master $hold]
       continue
