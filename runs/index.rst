@@ -361,6 +361,28 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0 (sign-off DRC passes)
      - 21,604
      - 3,136
+   * - :doc:`p10_top_hold`
+     - 174b9c5
+     - aps_top (6 slices)
+     - trials 1 to 4, tree stage and global route (estimates); best: global route of trial 4, 8.69% hold buffers
+     - -0.0
+     - 0
+     - -16.2 (left to the ECO)
+     - not judged
+     - not routed
+     - not counted
+     - 2,843
+   * - :doc:`r7_top_hold`
+     - 892a084
+     - aps_top (6 slices)
+     - sign-off (extracted), SIGNOFF PASS; not a clean make signoff
+     - +25.8
+     - 0
+     - +2.0
+     - 0
+     - 0 (sign-off DRC passes)
+     - not counted
+     - 2,879
 
 CI time
 -------
