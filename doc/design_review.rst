@@ -79,9 +79,9 @@ First pass
        so hold is repaired once inside the slice, after a local clock balance
        of 20 ps.
      - ``make hold-share-slice``: 8.36%; slice hold at FF +1.6 ps at
-       sign-off; top share 14.92% (a miss, in ``signoff/pending``), most of
-       it on the top's input ports, not on the top-to-slice hops; flat hold
-       top to slice +36.1 ps at FF (all run ``r5_release``)
+       sign-off (run ``r5_release``); top share 9.81% with the input-side
+       strip registers clocked 45 ps early, flat hold top to slice +4.1 ps
+       at FF (run ``r7_top_hold``; 15.22% and +36.1 ps in ``r6_release``)
    * - R8
      - moderate
      - SRAM clocks 40 ps early plus 20 ps on the hops spend 60 of the 100 ps of
@@ -90,8 +90,9 @@ First pass
        padding of wire and buffers checked at both corners.
      - ``make clock-report-slice``: skew 52.8 ps at SS and 43.1 ps at FF
        with the SRAM clock pins, which come 5 to 19 ps ahead of the
-       registers' mean; ``make flat-clock``: 67.7 ps of skew over all sinks
-       at SS and 58.0 ps at FF (both run ``r5_release``; 469.0 ps at SS in
+       registers' mean; ``make flat-clock``: 99.1 ps of skew over all sinks
+       at SS and 72.4 ps at FF (run ``r7_top_hold``, with the input-side
+       strip registers 45 ps early; 67.7 ps in ``r5_release``, 469.0 ps in
        ``p7_top_decap``)
    * - R9
      - moderate
@@ -290,9 +291,10 @@ figures are hand calculations from the plan's numbers, and nothing was run.
      - ``make flat-timing`` hold on the hop bits at FF and SS with OCV,
        ``make hold-share-top`` and ``make hold-share-slice``; run
        ``r5_release``: slice to top hold +6.6 ps at FF and +67.4 ps at SS,
-       top to slice +36.1 and +84.4 ps; hold buffers 14.92% of the top's
-       cell area (a miss, mostly on the input ports) and 8.36% of the
-       slice's
+       top to slice +36.1 and +84.4 ps; hold buffers 8.36% of the slice's
+       area. Run ``r7_top_hold``: the input-side strip registers clocked
+       45 ps early, flat hold top to slice +4.1 ps at FF, slice to top
+       +5.1 ps, hold buffers 9.81% of the top's cell area
    * - C5
      - moderate
      - The plan sets spacing on M6 and M7 but no routing layers for trunk,

@@ -153,7 +153,7 @@ mean arrival at the top's registers, which the port budgets count from.
 The chip should balance its interface registers to it.
 ``make clock-report`` gives the insertion of every slice placement and every
 SRAM and register file clock pin at SS and FF, and its output on the routed
-top of run ``r5_release`` is committed as ``doc/clock_report.txt``.
+top of run ``r7_top_hold`` is committed as ``doc/clock_report.txt``.
 
 Port budgets
 ------------
@@ -293,23 +293,28 @@ Abstract limits
 Not signed off
 --------------
 
-Both levels end in SIGNOFF PASS (``r5_release``: 29 checks at the slice,
-30 at the top). Two targets that the command does not measure stay open,
-each in ``signoff/pending`` with its cause:
+Both levels end in SIGNOFF PASS (run ``r7_top_hold``: 28 checks at the
+slice and 29 at the top, each with its record written). Two targets stay
+open, each in ``signoff/pending`` with its cause:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - hold buffers at the top
-     - 14.92% of cell area against 10% (``make hold-share-top``), most of
-       them on the input ports
+   * - flat setup at SS
+     - -8.5 ps (TNS -69.9 ps) on the ``aps*_ready`` ports into the output
+       strips' ``aps_data`` enables (``make flat-timing``); the top's
+       sign-off meets
    * - cell count
-     - 324,418 routed at six slices against 208,000 planned
+     - 324,418 routed at six slices against 208,000 planned (run
+       ``r5_release``)
 
-Setup and hold meet at the top in every mode and corner (setup +16.0 ps at
-SS, hold +7.3 ps at FF) and flat across both levels (setup +11.9 ps at SS,
-hold +0.3 ps at FF), and insertion and skew meet at both corners. The
-slice keeps +1.6 ps of hold at FF, short of the 10 ps margin its flow
-repairs to, and flat timing found hold inside a slice no worse than alone.
+The top's hold buffers take 9.81% of its cell area (``make
+hold-share-top``, the hold ECO's cells counted). Setup and hold meet at the
+top in every mode and corner (setup +25.8 ps at SS, hold +2.0 ps at FF);
+flat, hold meets at both corners (+1.6 ps at FF) and insertion and skew
+meet (skew 99.1 ps at SS against 100 ps). The input-side strip registers
+are clocked 45 ps before their slice's port registers, so they are the
+earliest ``core_clk`` sinks. The slice keeps +1.6 ps of hold at FF, short
+of the 10 ps margin its flow repairs to.

@@ -395,9 +395,11 @@ total (limit)                                100
 The input-side strip registers are the earliest sinks by design (see
 Distribution), so the budget holds little margin.
 
-Measured over all ``core_clk`` sinks of both levels on the release layout
-(``make flat-clock``, run ``r5_release``), skew is 67.7 ps at SS and 58.0 ps
-at FF, and ``axi_clk`` insertion 492.6 ps at SS and 380.7 ps at FF.
+Measured over all ``core_clk`` sinks of both levels (``make flat-clock``,
+run ``r7_top_hold``), skew is 99.1 ps at SS and 72.4 ps at FF, insertion
+544.4 and 410.1 ps, and ``axi_clk`` insertion 473.8 ps at SS and 363.7 ps
+at FF (run ``r5_release``, before the input-side advance: skew 67.7 and
+58.0 ps).
 
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion is outside them, and the integration notes give that arrival.
