@@ -98,16 +98,7 @@ set axi [at_mean_arrival axi_clk]
 
 # COPY PORTS
 set copy_inputs [get_ports {wk*_* pt*_* aps*_ready}]
-# The flow's own sessions add ::input_reference_shift (ps) to the setup
-# budget: how far the mean clock arrival over both levels' registers, from
-# which flat timing counts the budget, stands after this session's mean over
-# the top's registers (flow/aps_top/flat_reference.tcl). Sign-off and the
-# views read the budget as the specification gives it.
-set input_shift 0.0
-if {[info exists ::input_reference_shift]} {
-  set input_shift $::input_reference_shift
-}
-set_input_delay {*}$core -max [expr {490 + $input_shift}] $copy_inputs
+set_input_delay {*}$core -max 490 $copy_inputs
 set_input_delay {*}$core -min 0 $copy_inputs
 
 # SELECTED AND APS PORTS

@@ -36,11 +36,10 @@ TOP_PLACE_SCRIPTS = $(PLACE_SCRIPTS) flow/aps_top/global_place.tcl flow/aps_top/
 
 SLICE_CLOCK_SCRIPTS = flow/aps_slice/layout.mk flow/aps_slice/clock_prepare.tcl flow/aps_slice/clock.tcl
 SLICE_ROUTE_SCRIPTS = flow/aps_slice/route.tcl
-TOP_CLOCK_SCRIPTS = flow/aps_top/layout.mk flow/aps_top/clock.tcl flow/aps_top/clock_trunk.tcl flow/aps_top/flat_reference.tcl
+TOP_CLOCK_SCRIPTS = flow/aps_top/layout.mk flow/aps_top/clock.tcl flow/aps_top/clock_trunk.tcl
 TOP_ROUTE_SCRIPTS = flow/aps_top/route.tcl flow/aps_top/slice_crossings.tcl flow/aps_top/decap.tcl flow/aps_top/final.tcl
 TOP_ECO_SCRIPTS = flow/aps_top/eco_extract.tcl flow/aps_top/eco_session.tcl flow/aps_top/eco_table.tcl \
-  flow/aps_top/eco_hold.tcl flow/aps_top/eco_route.tcl flow/aps_top/eco_drc.tcl flow/aps_top/eco_report.tcl \
-  flow/aps_top/flat_reference.tcl
+  flow/aps_top/eco_hold.tcl flow/aps_top/eco_route.tcl flow/aps_top/eco_drc.tcl flow/aps_top/eco_report.tcl
 TOP_VT_SCRIPTS = flow/aps_top/eco_vt_pick.tcl flow/aps_top/eco_vt_apply.tcl
 
 SLICE_STAMPS = build/aps_slice/stamps

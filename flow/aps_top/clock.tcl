@@ -8,12 +8,6 @@ clock_trunk::balance_tree
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
-# The copy inputs' setup budget counts from the flat mean clock arrival
-# (flat_reference.tcl), which needs the tree's arrivals, so the constraints
-# are read once more with it.
-source $::env(PROJECT_DIR)/flow/aps_top/flat_reference.tcl
-set ::input_reference_shift [flat_reference_shift]
-read_sdc $::env(BLOCK_SDC_FILE)
 
 # DESIGN REPAIR
 # The trunk stage moves port registers into their strips after the

@@ -33,15 +33,6 @@ set ::env(SIGNOFF_MODE) $eco_mode
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
-# In the functional mode the copy inputs' setup budget counts from the flat
-# mean clock arrival (flat_reference.tcl), as in the tree stage, so the
-# constraints are read once more with it.
-if {$eco_mode eq "func"} {
-  source $::env(PROJECT_DIR)/flow/aps_top/flat_reference.tcl
-  set ::input_reference_shift [flat_reference_shift]
-  read_sdc $::env(BLOCK_SDC_FILE)
-  set_propagated_clock [all_clocks]
-}
 set sta_recovery_removal_checks_enabled 1
 
 # Slack in ps, or an empty field where a check is missing.
