@@ -383,6 +383,17 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0 (sign-off DRC passes)
      - not counted
      - 2,879
+   * - :doc:`r8_top_flat_budget`
+     - 3c620cd (reverted)
+     - aps_top (6 slices)
+     - routed through the ECO and final stage, flow tables and flat checks; no sign-off run; failed
+     - -4.4 (flow); -1.8 (flat)
+     - -2.4 (flat)
+     - -20.2 (flow); -6.7 (flat)
+     - 0
+     - not run
+     - not counted
+     - 2,878
 
 CI time
 -------

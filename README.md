@@ -28,7 +28,11 @@ check counts port budgets from a mean arrival 29.9 ps after the top's,
 since the input-side strip registers are now clocked 45 ps early), flat
 skew at SS is 99.1 ps against 100 ps, and the design routes about 324,000
 cells at six slices against the planned 208,000. The misses stand in
-`signoff/pending` with their cause.
+`signoff/pending` with their cause. A trial that counted the copy inputs'
+setup budget from the flat reference in the flow (`r8_top_flat_budget`,
+commit 3c620cd) brought that setup miss to -1.8 ps but left hold short on
+nine `aps_data` enables (-20.2 ps at FF in the flow's tables, -6.7 ps flat)
+and was reverted; the committed flow is that of `r7_top_hold`.
 
 `r7_top_hold` is not a clean `make signoff`: it reuses release 1.3's slice
 build (unchanged inputs), the top's placement to detailed route of commit
