@@ -305,7 +305,11 @@ open, each in ``signoff/pending`` with its cause:
    * - flat setup at SS
      - -8.5 ps (TNS -69.9 ps) on the ``aps*_ready`` ports into the output
        strips' ``aps_data`` enables (``make flat-timing``); the top's
-       sign-off meets
+       sign-off meets. Setup slack moves one for one with the input
+       delay, so these six ports meet flat with at most 481 ps of external
+       delay against the budget's 490 ps. Counting the flat reference in
+       the top flow's budget (run ``r8_top_flat_budget``) left their hold
+       short instead and was reverted
    * - cell count
      - 324,418 routed at six slices against 208,000 planned (run
        ``r5_release``)
