@@ -394,6 +394,17 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - not run
      - not counted
      - 2,878
+   * - :doc:`r9_top_repeat`
+     - 596fee0
+     - aps_top (6 slices)
+     - the committed flow again from the tree stage; stopped in the hold ECO's detailed route; global route and ECO hold as in r7_top_hold
+     - -0.0 (global route)
+     - 0
+     - +2.5 (ECO session)
+     - 0
+     - not reached
+     - not counted
+     - 2,843 (global route)
 
 CI time
 -------

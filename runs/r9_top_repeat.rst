@@ -1,0 +1,53 @@
+The committed top flow again from the tree stage, in make's order (stopped)
+===========================================================================
+
+After :doc:`r8_top_flat_budget` was reverted, the top flow of commit
+596fee0 (the scripts of :doc:`r7_top_hold`, whose hold ECO and SLVT stage
+had run in steps across three commits) ran again from the tree stage, in
+one ``make final-top``, to show whether it repeats that run. It was stopped
+at the session's end, inside the hold ECO's detailed route; no database of
+it was finished, and neither sign-off nor a flat check ran on it.
+
+What ran
+--------
+
+In a work folder of its own, eight threads: the synthesis, floorplan and
+placement databases of :doc:`r7_top_hold` (the stage inputs equal that
+run's), then ``make clock-top``, ``make grt-top`` and ``make final-top``.
+
+Results
+-------
+
+Every figure reached is that of the run it repeats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - this run
+     - before
+   * - tree stage (placement parasitics)
+     - setup +43.7 ps at SS; hold not yet repaired
+     - \-
+   * - global route, hold repaired
+     - 2,423 hold cells, 247.0 um2, 8.69%; setup -0.0 ps at SS; hold
+       -16.2 ps at FF, left to the ECO
+     - the same (trial 4 of :doc:`p10_top_hold`)
+   * - detailed route, the ECO's tables (func)
+     - hold -13.6 ps at FF (178 endpoints below 0), setup +25.4 ps at SS
+     - \-
+   * - hold ECO
+     - 577 pins below 5 ps; 584 delay cells, 7 pins left for setup, fast
+       hold WNS +2.5 ps
+     - the same (:doc:`r7_top_hold`)
+   * - hold ECO, detailed route
+     - ``[ERROR DRT-1231] Pin g_slice\[0\].g_present.u_retime.slice_pt_data\[60\]$_DFF_P_/SE
+       does not have access point``; the step then took the wires off
+       5,521 neighbouring nets and routed again, which was running when the
+       session ended
+     - the same error on the same pin, which was routed again by hand then
+
+The route's stop on DRT-1231 thus comes with the flow as committed, not
+with the order of r7_top_hold's steps, and ``flow/aps_top/eco_route.tcl``
+takes the path that the error calls for. The stages after it (the DRC
+step, the tables, the SLVT stage and the final stage) were not reached.
