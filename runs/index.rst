@@ -397,12 +397,12 @@ not repaired. Area is standard-cell area without taps, macros apart.
    * - :doc:`r9_top_repeat`
      - 596fee0
      - aps_top (6 slices)
-     - the committed flow again from the tree stage; stopped in the hold ECO's detailed route; global route and ECO hold as in r7_top_hold
+     - the committed flow again from the tree stage; stopped after the hold ECO's route and DRC step; global route, ECO hold and its route as in r7_top_hold
      - -0.0 (global route)
      - 0
      - +2.5 (ECO session)
      - 0
-     - not reached
+     - 0 (router, after the ECO's DRC step)
      - not counted
      - 2,843 (global route)
 

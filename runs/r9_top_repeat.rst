@@ -5,8 +5,8 @@ After :doc:`r8_top_flat_budget` was reverted, the top flow of commit
 596fee0 (the scripts of :doc:`r7_top_hold`, whose hold ECO and SLVT stage
 had run in steps across three commits) ran again from the tree stage, in
 one ``make final-top``, to show whether it repeats that run. It was stopped
-at the session's end, inside the hold ECO's detailed route; no database of
-it was finished, and neither sign-off nor a flat check ran on it.
+at the session's end, in the ECO's tables after its DRC step; no database
+of it was finished, and neither sign-off nor a flat check ran on it.
 
 What ran
 --------
@@ -43,11 +43,17 @@ Every figure reached is that of the run it repeats:
    * - hold ECO, detailed route
      - ``[ERROR DRT-1231] Pin g_slice\[0\].g_present.u_retime.slice_pt_data\[60\]$_DFF_P_/SE
        does not have access point``; the step then took the wires off
-       5,521 neighbouring nets and routed again, which was running when the
-       session ended
-     - the same error on the same pin, which was routed again by hand then
+       5,521 neighbouring nets and routed again in 21 min 36 s, ending
+       with 24 violations
+     - the same error on the same pin, routed again by hand then; 24
+       violations
+   * - hold ECO, DRC step
+     - 24 violations on 14 nets; one pass took the wires off those 14
+       nets and the router ended with none
+     - the same
 
 The route's stop on DRT-1231 thus comes with the flow as committed, not
 with the order of r7_top_hold's steps, and ``flow/aps_top/eco_route.tcl``
-takes the path that the error calls for. The stages after it (the DRC
-step, the tables, the SLVT stage and the final stage) were not reached.
+takes the path that the error calls for. The ECO's tables after the DRC
+step were being taken when the run was stopped; the SLVT stage and the
+final stage were not reached.
