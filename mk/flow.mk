@@ -1,6 +1,6 @@
 .PHONY: synth-slice floorplan-slice gpl-slice place-slice clock-slice grt-slice route-slice final-slice
 .PHONY: abstract-slice
-.PHONY: synth-top floorplan-top place-top clock-top grt-top route-top eco-top vt-top final-top
+.PHONY: synth-top floorplan-top place-top clock-top grt-top route-top eco-top vt-top port-top final-top
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top test-check-floorplan
 
 # ORFS
@@ -39,8 +39,10 @@ SLICE_ROUTE_SCRIPTS = flow/aps_slice/route.tcl
 TOP_CLOCK_SCRIPTS = flow/aps_top/layout.mk flow/aps_top/clock.tcl flow/aps_top/clock_trunk.tcl
 TOP_ROUTE_SCRIPTS = flow/aps_top/route.tcl flow/aps_top/slice_crossings.tcl flow/aps_top/decap.tcl flow/aps_top/final.tcl
 TOP_ECO_SCRIPTS = flow/aps_top/eco_extract.tcl flow/aps_top/eco_session.tcl flow/aps_top/eco_table.tcl \
-  flow/aps_top/eco_hold.tcl flow/aps_top/eco_route.tcl flow/aps_top/eco_drc.tcl flow/aps_top/eco_report.tcl
+  flow/aps_top/eco_hold.tcl flow/aps_top/eco_open.tcl flow/aps_top/eco_close.tcl flow/aps_top/eco_route.tcl \
+  flow/aps_top/eco_drc.tcl flow/aps_top/eco_report.tcl
 TOP_VT_SCRIPTS = flow/aps_top/eco_vt_pick.tcl flow/aps_top/eco_vt_apply.tcl
+TOP_PORT_SCRIPTS = flow/aps_top/eco_port_pick.tcl flow/aps_top/eco_port_apply.tcl
 
 SLICE_STAMPS = build/aps_slice/stamps
 $(call stage_key,$(SLICE_STAMPS)/synth.key,$(call content_hash,$(SLICE_SOURCES) $(SYNTH_SCRIPTS) $(wildcard constraints/aps_slice*.sdc) flow/aps_slice/config.mk) $(DONT_USE) $(sort $(SLICE_SOURCES)))
@@ -57,6 +59,7 @@ $(call stage_key,$(TOP_STAMPS)/clock.key,$(call content_hash,$(TOP_CLOCK_SCRIPTS
 $(call stage_key,$(TOP_STAMPS)/route.key,$(call content_hash,$(TOP_ROUTE_SCRIPTS)))
 $(call stage_key,$(TOP_STAMPS)/eco.key,$(call content_hash,$(TOP_ECO_SCRIPTS)))
 $(call stage_key,$(TOP_STAMPS)/vt.key,$(call content_hash,$(TOP_VT_SCRIPTS)))
+$(call stage_key,$(TOP_STAMPS)/port.key,$(call content_hash,$(TOP_PORT_SCRIPTS)))
 
 # SLICE
 synth-slice: $(SLICE_STAMPS)/synth.done
@@ -158,6 +161,7 @@ grt-top: $(TOP_STAMPS)/grt.done
 route-top: $(TOP_STAMPS)/route.done
 eco-top: $(TOP_STAMPS)/eco.done
 vt-top: $(TOP_STAMPS)/vt.done
+port-top: $(TOP_STAMPS)/port.done
 final-top: $(TOP_STAMPS)/final.done
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.key $(ABSTRACT_DONE)
@@ -245,11 +249,39 @@ $(TOP_STAMPS)/vt.done: $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/vt.key
 	done; done
 	touch $@
 
+# SETUP ECO AT THE PORTS
+# Endpoints whose worst path at SS starts at an input port are held to a
+# floor that allows for flat timing's later reference (eco_port_pick.tcl).
+# A session at the slow corner lists the delay-cell chains at those
+# endpoints and the steps down in size further up their paths; one at the
+# fast corner moves each chain onto the gate pins whose hold needs it, makes
+# the steps that hold allows and legalizes, as the hold ECO does. The ECO's
+# detailed route and DRC step follow where a cell changed, then extraction
+# and the tables. Run again, the stage finds no chain left at those
+# endpoints.
+ECO_PORT_LIST = $(ECO_TABLES)/port_moves.tsv
+$(TOP_STAMPS)/port.done: $(TOP_STAMPS)/vt.done $(TOP_STAMPS)/port.key
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_port_pick.tcl RUN_LOG_NAME_STEM=5_6_port_pick \
+	  ECO_STAGE=5_route ECO_MODE=func ECO_CORNER=slow ECO_PORT_LIST=$(ECO_PORT_LIST)
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_port_apply.tcl RUN_LOG_NAME_STEM=5_6_port_apply \
+	  ECO_STAGE=5_route ECO_MODE=func ECO_CORNER=fast ECO_PORT_LIST=$(ECO_PORT_LIST)
+	if grep -q . $(TOP_RESULTS)/5_4_eco_cells.txt; then \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_route.tcl RUN_LOG_NAME_STEM=5_6_port_route ECO_ROUTE_THREADS=8 && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_drc.tcl RUN_LOG_NAME_STEM=5_6_port_drc ECO_ROUTE_THREADS=8 && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_port_extract ECO_STAGE=5_route; \
+	fi
+	set -o pipefail; for mode in $(ECO_MODES); do for corner in slow fast; do \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_table.tcl RUN_LOG_NAME_STEM=5_6_port_$${mode}_$${corner} \
+	    ECO_STAGE=5_route ECO_MODE=$${mode} ECO_CORNER=$${corner} ECO_TABLE=$(ECO_TABLES)/port_$${mode}_$${corner}.tsv \
+	    | grep '^ECO 5_route' || exit 1; \
+	done; done
+	touch $@
+
 # The flow's own drop analysis of the top took over half an hour a rail on
 # one thread, and it feeds the grid over its whole top layer. Sign-off measures
 # the drop from the bumps, so the flow's analysis is left out here. The
 # slices' register file macros have no layout, as in the slice's own merge.
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/vt.done
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/port.done
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 	$(TOP_FLOW) do-gds GDS_ALLOW_EMPTY='fake.*'
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=6_summary REPORT_STAGE=6_final

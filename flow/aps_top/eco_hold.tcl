@@ -107,29 +107,7 @@ proc worst_hold {pin added} {
   return [tcl::mathfunc::min {*}$values]
 }
 
-# Delay of a cell's A to Y arc at this corner, the earlier edge, in ps.
-proc cell_delay {name} {
-  set delays {}
-  foreach edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]] {
-    lappend delays [get_property $edge delay_min_rise] [get_property $edge delay_min_fall]
-  }
-  return [tcl::mathfunc::min {*}$delays]
-}
-
-set placed_before {}
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [[$inst getMaster] getName]
-}
-
-# INCREMENTAL ROUTING
-# The fill and decap cells take nearly every free site, so they come out
-# for the repair and go back once the new cells are legal. The layer
-# settings are the route stage's, without its slice crossing buffers.
-remove_fillers
-source $::env(FASTROUTE_TCL)
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
+source $::env(PROJECT_DIR)/flow/aps_top/eco_open.tcl
 
 # SLEW REPAIR
 # The three repeaters behind the slice crossing buffers see too slow an edge
@@ -152,16 +130,6 @@ proc slew_violators {file} {
   }
   close $report
   return $found
-}
-
-# The cell that drives a pin's net, by name. The database escapes the
-# brackets in names, so pins are looked up through STA.
-proc pin_driver {block pin} {
-  set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  return [[$driver getInst] getName]
 }
 
 set scale [$block getDbUnitsPerMicron]
@@ -533,54 +501,4 @@ dict for {type delay} $estimate {
 puts [format "ECO hold: %d delay cells, %d pins left for setup, %d short after the rounds, fast hold WNS %.1f ps, fast setup WNS %.1f ps" \
   $inserted [dict size $left] $short [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
-# LEGALIZATION
-# Cells that kept their master are locked, so that only new and resized
-# cells move.
-set status_before {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed_before $name] && ![dict exists $resized $name]
-      && [dict get $placed_before $name] eq [[$inst getMaster] getName]} {
-    set status [$inst getPlacementStatus]
-    if {$status eq "PLACED"} {
-      dict set status_before $name $status
-      $inst setPlacementStatus LOCKED
-    }
-  }
-}
-detailed_placement
-dict for {name status} $status_before {
-  [$block findInst $name] setPlacementStatus $status
-}
-check_placement -verbose
-
-# CHANGED NETS
-# Every net on a new or resized cell loses its wires and is routed again.
-set changed_cells [concat $new_cells [dict keys $resized]]
-set changed_nets $clock_nets
-foreach name $changed_cells {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] 1
-    }
-  }
-}
-set destroyed 0
-foreach name [dict keys $changed_nets] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "ECO hold: [dict size $changed_nets] nets on changed cells, $destroyed wires destroyed"
-set list [open $::env(RESULTS_DIR)/5_4_eco_cells.txt w]
-puts $list [join $changed_cells \n]
-close $list
-
-# FILL AND GLOBAL ROUTES
-source $::env(PROJECT_DIR)/flow/aps_top/decap.tcl
-global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+source $::env(PROJECT_DIR)/flow/aps_top/eco_close.tcl
