@@ -68,9 +68,13 @@ First pass
      - slice sign-off: setup +30.7 ps at SS, port skew 26.5 ps; top
        sign-off: setup +16.0 ps at SS, hold +7.3 ps at FF, port skew
        32.1 ps at SS against 47.05 ps; ``make flat-timing``: setup
-       +11.9 ps at SS, hold +0.3 ps at FF (all run ``r5_release``). Earlier,
-       run ``p7_top_decap`` missed port skew (155.8 ps) and flat setup
-       (-315.4 ps on the configuration write bus)
+       +11.9 ps at SS, hold +0.3 ps at FF (all run ``r5_release``). Run
+       ``r7_top_hold`` missed flat setup by 8.5 ps on ``aps*_ready``;
+       with the setup ECO at the input ports, run ``r10_top_port_eco``:
+       top sign-off setup +45.9 ps, hold +1.7 ps, flat setup +11.6 ps at
+       SS, hold +1.6 ps at FF. Earlier, run ``p7_top_decap`` missed port
+       skew (155.8 ps) and flat setup (-315.4 ps on the configuration
+       write bus)
    * - R7
      - serious
      - Hold on the 280-bit top-to-slice hops repaired at the top would use most

@@ -293,32 +293,29 @@ Abstract limits
 Not signed off
 --------------
 
-Both levels end in SIGNOFF PASS (run ``r7_top_hold``: 28 checks at the
-slice and 29 at the top, each with its record written). Two targets stay
-open, each in ``signoff/pending`` with its cause:
+Both levels end in SIGNOFF PASS (the top in run ``r10_top_port_eco``,
+29 checks with its record written; the slice in ``r6_release`` and
+``r7_top_hold``), and ``make flat-timing`` meets at SS and FF. One target
+stays open, in ``signoff/pending`` with its cause:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - flat setup at SS
-     - -8.5 ps (TNS -69.9 ps) on the ``aps*_ready`` ports into the output
-       strips' ``aps_data`` enables (``make flat-timing``); the top's
-       sign-off meets. Setup slack moves one for one with the input
-       delay, so these six ports meet flat with at most 481 ps of external
-       delay against the budget's 490 ps. Counting the flat reference in
-       the top flow's budget (run ``r8_top_flat_budget``) left their hold
-       short instead and was reverted
    * - cell count
      - 324,418 routed at six slices against 208,000 planned (run
        ``r5_release``)
 
-The top's hold buffers take 9.81% of its cell area (``make
-hold-share-top``, the hold ECO's cells counted). Setup and hold meet at the
-top in every mode and corner (setup +25.8 ps at SS, hold +2.0 ps at FF);
-flat, hold meets at both corners (+1.6 ps at FF) and insertion and skew
-meet (skew 99.1 ps at SS against 100 ps). The input-side strip registers
+The ``aps*_ready`` ports, captured by the output strips' ``aps_data``
+enables, are the ports nearest their setup budget in flat timing:
++11.6 ps at SS against the budget's 490 ps of input delay (setup slack
+moves one for one with the input delay), and hold at FF meets with 0 ps
+of minimum input delay. The top's hold buffers take 9.80% of its cell
+area (``make hold-share-top``, the ECOs' cells counted). Setup and hold
+meet at the top in every mode and corner (setup +45.9 ps at SS, hold
++1.7 ps); flat, hold meets at both corners (+1.6 ps at FF) and insertion
+and skew meet (skew 99.1 ps at SS against 100 ps). The input-side strip registers
 are clocked 45 ps before their slice's port registers, so they are the
 earliest ``core_clk`` sinks. The slice keeps +1.6 ps of hold at FF, short
 of the 10 ps margin its flow repairs to.

@@ -397,14 +397,25 @@ not repaired. Area is standard-cell area without taps, macros apart.
    * - :doc:`r9_top_repeat`
      - 596fee0
      - aps_top (6 slices)
-     - the committed flow again from the tree stage; stopped after the hold ECO's route and DRC step; global route, ECO hold and its route as in r7_top_hold
-     - -0.0 (global route)
-     - 0
-     - +2.5 (ECO session)
+     - the committed flow again from the tree stage, finished in a second session (SLVT and final stages, flat timing); every figure as in r7_top_hold
+     - +25.8 (flow); -8.5 (flat)
+     - -69.9 (flat)
+     - +2.2 (flow)
      - 0
      - 0 (router, after the ECO's DRC step)
      - not counted
      - 2,843 (global route)
+   * - :doc:`r10_top_port_eco`
+     - 7b8cf37
+     - aps_top (6 slices)
+     - setup ECO at the input ports on r9's routed top, final stage, flat checks, top sign-off: SIGNOFF PASS
+     - +45.9 (sign-off); +11.6 (flat)
+     - 0
+     - +1.7 (sign-off); +1.6 (flat)
+     - 0
+     - 0 (router; sign-off drc passes)
+     - 19,456
+     - 2,878.3
 
 CI time
 -------

@@ -1,5 +1,5 @@
-The committed top flow again from the tree stage, in make's order (stopped)
-===========================================================================
+The committed top flow again from the tree stage, in make's order
+=================================================================
 
 After :doc:`r8_top_flat_budget` was reverted, the top flow of commit
 596fee0 (the scripts of :doc:`r7_top_hold`, whose hold ECO and SLVT stage
@@ -57,3 +57,15 @@ with the order of r7_top_hold's steps, and ``flow/aps_top/eco_route.tcl``
 takes the path that the error calls for. The ECO's tables after the DRC
 step were being taken when the run was stopped; the SLVT stage and the
 final stage were not reached.
+
+Finished in the next session
+----------------------------
+
+The stopped stage was taken up where it stood: the ECO's extraction and
+tables after its DRC step and its report, then ``make final-top`` (SLVT
+stage and final stage) and ``make flat-timing``, at 596fee0. The SLVT
+stage swapped the same 6 cells as in :doc:`r7_top_hold`, and the figures
+are that run's: flow tables setup +25.8 ps at SS and hold +2.2 ps at FF
+(func), +2.0 ps at FF (shift); ``make flat-timing`` setup -8.5 ps at SS,
+TNS -69.9 ps, ``aps4_ready`` into slice 4's ``aps_data[28]``, hold +1.6 ps
+at FF. This routed top is the starting point of :doc:`r10_top_port_eco`.

@@ -12,53 +12,51 @@ and the port retiming registers.
 
 ![aps_top routed](doc/images/aps_top_routed.png)
 
-The top routed at six slices (run `r7_top_hold`): slices 0 to 3 along the
+The top routed at six slices (run `r10_top_port_eco`): slices 0 to 3 along the
 south edge, 4 and 5 mirrored along the north edge with the last two north
 sites empty, the keep-out in the spine, the retiming strips along both long
 edges and the west logic beside the pin.
 
 ## Status
 
-Both levels end in **SIGNOFF PASS**: the slice in release 1.3 and again in
-run `r7_top_hold`, the top in `r7_top_hold` (commit 892a084) with its hold
-buffers now at 9.81% of its cell area against 10%. The design is still
-**not signed off as a whole**: in `r7_top_hold` flat timing misses setup at
-SS by 8.5 ps on the `aps*_ready` ports into the output strips (the flat
-check counts port budgets from a mean arrival 29.9 ps after the top's,
-since the input-side strip registers are now clocked 45 ps early), flat
-skew at SS is 99.1 ps against 100 ps, and the design routes about 324,000
-cells at six slices against the planned 208,000. The misses stand in
-`signoff/pending` with their cause. A trial that counted the copy inputs'
-setup budget from the flat reference in the flow (`r8_top_flat_budget`,
-commit 3c620cd) brought that setup miss to -1.8 ps but left hold short on
-nine `aps_data` enables (-20.2 ps at FF in the flow's tables, -6.7 ps flat)
-and was reverted; the committed flow is that of `r7_top_hold`.
+Both levels end in **SIGNOFF PASS** and flat timing meets at both
+corners: the top in run `r10_top_port_eco` (commit 7b8cf37; setup +45.9 ps
+at SS, hold +1.7 ps over both modes and all corners), the slice in release
+1.3 and again in `r7_top_hold`. `make flat-timing` meets setup at SS by
++11.6 ps (it missed by 8.5 ps in `r7_top_hold`) and hold at FF by +1.6 ps:
+the new setup ECO at the input ports moves the hold delay cells of the
+`aps*_ready` paths off the output strips' `aps_data` enables onto the gate
+pins whose hold needs them, so the setup path no longer carries them (run
+record `r10_top_port_eco`; the trial `r8_top_flat_budget`, which counted
+the flat reference in the flow's budgets, had left hold short and was
+reverted). Flat skew at SS is 99.1 ps against 100 ps. The design is still
+**not signed off against every target**: it routes about 324,000 cells at
+six slices against the planned 208,000, which stays in `signoff/pending`
+with its cause.
 
-`r7_top_hold` is not a clean `make signoff`: it reuses release 1.3's slice
-build (unchanged inputs), the top's placement to detailed route of commit
-174b9c5, and ran the hold ECO, its DRC repair and the SLVT stage in steps
-across commits 7dbf927 to 892a084 (the run record says which ran where).
-**Release 1.3** (6df33f4, run `r6_release`, a clean `make signoff` in a
-fresh clone) remains the last clean release; its top missed the hold
-buffer share (15.22% with the hold ECO's cells counted, which the share
-script left out until 174b9c5; 14.92% as reported then). Rows below name
-their run.
+`r10_top_port_eco` is not a clean `make signoff`: it ran the new stage on
+the routed top of `r9_top_repeat` (the committed flow from the tree stage,
+at 596fee0), with the slice of release 1.3. A clean `make signoff` of
+7b8cf37 in a fresh clone was started as the run of release 1.4; until it
+is recorded here, **release 1.3** (6df33f4, run `r6_release`) remains the
+last clean release, and its top missed the hold buffer share (15.22% with
+the hold ECO's cells counted). Rows below name their run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; again 28 passed with the record written (`--record`) | `r6_release`, 6df33f4; `r7_top_hold`, 892a084 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, record written (`--record`) | `r7_top_hold`, 892a084 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, record written (`--record`) | `r10_top_port_eco`, 7b8cf37 |
 | core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +30.7 ps | `r5_release`, 7de15c6 |
 | hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +1.6 ps (margin short) | `r5_release`, 7de15c6 |
 | slice clock insertion and skew (`make clock-report-slice`) | 595 ps, 100 ps | 237.8 ps and 52.8 ps at SS, 169.1 ps and 43.1 ps at FF | `r5_release`, 7de15c6 |
 | static IR drop, slice share | at most 0.5% | 0.362% VDD, 0.356% VSS | `r5_release`, 7de15c6 |
 | slice outline | at most 26,000 um2 | 25,978 um2 | `r5_release`, 7de15c6 |
-| core_clk setup at SS, top, sign-off (extracted) | 941 ps | slack +25.8 ps (`aps4_ready` into slice 4's `aps_data[28]`); met in shift | `r7_top_hold`, 892a084 |
-| hold, top, sign-off (extracted) | no violation | +2.0 ps at FF (`aps3_ready` into slice 3's `aps_data[14]`), worst over both modes and all corners | `r7_top_hold`, 892a084 |
-| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | WNS -8.5 ps, TNS -69.9 ps (`aps4_ready` into slice 4's `aps_data[28]`) (miss) | `r7_top_hold`, 892a084 |
-| hold at FF, flat | no violation | +1.6 ps (inside slice 0); top to slice +4.1 ps; +20.9 ps at SS | `r7_top_hold`, 892a084 |
-| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 544.4 ps at SS, 410.1 ps at FF; axi_clk 473.8 ps at SS, 363.7 ps at FF | `r7_top_hold`, 892a084 |
-| skew over all core_clk sinks | at most 100 ps | 99.1 ps at SS, 72.4 ps at FF | `r7_top_hold`, 892a084 |
+| core_clk setup at SS, top, sign-off (extracted) | 941 ps | slack +45.9 ps; met in shift | `r10_top_port_eco`, 7b8cf37 |
+| hold, top, sign-off (extracted) | no violation | +1.7 ps, worst over both modes and all corners | `r10_top_port_eco`, 7b8cf37 |
+| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | WNS +11.6 ps, TNS 0 (`aps5_ready` into slice 5's `skid_valid`); -8.5 ps in `r7_top_hold` | `r10_top_port_eco`, 7b8cf37 |
+| hold at FF, flat | no violation | +1.6 ps (inside slice 0); top to slice +4.1 ps; +20.9 ps at SS | `r10_top_port_eco`, 7b8cf37 |
+| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 544.4 ps at SS, 410.1 ps at FF; axi_clk 473.8 ps at SS, 363.7 ps at FF | `r10_top_port_eco`, 7b8cf37 |
+| skew over all core_clk sinks | at most 100 ps | 99.1 ps at SS, 72.4 ps at FF | `r10_top_port_eco`, 7b8cf37 |
 | top clock slew, sign-off | 60 ps at TT | 57.2 ps | `r7_top_hold`, 892a084 |
 | top port skew, sign-off | 47.05 ps | 26.7 ps at SS (core_clk) | `r7_top_hold`, 892a084 |
 | static IR drop, top share, sign-off | at most 1.5% | 1.15% VDD, 1.37% VSS | `r7_top_hold`, 892a084 |
@@ -67,8 +65,8 @@ their run.
 | DRC, top | no class beyond a stock block's | the sign-off DRC check passes (3 of 3 items, 258 rules run) | `r7_top_hold`, 892a084 |
 | throughput per slice | at least 100 Gb/s | 103.06 Gb/s | bench `workload`, `r5_release` |
 | latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, `r5_release` |
-| hold buffers | at most 10% of cell area | slice 8.36% (`r6_release`); top 9.81% (3,007 cells, 282.2 of 2,878.5 um2, hold ECO's cells counted) | `r7_top_hold`, 892a084 |
-| SLVT share of cells | at most 32% | slice 8.19% (`r5_release`); top 12.18% | `r7_top_hold`, 892a084 |
+| hold buffers | at most 10% of cell area | slice 8.36% (`r6_release`); top 9.80% (3,007 cells, 282.1 of 2,878.3 um2, the ECOs' cells counted) | `r10_top_port_eco`, 7b8cf37 |
+| SLVT share of cells | at most 32% | slice 8.19% (`r5_release`); top 12.18% | `r10_top_port_eco`, 7b8cf37 |
 | slice utilization | 53% | 54.1% | `r5_release`, 7de15c6 |
 | cells routed, hold buffers included | about 208,000 | 324,418 at six slices (6 x 50,469 + 21,604) | `r5_release`, 7de15c6 |
 | CI time | about 20 minutes | 7 min 46 s, 18 steps passed (dry run of `.ci/run` in a fresh clone, empty HOME, no flow run beside it) | dry run at 5a96835 |
@@ -79,7 +77,7 @@ flat-clock` (`sta`, extracted parasitics of both levels, late derate on
 every clock path). Drop figures rest on the specification's SRAM powers and
 are estimates, as are timing figures on paths through the SRAMs, whose
 views are typical only. The slice keeps +1.6 ps of hold at FF where its
-flow repairs to 10 ps; the top repairs to 5 ps and keeps +2.0 ps at FF.
+flow repairs to 10 ps; the top repairs to 5 ps and keeps +1.7 ps.
 
 The routed slice:
 
