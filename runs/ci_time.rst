@@ -197,3 +197,9 @@ through placement took 668 s of it.
 An eighth dry run, at commit a129646 after release 1.3, took 490.4 s of
 wall time (67 min 52 s of user CPU) in a fresh clone with an empty HOME and
 no flow run beside it: 18 steps passed, none failed.
+
+A ninth dry run, at commit 91ea318 after the setup ECO at the input ports
+(a flow stage that CI does not run), took 817 s of wall time in a fresh
+clone with an empty HOME, beside the release 1.4 ``make signoff`` run then
+in the top's placement and tree: 18 steps passed, none failed. The slice's
+flow through placement took 748 s of it.

@@ -486,3 +486,9 @@ beside them.
      - 490
      - 4,072
      - 18 passed, 0 failed
+   * - :doc:`ci_time`
+     - 91ea318
+     - three lanes, dry run of ``.ci/run``, a ``make signoff`` run beside it
+     - 817
+     - not recorded
+     - 18 passed, 0 failed
