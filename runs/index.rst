@@ -416,6 +416,17 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0 (router; sign-off drc passes)
      - 19,456
      - 2,878.3
+   * - :doc:`r11_release`
+     - 7b8cf37
+     - both (6 slices)
+     - release 1.4: clean make signoff, both levels to GDS, sign-off and own checks; slice SIGNOFF PASS; top SIGNOFF FAIL on its record only (stale setup figure)
+     - +45.9 (sign-off); +11.6 (flat)
+     - 0
+     - +1.7 (sign-off); +1.6 (flat)
+     - 0
+     - 0 (sign-off drc passes)
+     - 19,456
+     - 2,878.3
 
 CI time
 -------

@@ -34,18 +34,22 @@ reverted). Flat skew at SS is 99.1 ps against 100 ps. The design is still
 six slices against the planned 208,000, which stays in `signoff/pending`
 with its cause.
 
-`r10_top_port_eco` is not a clean `make signoff`: it ran the new stage on
-the routed top of `r9_top_repeat` (the committed flow from the tree stage,
-at 596fee0), with the slice of release 1.3. A clean `make signoff` of
-7b8cf37 in a fresh clone was started as the run of release 1.4; until it
-is recorded here, **release 1.3** (6df33f4, run `r6_release`) remains the
-last clean release, and its top missed the hold buffer share (15.22% with
-the hold ECO's cells counted). Rows below name their run.
+**Release 1.4** is commit 7b8cf37, run `r11_release`: a clean `make
+signoff` in a fresh clone, whose slice and top came out byte for byte as
+in `r6_release` and `r10_top_port_eco`. It ended `18 passed, 1 failed`: the
+slice gave SIGNOFF PASS, every own check passed (flat timing, flat clock,
+clock report, hold and SLVT shares, floorplan, scan shift and scan inputs,
+views), and the top gave SIGNOFF FAIL on its record alone, since
+`runs/signoff.csv` at 7b8cf37 still held `r7_top_hold`'s setup slack
+(+25.8 ps) and the run measured +45.9 ps; the record of
+`r10_top_port_eco`, landed in 91ea318, holds the new figures. The top's
+whole sign-off run with SIGNOFF PASS is that of `r10_top_port_eco`, on
+the same layout. Rows below name their run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; again 28 passed with the record written (`--record`) | `r6_release`, 6df33f4; `r7_top_hold`, 892a084 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, record written (`--record`) | `r10_top_port_eco`, 7b8cf37 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (release runs `r6_release` and `r11_release`); 28 passed with the record written (`--record`, `r7_top_hold`) | `r11_release`, 7b8cf37 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, record written (`--record`); in release run `r11_release` 29 passed and the record check failed on the figure that 91ea318 recorded | `r10_top_port_eco`, 7b8cf37 |
 | core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +30.7 ps | `r5_release`, 7de15c6 |
 | hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +1.6 ps (margin short) | `r5_release`, 7de15c6 |
 | slice clock insertion and skew (`make clock-report-slice`) | 595 ps, 100 ps | 237.8 ps and 52.8 ps at SS, 169.1 ps and 43.1 ps at FF | `r5_release`, 7de15c6 |
