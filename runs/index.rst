@@ -427,6 +427,17 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0 (sign-off drc passes)
      - 19,456
      - 2,878.3
+   * - :doc:`r12_slice_cells`
+     - b658fe5
+     - aps_slice
+     - placement, three synthesis attempts at the cell count (best: ABC's area script, 39,153 placed cells against 41,632)
+     - +53.5 (best attempt); +32.8 (committed)
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 39,153
+     - 5,732.5
 
 CI time
 -------
