@@ -83,6 +83,22 @@ are estimates, as are timing figures on paths through the SRAMs, whose
 views are typical only. The slice keeps +1.6 ps of hold at FF where its
 flow repairs to 10 ps; the top repairs to 5 ps and keeps +1.7 ps.
 
+The mutant check passes at both levels. The top's bench catches all 30
+mutants of its draw and all 20 in control logic. The slice's catches 28
+of 30 and 19 of 20 (run `r11_release`), and no short bench run reaches
+the three survivors:
+
+- The clock of one payload SRAM is inverted. In zero-delay simulation
+  its reads then complete half a cycle earlier, and because it reads only
+  every other cycle, its output still holds the same word when the next
+  register samples it.
+- Group 6's command register resets to 4 (EXER) instead of 0. The engine
+  takes and clears it within a few cycles of the reset sweep's end, before
+  any bus access can reach the slice. A trial bench that polled that
+  register as its first access after a core reset did not catch it.
+- `ALIGN_ERRORS` loses its saturation, which needs 65,535 exits from the
+  aligned state.
+
 The routed slice:
 
 ![aps_slice routed](doc/images/aps_slice_routed.png)
