@@ -305,8 +305,9 @@ stays open, in ``signoff/pending`` with its cause:
      - figure
    * - cell count
      - 324,418 routed at six slices against 208,000 planned (run
-       ``r5_release``); the best of three synthesis attempts places
-       39,153 cells a slice against 41,632 (run ``r12_slice_cells``)
+       ``r5_release``); the best of three synthesis attempts gives
+       48,821 cells a slice at global route against 50,469 (run
+       ``r12_slice_cells``)
 
 The ``aps*_ready`` ports, captured by the output strips' ``aps_data``
 enables, are the ports nearest their setup budget in flat timing:

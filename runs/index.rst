@@ -430,14 +430,14 @@ not repaired. Area is standard-cell area without taps, macros apart.
    * - :doc:`r12_slice_cells`
      - b658fe5
      - aps_slice
-     - placement, three synthesis attempts at the cell count (best: ABC's area script, 39,153 placed cells against 41,632)
-     - +53.5 (best attempt); +32.8 (committed)
+     - three synthesis attempts at the cell count, judged at placement; the best (ABC's area script) also to global route: 39,153 placed and 48,821 routed cells against 41,632 and 50,469
+     - +53.5 (placement); +3.7 (global route)
      - 0
-     - not repaired
+     - +17.3 (global route)
+     - 0
      - not routed
-     - not routed
-     - 39,153
-     - 5,732.5
+     - 48,821
+     - 6,587.0
 
 CI time
 -------

@@ -14,7 +14,8 @@ Five work folders cloned from commit b658fe5, each with one change to
 ``flow/common/config.mk`` and four threads, ran ``make place-slice`` and
 the placement report. The first repeats the committed settings at four
 threads and gave exactly the placement of the release runs, which ran at
-eight. Nothing after placement ran, except for attempt A (below).
+eight. Only attempt A ran further, through the tree and global route
+with hold repair, and was stopped in detailed routing.
 
 - A: ``ABC_AREA = 1``, ABC's area script (``map -B 0.9`` with area
   recovery) in place of the speed script (five rounds of ``&if -g``
@@ -79,9 +80,36 @@ From the placement report of A::
     slow: setup WNS 53.5 ps, TNS 0.0 ps, hold WNS 2.4 ps, TNS 0.0 ps
 
 A gives 6.0% fewer placed cells and 20.7 ps more setup slack. The other
-settings save at most 7.2% and miss setup. At six slices A would route
-about 309,000 cells, still about 49% over 208,000, so none of the three
-comes near the plan's figure.
+settings save at most 7.2% and miss setup. None of the three comes near
+the plan's figure.
+
+At global route, with hold repaired, most of A's gain is gone. Its faster
+logic has shorter short paths, so hold repair added 843 more delay cells
+than on the committed slice, and the setup slack it had gained at
+placement was spent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - cells
+     - hold buffers, share of cell area
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+   * - committed (:doc:`r5_release`)
+     - 50,469
+     - 7,750, 8.36%
+     - +12.8
+     - +16.7
+   * - A, area script
+     - 48,821
+     - 8,593, 9.51%
+     - +3.7
+     - +17.3
+
+At six slices A would route about 314,500 cells, 3% fewer than today and
+still about 51% over 208,000, with the slice's hold buffers near their 10%
+limit.
 
 Cause
 -----
@@ -100,7 +128,7 @@ What stays open
 ---------------
 
 The cell count stays in ``signoff/pending`` with these figures. Attempt A
-is the best of the three and also gains setup slack, but it changes the
-slice's netlist and so every database and view after it. It was not built
-into this release, because the top's closure rests on the slice's present
-views.
+is the best of the three, but at global route it saves only 3% of the
+cells, has less setup slack and more hold buffers than the committed
+slice, and it would change every database and view after synthesis. The
+committed settings stay.
