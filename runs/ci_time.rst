@@ -203,3 +203,10 @@ A ninth dry run, at commit 91ea318 after the setup ECO at the input ports
 clone with an empty HOME, beside the release 1.4 ``make signoff`` run then
 in the top's placement and tree: 18 steps passed, none failed. The slice's
 flow through placement took 748 s of it.
+
+A tenth dry run, at commit e4df91c (a record, the open-items list and the
+README since 91ea318), took 921 s of wall time in a fresh clone with an
+empty HOME and no other environment, beside the release 1.5 ``make
+signoff`` run then in the slice's routing and the top's synthesis: 18
+steps passed, none failed. The slice's flow through placement took 836 s
+of it.

@@ -514,3 +514,9 @@ beside them.
      - 817
      - not recorded
      - 18 passed, 0 failed
+   * - :doc:`ci_time`
+     - e4df91c
+     - three lanes, dry run of ``.ci/run``, a ``make signoff`` run beside it
+     - 921
+     - not recorded
+     - 18 passed, 0 failed

@@ -73,7 +73,7 @@ the same layout. Rows below name their run.
 | SLVT share of cells | at most 32% | slice 8.19% (`r5_release`); top 12.18% | `r10_top_port_eco`, 7b8cf37 |
 | slice utilization | 53% | 54.1% | `r5_release`, 7de15c6 |
 | cells routed, hold buffers included | about 208,000 | 324,418 at six slices (6 x 50,469 + 21,604) | `r5_release`, 7de15c6 |
-| CI time | about 20 minutes | 13 min 37 s, 18 steps passed (dry run of `.ci/run` in a fresh clone, empty HOME, a `make signoff` run beside it); 7 min 46 s with the machine otherwise idle at 5a96835 | dry run at 91ea318 |
+| CI time | about 20 minutes | 15 min 21 s, 18 steps passed (dry run of `.ci/run` in a fresh clone, empty HOME, a `make signoff` run beside it); 7 min 46 s with the machine otherwise idle at 5a96835 | dry run at e4df91c |
 
 Figures marked sign-off come from `signoff run` and stand in
 `runs/signoff.csv`; flat figures from `make flat-timing` and `make
