@@ -8,12 +8,11 @@ the north edge, and two north sites empty. The block routes signals on M1 to
 M7 and takes its supply on M8 and M9. Ports and registers are specified in
 :doc:`interface`, and the slice's port budgets in :doc:`budgets`.
 
-Both levels end in SIGNOFF PASS in release 1.3, commit 6df33f4, whose
-``make signoff`` run from a clean checkout is ``r6_release``, and in
-release 1.2 (7de15c6, run ``r5_release``), which gave the same layouts and
-figures. The block is still not signed off as a whole: two targets stay
-open (see the last section). Figures in these notes come from
-``r5_release`` unless a section names another run.
+Both levels end in SIGNOFF PASS in release 1.5, commit b658fe5, whose
+``make signoff`` run from a clean checkout is ``r13_release``. The block
+is still not signed off against every figure of the specification: the
+cell count stays open (see the last section). Figures in these notes come
+from ``r5_release`` unless a section names another run.
 
 Views
 -----
@@ -293,9 +292,9 @@ Abstract limits
 Not signed off
 --------------
 
-Both levels end in SIGNOFF PASS (the top in run ``r10_top_port_eco``,
-29 checks with its record written; the slice in ``r6_release`` and
-``r7_top_hold``), and ``make flat-timing`` meets at SS and FF. One target
+Both levels end in SIGNOFF PASS in one clean ``make signoff`` (run
+``r13_release``, release 1.5: the slice 29 checks, the top 30 with its
+record), and ``make flat-timing`` meets at SS and FF. One target
 stays open, in ``signoff/pending`` with its cause:
 
 .. list-table::

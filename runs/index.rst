@@ -438,6 +438,17 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - not routed
      - 48,821
      - 6,587.0
+   * - :doc:`r13_release`
+     - b658fe5
+     - both (6 slices)
+     - release 1.5: clean make signoff, both levels to GDS, sign-off and own checks, 19 of 19 steps passed; SIGNOFF PASS at both levels
+     - +45.9 (sign-off); +11.6 (flat)
+     - 0
+     - +1.7 (sign-off); +1.6 (flat)
+     - 0
+     - 0 (sign-off drc passes)
+     - 19,456
+     - 2,878.3
 
 CI time
 -------

@@ -19,48 +19,43 @@ edges and the west logic beside the pin.
 
 ## Status
 
-Both levels end in **SIGNOFF PASS** and flat timing meets at both
-corners: the top in run `r10_top_port_eco` (commit 7b8cf37; setup +45.9 ps
-at SS, hold +1.7 ps over both modes and all corners), the slice in release
-1.3 and again in `r7_top_hold`. `make flat-timing` meets setup at SS by
-+11.6 ps (it missed by 8.5 ps in `r7_top_hold`) and hold at FF by +1.6 ps:
-the new setup ECO at the input ports moves the hold delay cells of the
-`aps*_ready` paths off the output strips' `aps_data` enables onto the gate
-pins whose hold needs them, so the setup path no longer carries them (run
-record `r10_top_port_eco`; the trial `r8_top_flat_budget`, which counted
-the flat reference in the flow's budgets, had left hold short and was
-reverted). Flat skew at SS is 99.1 ps against 100 ps. The design is still
-**not signed off against every target**: it routes about 324,000 cells at
-six slices against the planned 208,000, which stays in `signoff/pending`
-with its cause.
+**Release 1.5** is commit b658fe5, run `r13_release`: one clean `make
+signoff` in a fresh clone, which ended `19 passed, 0 failed`. Both levels
+give **SIGNOFF PASS** in one whole run each (the slice 29 checks, the top
+30 with its record), and every own check passes: flat timing and flat
+clock at SS and FF, the clock report, the hold-buffer and SLVT shares, the
+floorplan check, the scan shift and scan input traces of both levels, the
+four-state check and the hand-off views. Both levels' layouts are byte for
+byte those of release 1.4 (`r11_release`), whose top failed only its
+record check on a stale figure.
 
-**Release 1.4** is commit 7b8cf37, run `r11_release`: a clean `make
-signoff` in a fresh clone, whose slice and top came out byte for byte as
-in `r6_release` and `r10_top_port_eco`. It ended `18 passed, 1 failed`: the
-slice gave SIGNOFF PASS, every own check passed (flat timing, flat clock,
-clock report, hold and SLVT shares, floorplan, scan shift and scan inputs,
-views), and the top gave SIGNOFF FAIL on its record alone, since
-`runs/signoff.csv` at 7b8cf37 still held `r7_top_hold`'s setup slack
-(+25.8 ps) and the run measured +45.9 ps; the record of
-`r10_top_port_eco`, landed in 91ea318, holds the new figures. The top's
-whole sign-off run with SIGNOFF PASS is that of `r10_top_port_eco`, on
-the same layout. Rows below name their run.
+Flat timing meets setup at SS by +11.6 ps (`aps5_ready` into slice 5) and
+hold at FF by +1.6 ps, and flat skew at SS is 99.1 ps against 100 ps. The
+setup ECO at the input ports of run `r10_top_port_eco` moved the hold
+delay cells of the `aps*_ready` paths off the output strips' `aps_data`
+enables onto the gate pins whose hold needs them.
+
+The design is still **not signed off against every figure of the
+specification**: it routes about 324,000 cells at six slices against the
+planned 208,000 at eight. No check of `make signoff` measures this. It
+stays in `signoff/pending` with its cause, after three synthesis attempts
+that missed (run `r12_slice_cells`). Rows below name their run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (release runs `r6_release` and `r11_release`); 28 passed with the record written (`--record`, `r7_top_hold`) | `r11_release`, 7b8cf37 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, record written (`--record`); in release run `r11_release` 29 passed and the record check failed on the figure that 91ea318 recorded | `r10_top_port_eco`, 7b8cf37 |
-| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +30.7 ps | `r5_release`, 7de15c6 |
-| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +1.6 ps (margin short) | `r5_release`, 7de15c6 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (release runs `r6_release`, `r11_release` and `r13_release`) | `r13_release`, b658fe5 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed with the record check (release run); 29 with the record written in `r10_top_port_eco` | `r13_release`, b658fe5 |
+| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +30.7 ps | `r13_release`, b658fe5 |
+| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +1.6 ps (margin short) | `r13_release`, b658fe5 |
 | slice clock insertion and skew (`make clock-report-slice`) | 595 ps, 100 ps | 237.8 ps and 52.8 ps at SS, 169.1 ps and 43.1 ps at FF | `r5_release`, 7de15c6 |
 | static IR drop, slice share | at most 0.5% | 0.362% VDD, 0.356% VSS | `r5_release`, 7de15c6 |
 | slice outline | at most 26,000 um2 | 25,978 um2 | `r5_release`, 7de15c6 |
-| core_clk setup at SS, top, sign-off (extracted) | 941 ps | slack +45.9 ps; met in shift | `r10_top_port_eco`, 7b8cf37 |
-| hold, top, sign-off (extracted) | no violation | +1.7 ps, worst over both modes and all corners | `r10_top_port_eco`, 7b8cf37 |
-| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | WNS +11.6 ps, TNS 0 (`aps5_ready` into slice 5's `skid_valid`); -8.5 ps in `r7_top_hold` | `r10_top_port_eco`, 7b8cf37 |
-| hold at FF, flat | no violation | +1.6 ps (inside slice 0); top to slice +4.1 ps; +20.9 ps at SS | `r10_top_port_eco`, 7b8cf37 |
-| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 544.4 ps at SS, 410.1 ps at FF; axi_clk 473.8 ps at SS, 363.7 ps at FF | `r10_top_port_eco`, 7b8cf37 |
-| skew over all core_clk sinks | at most 100 ps | 99.1 ps at SS, 72.4 ps at FF | `r10_top_port_eco`, 7b8cf37 |
+| core_clk setup at SS, top, sign-off (extracted) | 941 ps | slack +45.9 ps; met in shift | `r13_release`, b658fe5 |
+| hold, top, sign-off (extracted) | no violation | +1.7 ps, worst over both modes and all corners | `r13_release`, b658fe5 |
+| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | WNS +11.6 ps, TNS 0 (`aps5_ready` into slice 5's `skid_valid`); -8.5 ps in `r7_top_hold` | `r13_release`, b658fe5 |
+| hold at FF, flat | no violation | +1.6 ps (inside slice 0); top to slice +4.1 ps; +20.9 ps at SS | `r13_release`, b658fe5 |
+| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 544.4 ps at SS, 410.1 ps at FF; axi_clk 473.8 ps at SS, 363.7 ps at FF | `r13_release`, b658fe5 |
+| skew over all core_clk sinks | at most 100 ps | 99.1 ps at SS, 72.4 ps at FF | `r13_release`, b658fe5 |
 | top clock slew, sign-off | 60 ps at TT | 57.2 ps | `r7_top_hold`, 892a084 |
 | top port skew, sign-off | 47.05 ps | 26.7 ps at SS (core_clk) | `r7_top_hold`, 892a084 |
 | static IR drop, top share, sign-off | at most 1.5% | 1.15% VDD, 1.37% VSS | `r7_top_hold`, 892a084 |
@@ -69,8 +64,8 @@ the same layout. Rows below name their run.
 | DRC, top | no class beyond a stock block's | the sign-off DRC check passes (3 of 3 items, 258 rules run) | `r7_top_hold`, 892a084 |
 | throughput per slice | at least 100 Gb/s | 103.06 Gb/s | bench `workload`, `r5_release` |
 | latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, `r5_release` |
-| hold buffers | at most 10% of cell area | slice 8.36% (`r6_release`); top 9.80% (3,007 cells, 282.1 of 2,878.3 um2, the ECOs' cells counted) | `r10_top_port_eco`, 7b8cf37 |
-| SLVT share of cells | at most 32% | slice 8.19% (`r5_release`); top 12.18% | `r10_top_port_eco`, 7b8cf37 |
+| hold buffers | at most 10% of cell area | slice 8.36%; top 9.80% (3,007 cells, 282.1 of 2,878.3 um2, the ECOs' cells counted) | `r13_release`, b658fe5 |
+| SLVT share of cells | at most 32% | slice 8.19%; top 12.18% | `r13_release`, b658fe5 |
 | slice utilization | 53% | 54.1% | `r5_release`, 7de15c6 |
 | cells routed, hold buffers included | about 208,000 | 324,418 at six slices (6 x 50,469 + 21,604) | `r5_release`, 7de15c6 |
 | CI time | about 20 minutes | 15 min 21 s, 18 steps passed (dry run of `.ci/run` in a fresh clone, empty HOME, a `make signoff` run beside it); 7 min 46 s with the machine otherwise idle at 5a96835 | dry run at e4df91c |
@@ -85,7 +80,7 @@ flow repairs to 10 ps; the top repairs to 5 ps and keeps +1.7 ps.
 
 The mutant check passes at both levels. The top's bench catches all 30
 mutants of its draw and all 20 in control logic. The slice's catches 28
-of 30 and 19 of 20 (run `r11_release`), and no short bench run reaches
+of 30 and 19 of 20 (runs `r11_release` and `r13_release`), and no short bench run reaches
 the three survivors:
 
 - The clock of one payload SRAM is inverted. In zero-delay simulation
