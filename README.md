@@ -167,7 +167,7 @@ Verilog, OpenROAD with its `sta` (flat timing) and KLayout. `make model` also ne
 | command | what it does |
 |---|---|
 | `make ci` | the test command (490 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on each, the own checks below and the hand-off views (about 3 hours on 15 cores, run `r5_release`; outside CI) |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on each, the own checks below and the hand-off views (4 h 47 min on 15 cores in run `r13_release`, with probe runs beside it in its first two hours; outside CI) |
 | `make final-slice`, `make abstract-slice` | the slice through clock tree, routing and GDS (8 threads), and its LEF and Liberty views, one corner a session |
 | `make final-top` | the top through its clock trunk, routing, hold ECO, setup ECO by SLVT swaps, setup ECO at the input ports and GDS (8 threads), on the slice's views |
 | `make flat-timing`, `make flat-clock` | timing and clock insertion and skew across both levels with extracted parasitics, at SS and FF (`sta`) |
