@@ -210,3 +210,8 @@ empty HOME and no other environment, beside the release 1.5 ``make
 signoff`` run then in the slice's routing and the top's synthesis: 18
 steps passed, none failed. The slice's flow through placement took 836 s
 of it.
+
+An eleventh dry run, at commit 86d078d after release 1.5 (records and
+documents since e4df91c), took 694 s of wall time in a fresh clone with an
+empty HOME and no flow run beside it: 18 steps passed, none failed. The
+slice's flow through placement took 608 s of it.

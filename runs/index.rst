@@ -531,3 +531,9 @@ beside them.
      - 921
      - not recorded
      - 18 passed, 0 failed
+   * - :doc:`ci_time`
+     - 86d078d
+     - three lanes, dry run of ``.ci/run``, machine otherwise idle
+     - 694
+     - not recorded
+     - 18 passed, 0 failed

@@ -68,7 +68,7 @@ that missed (run `r12_slice_cells`). Rows below name their run.
 | SLVT share of cells | at most 32% | slice 8.19%; top 12.18% | `r13_release`, b658fe5 |
 | slice utilization | 53% | 54.1% | `r5_release`, 7de15c6 |
 | cells routed, hold buffers included | about 208,000 | 324,418 at six slices (6 x 50,469 + 21,604) | `r5_release`, 7de15c6 |
-| CI time | about 20 minutes | 15 min 21 s, 18 steps passed (dry run of `.ci/run` in a fresh clone, empty HOME, a `make signoff` run beside it); 7 min 46 s with the machine otherwise idle at 5a96835 | dry run at e4df91c |
+| CI time | about 20 minutes | 11 min 34 s, 18 steps passed (dry run of `.ci/run` in a fresh clone, empty HOME, machine otherwise idle); 15 min 21 s with a `make signoff` run beside it at e4df91c | dry run at 86d078d |
 
 Figures marked sign-off come from `signoff run` and stand in
 `runs/signoff.csv`; flat figures from `make flat-timing` and `make
