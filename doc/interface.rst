@@ -25,7 +25,8 @@ time, independently. Each is synchronized in its own domain on both edges. The
 core reset then passes one register per slice column on its way to the port
 retiming registers, and one more on its way into each slice. The table counts
 the clock edges from a change of the port to the change of the reset that
-each part sees. A port change close to an edge can take one edge more. The
+each part sees, and in its last three rows to the change at the output ports.
+A port change close to an edge can take one edge more. The
 divider and ``axi_phase`` are reset only while both resets are asserted
 (power-on).
 
@@ -47,6 +48,16 @@ divider and ``axi_phase`` are reset only while both resets are asserted
    * - slice (its ``rst_n`` port)
      - 4
      - 6
+   * - AXI4-Lite handshakes low, then the first access accepted
+     - 3
+     - 6
+   * - ``alarm_status`` and ``alarm_irq`` low, then ``alarm_status`` bit 2
+       of each present slice high (not yet aligned)
+     - 3
+     - 10
+   * - ``sel*_valid`` and ``aps*_valid`` low
+     - 4
+     -
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -237,8 +248,10 @@ maps to no register. ``alm_status`` bits are:
 =====  ==================================================================
 bit    meaning
 =====  ==================================================================
-0      an enabled group has signal fail on either copy
-1      an enabled group has signal degrade on either copy
+0      an enabled group has signal fail on either copy, as detected
+       (before hold-off)
+1      an enabled group has signal degrade on either copy, as detected
+       (before hold-off)
 2      the slice is not aligned on both copies, or a group has an
        alignment defect
 3      an enabled group has a protocol failure
@@ -248,12 +261,15 @@ Copy and selected ports
 -----------------------
 
 ``*_data[65:0]`` is the first block of the pair and ``*_data[131:66]`` the
-second. In each block bits 1:0 are the sync header (``01`` data, ``10``
-control) and bits 65:2 the payload, whose bit 2 is payload bit 0. ``*_slot``
-is the calendar slot (0 to 19) of the path that both blocks belong to. The two
-blocks of a cycle are consecutive blocks of one path, and a path's OAM block is
-always the first of its pair. Slot tags 20 to 31 are not used; such a pair is
-written to the buffer but never matches a configured slot.
+second. In each block bits 1:0 are the sync header, read as a binary number
+(2'b01 data, 2'b10 control), and bits 65:2 the payload, whose bit 2 is
+payload bit 0. ``*_slot`` is the calendar slot (0 to 19) of the path that both
+blocks belong to. The two blocks of a cycle are consecutive blocks of one path,
+and a path's OAM block is always the first of its pair. Slot tags 20 to 31 are
+not used; such a pair is written to the buffer but never matches a configured
+slot. In the aligned state such a pair, and a pair whose slot is disabled or
+mapped to a disabled group or to a group above 19, is taken from the working
+copy.
 
 The working and protect ports carry the same sequence of pairs, each with its
 own delay (up to 200 ns apart) and its own idle cycles. The selected port
@@ -262,11 +278,15 @@ selects, with no pair lost, repeated or reordered while the slice stays
 aligned. There is no backpressure. At zero skew the later copy's pair leaves
 the top at most 12 cycles after it entered (cycle of ``wk<i>_valid`` to cycle
 of ``sel<i>_valid``).
+This holds while the output has not waited. After it has waited for a silent
+copy, the latency is higher by that wait until idle input cycles let the
+output catch up. With a pair in every input cycle it stays higher (for example
+265 to 304 cycles with ``SILENCE_LIMIT`` 255).
 
 OAM blocks
 ----------
 
-An OAM block is a control block (sync header ``10``) with payload byte 0 equal
+An OAM block is a control block (sync header 2'b10) with payload byte 0 equal
 to 0x4B and payload bits 35:32 equal to 0xC. Other control and data blocks are
 passed on and only counted in BIP-8.
 
@@ -324,8 +344,9 @@ it. A group's signal fail (SF) on a copy is set while any of its slots has one
 of these on that copy, or while that copy is silent:
 
 - loss of block lock: lock is gained after 64 consecutive valid sync headers
-  (``01`` or ``10``) of the slot, and lost when 16 of a window of 64 headers are
-  invalid;
+  (2'b01 or 2'b10) of the slot, and lost when 16 of a window of 64 headers are
+  invalid. The windows are consecutive and counted from lock, as in IEEE 802.3
+  clause 49, not sliding;
 - loss of OAM: no BAS block of the slot for ``OAM_TIMEOUT`` cycles, or a BAS
   or APS block in the second block of a pair (which is also counted, and holds
   until the next BAS block in the first block);
@@ -358,6 +379,9 @@ a slice aligns before it is configured. In it,
 the output follows the later copy, and each pair is taken from its group's
 selected copy. A group whose own BAS blocks give another offset has an
 alignment defect until one of its matches agrees again.
+Matching needs the BAS blocks of each slot on a copy to be more cycles apart
+than the skew between the copies, because the match table keeps one BAS block
+per slot. For 200 ns of skew that is at least 213 cycles.
 
 If one copy is silent for ``SILENCE_LIMIT`` cycles, or its backlog exceeds 448
 pairs, the slice leaves the aligned state and forwards the other copy alone,
@@ -365,7 +389,8 @@ for every group, without loss. A slice that starts with one copy forwards it
 alone. It re-aligns after two new agreeing matches, again without loss or
 repeat; the output then pauses until the later copy reaches the same pair. If
 the two copies present different slot tags at the same place, the working pair
-is forwarded, and the slice forwards the working copy alone from then on.
+is forwarded, and the slice forwards the working copy alone until it
+re-aligns after two new agreeing matches.
 ``ALIGN_ERRORS`` counts every exit from the aligned state. When the copy that is
 forwarded alone goes silent and the other copy is present, the slice forwards
 the other copy alone from its newest pair; pairs can be lost there, because no
@@ -377,7 +402,8 @@ offset is known.
    * - value
      - mode
    * - 0
-     - no copy present, nothing forwarded
+     - no copy present, nothing forwarded. Pairs still buffered when the last
+       copy goes silent are dropped.
    * - 1
      - working alone
    * - 2
@@ -449,6 +475,8 @@ These details were settled while the protocol was model-checked.
 - SD on protect is reported but raises no request. Each group has one hold-off
   timer, which takes every defect present when it expires. The SF and SD flags
   in ``GROUP_STATUS`` and in messages are the defects in force after hold-off.
+- A hold-off or WTR value written while its timer runs applies to that timer,
+  which ends at the first step (100 ms or 1 min) at or past the new value.
 - RR carries requested signal 1 only when the far end's signal is 1.
 - The 50 ms signal comparison counts from reset and restarts when the signals
   agree. A message agrees when its B and D bits match and, in a bidirectional
@@ -456,32 +484,35 @@ These details were settled while the protocol was model-checked.
 - An enabled group sends a message on its first visit after reset or after
   being enabled. A disabled group is cleared on each visit, sends nothing and
   drops a pending message. A change of the hold-off flag alone sends nothing.
-- A far-end message for a slot mapped to a group above 19, or arriving during
-  the sweep, is dropped.
+- A far-end message for a disabled slot, for a slot mapped to a group above
+  19, or arriving during the sweep, is dropped.
 
 Commands are written to ``GROUP_CMD``: 1 LO, 2 FS, 3 MS, 4 EXER, 5 CLEAR (ends
 LO, FS, MS and EXER, and stops WTR). A command stays pending until the engine
 takes it on its next visit to the group, at most 32 cycles later; a second
 command written before that replaces the first. Writing 0 withdraws a pending
-command.
+command. A command written to a disabled group is dropped at the group's next
+visit.
 
 APS message port
 ----------------
 
-The slice sends a message whenever a group's transmitted request, its signals,
-its A B D R bits or its selector or status flags change. While ``aps_ready`` is
-low only the newest message of each group is kept; pending groups are sent in
-round-robin order from the group after the last one sent. The messages already
-in the port path when ``aps_ready`` falls (at most five at the top port: the
-engine's output register and the two-entry skid buffers of the slice and the
-top) are sent as they are, before the newer ones. A message is taken
-when ``aps_valid`` and ``aps_ready`` are both high at a clock edge, exactly
-once, whatever ``aps_ready`` does. ``aps_valid`` and ``aps_data`` stay stable
-until taken.
+A group has a message to send when its transmitted request, its signals, its
+A B D R bits or its selector or status flags change. A message carries the
+group's state when it is loaded into the engine's output register, and each
+group keeps only its newest message until it is sent, whatever ``aps_ready``
+does, so a state that lasts only a cycle or two may go unsent. Pending groups
+are sent in round-robin order from the group after the last one sent. The
+messages already in the port path when ``aps_ready`` falls (at most five at
+the top port: the engine's output register and the two-entry skid buffers of
+the slice and the top) are sent as they are, before the newer ones. A message
+is taken when ``aps_valid`` and ``aps_ready`` are both high at a clock edge,
+exactly once, whatever ``aps_ready`` does. ``aps_valid`` and ``aps_data`` stay
+stable until taken.
 
-=======  =========================================================
+=======  ===================================================================
 bits     field
-=======  =========================================================
+=======  ===================================================================
 47:40    group (0 to 19)
 39       WTR running
 38       protocol failure
@@ -495,14 +526,16 @@ bits     field
 27:24    A B D R
 23:16    requested signal (0 null, 1 normal traffic)
 15:8     bridged signal
-7:0      messages of the slice taken before this one, modulo 256
-=======  =========================================================
+7:0      messages of the slice taken before this one since its last reset,
+         modulo 256
+=======  ===================================================================
 
 Registers
 ---------
 
 The AXI4-Lite address space is 64 KB. Window 0 (0x0000 to 0x0FFF) holds the
-top registers, and window ``i + 1`` the registers of slice ``i``. An access to
+top registers, and window ``i + 1`` the registers of slice ``i``. Address bits
+1:0 are ignored. An access to
 a window without a slice, or to an address with no register, gets SLVERR.
 A write with ``axi_wstrb`` other than 0xF gets SLVERR and changes nothing.
 Reads of write-only fields return 0. Writes to read-only registers are ignored
@@ -530,7 +563,7 @@ and answered OKAY. A write to ``TICK_MS`` or ``TICK_S`` restarts that count.
      - TICK_MS
      - RW
      - 1062500
-     - cycles per ``tick_ms`` (values under 64 read and act as 64)
+     - 31:0, cycles per ``tick_ms`` (values under 64 read and act as 64)
    * - 0x00C
      - TICK_S
      - RW
@@ -546,7 +579,7 @@ and answered OKAY. A write to ``TICK_MS`` or ``TICK_S`` restarts that count.
      - ALARM_MASK
      - RW
      - 0
-     - 1 keeps a sticky bit out of ``alarm_irq``
+     - 31:0, 1 keeps a sticky bit out of ``alarm_irq``
    * - 0x018
      - ALARM_LIVE
      - RO
@@ -601,12 +634,12 @@ and answered OKAY. A write to ``TICK_MS`` or ``TICK_S`` restarts that count.
      - ALIGN_ERRORS
      - RC
      - 0
-     - 15:0, alignment errors and losses (saturating)
+     - 15:0, exits from the aligned state (saturating)
    * - 0x01C
      - LANE_ERRORS
      - RC
      - 0
-     - 15:0 working, 31:16 protect: OAM blocks in the second block
+     - 15:0 working, 31:16 protect: BAS or APS blocks in the second block
        (each saturating)
    * - 0x100 + 4s
      - SLOT_CFG[s]
@@ -633,13 +666,14 @@ and answered OKAY. A write to ``TICK_MS`` or ``TICK_S`` restarts that count.
      - 0 selector on protect, 1 bridge on protect, 2 SF working, 3 SF
        protect, 4 SD working, 5 SD protect, 6 protocol failure, 7 WTR
        running, 8 hold-off running, 9 alignment defect, 15:12 transmitted
-       request, 19:16 far-end request, 20 far-end message seen, 23:21
-       active command
+       request, 19:16 far-end request as received, 20 far-end message seen,
+       23:21 active command
 
-Registers read back the value written; the clamps above apply only to what
-the value does. Writes to read-only and read-clear registers are ignored
-without error, and unused bits read 0. RC registers clear on read. A read returns the value before any increment in
-the same cycle, and that increment is kept, so no event is lost.
+Registers other than ``TICK_MS`` read back the value written, and the clamps
+above apply only to what the value does. Writes to read-only and read-clear
+registers are ignored without error, and unused bits read 0. RC registers
+clear on read. A read returns the value before any increment in the same
+cycle, and that increment is kept, so no event is lost.
 
 Requests that meet
 ------------------
@@ -649,13 +683,11 @@ Requests that meet
 
    * - case
      - outcome
-   * - AXI write and read of one register accepted in the same ``axi_clk``
-       cycle
-     - the write is done first; the read returns the new value
-   * - AXI write and read accepted in different cycles
-     - done in acceptance order
-   * - a write and a read both pending in the bridge
-     - write first
+   * - AXI write and read
+     - done in acceptance order, the write first when both are accepted in the
+       same ``axi_clk`` cycle (a read of the written register then returns the
+       new value). A write is accepted when both its address and its data have
+       been taken.
    * - command written while the engine processes that group
      - the engine uses the command pending when it read the group's inputs; a
        command written in that cycle or later waits for the next visit
