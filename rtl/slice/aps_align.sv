@@ -26,9 +26,10 @@ module aps_align (
   input  logic [4:0]   wk_head_slot,
   input  logic         pt_head_valid,
   input  logic [4:0]   pt_head_slot,
+  input  logic         wk_pop,
+  input  logic         pt_pop,
 
   output logic [1:0]   mode,
-  output logic         hold,             // no pops while a reader is loaded
   output logic         wk_flush,
   output logic         pt_flush,
   output logic         wk_load,
@@ -234,14 +235,87 @@ module aps_align (
   // OFFSET ACCEPTANCE
   logic        candidate_valid;
   logic [4:0]  candidate_slot;
+  logic [4:0]  candidate_group;
+  logic        candidate_enabled;
   logic [10:0] candidate_offset;
 
   wire agree0 = match_valid[0] & candidate_valid & (match_offset[0] == candidate_offset)
               & (match_slot[0] != candidate_slot);
-  wire agree1 = match_valid[1]
-              & ((candidate_valid & (match_offset[1] == candidate_offset) & (match_slot[1] != candidate_slot))
-               | (match_valid[0] & (match_offset[1] == match_offset[0]) & (match_slot[1] != match_slot[0])));
+  wire agree1_candidate = candidate_valid & (match_offset[1] == candidate_offset) & (match_slot[1] != candidate_slot);
+  wire agree1_working = match_valid[0] & (match_offset[1] == match_offset[0]) & (match_slot[1] != match_slot[0]);
+  wire agree1 = match_valid[1] & (agree1_candidate | agree1_working);
   wire accept = agree0 | agree1;
+  wire [10:0] accept_offset = agree0 ? match_offset[0] : match_offset[1];
+
+  // A group whose own skew differs shows its offset on its own slots only, so
+  // a new offset counts as a slip of the calendar only when slots of two
+  // groups agree on it. A disabled slot counts as a group of its own.
+  wire groups_differ0 = ~match_enabled[0] | ~candidate_enabled | (match_group[0] != candidate_group);
+  wire groups_differ1 = agree1_working
+                      ? (~match_enabled[1] | ~match_enabled[0] | (match_group[1] != match_group[0]))
+                      : (~match_enabled[1] | ~candidate_enabled | (match_group[1] != candidate_group));
+  wire accept_groups_differ = agree0 ? groups_differ0 : groups_differ1;
+
+  // STREAM STARTS
+  // Each copy's pairs below its start index belong to a stream that ended in
+  // silence, or are older than the buffer holds. A reader is never loaded below it.
+  logic [10:0] start_index [2];
+  logic [10:0] write_index [2];
+  logic [10:0] pop_index [2];
+
+  assign write_index[0] = wk_write_index;
+  assign write_index[1] = pt_write_index;
+  assign pop_index[0] = wk_pop_index;
+  assign pop_index[1] = pt_pop_index;
+
+  for (genvar c = 0; c < 2; c++) begin : g_start
+    wire [10:0] stored = write_index[c] - start_index[c];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || silent[c])
+        start_index[c] <= write_index[c];
+      else if (stored[10:9] != 2'b00)
+        start_index[c] <= start_index[c] + 11'd1;
+    end
+  end
+
+  // JOIN
+  // In a single-copy mode the other copy, once an offset is accepted, is
+  // loaded JOIN_LEAD pairs ahead of the forwarded head. The forwarded copy goes
+  // on alone for those pairs while the loaded queue fills, and the aligned
+  // state starts where both heads are the same pair, so the output never waits
+  // for the load.
+  localparam logic [10:0] JOIN_LEAD = 11'd4;
+  localparam logic [10:0] ROOM_LIMIT = 11'd440;
+
+  logic        pending;                  // offset accepted, not yet joined
+  logic        join_start;               // load the joining reader in this cycle
+  logic        joining;
+  logic [2:0]  join_remaining;           // forwarded pairs before the aligned state
+
+  wire         forward_protect = mode == ModeProtect;
+  wire         joining_silent = forward_protect ? silent[0] : silent[1];
+  wire [10:0]  forward_pop = forward_protect ? pt_pop_index : wk_pop_index;
+  wire [10:0]  forward_write = forward_protect ? pt_write_index : wk_write_index;
+  wire [10:0]  join_write = forward_protect ? wk_write_index : pt_write_index;
+  wire [10:0]  join_start_index = forward_protect ? start_index[0] : start_index[1];
+  wire [10:0]  join_index = (forward_protect ? pt_pop_index + offset : wk_pop_index - offset) + JOIN_LEAD;
+  wire         forward_pop_now = forward_protect ? pt_pop : wk_pop;
+
+  // Room checks, with every distance below 1024 pairs
+  wire [10:0]  join_above_start = join_index - join_start_index;
+  wire [10:0]  join_backlog = join_write - join_index;
+  wire [10:0]  forward_backlog = forward_write - forward_pop;
+  wire [11:0]  forward_after_wait = {1'b0, forward_backlog} - {join_backlog[10], join_backlog};
+  wire         join_in_stream = ~join_above_start[10];
+  wire         join_room = join_backlog[10] | (join_backlog <= ROOM_LIMIT);
+  wire         forward_room = join_backlog[10] ? (forward_after_wait <= {1'b0, ROOM_LIMIT})
+                                               : (forward_backlog <= ROOM_LIMIT);
+  wire         join_ready = pending & ~join_start & ~joining & ~joining_silent
+                          & join_in_stream & join_room & forward_room;
+  wire [2:0]   remaining_next = join_start ? 3'(JOIN_LEAD) - {2'd0, forward_pop_now}
+                                           : join_remaining - {2'd0, forward_pop_now};
+  wire         joined = joining & (join_remaining - {2'd0, forward_pop_now} == 3'd0);
 
   // MODE MACHINE
   logic [1:0]  mode_next;
@@ -252,7 +326,10 @@ module aps_align (
   assign backlog[1] = pt_write_index - pt_pop_index;
 
   wire         mismatch = (mode == ModeAligned) & wk_head_valid & pt_head_valid & (wk_head_slot != pt_head_slot);
-  wire         enter = (mode == ModeWorking || mode == ModeProtect) & ~hold & accept & ~silent[0] & ~silent[1];
+  wire [10:0]  slip_step = accept_offset - offset;
+  wire         slip = (mode == ModeAligned) & accept & accept_groups_differ & (accept_offset != offset);
+  wire         single = (mode == ModeWorking) | (mode == ModeProtect);
+  wire         take_offset = single & accept & ~join_start & ~joining & ~silent[0] & ~silent[1];
 
   always_comb begin
     mode_next = mode;
@@ -266,69 +343,95 @@ module aps_align (
       ModeWorking: begin
         if (silent[0])
           mode_next = silent[1] ? ModeNone : ModeProtect;
-        else if (hold && !silent[1])
+        else if (joined)
           mode_next = ModeAligned;
       end
       ModeProtect: begin
         if (silent[1])
           mode_next = silent[0] ? ModeNone : ModeWorking;
-        else if (hold && !silent[0])
+        else if (joined)
           mode_next = ModeAligned;
       end
       default: begin
+        // A copy whose backlog passes the limit holds the next pairs, so it is
+        // forwarded alone. After a slip the copy that lost pairs is dropped.
         if (silent[0])
           mode_next = silent[1] ? ModeNone : ModeProtect;
         else if (silent[1])
           mode_next = ModeWorking;
         else if (backlog_over[0])
-          mode_next = ModeProtect;
-        else if (backlog_over[1] || mismatch)
           mode_next = ModeWorking;
+        else if (backlog_over[1])
+          mode_next = ModeProtect;
+        else if (mismatch)
+          mode_next = ModeWorking;
+        else if (slip)
+          mode_next = slip_step[10] ? ModeProtect : ModeWorking;
       end
     endcase
   end
 
-  wire candidate_clear = hold | enter | (mode_next != mode);
+  wire mode_change = mode_next != mode;
+  wire candidate_clear = join_start | mode_change;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= ModeNone;
-      hold <= 1'b0;
       offset <= '0;
+      pending <= 1'b0;
+      join_start <= 1'b0;
+      joining <= 1'b0;
+      join_remaining <= '0;
       candidate_valid <= 1'b0;
       backlog_over <= '0;
       align_err_inc <= 1'b0;
     end else begin
       mode <= mode_next;
-      hold <= enter;
-      if (enter)
-        offset <= agree0 ? match_offset[0] : match_offset[1];
+      if (take_offset)
+        offset <= accept_offset;
+      if (mode_change || joining_silent || join_start)
+        pending <= 1'b0;
+      else if (take_offset)
+        pending <= 1'b1;
+      join_start <= join_ready & ~take_offset & ~mode_change;
+      if (mode_change || joining_silent)
+        joining <= 1'b0;
+      else if (join_start)
+        joining <= 1'b1;
+      join_remaining <= remaining_next;
       if (candidate_clear)
         candidate_valid <= 1'b0;
       else if (|match_valid)
         candidate_valid <= 1'b1;
       for (int c = 0; c < 2; c++)
         backlog_over[c] <= ~backlog[c][10] & (backlog[c] > 11'd448);
-      align_err_inc <= (mode == ModeAligned) & (mode_next != ModeAligned);
+      align_err_inc <= (mode == ModeAligned) & mode_change;
     end
   end
 
   always_ff @(posedge clk) begin
     if (match_valid[1]) begin
       candidate_slot <= match_slot[1];
+      candidate_group <= match_group[1];
+      candidate_enabled <= match_enabled[1];
       candidate_offset <= match_offset[1];
     end else if (match_valid[0]) begin
       candidate_slot <= match_slot[0];
+      candidate_group <= match_group[0];
+      candidate_enabled <= match_enabled[0];
       candidate_offset <= match_offset[0];
     end
   end
 
   // READER CONTROL
-  assign wk_flush = (mode == ModeNone) | (mode == ModeProtect);
-  assign pt_flush = (mode == ModeNone) | (mode == ModeWorking);
-  assign wk_load = hold & (mode == ModeProtect);
-  assign pt_load = hold & (mode == ModeWorking);
-  assign load_index = (mode == ModeProtect) ? pt_pop_index + offset : wk_pop_index - offset;
+  // The joining reader is loaded once and then left alone until the aligned state.
+  wire join_hold = join_start | joining;
+
+  assign wk_flush = (mode == ModeNone) | ((mode == ModeProtect) & ~join_hold);
+  assign pt_flush = (mode == ModeNone) | ((mode == ModeWorking) & ~join_hold);
+  assign wk_load = join_start & (mode == ModeProtect);
+  assign pt_load = join_start & (mode == ModeWorking);
+  assign load_index = join_index;
 
   // GROUP ALIGNMENT DEFECTS
   for (genvar g = 0; g < 20; g++) begin : g_defect

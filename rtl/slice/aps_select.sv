@@ -4,7 +4,6 @@ module aps_select (
   input  logic         rst_n,
 
   input  logic [1:0]   mode,
-  input  logic         hold,
   input  logic [19:0]  slot_enable,
   input  logic [99:0]  slot_group,
   input  logic [19:0]  sel_protect,
@@ -46,8 +45,8 @@ module aps_select (
   wire aligned = mode == 2'd3;
   wire both_heads = wk_head_valid & pt_head_valid;
 
-  assign wk_pop = ~hold & ((working_alone & wk_head_valid) | (aligned & both_heads));
-  assign pt_pop = ~hold & ((protect_alone & pt_head_valid) | (aligned & both_heads));
+  assign wk_pop = (working_alone & wk_head_valid) | (aligned & both_heads);
+  assign pt_pop = (protect_alone & pt_head_valid) | (aligned & both_heads);
 
   // Heads with different slots mean the copies are no longer aligned, and the working pair is forwarded.
   wire take_protect = protect_alone | (aligned & slot_protect[wk_head_slot] & (wk_head_slot == pt_head_slot));

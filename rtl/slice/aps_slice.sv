@@ -248,7 +248,6 @@ module aps_slice (
   );
 
   // SKEW BUFFERS
-  logic         hold;
   logic         wk_flush;
   logic         pt_flush;
   logic         wk_load;
@@ -329,8 +328,9 @@ module aps_slice (
     .wk_head_slot    (wk_head_slot),
     .pt_head_valid   (pt_head_valid),
     .pt_head_slot    (pt_head_slot),
+    .wk_pop          (wk_pop),
+    .pt_pop          (pt_pop),
     .mode            (mode),
-    .hold            (hold),
     .wk_flush        (wk_flush),
     .pt_flush        (pt_flush),
     .wk_load         (wk_load),
@@ -353,7 +353,6 @@ module aps_slice (
     .clk           (core_clk),
     .rst_n         (reset_n),
     .mode          (mode),
-    .hold          (hold),
     .slot_enable   (slot_enable),
     .slot_group    (slot_group),
     .sel_protect   (sel_protect),
