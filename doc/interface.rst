@@ -383,14 +383,33 @@ Matching needs the BAS blocks of each slot on a copy to be more cycles apart
 than the skew between the copies, because the match table keeps one BAS block
 per slot. For 200 ns of skew that is at least 213 cycles.
 
-If one copy is silent for ``SILENCE_LIMIT`` cycles, or its backlog exceeds 448
-pairs, the slice leaves the aligned state and forwards the other copy alone,
-for every group, without loss. A slice that starts with one copy forwards it
-alone. It re-aligns after two new agreeing matches, again without loss or
-repeat; the output then pauses until the later copy reaches the same pair. If
-the two copies present different slot tags at the same place, the working pair
-is forwarded, and the slice forwards the working copy alone until it
-re-aligns after two new agreeing matches.
+If one copy is silent for ``SILENCE_LIMIT`` cycles, the slice leaves the
+aligned state and forwards the other copy alone, for every group, without
+loss. If a copy's backlog exceeds 448 pairs, the other copy is silent or later
+than the buffer allows, and the slice forwards the copy with the backlog alone
+from its head, again without loss. A slice that starts with one copy forwards
+it alone.
+
+The slice re-aligns after two new agreeing matches, without loss or repeat.
+The copy forwarded alone goes on for four more pairs while the other copy's
+reader is loaded, and the aligned state starts at the pair after them, so the
+output pauses only when the other copy is the later one, until it reaches that
+pair. Re-alignment waits while that pair is older than the other copy's first
+pair since it last went silent, and while either backlog would then exceed 440
+pairs. With a pair in every input cycle a backlog does not shrink, so the slice
+can stay on one copy until idle input cycles let it drain.
+
+If the two copies present different slot tags at the same place, the working
+pair is forwarded, and the slice forwards the working copy alone until it
+re-aligns after two new agreeing matches. A copy that loses or gains whole
+calendar rounds keeps its slot tags in step, and shows as two consecutive
+matches, from slots of different groups, that agree on another offset (a
+disabled slot counts as a group of its own). The slice then forwards alone
+the copy that kept its pairs, which is protect when the new offset is lower,
+and re-aligns after two new agreeing matches. Pairs that the other copy's
+groups took since the loss are forwarded again from the surviving copy. A new
+offset seen on the slots of one group only is that group's alignment defect.
+
 ``ALIGN_ERRORS`` counts every exit from the aligned state. When the copy that is
 forwarded alone goes silent and the other copy is present, the slice forwards
 the other copy alone from its newest pair; pairs can be lost there, because no

@@ -105,15 +105,27 @@ match from another slot gives the same one. The mode machine has four states
 (none, working alone, protect alone, aligned).
 
 - Alone on copy ``c``, every pair in ``c``'s queue is forwarded as it comes.
-- Entering the aligned state from ``c``, the other copy's read pointer is set to
-  ``c``'s read pointer minus or plus the offset. The output then pops both
-  queues together when both heads are present, so it follows the later copy.
-  If the other copy is earlier its pairs are already in the buffer. If it is
-  later, its reader waits and the output pauses.
-- A silent copy (``SILENCE_LIMIT``), a backlog over 448 pairs, or heads with
-  different slot tags leave the aligned state for the surviving copy. The
-  surviving queue keeps its place, so no pair is lost (design review, second
-  pass, case 1).
+- Once an offset is accepted while alone on ``c``, the other copy's read
+  pointer is set four pairs past ``c``'s head, minus or plus the offset, and
+  ``c`` goes on alone for those four pairs while the other queue fills. The
+  aligned state starts where both heads are the same pair, so joining costs
+  no output cycle. The output then pops both queues together when both heads
+  are present, so it follows the later copy. If the other copy is earlier its
+  pairs are already in the buffer. If it is later, its reader waits and the
+  output pauses.
+- Each copy has a start index: its write index while it is silent, and never
+  more than 512 pairs behind its write index. The join waits until the loaded
+  pointer is at or above it, so a returning copy is not read from pairs of
+  its earlier stream, and until both backlogs stay at or below 440 pairs
+  counting the pause, so the 448-pair guard does not undo the join.
+- A silent copy (``SILENCE_LIMIT``) or heads with different slot tags leave
+  the aligned state for the surviving copy, and a backlog over 448 pairs for
+  the copy with the backlog, whose head is the next pair. The surviving queue
+  keeps its place, so no pair is lost (design review, second pass, case 1).
+- In the aligned state, an offset accepted from two consecutive matches of
+  slots in different groups that differs from the one in force is a slip of
+  whole calendar rounds. The sign of the change tells which copy lost pairs,
+  and the other one is forwarded alone until the next join.
 - Each group's BAS matches are compared with the accepted offset; a group that
   differs raises its alignment defect.
 
