@@ -28,7 +28,8 @@ the clock edges from a change of the port to the change of the reset that
 each part sees, and in its last three rows to the change at the output ports.
 A port change close to an edge can take one edge more. The
 divider and ``axi_phase`` are reset only while both resets are asserted
-(power-on).
+(power-on). ``axi_clk`` then passes every ``core_clk`` pulse, so that the
+AXI4-Lite slave is reset with the rest.
 
 .. list-table:: Reset latency in edges of the domain's clock
    :header-rows: 1
@@ -87,7 +88,9 @@ divider and ``axi_phase`` are reset only while both resets are asserted
        reset ends. The request tag is not reset by an AXI reset alone, so the
        new access never matches an older completion.
    * - both low (power-on)
-     - Everything is reset, divider and ``axi_phase`` included.
+     - Everything is reset, divider and ``axi_phase`` included. The AXI4-Lite
+       ports drop every handshake as with ``rst_axi_n`` low, and keep them
+       low until the slave's own reset has ended. ``axi_phase`` stays low.
 
 Top ports
 ---------

@@ -190,7 +190,8 @@ Top
   two-entry skid buffer on each APS port, placed in the strip between its
   slice and the die edge.
 - ``aps_clk_div``: the divide by two, ``axi_phase``, and the clock gate that
-  makes ``axi_clk`` from ``core_clk`` (every pulse in test mode).
+  makes ``axi_clk`` from ``core_clk`` (every pulse in test mode and while the
+  divider is held at power-on).
 - ``aps_rst_sync``: two asynchronous-assert stages, then two plain stages, so
   that every synchronous reset asserts and releases on the clock.
 - Core reset distribution: the synchronized core reset feeds the west logic
@@ -332,6 +333,13 @@ pulse. The gate's chain is tuned so that the ``axi_clk`` registers, one gate
 and a small tree after it, come at the mean of the ``core_clk`` window, so
 that the crossings between the two clocks see the window's skew and no
 more. The gate itself is no register and counts in no window.
+
+While both resets are asserted the gate passes every ``core_clk`` pulse, so
+that the AXI side's reset synchronizers and synchronous resets act during
+power-on. These pulses need no constraint of their own, because the AXI
+registers are then held in reset and load only constants, and the power-on
+synchronizer on ``axi_clk`` keeps them there until two divided edges after
+the divider starts again.
 
 Inside each slice one tree serves all registers and the SRAM clock pins.
 A root buffer beside the clock pin drives a trunk to the middle of the

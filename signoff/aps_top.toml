@@ -72,7 +72,7 @@ reason = "scan flops replace the plain ones after the floorplan and the chains a
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n"]
 modes = ["func"]
-reason = "asynchronous resets, each synchronized in its own domain on both edges by aps_rst_sync"
+reason = "asynchronous resets, each synchronized in its own domain on both edges by aps_rst_sync, with axi_clk running through every reset, power-on included"
 
 [[crossing]]
 scheme = "static"

@@ -1869,7 +1869,8 @@ module aps_tb;
   //   aps_port          aps_ready random, held low for thousands of cycles, and low as each message
   //                     arrives
   //   reset_core        core reset alone with a write and a read in flight, the sweep, groups back
-  //                     on working
+  //                     on working, then both resets with a write and a read response held, falling
+  //                     and rising together and overlapping in either order
   //   reset_axi         AXI reset alone with reads and writes in flight, and the first access after it,
   //                     then test mode, with accesses on core_clk and each reset acting at the next edge
   //   registers         reset values, read and write, SLVERR cases (absent slices among them), a
@@ -3734,6 +3735,148 @@ module aps_tb;
     report_case("core_reset_read_in_flight", total_errors == mark);
     report_case("core_reset_traffic", slice_errors[0] == 0 && slice_errors[1] == 0);
     report_case("core_reset_axi_phase", slice_errors[GLOBAL] == 0);
+    reset_both();
+  endtask
+
+  // BOTH RESETS
+  // A write and a read are answered while BREADY and RREADY are low, so
+  // BVALID and RVALID are high when the resets fall.
+  task automatic hold_responses(logic [31:0] data);
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    int waited;
+    address_done = 0;
+    data_done = 0;
+    read_done = 0;
+    waited = 0;
+    wait_axi_edge();
+    #0.1;
+    axi_awaddr = REG_SCRATCH;
+    axi_awvalid = 1;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1;
+    axi_bready = 0;
+    axi_araddr = REG_ID;
+    axi_arvalid = 1;
+    axi_rready = 0;
+    forever begin
+      wait_axi_edge();
+      if (axi_awvalid && q_awready)
+        address_done = 1;
+      if (axi_wvalid && q_wready)
+        data_done = 1;
+      if (axi_arvalid && q_arready)
+        read_done = 1;
+      if (address_done && data_done && read_done && q_bvalid && q_rvalid)
+        break;
+      waited++;
+      if (waited > AXI_LIMIT)
+        axi_hang("write and read held", REG_SCRATCH);
+      #0.1;
+      if (address_done)
+        axi_awvalid = 0;
+      if (data_done)
+        axi_wvalid = 0;
+      if (read_done)
+        axi_arvalid = 0;
+    end
+    if (q_bresp !== RESP_OKAY || q_rresp !== RESP_OKAY || q_rdata !== TOP_ID_VALUE)
+      fail(-1, $sformatf("held responses %0d and %0d with %08h, OKAY with %08h expected", q_bresp, q_rresp, q_rdata, TOP_ID_VALUE));
+    #0.1;
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_arvalid = 0;
+  endtask
+
+  // The resets fall and rise at the given cycles of the case. From the AXI
+  // release on, BREADY and RREADY are high and no request is made until the
+  // slave takes requests again, so any BVALID or RVALID is a response to no
+  // request. A write and a read then start in the first cycle after that.
+  task automatic both_resets(string name, int core_fall, int axi_fall, int core_rise, int axi_rise);
+    logic [31:0] held_data;
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    longint released;
+    longint ready_cycle;
+    int both_low;
+    int first_rise;
+    int last_rise;
+    int stray;
+    int waited;
+    int mark;
+
+    mark = total_errors;
+    held_data = 32'hB07B_0000 + 32'(core_fall * 256 + axi_fall);
+    hold_responses(held_data);
+    both_low = core_fall > axi_fall ? core_fall : axi_fall;
+    first_rise = core_rise < axi_rise ? core_rise : axi_rise;
+    last_rise = core_rise > axi_rise ? core_rise : axi_rise;
+    stray = 0;
+    for (int t = 0; t <= last_rise || t <= first_rise + 8; t++) begin
+      if (t == both_low)
+        phase_check = 0;
+      if (t == core_fall)
+        core_reset_assert();
+      if (t == axi_fall)
+        axi_reset_assert();
+      if (t == core_rise) begin
+        core_reset_release();
+        released = cycle;
+      end
+      if (t == axi_rise) begin
+        axi_reset_release();
+        axi_bready = 1;
+        axi_rready = 1;
+      end
+      if (t == first_rise + 8)
+        phase_check = 1;
+      @(posedge core_clk);
+      if (t >= axi_rise && (q_bvalid || q_rvalid)) begin
+        stray++;
+        fail(-1, $sformatf("%0s: BVALID %b RVALID %b %0d cycles after the AXI reset released, with no request",
+                           name, q_bvalid, q_rvalid, t - axi_rise));
+      end
+      #0.1;
+    end
+
+    waited = 0;
+    while (!q_awready || !q_arready) begin
+      @(posedge core_clk);
+      if (q_bvalid || q_rvalid) begin
+        stray++;
+        fail(-1, $sformatf("%0s: BVALID %b RVALID %b before the slave took requests again, with no request",
+                           name, q_bvalid, q_rvalid));
+      end
+      #0.1;
+      waited++;
+      if (waited > 100)
+        axi_hang("first access after both resets", REG_SCRATCH);
+    end
+    axi_bready = 0;
+    axi_rready = 0;
+
+    fork
+      axi_write(REG_SCRATCH, ~held_data, 4'hF, write_response);
+      axi_read(REG_ID, data, read_response);
+    join
+    if (write_response !== RESP_SLVERR || read_response !== RESP_SLVERR || data !== 32'd0)
+      fail(-1, $sformatf("%0s: first write and read answered %0d and %0d with %08h, SLVERR with 0 expected",
+                         name, write_response, read_response, data));
+    wait_core_ready(REG_ID, TOP_ID_VALUE, released, 400, ready_cycle);
+    expect_register(-1, REG_SCRATCH, 32'hFFFF_FFFF, 32'd0, "SCRATCH after both resets");
+    report_case(name, total_errors == mark && stray == 0);
+  endtask
+
+  // Each name gives the reset that falls first, then the one that rises first
+  task automatic reset_both();
+    both_resets("both_resets_together", 0, 0, 40, 40);
+    both_resets("both_resets_core_first_axi_first", 0, 2, 72, 42);
+    both_resets("both_resets_core_first_core_first", 0, 2, 42, 72);
+    both_resets("both_resets_axi_first_axi_first", 1, 0, 71, 41);
+    both_resets("both_resets_axi_first_core_first", 1, 0, 41, 71);
   endtask
 
   // AXI RESET

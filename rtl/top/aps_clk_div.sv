@@ -19,8 +19,8 @@ module aps_clk_div (
   end
 
   // DIVIDER
-  // The divider starts one cycle after por_n rises, so axi_phase also marks the
-  // first rising edge of axi_clk.
+  // The divider starts one cycle after por_n rises, and axi_phase marks every
+  // rising edge of axi_clk from then on.
   always_ff @(posedge core_clk)
     if (!run)
       divided <= 1'b0;
@@ -34,10 +34,12 @@ module aps_clk_div (
   // The gate passes the core_clk pulses at which divided rises, and every
   // pulse in test mode. Its tree then starts at a core_clk pin rather than
   // behind a register, and simulation samples core_clk to axi_clk transfers
-  // at the edge the hardware does.
+  // at the edge the hardware does. While the divider is held the gate also
+  // passes every pulse, so that the AXI side's reset synchronizers and
+  // synchronous resets act during a power-on reset.
   aps_icg u_axi_gate (
     .clk         (core_clk),
-    .enable      (run & ~divided),
+    .enable      (~run | ~divided),
     .test_enable (test_mode),
     .gated_clk   (axi_clk)
   );

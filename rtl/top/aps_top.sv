@@ -211,9 +211,10 @@ module aps_top #(
     .rst_out_n   (axi_sync_rst_n)
   );
 
-  // axi_clk is held during power-on, so this synchronizer asserts when it runs
-  // again. It also clears the AXI domain, whose own synchronizer sees no edge
-  // in a simulation that holds rst_axi_n low from time zero.
+  // axi_clk passes every core_clk pulse during power-on, and u_axi_rst can
+  // release before the divider runs again. This synchronizer holds the AXI
+  // domain in reset until two divided axi_clk edges after power-on, so the
+  // AXI logic never runs at the core rate.
   aps_rst_sync u_por_axi (
     .clk         (axi_clk),
     .rst_in_n    (por_n),

@@ -402,19 +402,22 @@ module top_tb;
       axi_reset_seen = (dut.axi_rst_n === 1'b0);
     end
 
-  // axi_phase alternates once running, and marks every rising axi_clk edge.
+  // axi_phase alternates once running, and marks every rising axi_clk edge
+  // while the divider runs. During power-on axi_clk passes every pulse.
   bit   phase_running = 0;
   logic phase_last;
+  logic divider_last;
   int   phase_flagged = 0;
   int   axi_rising = 0;
   always @(negedge core_clk) begin
     if (phase_running && axi_phase === phase_last)
       fail("axi_phase stopped toggling");
     phase_last = axi_phase;
+    divider_last = dut.u_clk_div.run;
   end
   always @(posedge dut.axi_clk) begin
     axi_rising++;
-    if (cycle > 10 && phase_last !== 1'b1)
+    if (cycle > 10 && divider_last === 1'b1 && phase_last !== 1'b1)
       fail("rising axi_clk edge without axi_phase");
   end
   always @(negedge core_clk)
@@ -810,16 +813,18 @@ module top_tb;
     wait_ready();
     read_expect(ID, 32'h41505301, OKAY);
     phase_running = 0;
-    // power-on stops the divider, and the first rising edge after it is flagged
+    // power-on holds the divider and axi_phase, while axi_clk passes every
+    // pulse and resets the AXI side, and the first divided edge is flagged
     rising = axi_rising;
     rst_core_n = 1'b0;
     rst_axi_n = 1'b0;
     cycles(40);
     if (axi_phase !== 1'b0) fail("axi_phase not held at power-on");
-    if (axi_rising - rising > 6) fail("divider not held at power-on");
-    rising = axi_rising;
+    if (axi_rising - rising < 30) fail("axi_clk not passing every pulse at power-on");
+    if (dut.axi_rst_n !== 1'b0 || {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid} !== 5'b0)
+      fail("AXI side not reset at power-on");
     rst_axi_n = 1'b1;
-    while (axi_rising == rising) @(negedge core_clk);
+    while (axi_phase !== 1'b1) @(negedge core_clk);
     phase_running = 1;
     cycles(100);
     rst_core_n = 1'b1;
