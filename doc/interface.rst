@@ -350,9 +350,10 @@ of these on that copy, or while that copy is silent:
   (2'b01 or 2'b10) of the slot, and lost when 16 of a window of 64 headers are
   invalid. The windows are consecutive and counted from lock, as in IEEE 802.3
   clause 49, not sliding;
-- loss of OAM: no BAS block of the slot for ``OAM_TIMEOUT`` cycles, or a BAS
-  or APS block in the second block of a pair (which is also counted, and holds
-  until the next BAS block in the first block);
+- loss of OAM: no BAS block of the slot for ``OAM_TIMEOUT`` cycles (the cycles
+  since its last BAS block are compared with the value in force, so a write
+  acts at once), or a BAS or APS block in the second block of a pair (which is
+  also counted, and holds until the next BAS block in the first block);
 - path ID mismatch: the last BAS block's path ID differs from the slot's
   expected path ID;
 - copy silent: no valid cycle on that copy for ``SILENCE_LIMIT`` cycles. A copy
@@ -365,7 +366,8 @@ window.
 
 Signal degrade (SD) on a copy is the group's BIP error count over a window of
 ``SD_WINDOW`` ms ticks reaching ``SD_THRESHOLD``. It is decided at the end of
-each window, against the threshold in force then, and holds until the next.
+each window, against the threshold in force then, reaches the group's SD
+within 24 cycles, and holds until the next.
 Windows run continuously from reset. A write to ``SD_WINDOW`` does not restart
 the tick count: the current window ends at the first tick that brings its
 count to the new length or beyond. A BIP error in the

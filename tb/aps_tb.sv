@@ -1856,7 +1856,9 @@ module aps_tb;
   //                     block, later and earlier copy silent, a slice that starts with one copy, and
   //                     with each slot in a group of its own, loss of lock, OAM timeout, OAM in the
   //                     second block and SD on every slot of each copy, then SLOT_CFG writes just
-  //                     after a BAS block that change a slot's expected path ID or enable the slot
+  //                     after a BAS block that change a slot's expected path ID or enable the slot,
+  //                     and OAM_TIMEOUT written after a slot's last BAS block, above and under the
+  //                     cycles since that block
   //   protection        wait-to-restore at 5 and 12 minutes, non-revertive groups, commands and their
   //                     priorities, far-end requests, protocol failure, APS blocks on the working
   //                     copy, a signal fail shorter than the hold-off, on every slice a far-end SF
@@ -1880,7 +1882,9 @@ module aps_tb;
   //                     then on both copies of every slice a wrong BIP-8 in the first BAS blocks,
   //                     exact SD windows with thresholds just reached and just missed, OAM blocks
   //                     in the second block, and with each slot in a group of its own, BIP errors
-  //                     that reach the SD threshold only as a sum over the window
+  //                     that reach the SD threshold only as a sum over the window, then
+  //                     SD_THRESHOLD raised and lowered across the count two thirds into a window
+  //                     whose BIP errors all fell in its first third
   //   slot_table_empty  copies that align on their BAS blocks with no slot configured, on every slice
   //                     at zero skew and with either copy later
   // Skew, defects and protection give every slice a case of its own, NUM_SLICES cases a round.
@@ -2743,7 +2747,77 @@ module aps_tb;
     report_case("sd_every_group", slice_errors[s] == 0);
   endtask
 
-  localparam int DEFECT_CASES = 13;
+  // OAM_TIMEOUT IN FORCE
+  // A slot's last BAS block arrives under OAM_TIMEOUT 0xFFFF, and a write of
+  // 1825 some 800 cycles later must act from that block. Then a write under
+  // the cycles already passed must raise SF at once.
+  localparam int OAM_WRITE_AFTER = 800;
+  localparam int OAM_WRITTEN     = 1825;
+  localparam int OAM_SF_LATE     = 64;        // 48 cycles to the group, and the ports
+
+  task automatic oam_last_bas(int s, int c, int slot, output longint last);
+    longint deadline;
+    bas_probe[s][c][slot] = -1;
+    deadline = cycle + 2000;
+    while (bas_probe[s][c][slot] < 0 && cycle < deadline)
+      wait_cycles(1);
+    inject_drop[s][c][slot] = 1;
+    last = bas_probe[s][c][slot];
+    if (last < 0)
+      fail(s, $sformatf("no BAS block of slot %0d was sent", slot));
+  endtask
+
+  task automatic oam_sf_seen(int s, longint earliest, longint latest, string what);
+    while (!alarm_bit(s, 0) && cycle <= latest)
+      wait_cycles(1);
+    if (!alarm_bit(s, 0))
+      fail(s, $sformatf("%0s: no SF by cycle %0d", what, latest));
+    else if (alarm_change[4 * s] < earliest)
+      fail(s, $sformatf("%0s: SF in cycle %0d, before cycle %0d", what, alarm_change[4 * s], earliest));
+  endtask
+
+  task automatic defects_oam_timeout_written(int s);
+    longint last;
+    longint written;
+    oam_last_bas(s, WORKING, 1, last);
+    if (last < 0)
+      return;
+    wait_until(last + OAM_WRITE_AFTER);
+    write_slice(s, REG_OAM_TIMEOUT, OAM_WRITTEN);
+    expect_register(s, slice_address(s, REG_OAM_TIMEOUT), 32'hFFFF_FFFF, OAM_WRITTEN, "OAM_TIMEOUT written");
+    expect_alarm(s, 0, 0, "OAM_TIMEOUT written before it has passed");
+    take_defects(s, 2, 1, 0, 0, 0, last + OAM_WRITTEN + OAM_SF_LATE + SETTLE - cycle);
+    oam_sf_seen(s, last + OAM_WRITTEN, last + OAM_WRITTEN + OAM_SF_LATE, "OAM_TIMEOUT written after the last BAS block");
+    $display("INFO slice %0d: OAM_TIMEOUT %0d written %0d cycles after the last BAS block, SF alarm after %0d cycles",
+             s, OAM_WRITTEN, OAM_WRITE_AFTER, alarm_change[4 * s] - last);
+    wait_cycles(SETTLE);
+    check_group(s, 2, "loss of OAM under OAM_TIMEOUT written after the last BAS block");
+    inject_drop[s][WORKING][1] = 0;
+    take_defects(s, 2, 0, 0, 0, 0, 0);
+    wait_cycles(900);
+    check_group(s, 2, "OAM back, no revert");
+    expect_alarm(s, 0, 0, "OAM back on working");
+
+    oam_last_bas(s, PROTECT, 7, last);
+    if (last < 0)
+      return;
+    wait_until(last + OAM_WRITTEN - 200);
+    written = cycle;
+    write_slice(s, REG_OAM_TIMEOUT, 1000);
+    take_defects(s, 6, 0, 1, 0, 0, 0);
+    oam_sf_seen(s, written, cycle + OAM_SF_LATE, "OAM_TIMEOUT written under the cycles passed");
+    $display("INFO slice %0d: OAM_TIMEOUT 1000 written %0d cycles after the last BAS block, SF alarm %0d cycles after the write",
+             s, written - last, alarm_change[4 * s] - written);
+    wait_cycles(SETTLE);
+    check_group(s, 6, "loss of OAM under OAM_TIMEOUT written under the cycles passed");
+    inject_drop[s][PROTECT][7] = 0;
+    take_defects(s, 6, 0, 0, 0, 0, 0);
+    wait_cycles(900);
+    check_group(s, 6, "protect OAM back");
+    report_case("sf_oam_timeout_written", slice_errors[s] == 0);
+  endtask
+
+  localparam int DEFECT_CASES = 14;
 
   function automatic void defects_plan(int s, int k);
     case (k)
@@ -2784,6 +2858,10 @@ module aps_tb;
       end
       12: begin
         plan_block(s, 2, 0, 4, group_of(0, 0, 1, 5, 0));
+        plan_block(s, 6, 5, 19, group_of(0, 0, 1, 5, 0));
+      end
+      13: begin
+        plan_block(s, 2, 0, 4, group_of(0, 0, 0, 5, 0));
         plan_block(s, 6, 5, 19, group_of(0, 0, 1, 5, 0));
       end
       default: begin
@@ -2834,6 +2912,7 @@ module aps_tb;
       9: defects_each_slot(s, EACH_OAM, "sf_oam_timeout_every_slot");
       10: defects_each_slot(s, EACH_LANE, "oam_second_block_every_slot");
       12: defects_path_id_config(s);
+      13: defects_oam_timeout_written(s);
       default: defects_degrade_each(s);
     endcase
   endtask
@@ -4342,6 +4421,7 @@ module aps_tb;
     report_case("bip_lock_alarms", slice_errors[GLOBAL] == 0);
     run_degrade();
     degrade_sums();
+    degrade_threshold_writes();
   endtask
 
   // SD WINDOWS AND SECOND-BLOCK OAM
@@ -4605,6 +4685,130 @@ module aps_tb;
       end
       report_case($sformatf("sd_sum_every_group_%0d", s), slice_errors[s] == 0);
     end
+  endtask
+
+  // SD_THRESHOLD IN FORCE
+  // BIP errors fall in the first third of a window only, and SD_THRESHOLD is
+  // written two thirds in. Even slices raise it from under the count to above
+  // it, odd slices lower it the other way. Slot 0's BAS block leads the BAS
+  // blocks of slots 10 to 16 by 10 pairs at full rate, so it places them.
+  localparam int SD_WRITE_TICK   = 100;          // cycles of the ms tick
+  localparam int SD_WRITE_WINDOW = 6;            // ms ticks
+  localparam int SD_WRITE_ERRORS = 14;           // two in the BAS block of each of slots 10 to 16
+
+  // Forked calls of a task share its string locals in the simulator, so the text is made afresh each time
+  function automatic string threshold_case(int s);
+    return $sformatf("%0d BIP errors, SD_THRESHOLD %0d written %0d two thirds into the window", SD_WRITE_ERRORS,
+                     s % 2 == 0 ? SD_WRITE_ERRORS - 2 : SD_WRITE_ERRORS + 5,
+                     s % 2 == 0 ? SD_WRITE_ERRORS + 5 : SD_WRITE_ERRORS - 2);
+  endfunction
+
+  task automatic threshold_write_window(int s);
+    bit raise;
+    bit expected;
+    int opening;
+    int closing;
+    longint window;
+    longint deadline;
+    longint rise;
+    longint start;
+    longint lead;
+    window = ms_cycles(SD_WRITE_WINDOW);
+    raise = s % 2 == 0;
+    opening = raise ? SD_WRITE_ERRORS - 2 : SD_WRITE_ERRORS + 5;
+    closing = raise ? SD_WRITE_ERRORS + 5 : SD_WRITE_ERRORS - 2;
+
+    // window phase, from SD at every window end under threshold 0
+    write_slice(s, REG_SD_THRESHOLD, 0);
+    deadline = cycle + 2 * window + 100;
+    while (!alarm_bit(s, 1) && cycle < deadline)
+      wait_cycles(1);
+    if (!alarm_bit(s, 1)) begin
+      fail(s, "SD_THRESHOLD 0 raised no SD in two windows");
+      return;
+    end
+    rise = alarm_change[4 * s + 1];
+    take_defects(s, 11, 0, 0, 1, 1, SETTLE + 100);
+    write_slice(s, REG_SD_THRESHOLD, opening);
+    wait_until(rise + window + 100);
+    take_defects(s, 11, 0, 0, 0, 0, 0);
+    expect_alarm(s, 1, 0, "clean window");
+
+    // errors in the first third of a window
+    lead = -1;
+    start = rise;
+    for (int k = 2; k <= 12 && lead < 0; k++) begin
+      start = rise + k * window;
+      wait_until(start + 10);
+      bas_probe[s][WORKING][0] = -1;
+      while (bas_probe[s][WORKING][0] < 0 && cycle < start + window / 6)
+        wait_cycles(1);
+      lead = bas_probe[s][WORKING][0];
+    end
+    if (lead < 0) begin
+      fail(s, "no BAS block of slot 0 early in eleven windows");
+      return;
+    end
+    for (int slot = 10; slot <= 16; slot++) begin
+      inject_bip[s][WORKING][slot] = 8'h03;
+      inject_bip[s][PROTECT][slot] = 8'h03;
+    end
+    wait_until(lead + 40);
+    for (int slot = 10; slot <= 16; slot++) begin
+      inject_bip[s][WORKING][slot] = 8'h00;
+      inject_bip[s][PROTECT][slot] = 8'h00;
+    end
+
+    // threshold written two thirds in, SD decided at the window end
+    wait_until(start + 2 * window / 3);
+    write_slice(s, REG_SD_THRESHOLD, closing);
+    expect_register(s, slice_address(s, REG_SD_THRESHOLD), 32'hFFFF_FFFF, closing, {threshold_case(s), ", SD_THRESHOLD"});
+    wait_until(start + window - EDGE_TOLERANCE);
+    expect_alarm(s, 1, 0, {threshold_case(s), ", before the window end"});
+    wait_until(start + window + 100);
+    expected = !raise;
+    $display("INFO cycle %0d slice %0d: %0s, SD alarm %0d, last change %0d cycles after the window end due",
+             cycle, s, threshold_case(s), alarm_bit(s, 1), alarm_change[4 * s + 1] - (start + window));
+    expect_alarm(s, 1, expected, threshold_case(s));
+    if (expected && alarm_bit(s, 1) && alarm_change[4 * s + 1] < start + window - EDGE_TOLERANCE)
+      fail(s, $sformatf("%0s: SD in cycle %0d, window end due in cycle %0d", threshold_case(s), alarm_change[4 * s + 1],
+                        start + window));
+    take_defects(s, 11, 0, 0, expected, expected, 0);
+    check_group(s, 11, threshold_case(s));
+
+    // a clean window after it
+    wait_until(start + 2 * window + 100);
+    take_defects(s, 11, 0, 0, 0, 0, 0);
+    check_group(s, 11, {threshold_case(s), ", clean window after it"});
+    expect_alarm(s, 1, 0, {threshold_case(s), ", clean window after it"});
+  endtask
+
+  task automatic degrade_threshold_writes();
+    int done;
+    power_on_again();
+    set_ticks(SD_WRITE_TICK, 1);
+    plan_reset();
+    for (int s = 0; s < slice_count; s++) begin
+      plan_block(s, 11, 10, 16, group_of(0, 0, 1, 5, 0));
+      start_copy(s, WORKING, 0, PATTERN_FULL);
+      start_copy(s, PROTECT, 0, PATTERN_FULL);
+      write_slice(s, REG_SD_WINDOW, SD_WRITE_WINDOW);
+    end
+    bring_up(6000);
+    wait_cycles(300);
+    done = 0;
+    for (int s = 0; s < slice_count; s++)
+      fork
+        automatic int slice = s;
+        begin
+          threshold_write_window(slice);
+          report_case($sformatf("sd_threshold_%0s_in_window_%0d", slice % 2 == 0 ? "raised" : "lowered", slice),
+                      slice_errors[slice] == 0);
+          done++;
+        end
+      join_none
+    while (done < slice_count)
+      wait_cycles(1);
   endtask
 
   initial begin

@@ -41,13 +41,13 @@ module aps_defect (
     return decoded;
   endfunction
 
-  // SLOT FLAGS AND LOSS OF OAM TIMERS
+  // SLOT FLAGS AND OAM AGES
   logic [19:0] lock_lost;
   logic [19:0] path_bad;
   logic [19:0] lane_bad;
   logic [19:0] oam_running;              // a BAS block was seen since reset
   logic [7:0]  last_path_id [20];        // path ID of the last BAS block
-  logic [15:0] oam_count [20];           // cycles left before loss of OAM
+  logic [15:0] oam_age [20];             // cycles since the last BAS block, held at 0xFFFF
   logic [19:0] slot_fail;
 
   for (genvar s = 0; s < 20; s++) begin : g_slot
@@ -82,16 +82,18 @@ module aps_defect (
 
     always_ff @(posedge clk) begin
       if (bas_hit)
-        oam_count[s] <= oam_timeout;
+        oam_age[s] <= '0;
       else
-        oam_count[s] <= oam_count[s] - {15'd0, oam_count[s] != 16'd0};
+        oam_age[s] <= oam_age[s] + {15'd0, oam_age[s] != 16'hFFFF};
     end
 
-    assign slot_fail[s] = lock_lost[s] | path_bad[s] | lane_bad[s] | ~oam_running[s] | (oam_count[s] == 16'd0);
+    assign slot_fail[s] = lock_lost[s] | path_bad[s] | lane_bad[s] | ~oam_running[s];
   end
 
   // SIGNAL FAIL SCAN
   // One slot is folded into its group each cycle, so a slot's change reaches sf within 45 cycles.
+  // Loss of OAM is decided here, on the scanned slot's age against OAM_TIMEOUT as it
+  // stands, so that a write acts at once without a comparator per slot.
   logic [4:0]  scan_slot;
   logic        scan_fail;
   logic [4:0]  scan_group;
@@ -99,6 +101,7 @@ module aps_defect (
   logic [19:0] fail_gather;
   logic [19:0] fail_scanned;
 
+  wire         scan_oam_lost = oam_age[scan_slot] >= oam_timeout;
   wire [19:0]  scan_hit = scan_fail ? group_bit(scan_group) : 20'd0;
 
   always_ff @(posedge clk) begin
@@ -112,7 +115,7 @@ module aps_defect (
       sf <= '1;
     end else begin
       scan_slot <= (scan_slot == 5'd19) ? 5'd0 : scan_slot + 5'd1;
-      scan_fail <= slot_fail[scan_slot] & enable_of[scan_slot];
+      scan_fail <= (slot_fail[scan_slot] | scan_oam_lost) & enable_of[scan_slot];
       scan_group <= group_of[scan_slot];
       scan_last <= scan_slot == 5'd19;
       if (scan_last) begin
@@ -169,17 +172,31 @@ module aps_defect (
   end
 
   // GROUP ERROR COUNTS
-  // An event in the cycle of a window end opens the new window with its own errors.
+  // A window's count is kept past its end until the group is decided, by the
+  // group's first event of the next window or else when the signal fail scan
+  // pointer, taken as a group number, reaches it within 20 cycles. Two
+  // comparators then serve all groups, both against SD_THRESHOLD as it stood
+  // at the window end. An event in the cycle of a window end opens the new
+  // window with its own errors.
   logic [15:0] group_count [20];
+  logic [19:0] undecided;                // count still that of the ended window
+  logic [15:0] window_threshold;         // SD_THRESHOLD at the last window end
   logic        check_valid;
   logic [4:0]  check_group;
   logic [15:0] check_count;
-  logic [19:0] reached;
 
-  wire [15:0]  group_current = (event_group < 5'd20) ? group_count[event_group] : 16'd0;
+  wire         event_known = event_group < 5'd20;
+  wire [15:0]  group_current = event_known ? group_count[event_group] : 16'd0;
+  wire         event_fresh = window_end | (event_known & undecided[event_group]);
   wire [16:0]  group_sum = {1'b0, group_current} + {13'd0, event_errors};
-  wire [15:0]  group_total = window_end ? {12'd0, event_errors} : (group_sum[15:0] | {16{group_sum[16]}});
+  wire [15:0]  group_total = event_fresh ? {12'd0, event_errors} : (group_sum[15:0] | {16{group_sum[16]}});
   wire [19:0]  event_hit = event_valid ? group_bit(event_group) : 20'd0;
+
+  wire         decide_scan = undecided[scan_slot] & ~(event_valid & (event_group == scan_slot));
+  wire [19:0]  decide_hit = decide_scan ? group_bit(scan_slot) : 20'd0;
+  wire         scan_degraded = group_count[scan_slot] >= window_threshold;
+  wire         check_degraded = check_count >= window_threshold;
+  wire [19:0]  check_hit = check_valid ? group_bit(check_group) : 20'd0;
 
   for (genvar g = 0; g < 20; g++) begin : g_group
     always_ff @(posedge clk) begin
@@ -187,33 +204,35 @@ module aps_defect (
         group_count[g] <= '0;
       else if (event_hit[g])
         group_count[g] <= group_total;
-      else if (window_end)
+      else if (decide_hit[g])
         group_count[g] <= '0;
     end
-  end
 
-  wire         check_hit = check_valid & (check_count >= sd_threshold);
-  wire [19:0]  reached_now = reached | (check_hit ? group_bit(check_group) : 20'd0);
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        sd[g] <= 1'b0;
+      else if (check_hit[g])
+        sd[g] <= check_degraded;
+      else if (decide_hit[g])
+        sd[g] <= scan_degraded;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      undecided <= '0;
       check_valid <= 1'b0;
-      reached <= '0;
-      sd <= '0;
     end else begin
-      check_valid <= event_valid;
-      if (window_end) begin
-        reached <= '0;
-        sd <= reached_now | {20{sd_threshold == 16'd0}};
-      end else begin
-        reached <= reached_now;
-      end
+      undecided <= (undecided | {20{window_end}}) & ~event_hit & ~decide_hit;
+      check_valid <= event_valid & event_known & event_fresh;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (window_end)
+      window_threshold <= sd_threshold;
     check_group <= event_group;
-    check_count <= group_total;
+    check_count <= group_current;
   end
 
 endmodule
