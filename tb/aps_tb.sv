@@ -664,6 +664,7 @@ module aps_tb;
   bit     latency_on      [NS];
   longint latency_max     [NS];
   longint latency_count   [NS];
+  int     latency_limit   [NS];              // cycles allowed for every pair, 0 unchecked
   int     exp_mode        [NS];
   longint exp_mode_until  [NS];
   bit     exp_select      [NS][NUM_GROUPS];
@@ -788,6 +789,9 @@ module aps_tb;
       entered = sent_time[s][WORKING][r] > sent_time[s][PROTECT][r] ? sent_time[s][WORKING][r] : sent_time[s][PROTECT][r];
       if (cycle - entered > latency_max[s])
         latency_max[s] = cycle - entered;
+      if (latency_limit[s] > 0 && cycle - entered > latency_limit[s])
+        fail_stream(s, $sformatf("pair %0d left %0d cycles after it entered on the later copy, %0d allowed", n,
+                                 cycle - entered, latency_limit[s]));
       latency_count[s]++;
     end
     sb_next[s] = n + 1;
@@ -1111,6 +1115,7 @@ module aps_tb;
     latency_on[s] = 0;
     latency_max[s] = 0;
     latency_count[s] = 0;
+    latency_limit[s] = 0;
     exp_mode_until[s] = 0;
     restart_scoreboard(s, 0);
     sb_first[s] = 0;
@@ -1846,19 +1851,29 @@ module aps_tb;
   // RUNS
   // A run is selected with +test=NAME.
   //   workload          every slice at 100G fill on both copies at zero skew, random groups switched
-  //                     both ways, with the figures slice_gbps and latency_cycles
+  //                     both ways, with the figure slice_gbps, then at full rate and zero skew from
+  //                     the first pair, and latency_cycles as the worst of both phases
   //   skew              mid-range and 200 ns skew both ways, skew beyond the buffer, one group offset
   //                     by one of its pairs and by 100 ns, idle cycles placed differently, slot tags
   //                     that differ, on every slice each slot in a group of its own, offset on
   //                     either copy, and BAS pairs tagged with the next slot while the skew is
-  //                     beyond the buffer
+  //                     beyond the buffer, then at full rate and zero skew a copy that loses a
+  //                     calendar round of pairs, or one pair, on its line while the groups select
+  //                     the other copy, the groups moved to it once re-aligned, and the latency of
+  //                     every pair
   //   defects           loss of lock, BIP degrade, path ID mismatch, loss of OAM, OAM in the second
   //                     block, later and earlier copy silent, a slice that starts with one copy, and
   //                     with each slot in a group of its own, loss of lock, OAM timeout, OAM in the
   //                     second block and SD on every slot of each copy, then SLOT_CFG writes just
   //                     after a BAS block that change a slot's expected path ID or enable the slot,
   //                     and OAM_TIMEOUT written after a slot's last BAS block, above and under the
-  //                     cycles since that block
+  //                     cycles since that block,
+  //                     then at full rate with SILENCE_LIMIT 255 a later copy that stops for
+  //                     hundreds of cycles and comes back (working 24 cycles later, and protect 119
+  //                     cycles later three times), and a later copy that stops for good at skews of
+  //                     200 ns and below
+  //   silence_full_rate the last part of defects alone
+  //   round_slips       the last part of skew alone
   //   protection        wait-to-restore at 5 and 12 minutes, non-revertive groups, commands and their
   //                     priorities, far-end requests, protocol failure, APS blocks on the working
   //                     copy, a signal fail shorter than the hold-off, on every slice a far-end SF
@@ -2002,6 +2017,9 @@ module aps_tb;
     int s;
     int switches;
     int stream_errors;
+    longint fill_pairs;
+    longint full_latency;
+    longint full_pairs;
     bit ok;
 
     absent_noise = 1;
@@ -2073,9 +2091,58 @@ module aps_tb;
       ok &= slice_errors[s] == 0;
     report_case("workload_switching", ok && switches > 10);
     report_case("workload_rate", lowest >= 100.0);
-    report_case("workload_latency", latency <= 12 && latency_count[0] > 1000);
+
+    // latency figure over both phases
+    fill_pairs = latency_count[0];
+    workload_full_rate(full_latency, full_pairs);
+    if (full_latency > latency)
+      latency = full_latency;
+    report_case("workload_latency", latency <= 12 && fill_pairs > 1000 && full_pairs > 1000);
     $display("FIGURE slice_gbps %0.2f", lowest);
     $display("FIGURE latency_cycles %0d", latency);
+  endtask
+
+  // Every slice at full rate and zero skew from its first pair, groups switched both ways
+  task automatic workload_full_rate(output longint worst, output longint fewest);
+    int s;
+    int g;
+    bit ok;
+    power_on_again();
+    plan_reset();
+    for (s = 0; s < slice_count; s++) begin
+      plan_random_groups(s, 4 + test_random(5), 1);
+      plan_used[s] = 1;
+      start_copy(s, WORKING, 0, PATTERN_FULL);
+      start_copy(s, PROTECT, 0, PATTERN_FULL);
+      latency_on[s] = 1;
+      latency_limit[s] = 12;
+    end
+    bring_up(6000);
+    for (int i = 0; i < 30; i++) begin
+      s = test_random(NS);
+      g = random_active_group(s);
+      command(s, g, model_state[s][g].selector ? CMD_CLEAR : CMD_FS);
+      wait_cycles(40 + test_random(60));
+    end
+    wait_cycles(SETTLE);
+
+    worst = 0;
+    fewest = -1;
+    for (s = 0; s < slice_count; s++) begin
+      latency_on[s] = 0;
+      $display("INFO slice %0d: full rate at zero skew, latency at most %0d cycles over %0d pairs",
+               s, latency_max[s], latency_count[s]);
+      if (latency_max[s] > worst)
+        worst = latency_max[s];
+      if (fewest < 0 || latency_count[s] < fewest)
+        fewest = latency_count[s];
+      check_active_groups(s, "workload at full rate");
+      check_offset(s, "workload at full rate");
+    end
+    ok = 1;
+    for (s = 0; s < slice_count; s++)
+      ok &= slice_errors[s] == 0;
+    report_case("workload_full_rate", ok);
   endtask
 
   // SKEW
@@ -2198,6 +2265,7 @@ module aps_tb;
     end
     skew_every_slot();
     skew_tags_beyond_buffer();
+    skew_slips_and_full_rate();
   endtask
 
   // Every slot in a group of its own. In a phase half the slots have one
@@ -2331,6 +2399,124 @@ module aps_tb;
     check_offset(s, "after the slot tag error");
     wait_cycles(300);
     report_case("slot_tag_error", slice_errors[s] == mark);
+  endtask
+
+  // CALENDAR ROUND SLIPS AND FULL RATE
+  // Both copies run at full rate and zero skew from their first pair, with
+  // every slot in a group of its own. On the first three slices one copy
+  // loses pairs on its line while every group selects the other copy, and
+  // the groups then move to the copy that lost them. A slip of 20 pairs keeps
+  // the slot tags in line, so only the BAS matches can show it. The other
+  // slices check the latency of every pair.
+  localparam int SLIP_CASES = 6;
+
+  task automatic skew_slips_and_full_rate();
+    int count;
+    int done;
+    for (int first = 0; first < SLIP_CASES; first += slice_count) begin
+      count = round_size(first, SLIP_CASES);
+      power_on_again();
+      plan_reset();
+      for (int s = 0; s < count; s++) begin
+        for (int slot = 0; slot < slot_count; slot++)
+          plan_block(s, slot, slot, slot, group_of(0, 0, 1, 5, 0));
+        start_copy(s, WORKING, 0, PATTERN_FULL);
+        start_copy(s, PROTECT, 0, PATTERN_FULL);
+        if (first + s >= 3) begin
+          latency_on[s] = 1;
+          latency_limit[s] = 12;
+        end
+      end
+      bring_up(6000);
+      wait_cycles(300);
+      done = 0;
+      for (int s = 0; s < count; s++)
+        fork
+          automatic int slice = s;
+          automatic int k = first + s;
+          begin
+            case (k)
+              0: skew_round_slip(slice, WORKING, NUM_SLOTS, "round_slip_working");
+              1: skew_round_slip(slice, PROTECT, NUM_SLOTS, "round_slip_protect");
+              2: skew_round_slip(slice, PROTECT, 1, "slip_one_pair_protect");
+              default: skew_full_rate_latency(slice);
+            endcase
+            done++;
+          end
+        join_none
+      while (done < count)
+        wait_cycles(1);
+    end
+  endtask
+
+  // The pairs are lost halfway between two rounds of BAS blocks, and the
+  // lost copy comes back at the pair that the other copy carries then.
+  task automatic skew_round_slip(int s, int lost, int pairs, string name);
+    int resume;
+    bit reached;
+    string what;
+    $display("INFO cycle %0d slice %0d: case %0s", cycle, s, name);
+    if (lost == WORKING)
+      for (int g = 0; g < group_count; g++)
+        command_shared(s, g, CMD_FS);
+    wait_cycles(SETTLE + 100);
+    check_offset(s, "before the slip");
+    expect_counter(s, REG_ALIGN_ERRORS, 32'd0, "ALIGN_ERRORS before the slip");
+    while (next_pair[s][lost] % (NUM_SLOTS * OAM_PERIOD) != 150)
+      wait_cycles(1);
+
+    // loss on the line
+    what = $sformatf("%0s lost %0d pairs", lost == WORKING ? "working" : "protect", pairs);
+    expect_mode(s, MODE_ALIGNED, 1500);
+    copy_pattern[s][lost] = PATTERN_SILENT;
+    resume = next_pair[s][lost] + pairs;
+    wait_cycles(pairs);
+    skipped[s][lost] += resume - next_pair[s][lost];
+    next_pair[s][lost] = resume;
+    copy_pattern[s][lost] = PATTERN_FULL;
+    $display("INFO cycle %0d slice %0d: %0s, pairs %0d to %0d", cycle, s, what, resume - pairs, resume - 1);
+
+    // re-aligned at the new offset
+    wait_cycles(1200);
+    wait_mode(s, MODE_ALIGNED, 4000, reached);
+    expect_mode(s, MODE_ALIGNED, 0);
+    check_offset(s, what);
+    expect_counter(s, REG_ALIGN_ERRORS, 32'd1, {"ALIGN_ERRORS after ", what});
+    check_active_status(s, what);
+    expect_alarm(s, 2, 0, what);
+
+    // every group to the copy that lost the pairs
+    for (int g = 0; g < group_count; g++) begin
+      command_shared(s, g, lost == WORKING ? CMD_CLEAR : CMD_FS);
+      wait_cycles(20 + test_random(20));
+    end
+    wait_cycles(SETTLE + 200);
+    check_active_status(s, {"groups moved to the copy that ", what});
+    check_offset(s, {"groups moved to the copy that ", what});
+    report_case(name, slice_errors[s] == 0);
+  endtask
+
+  // Every pair is checked as it leaves, while groups switch both ways
+  task automatic skew_full_rate_latency(int s);
+    int g;
+    $display("INFO cycle %0d slice %0d: case zero_skew_full_rate_%0d", cycle, s, s);
+    for (int i = 0; i < 16; i++) begin
+      g = test_random(NUM_GROUPS);
+      command_shared(s, g, model_state[s][g].selector ? CMD_CLEAR : CMD_FS);
+      wait_cycles(60 + test_random(60));
+    end
+    for (g = 0; g < group_count; g++)
+      if (model_state[s][g].selector)
+        command_shared(s, g, CMD_CLEAR);
+    wait_cycles(SETTLE + 200);
+    latency_on[s] = 0;
+    $display("INFO slice %0d: full rate at zero skew, latency at most %0d cycles over %0d pairs", s,
+             latency_max[s], latency_count[s]);
+    if (latency_count[s] < 2000)
+      fail(s, $sformatf("latency taken over %0d pairs only", latency_count[s]));
+    check_offset(s, "full rate at zero skew");
+    check_active_status(s, "full rate at zero skew");
+    report_case($sformatf("zero_skew_full_rate_%0d", s), slice_errors[s] == 0);
   endtask
 
   // DEFECTS
@@ -2523,6 +2709,197 @@ module aps_tb;
     check_group(s, 2, "working joined");
     check_group(s, 6, "working joined");
     report_case("one_copy_start", slice_errors[s] == 0);
+  endtask
+
+  // SILENCE AT FULL RATE
+  // Both copies run at full rate with SILENCE_LIMIT 255, group 2 on slots 0
+  // to 9 and group 6 on slots 10 to 19. The first two slices take a copy away
+  // and back, the others lose the later copy for good at a skew up to 200 ns.
+  // A copy that comes back finds the output hundreds of pairs behind its
+  // first pair, which the output makes up only in idle cycles, so the rate
+  // drops to the random fill before the aligned state is awaited.
+  localparam int SILENCE_CASES = 7;
+
+  function automatic void silence_plan(int s, int k);
+    int later [SILENCE_CASES];
+    int skew [SILENCE_CASES];
+    later = '{WORKING, PROTECT, WORKING, WORKING, PROTECT, PROTECT, WORKING};
+    skew = '{24, 119, 213, 200, 213, 206, 100};
+    plan_block(s, 2, 0, 9, group_of(0, 0, 1, 5, k < 2));
+    plan_block(s, 6, 10, 19, group_of(1, 0, 1, 5, k < 2));
+    start_copy(s, later[k], skew[k], PATTERN_FULL);
+    start_copy(s, 1 - later[k], 0, PATTERN_FULL);
+  endfunction
+
+  task automatic silence_case(int s, int k);
+    case (k)
+      0: silence_return_working(s);
+      1: silence_return_protect(s);
+      2: silence_later_copy(s, WORKING, "later_silent_working_213");
+      3: silence_later_copy(s, WORKING, "later_silent_working_200");
+      4: silence_later_copy(s, PROTECT, "later_silent_protect_213");
+      5: silence_later_copy(s, PROTECT, "later_silent_protect_206");
+      default: silence_later_copy(s, WORKING, "later_silent_working_100");
+    endcase
+  endtask
+
+  task automatic silence_rounds();
+    int count;
+    int done;
+    for (int first = 0; first < SILENCE_CASES; first += slice_count) begin
+      count = round_size(first, SILENCE_CASES);
+      power_on_again();
+      plan_reset();
+      for (int s = 0; s < count; s++)
+        silence_plan(s, first + s);
+      for (int s = 0; s < count; s++) begin
+        write_slice(s, REG_SILENCE_LIMIT, 255);
+        write_slice(s, REG_SD_THRESHOLD, 32'hFFFF);
+      end
+      bring_up(6000);
+      wait_cycles(300);
+      done = 0;
+      for (int s = 0; s < count; s++)
+        fork
+          automatic int slice = s;
+          automatic int k = first + s;
+          begin
+            silence_case(slice, k);
+            done++;
+          end
+        join_none
+      while (done < count)
+        wait_cycles(1);
+    end
+  endtask
+
+  // A change of rate at the source reaches the later copy skew cycles after the earlier one
+  task automatic change_rate(int s, int later, longint skew, int pattern);
+    copy_pattern[s][1 - later] = pattern;
+    frame_position[s][1 - later] = 0;
+    wait_cycles(skew);
+    copy_pattern[s][later] = pattern;
+    frame_position[s][later] = 0;
+  endtask
+
+  // Waits until the earlier copy's next pair puts the later copy's return,
+  // after a silence of the given length, 10 pairs before a round of BAS
+  // blocks, so that two matches follow it at once.
+  task automatic wait_return_phase(int s, int earlier, int skew, int silence);
+    int round;
+    round = NUM_SLOTS * OAM_PERIOD;
+    while (next_pair[s][earlier] % round != ((round - 10 + skew - silence) % round + round) % round)
+      wait_cycles(1);
+  endtask
+
+  // As command, for cases that share the register port with the cases of
+  // the other slices: the window for the change of copy opens as the write
+  // is issued and ends SETTLE + 100 cycles after its response.
+  task automatic command_shared(int s, int g, int code);
+    model_state[s][g] = group_command(model_cfg[s][g], model_state[s][g], code);
+    follow_selector(s, g, 100000);
+    write_slice(s, REG_GROUP_CMD + 12'(4 * g), 32'(code));
+    if (exp_select_until[s][g] > cycle + SETTLE + 100)
+      exp_select_until[s][g] = cycle + SETTLE + 100;
+  endtask
+
+  // Working, 24 cycles later, stops for 510 cycles while every group is on
+  // it. The hold-off keeps the groups on working.
+  task automatic silence_return_working(int s);
+    longint start;
+    bit reached;
+    $display("INFO cycle %0d slice %0d: case realign_full_rate_working_later", cycle, s);
+    expect_counter(s, REG_ALIGN_ERRORS, 32'd0, "ALIGN_ERRORS before silence");
+    wait_return_phase(s, PROTECT, 24, 510);
+    start = cycle;
+    copy_pattern[s][WORKING] = PATTERN_SILENT;
+    expect_mode(s, MODE_PROTECT, 255 + 200);
+    exp_holdoff[s][2] = 1;
+    exp_holdoff[s][6] = 1;
+    wait_until(start + 510);
+    resume_copy(s, WORKING, PATTERN_FULL, 24);
+    expect_mode(s, MODE_ANY, 0);
+    $display("INFO cycle %0d slice %0d: working back at pair %0d after %0d cycles", cycle, s, next_pair[s][WORKING],
+             cycle - start);
+    wait_cycles(1000);
+
+    change_rate(s, WORKING, 24, PATTERN_RANDOM);
+    wait_mode(s, MODE_ALIGNED, 6000, reached);
+    expect_mode(s, MODE_ALIGNED, 0);
+    check_offset(s, "working back");
+    expect_counter(s, REG_ALIGN_ERRORS, 32'd1, "ALIGN_ERRORS after working came back");
+    wait_cycles(400);
+    check_group(s, 2, "working back");
+    check_group(s, 6, "working back");
+    report_case("realign_full_rate_working_later", slice_errors[s] == 0);
+  endtask
+
+  // Protect, 119 cycles later, stops three times while every group is on it
+  // by FS. The hold-off keeps the groups on protect.
+  task automatic silence_return_protect(int s);
+    int silence [3];
+    longint start;
+    bit reached;
+    string what;
+    $display("INFO cycle %0d slice %0d: case realign_full_rate_protect_later", cycle, s);
+    silence = '{321, 525, 370};
+    command_shared(s, 2, CMD_FS);
+    command_shared(s, 6, CMD_FS);
+    wait_cycles(SETTLE + 100);
+    expect_counter(s, REG_ALIGN_ERRORS, 32'd0, "ALIGN_ERRORS before silence");
+    for (int i = 0; i < 3; i++) begin
+      what = $sformatf("protect back after %0d cycles", silence[i]);
+      wait_return_phase(s, WORKING, 119, silence[i]);
+      start = cycle;
+      copy_pattern[s][PROTECT] = PATTERN_SILENT;
+      expect_mode(s, MODE_WORKING, 255 + 200);
+      exp_holdoff[s][2] = 1;
+      exp_holdoff[s][6] = 1;
+      wait_until(start + silence[i]);
+      resume_copy(s, PROTECT, PATTERN_FULL, 119);
+      expect_mode(s, MODE_ANY, 0);
+      $display("INFO cycle %0d slice %0d: protect back at pair %0d after %0d cycles", cycle, s, next_pair[s][PROTECT],
+               cycle - start);
+      wait_cycles(1000);
+
+      change_rate(s, PROTECT, 119, PATTERN_RANDOM);
+      wait_mode(s, MODE_ALIGNED, 6000, reached);
+      expect_mode(s, MODE_ALIGNED, 0);
+      check_offset(s, what);
+      expect_counter(s, REG_ALIGN_ERRORS, 32'd1, {"ALIGN_ERRORS, ", what});
+      change_rate(s, PROTECT, 119, PATTERN_FULL);
+      wait_cycles(400);
+    end
+    check_group(s, 2, "protect back three times");
+    check_group(s, 6, "protect back three times");
+    report_case("realign_full_rate_protect_later", slice_errors[s] == 0);
+  endtask
+
+  // The later copy stops for good with group 2 on protect by FS and group 6
+  // on working. Skew and SILENCE_LIMIT together pass a backlog of 448 pairs
+  // before the silence is declared, except at a skew of 100 cycles.
+  task automatic silence_later_copy(int s, int later, string name);
+    int alone;
+    string what;
+    $display("INFO cycle %0d slice %0d: case %0s", cycle, s, name);
+    alone = later == WORKING ? MODE_PROTECT : MODE_WORKING;
+    what = $sformatf("later copy %0s silent", later == WORKING ? "working" : "protect");
+    command_shared(s, 2, CMD_FS);
+    wait_cycles(SETTLE + 100);
+    check_offset(s, "before silence");
+    expect_counter(s, REG_ALIGN_ERRORS, 32'd0, "ALIGN_ERRORS before silence");
+    copy_pattern[s][later] = PATTERN_SILENT;
+    expect_mode(s, alone, 255 + 200);
+    take_defects(s, 2, later == WORKING, later == PROTECT, 0, 0, 255 + 200);
+    take_defects(s, 6, later == WORKING, later == PROTECT, 0, 0, 255 + 200);
+    wait_cycles(1200);
+    check_mode(s, alone, what);
+    expect_counter(s, REG_ALIGN_ERRORS, 32'd1, {"ALIGN_ERRORS, ", what});
+    check_group(s, 2, what);
+    check_group(s, 6, what);
+    expect_alarm(s, 0, 1, what);
+    expect_alarm(s, 2, 1, what);
+    report_case(name, slice_errors[s] == 0);
   endtask
 
   // SLOT_CFG AFTER A BAS BLOCK
@@ -2947,6 +3324,7 @@ module aps_tb;
       while (done < count)
         wait_cycles(1);
     end
+    silence_rounds();
   endtask
 
   // PROTECTION
@@ -4819,7 +5197,8 @@ module aps_tb;
       "protection": limit = 120000;
       "holdoff_maximum": limit = 700000;
       "bip_lock":   limit = 90000;
-      "skew":       limit = 70000;
+      "skew":       limit = 90000;
+      "defects":    limit = 90000;
       default:      limit = 40000;
     endcase
     fork
@@ -4835,6 +5214,8 @@ module aps_tb;
       "workload":   run_workload();
       "skew":       run_skew();
       "defects":    run_defects();
+      "silence_full_rate": silence_rounds();
+      "round_slips": skew_slips_and_full_rate();
       "protection": run_protection();
       "holdoff":    run_holdoff();
       "holdoff_maximum": run_holdoff_maximum();
