@@ -2466,7 +2466,8 @@ module aps_tb;
       wait_cycles(1);
 
     // loss on the line
-    what = $sformatf("%0s lost %0d pairs", lost == WORKING ? "working" : "protect", pairs);
+    what = $sformatf("%0s lost %0s", lost == WORKING ? "working" : "protect",
+                     pairs == 1 ? "one pair" : $sformatf("%0d pairs", pairs));
     expect_mode(s, MODE_ALIGNED, 1500);
     copy_pattern[s][lost] = PATTERN_SILENT;
     resume = next_pair[s][lost] + pairs;
