@@ -24,36 +24,38 @@ set_timing_derate -late -cell_delay 1.10 $macro_cells
 # timebase and alarm registers sit at the west end of the spine, up to 600 um
 # of buffered wire (about 270 ps) from the farthest slice, so spine inputs get
 # 400 ps and outputs 350 ps. scan_en comes from the top port, timed from the
-# clock edge in the flow, over the same distance and gets 350 ps. The earliest
-# arrival in any placement is a short hop with the top register clocked up to
-# 20 ps late, so every minimum is 0.
+# clock edge in the flow, over the same distance and gets 350 ps.
+# Every input has a minimum of -45 ps, because the top clocks the registers
+# that launch into a slice ahead of the slice's mean: the input-side strip
+# registers by design, the west registers against the later slices. The
+# slice budgets derive the figure (Clock latency window).
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # COPY PORTS
 set copy_inputs [get_ports {wk_* pt_*}]
 set_input_delay {*}$core -max 150 $copy_inputs
-set_input_delay {*}$core -min 0 $copy_inputs
+set_input_delay {*}$core -min -45 $copy_inputs
 
 # SELECTED AND APS PORTS
 set south_outputs [get_ports {sel_* aps_valid aps_data*}]
 set_output_delay {*}$core -max 150 $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs
 set_input_delay {*}$core -max 150 [get_ports aps_ready]
-set_input_delay {*}$core -min 0 [get_ports aps_ready]
+set_input_delay {*}$core -min -45 [get_ports aps_ready]
 
 # CONFIGURATION, TICKS AND RESET
 set spine_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata* tick_ms tick_s rst_n}]
 set_input_delay {*}$core -max 400 $spine_inputs
-set_input_delay {*}$core -min 0 $spine_inputs
+set_input_delay {*}$core -min -45 $spine_inputs
 set spine_outputs [get_ports {cfg_ack cfg_err cfg_rdata* cfg_ready alm_status*}]
 set_output_delay {*}$core -max 350 $spine_outputs
 set_output_delay {*}$core -min 0 $spine_outputs
 
 # SCAN
 set_input_delay {*}$core -max 350 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -min -45 [get_ports scan_en]
 set_input_delay {*}$core -max 400 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -min -45 [get_ports scan_in*]
 set_output_delay {*}$core -max 350 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -33,7 +33,7 @@ difference.
    * - func
      - ``wk_*``, ``pt_*``, ``aps_ready``
      - input
-     - 0
+     - -45
      - 150
      - BUFx4_ASAP7_75t_R
    * - func
@@ -46,13 +46,13 @@ difference.
      - ``cfg_req``, ``cfg_we``, ``cfg_addr*``, ``cfg_wdata*``, ``tick_*``,
        ``rst_n``, ``scan_in*``
      - input
-     - 0
+     - -45
      - 400
      - BUFx4_ASAP7_75t_R
    * - func
      - ``scan_en``
      - input
-     - 0
+     - -45
      - 350
      - BUFx4_ASAP7_75t_R
    * - func
@@ -65,7 +65,7 @@ difference.
    * - shift
      - ``*``
      - input
-     - 0
+     - -45
      - 4000
      - BUFx4_ASAP7_75t_R
    * - shift

@@ -19,7 +19,9 @@ sdc = ["constraints/aps_slice.sdc"]
 # PORT BUDGETS
 # The slice's budgets are not locked. They follow from the top's placement:
 # every slice port is one register hop from a top register, so the data edge
-# gets 150 ps each way and the spine-facing ports 350 to 400 ps.
+# gets 150 ps each way and the spine-facing ports 350 to 400 ps. The top
+# clocks the registers that launch into a slice ahead of the slice's mean
+# arrival, so every input has a minimum of -45 ps.
 
 [[timing.port]]
 name = ["core_clk"]
@@ -28,7 +30,7 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = ["wk_*", "pt_*", "aps_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.150]
+input_ns = [-0.045, 0.150]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -40,13 +42,13 @@ load_ff = 10.0
 [[timing.port]]
 name = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "tick_*", "rst_n", "scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [-0.045, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
-input_ns = [0.0, 0.350]
+input_ns = [-0.045, 0.350]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -58,7 +60,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [-0.045, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
