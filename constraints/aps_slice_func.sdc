@@ -27,8 +27,8 @@ set_timing_derate -late -cell_delay 1.10 $macro_cells
 # clock edge in the flow, over the same distance and gets 350 ps.
 # Every input has a minimum of -45 ps, because the top clocks the registers
 # that launch into a slice ahead of the slice's mean: the input-side strip
-# registers by design, the west registers against the later slices. The
-# slice budgets derive the figure (Clock latency window).
+# registers by design, the west registers against the later slices (Slice
+# budgets, Minimum input delays).
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 

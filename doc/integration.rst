@@ -318,5 +318,8 @@ meet at the top in every mode and corner (setup +45.9 ps at SS, hold
 +1.7 ps); flat, hold meets at both corners (+1.6 ps at FF) and insertion
 and skew meet (skew 99.1 ps at SS against 100 ps). The input-side strip registers
 are clocked 45 ps before their slice's port registers, so they are the
-earliest ``core_clk`` sinks. The slice keeps +1.6 ps of hold at FF, short
-of the 10 ps margin its flow repairs to.
+earliest ``core_clk`` sinks. The slice's budgets give its inputs a minimum
+of -45 ps for that advance (:doc:`budgets`, Minimum input delays). The
+release slice was laid out and signed off with a minimum of 0 and keeps
++1.6 ps of hold at FF there, short of the 10 ps margin its flow repairs
+to; only flat timing covers its inputs in the six built placements.
