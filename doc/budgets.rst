@@ -263,8 +263,11 @@ Known misses at these budgets
 -----------------------------
 
 - The release slice was laid out and signed off against a minimum of 0 on
-  every input, and keeps +1.6 ps of hold at FF there. Against -45 ps it has
-  not been laid out again.
+  every input, and keeps +1.6 ps of hold at FF there. Against -45 ps the
+  same RTL was taken to global route only (run ``r14_slice_input_hold``):
+  hold buffers take 9.60% of the cell area, against 8.36% at 0 and the
+  specification's 10%, and the inputs keep +17.5 ps of hold at FF in the
+  flow's estimate. It has not been routed or signed off.
 - The latest strip register of slice 3 lies outside the window's 20 ps. Flat
   timing covers the six built placements, with setup +11.6 ps at SS and
   hold +1.6 ps at FF (+4.1 ps from top to slice), in run ``r13_release``.
