@@ -14,7 +14,7 @@ set core [at_mean_arrival core_clk]
 
 set shift_inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -max 4000 $shift_inputs
-# Hold is the same as in func mode: every input -45 ps (see aps_slice_func.sdc).
+# Hold does not depend on the period, so every input keeps the -45 ps of func mode.
 set_input_delay {*}$core -min -45 $shift_inputs
 set_output_delay {*}$core -max 4000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
