@@ -377,9 +377,11 @@ figures are hand calculations from the plan's numbers, and nothing was run.
 Findings after RTL freeze
 -------------------------
 
-Faults found in the bench's waveforms after the RTL freeze are kept here in the
-same form. The bench's bring-up writes the slot table before the first BAS
-blocks arrive, which is why no earlier run showed it.
+Faults found after the RTL freeze are kept here in the same form. P1 showed
+in the bench's waveforms: the bring-up writes the slot table before the first
+BAS blocks arrive, which is why no earlier run showed it. P3 to P9 came from
+cases worked through the interface at a pair every cycle, large skew and
+overlapping resets, which no earlier bench run drove.
 
 .. list-table::
    :header-rows: 1
@@ -418,3 +420,74 @@ blocks arrive, which is why no earlier run showed it.
        too: the gate is clocked ahead of the window and its registers come
        at the window's mean (run ``p9_top_trials``).
      - top bench, all 14 runs, with the gate (P1 showed there first)
+   * - P3
+     - serious
+     - Both resets low together (power-on, or the two overlapping in either
+       order). The gate held ``axi_clk`` while the divider was reset, so no
+       AXI register was reset: BVALID and RVALID held from before stayed high
+       through the reset and were taken after it as responses to no request.
+     - ``axi_clk`` passes every ``core_clk`` pulse while the divider is held,
+       so the AXI synchronizers and resets act during the reset.
+       ``u_por_axi`` keeps the AXI side in reset until two divided edges
+       after power-on.
+     - bench ``reset_core`` (``both_resets_together`` and four overlaps);
+       unit ``test_phase``
+   * - P4
+     - serious
+     - A copy back from more than ``SILENCE_LIMIT`` cycles of silence at a
+       pair every cycle. Re-alignment loaded its reader below its first pair
+       since the return, so pairs forwarded before the silence went out again
+       and later ones were skipped.
+     - Each copy has a start index (its write index while silent). The join
+       waits until the loaded index reaches it.
+     - bench ``defects`` (``realign_full_rate_working_later``,
+       ``realign_full_rate_protect_later``)
+   * - P5
+     - serious
+     - Later copy silent at a pair every cycle with 200 to 213 cycles of
+       skew. The earlier copy's backlog passed 448 pairs before the silence
+       was declared, and the guard forwarded the silent copy alone and
+       flushed the other, losing about 460 pairs.
+     - A backlog over 448 pairs forwards the copy that holds it, from its
+       head.
+     - bench ``defects`` (``later_silent_working_213``, ``_200``,
+       ``later_silent_protect_213``, ``_206``)
+   * - P6
+     - serious
+     - One copy loses a whole calendar round (20 pairs). Slot tags stay in
+       step, so the slice stayed aligned at the old offset with every group
+       in alignment defect, and a group moved back to working took pairs one
+       round off.
+     - Two consecutive matches from slots of different groups that agree on a
+       new offset are a slip. The copy that kept its pairs is forwarded alone
+       until the next join.
+     - bench ``skew`` (``round_slip_working``, ``round_slip_protect``,
+       ``slip_one_pair_protect``)
+   * - P7
+     - moderate
+     - Zero skew at a pair every cycle. Entering the aligned state held the
+       pops a cycle and emptied the loaded queue, and the output never caught
+       up, so the later copy's latency stayed 13 cycles.
+     - The joining reader is loaded four pairs ahead while the forwarded copy
+       goes on alone, and the aligned state starts with both heads on the
+       same pair. The latency is 9 cycles at full rate.
+     - bench ``skew`` (``zero_skew_full_rate_3`` to ``_5``), ``workload``
+       (``workload_full_rate``, figure ``latency_cycles``)
+   * - P8
+     - moderate
+     - ``OAM_TIMEOUT`` written after a slot's last BAS block acted only from
+       the next BAS block, and ``SD_THRESHOLD`` written inside a window was
+       not the one the window end used.
+     - Each slot counts cycles since its last BAS block and the signal fail
+       scan compares the count with ``OAM_TIMEOUT`` as it stands. A window's
+       counts are compared after its end with the threshold in force there.
+     - bench ``defects`` (``sf_oam_timeout_written``), ``bip_lock``
+       (``sd_threshold_raised_in_window``, ``sd_threshold_lowered_in_window``)
+   * - P9
+     - moderate
+     - The slice's copy inputs were constrained with a minimum delay of 0,
+       but the top clocks the registers that launch into a slice up to 71.6 ps
+       ahead of the slice's mean, so slice hold was signed off against an
+       arrival the top does not keep.
+     - Every slice input has a minimum of -45 ps, derived in the budgets.
+     - slice sign-off timing; flat timing

@@ -450,7 +450,7 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 19,456
      - 2,878.3
    * - :doc:`r14_slice_input_hold`
-     - f197a95
+     - 8803702
      - aps_slice
      - probe of the -45 ps input minimum, tree and global route: hold buffers 9.60% of cell area against 8.36% at a minimum of 0
      - +12.0 (global route)

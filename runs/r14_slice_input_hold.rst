@@ -9,7 +9,7 @@ and flow.
 What ran
 --------
 
-At commit f197a95, ``make clock-slice`` and then ``make grt-slice``, four
+At commit 8803702, ``make clock-slice`` and then ``make grt-slice``, four
 threads pinned to four cores (``SLICE_FLOW`` given on the command line with
 ``NUM_CORES=4``, since the recipe names eight). The placement is that of
 the release runs (41,632 cells, 5,963.1 um2, setup +32.8 ps), because the
