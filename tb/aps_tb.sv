@@ -1901,7 +1901,9 @@ module aps_tb;
   //                     SD_THRESHOLD raised and lowered across the count two thirds into a window
   //                     whose BIP errors all fell in its first third
   //   slot_table_empty  copies that align on their BAS blocks with no slot configured, on every slice
-  //                     at zero skew and with either copy later
+  //                     at zero skew and with either copy later, and after the first of these each
+  //                     copy in turn silent past SILENCE_LIMIT and back at zero skew, then 60 pairs
+  //                     ahead of the other copy, aligned again within one BAS round and the join
   // Skew, defects and protection give every slice a case of its own, NUM_SLICES cases a round.
   // Workload, skew, aps_port, the resets and registers drive the inputs of absent slices at
   // random, the other runs hold them at 0, and every run checks that their outputs stay low.
@@ -4676,6 +4678,80 @@ module aps_tb;
     report_case("slverr_core_reset_and_sweep", total_errors == mark);
   endtask
 
+  // RETURN FROM SILENCE
+  // Each copy in turn falls silent on every slice and comes back either at
+  // zero skew or RETURN_LEAD pairs ahead of the other copy. Ahead, the pairs
+  // that the join loads are already in its buffer, above its start index.
+  localparam int RETURN_LEAD = 60;
+
+  // From the return, the later copy carries at most one BAS round, the lead,
+  // two matched slots and the four joining pairs. At 25 valid cycles in 34
+  // that is whole frames plus one, and 100 cycles cover the match pipeline
+  // and a STATUS poll of every slice.
+  function automatic longint return_limit(int lead);
+    int pairs;
+    pairs = NUM_SLOTS * OAM_PERIOD + lead + 2 + 4;
+    return longint'((pairs + 24) / 25 + 1) * 34 + 100;
+  endfunction
+
+  task automatic return_after_silence(int c, int lead, string name);
+    int mark [NS];
+    bit reached [NS];
+    bit waiting;
+    int alone;
+    int later;
+    longint limit;
+    longint deadline;
+    logic [31:0] status [NS];
+    alone = (c == WORKING) ? MODE_PROTECT : MODE_WORKING;
+    limit = return_limit(lead);
+
+    // silence
+    for (int s = 0; s < slice_count; s++) begin
+      mark[s] = slice_errors[s];
+      copy_pattern[s][c] = PATTERN_SILENT;
+      expect_mode(s, alone, 400);
+    end
+    wait_cycles(400);
+    for (int s = 0; s < slice_count; s++)
+      check_mode(s, 2'(alone), {name, ", copy silent"});
+
+    // return and join
+    for (int s = 0; s < slice_count; s++) begin
+      resume_copy(s, c, PATTERN_RANDOM, -lead);
+      expect_mode(s, MODE_ALIGNED, limit);
+      reached[s] = 0;
+    end
+    deadline = cycle + limit;
+    waiting = 1;
+    while (waiting && cycle < deadline) begin
+      waiting = 0;
+      for (int s = 0; s < slice_count; s++)
+        if (!reached[s]) begin
+          read_slice(s, REG_STATUS, status[s]);
+          reached[s] = status[s][1:0] == MODE_ALIGNED;
+          waiting |= !reached[s];
+        end
+      wait_cycles(10);
+    end
+    for (int s = 0; s < slice_count; s++)
+      if (!reached[s])
+        fail(s, $sformatf("%0s: STATUS mode 3 not reached in %0d cycles after the return (reads %08h)",
+                          name, limit, status[s]));
+
+    // settle
+    if (cycle < deadline)
+      wait_until(deadline);
+    wait_cycles(200);
+    for (int s = 0; s < slice_count; s++) begin
+      check_offset(s, name);
+      later = next_pair[s][WORKING] < next_pair[s][PROTECT] ? next_pair[s][WORKING] : next_pair[s][PROTECT];
+      if (!sb_started[s] || sb_next[s] + 64 < later)
+        fail(s, $sformatf("%0s: selected stream at pair %0d, later copy at pair %0d", name, sb_next[s], later));
+      report_case($sformatf("%0s_%0d", name, s), slice_errors[s] == mark[s]);
+    end
+  endtask
+
   // EMPTY SLOT TABLE
   // Every slice aligns at zero skew, then with protect later, where the
   // matches come from protect BAS blocks, then with working later, where
@@ -4712,6 +4788,11 @@ module aps_tb;
         expect_alarm(s, 2, 0, {"empty slot table, ", names[order]});
         report_case($sformatf("aligned_without_slot_table_%0s_%0d", names[order], s), slice_errors[s] == 0);
       end
+      if (order == 0)
+        for (int c = 0; c < 2; c++) begin
+          return_after_silence(c, 0, $sformatf("realigned_%0s_back_at_zero_skew", c == WORKING ? "working" : "protect"));
+          return_after_silence(c, RETURN_LEAD, $sformatf("realigned_%0s_back_earlier", c == WORKING ? "working" : "protect"));
+        end
     end
   endtask
 
