@@ -1856,8 +1856,9 @@ module aps_tb;
   //   skew              mid-range and 200 ns skew both ways, skew beyond the buffer, one group offset
   //                     by one of its pairs and by 100 ns, idle cycles placed differently, slot tags
   //                     that differ, on every slice each slot in a group of its own, offset on
-  //                     either copy, and BAS pairs tagged with the next slot while the skew is
-  //                     beyond the buffer, then at full rate and zero skew a copy that loses a
+  //                     either copy, then a group of two slots whose matches agree on an offset of
+  //                     their own while aligned, and BAS pairs tagged with the next slot while the
+  //                     skew is beyond the buffer, then at full rate and zero skew a copy that loses a
   //                     calendar round of pairs, or one pair, on its line while the groups select
   //                     the other copy, the groups moved to it once re-aligned, and the latency of
   //                     every pair
@@ -1871,7 +1872,9 @@ module aps_tb;
   //                     then at full rate with SILENCE_LIMIT 255 a later copy that stops for
   //                     hundreds of cycles and comes back (working 24 cycles later, and protect 119
   //                     cycles later three times), and a later copy that stops for good at skews of
-  //                     200 ns and below
+  //                     200 ns and below, then on every slice working back 190 pairs ahead of
+  //                     protect, whose backlog leaves the join more than 440 pairs back until idle
+  //                     cycles drain it
   //   silence_full_rate the last part of defects alone
   //   round_slips       the last part of skew alone
   //   protection        wait-to-restore at 5 and 12 minutes, non-revertive groups, commands and their
@@ -2266,6 +2269,7 @@ module aps_tb;
           skew_slot_tags(s);
     end
     skew_every_slot();
+    skew_group_offset();
     skew_tags_beyond_buffer();
     skew_slips_and_full_rate();
   endtask
@@ -2317,6 +2321,56 @@ module aps_tb;
     for (int s = 0; s < slice_count; s++) begin
       check_offset(s, "after the slot offsets");
       report_case($sformatf("group_offset_every_slot_%0d", s), slice_errors[s] == 0);
+    end
+  endtask
+
+  // GROUP OFFSET OF TWO SLOTS
+  // Slots 2 and 3 form group 4, whose lagging copy runs eight of its own pairs
+  // behind, so their two matches agree on an offset of the group's own. Slots 0
+  // and 1 are groups 1 and 5 at the offset of the slice. Slots 4 to 19 are
+  // disabled and run 24 of their own pairs behind on the lagging copy, more than
+  // an OAM period, so they never match. The slot table is written before the
+  // copies start, and after the join the first agreeing matches are those of
+  // group 4. Even slices lag on protect, odd ones on working, and group 5 is
+  // moved to protect.
+  task automatic skew_group_offset();
+    int lagging;
+    bit reached;
+    string what;
+    power_on_again();
+    plan_reset();
+    for (int s = 0; s < slice_count; s++) begin
+      lagging = s % 2 == 0 ? PROTECT : WORKING;
+      plan_block(s, 1, 0, 0, group_of(0, 0, 1, 5, 0));
+      plan_block(s, 5, 1, 1, group_of(0, 0, 1, 5, 0));
+      plan_block(s, 4, 2, 3, group_of(0, 0, 1, 5, 0));
+      for (int slot = 2; slot < slot_count; slot++)
+        lag[s][lagging][slot] = slot < 4 ? 8 : 24;
+      exp_align_defect[s][4] = 1;
+      configure_slots(s);
+    end
+    for (int s = 0; s < slice_count; s++)
+      start_both(s, 0, 0);
+    for (int s = 0; s < slice_count; s++) begin
+      wait_mode(s, MODE_ALIGNED, 4000, reached);
+      if (reached)
+        expect_mode(s, MODE_ALIGNED, 0);
+    end
+    wait_lock(4000);
+    for (int s = 0; s < slice_count; s++) begin
+      enable_groups(s);
+      command(s, 5, CMD_FS);
+    end
+
+    // two OAM periods
+    wait_cycles(900 + SETTLE);
+    for (int s = 0; s < slice_count; s++) begin
+      what = $sformatf("group 4 on slots 2 and 3 with %0s eight pairs behind", s % 2 == 0 ? "protect" : "working");
+      check_offset(s, what);
+      expect_counter(s, REG_ALIGN_ERRORS, 32'd0, what);
+      check_active_status(s, what);
+      expect_alarm(s, 2, 1, what);
+      report_case($sformatf("group_offset_two_slots_%0d", s), slice_errors[s] == 0);
     end
   endtask
 
@@ -2774,6 +2828,7 @@ module aps_tb;
       while (done < count)
         wait_cycles(1);
     end
+    silence_join_room();
   endtask
 
   // A change of rate at the source reaches the later copy skew cycles after the earlier one
@@ -2903,6 +2958,72 @@ module aps_tb;
     expect_alarm(s, 0, 1, what);
     expect_alarm(s, 2, 1, what);
     report_case(name, slice_errors[s] == 0);
+  endtask
+
+  // JOIN BEYOND THE ROOM
+  // Every slice runs as in the first silence case, and working comes back
+  // RETURN_AHEAD pairs ahead of protect. Protect, forwarded alone, keeps the
+  // backlog of the wait for working, so the working pair that a join would load
+  // lies about 470 pairs back in its buffer. The slice must stay on protect
+  // alone at full rate, and joins once idle cycles drain the backlog.
+  localparam int RETURN_AHEAD = 190;
+
+  task automatic silence_join_room();
+    int done;
+    power_on_again();
+    plan_reset();
+    for (int s = 0; s < slice_count; s++)
+      silence_plan(s, 0);
+    for (int s = 0; s < slice_count; s++) begin
+      write_slice(s, REG_SILENCE_LIMIT, 255);
+      write_slice(s, REG_SD_THRESHOLD, 32'hFFFF);
+    end
+    bring_up(6000);
+    wait_cycles(300);
+    done = 0;
+    for (int s = 0; s < slice_count; s++)
+      fork
+        automatic int slice = s;
+        begin
+          silence_return_ahead(slice);
+          done++;
+        end
+      join_none
+    while (done < slice_count)
+      wait_cycles(1);
+  endtask
+
+  task automatic silence_return_ahead(int s);
+    longint start;
+    bit reached;
+    string what;
+    $display("INFO cycle %0d slice %0d: case join_beyond_room_%0d", cycle, s, s);
+    what = $sformatf("working back %0d pairs ahead at full rate", RETURN_AHEAD);
+    expect_counter(s, REG_ALIGN_ERRORS, 32'd0, "ALIGN_ERRORS before silence");
+    start = cycle;
+    copy_pattern[s][WORKING] = PATTERN_SILENT;
+    expect_mode(s, MODE_PROTECT, 255 + 200);
+    exp_holdoff[s][2] = 1;
+    exp_holdoff[s][6] = 1;
+    wait_until(start + 510);
+    resume_copy(s, WORKING, PATTERN_FULL, -RETURN_AHEAD);
+    $display("INFO cycle %0d slice %0d: working back at pair %0d, protect at pair %0d", cycle, s,
+             next_pair[s][WORKING], next_pair[s][PROTECT]);
+    wait_cycles(1200);
+    check_mode(s, MODE_PROTECT, what);
+    expect_counter(s, REG_ALIGN_ERRORS, 32'd1, {"ALIGN_ERRORS, ", what});
+
+    // idle cycles drain the backlog
+    expect_mode(s, MODE_ANY, 0);
+    change_rate(s, PROTECT, RETURN_AHEAD, PATTERN_RANDOM);
+    wait_mode(s, MODE_ALIGNED, 6000, reached);
+    expect_mode(s, MODE_ALIGNED, 0);
+    check_offset(s, {what, ", then drained"});
+    expect_counter(s, REG_ALIGN_ERRORS, 32'd0, {"ALIGN_ERRORS, ", what, ", then drained"});
+    wait_cycles(400);
+    check_group(s, 2, what);
+    check_group(s, 6, what);
+    report_case($sformatf("join_beyond_room_%0d", s), slice_errors[s] == 0);
   endtask
 
   // SLOT_CFG AFTER A BAS BLOCK
