@@ -1900,9 +1900,14 @@ module aps_tb;
   //                     then on both copies of every slice a wrong BIP-8 in the first BAS blocks,
   //                     exact SD windows with thresholds just reached and just missed, OAM blocks
   //                     in the second block, and with each slot in a group of its own, BIP errors
-  //                     that reach the SD threshold only as a sum over the window, then
-  //                     SD_THRESHOLD raised and lowered across the count two thirds into a window
-  //                     whose BIP errors all fell in its first third
+  //                     that reach the SD threshold only as a sum over the window, BAS blocks
+  //                     stopped for 72,500 cycles on half of the slots of each copy (even and odd
+  //                     slices taking opposite halves), which must hold loss of OAM throughout, and
+  //                     BIP errors in one window only on half of the groups of each copy (numbers
+  //                     differing in bit 0 or 3 in different halves), whose SD must be decided at
+  //                     that window's end with no error after it, then SD_THRESHOLD raised and
+  //                     lowered across the count two thirds into a window whose BIP errors all
+  //                     fell in its first third
   //   slot_table_empty  copies that align on their BAS blocks with no slot configured, on every slice
   //                     at zero skew and with either copy later, and after the first of these each
   //                     copy in turn silent past SILENCE_LIMIT and back at zero skew, then 60 pairs
@@ -3106,7 +3111,8 @@ module aps_tb;
   // Each slot is a group of its own, numbered as the slot. A defect hits half
   // of the slots on working and the others on protect, then the other way.
   // The halves alternate and swap at slot 10, so that slots or groups whose
-  // numbers differ in bit 0, 3 or 4 fall on different copies.
+  // numbers differ in bit 0 or 4 fall on different copies, as do those that
+  // differ in bit 3 but for 0 and 8, and 1 and 9.
   localparam int EACH_LOCK = 0;
   localparam int EACH_OAM  = 1;
   localparam int EACH_LANE = 2;
@@ -5002,6 +5008,8 @@ module aps_tb;
     report_case("bip_lock_alarms", slice_errors[GLOBAL] == 0);
     run_degrade();
     degrade_sums();
+    oam_held_past_limit();
+    degrade_one_window();
     degrade_threshold_writes();
   endtask
 
@@ -5268,6 +5276,150 @@ module aps_tb;
     end
   endtask
 
+  // LOSS OF OAM PAST 0xFFFF CYCLES
+  // The cycles since a slot's last BAS block are held at 0xFFFF, so a slot
+  // whose BAS blocks stop stays in loss of OAM long after 65,535 cycles.
+  // Even slices stop each slot on the copy that each_copy() gives for pattern
+  // 0 and odd slices for pattern 1, so every slot of each copy stops on some
+  // slice while the slot one number away goes on. A sweep reads every
+  // GROUP_STATUS in less than half of OAM_TIMEOUT, so SF that drops for
+  // OAM_TIMEOUT cycles shows.
+  localparam int OAM_HELD_TIMEOUT = 6000;
+  localparam int OAM_HELD_CYCLES  = 65536 + OAM_HELD_TIMEOUT + 1000;   // from the stop to the last sweep
+
+  task automatic oam_held_past_limit();
+    int mark [NS];
+    bit working_fails;
+    longint window;
+    longint stopped;
+    longint sweep_start;
+    longint sweep_longest;
+
+    // SD of the sums above cleared by two clean windows
+    window = ms_cycles(SD_SUM_WINDOW);
+    for (int s = 0; s < slice_count; s++) begin
+      mark[s] = slice_errors[s];
+      for (int g = 0; g < group_count; g++)
+        take_defects(s, g, 0, 0, 0, 0, 2 * window + 300);
+    end
+    wait_cycles(2 * window + 300);
+    for (int s = 0; s < slice_count; s++) begin
+      check_active_status(s, "BIP errors over");
+      write_slice(s, REG_OAM_TIMEOUT, OAM_HELD_TIMEOUT);
+    end
+
+    // BAS blocks stopped
+    for (int s = 0; s < slice_count; s++) begin
+      for (int slot = 0; slot < slot_count; slot++)
+        inject_drop[s][each_copy(slot, s % 2)][slot] = 1;
+      for (int g = 0; g < group_count; g++) begin
+        working_fails = each_copy(g, s % 2) == WORKING;
+        take_defects(s, g, working_fails, !working_fails, 0, 0, OAM_HELD_TIMEOUT + 800);
+      end
+    end
+    stopped = cycle;
+    wait_cycles(OAM_HELD_TIMEOUT + 900);
+    for (int s = 0; s < slice_count; s++) begin
+      check_active_status(s, "BAS blocks stopped on half of the slots of each copy");
+      expect_alarm(s, 0, 1, "BAS blocks stopped");
+    end
+
+    // SF swept
+    sweep_longest = 0;
+    while (cycle < stopped + OAM_HELD_CYCLES) begin
+      sweep_start = cycle;
+      for (int s = 0; s < slice_count; s++)
+        for (int g = 0; g < group_count; g++)
+          if (group_active[s][g])
+            expect_status_bits(s, g, 32'h0000_000C, group_status(model_cfg[s][g], model_state[s][g]),
+                               $sformatf("group %0d SF, %0d cycles after the BAS blocks stopped", g, cycle - stopped));
+      if (cycle - sweep_start > sweep_longest)
+        sweep_longest = cycle - sweep_start;
+    end
+    $display("INFO cycle %0d: SF of every group read for %0d cycles after the BAS blocks stopped, sweeps of up to %0d cycles",
+             cycle, cycle - stopped, sweep_longest);
+    if (sweep_longest > OAM_HELD_TIMEOUT / 2)
+      fail(-1, $sformatf("a sweep of GROUP_STATUS took %0d cycles, over half of OAM_TIMEOUT %0d", sweep_longest,
+                         OAM_HELD_TIMEOUT));
+
+    // BAS blocks back
+    for (int s = 0; s < slice_count; s++) begin
+      for (int slot = 0; slot < slot_count; slot++) begin
+        inject_drop[s][WORKING][slot] = 0;
+        inject_drop[s][PROTECT][slot] = 0;
+      end
+      for (int g = 0; g < group_count; g++)
+        take_defects(s, g, 0, 0, 0, 0, 1000);
+    end
+    wait_cycles(1000);
+    for (int s = 0; s < slice_count; s++) begin
+      check_active_status(s, "BAS blocks back");
+      expect_alarm(s, 0, 0, "BAS blocks back");
+      report_case($sformatf("sf_oam_held_past_0xffff_%0d", s), slice_errors[s] == mark[s]);
+    end
+  endtask
+
+  // SD FROM ONE WINDOW OF ERRORS
+  // BIP errors reach SD_THRESHOLD in one window only, on half of the groups of
+  // each copy, and none follow it, so no later error can prompt the decision.
+  // SD_WINDOW 255 holds that window open, 10 ends it at the next tick, and
+  // 255 again keeps the clean window after it open while the groups are read.
+  // The halves differ in bit 0 and in bit 3 of the group number and swap on
+  // the second pass.
+  localparam int SD_SCAN_THRESHOLD = 8;                 // two BAS blocks with mask 0x0F
+  localparam int SD_SCAN_ERRORS    = 1400;              // cycles, three BAS blocks of every slot at random fill
+
+  function automatic int errors_copy(int g, int phase);
+    return ((g ^ (g >> 3)) + phase) % 2 == 0 ? WORKING : PROTECT;
+  endfunction
+
+  task automatic degrade_one_window();
+    int mark [NS];
+    bit working_errors;
+
+    // The BIP-8 of the first BAS block after the stop above is compared over
+    // the whole stop, so the window that holds it ends before SD_WINDOW 255.
+    wait_cycles(ms_cycles(SD_SUM_WINDOW) + 100);
+    for (int s = 0; s < slice_count; s++) begin
+      mark[s] = slice_errors[s];
+      write_slice(s, REG_SD_THRESHOLD, SD_SCAN_THRESHOLD);
+      write_slice(s, REG_SD_WINDOW, 255);
+    end
+
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int s = 0; s < slice_count; s++)
+        for (int slot = 0; slot < slot_count; slot++) begin
+          inject_bip[s][errors_copy(slot, phase)][slot] = 8'h0F;
+          inject_bip[s][1 - errors_copy(slot, phase)][slot] = 8'h00;
+        end
+      wait_cycles(SD_SCAN_ERRORS);
+      for (int s = 0; s < slice_count; s++)
+        for (int slot = 0; slot < slot_count; slot++) begin
+          inject_bip[s][WORKING][slot] = 8'h00;
+          inject_bip[s][PROTECT][slot] = 8'h00;
+        end
+      wait_cycles(100);
+
+      // window end at the next tick
+      for (int s = 0; s < slice_count; s++) begin
+        for (int g = 0; g < group_count; g++) begin
+          working_errors = errors_copy(g, phase) == WORKING;
+          take_defects(s, g, defect_sf_w[s][g], defect_sf_p[s][g], working_errors, !working_errors, 600);
+        end
+        write_slice(s, REG_SD_WINDOW, 10);
+      end
+      wait_cycles(2 * ms_cycles(1));
+      for (int s = 0; s < slice_count; s++)
+        write_slice(s, REG_SD_WINDOW, 255);
+      for (int s = 0; s < slice_count; s++) begin
+        check_active_status(s, $sformatf("BIP errors in one window only, pattern %0d", phase));
+        expect_alarm(s, 1, 1, "BIP errors in one window only");
+      end
+    end
+    for (int s = 0; s < slice_count; s++)
+      report_case($sformatf("sd_one_window_of_errors_%0d", s), slice_errors[s] == mark[s]);
+  endtask
+
   // SD_THRESHOLD IN FORCE
   // BIP errors fall in the first third of a window only, and SD_THRESHOLD is
   // written two thirds in. Even slices raise it from under the count to above
@@ -5399,7 +5551,7 @@ module aps_tb;
     case (test_name)
       "protection": limit = 120000;
       "holdoff_maximum": limit = 700000;
-      "bip_lock":   limit = 90000;
+      "bip_lock":   limit = 200000;
       "skew":       limit = 90000;
       "defects":    limit = 90000;
       default:      limit = 40000;
