@@ -1,19 +1,19 @@
 name,figure,value
-aps_slice,bench_cycles,10752
+aps_slice,bench_cycles,19322
 aps_slice,bench_latency_cycles,9
 aps_slice,bench_slice_gbps,103.06
-aps_slice,cell_area_um2,6758.4
+aps_slice,cell_area_um2,7061.5
 aps_slice,core_area_um2,25166.2
 aps_slice,die_area_um2,25978.1
 aps_slice,excepted_endpoints,0
 aps_slice,exceptions,1
-aps_slice,hold_slack_ns,0.00158
+aps_slice,hold_slack_ns,0.008985
 aps_slice,period_ns,0.941
-aps_slice,power_mw,75.8576
-aps_slice,setup_slack_ns,0.030734
-aps_slice,synth_cells,42713
-aps_slice,timed_endpoints,41054
-aps_slice,wire_length_um,325285
+aps_slice,power_mw,77.3244
+aps_slice,setup_slack_ns,0.016412
+aps_slice,synth_cells,45672
+aps_slice,timed_endpoints,41379
+aps_slice,wire_length_um,330596
 aps_top,bench_cycles,10752
 aps_top,bench_latency_cycles,9
 aps_top,bench_slice_gbps,103.06
