@@ -115,9 +115,10 @@ before their slice's port registers, because at the mean each copy-input
 bit of the top needed about two delay cells of its own (Araucaria-APS plan,
 Distribution). The west registers, which drive the configuration bus, the
 ticks and the reset, are balanced on the mean of all slice pins, so they
-come early against the slices clocked latest (slices 1 and 5). A
-minimum input delay is therefore the earliest launch, counted from the
-slice's mean, plus what the hop adds for certain:
+come early against the slices clocked latest (slices 1 and 5 at SS, and
+slices 1, 3 and 5, within 0.4 ps of each other, at FF). A minimum input
+delay is therefore the earliest launch, counted from the slice's mean, plus
+what the hop adds for certain:
 
 - The launching register's clock to output. Every top flop is an
   ``SDFHx1`` in LVT, or its SLVT twin where the top's SLVT stage swaps it.
@@ -129,18 +130,20 @@ slice's mean, plus what the hop adds for certain:
   credited from the west registers either, although slices 1 and 5 lie at
   least one column from them.
 - A margin of 10 ps for slices 6 and 7, which no built top places. They
-  would share the clock taps of columns 2 and 3 with slices 2 and 3. The
-  north slices that are built come within 5.3 ps of the south slice of
-  their column and never earlier than it, and the margin is about twice
-  that.
+  would share the clock taps of columns 2 and 3 with slices 2 and 3. In the
+  built columns the north slice comes within 6.1 ps of the south slice, and
+  on either side of it: slice 5 comes later than slice 1, but the strip
+  registers of slice 4 come 6.1 ps earlier than those of slice 0 at SS
+  (5.9 ps at FF). The margin covers that with 3.9 ps to spare.
 
-The earliest launches are those of the release top (run ``r13_release``,
-``make clock-report``), from the late arrivals of the top's registers
-against the mean of each slice's registers. The strip columns hold the
-retiming registers of both sides. The west columns give the earliest of the
-367 west registers (451.1 ps at SS, 344.5 ps at FF).
+The earliest launches are those of the release top (run ``r15_release``,
+laid out at commit 5dce60b, ``make clock-report``), from the late arrivals
+of the top's registers against the mean of each slice's registers. The
+strip columns hold the retiming registers of both sides. The west columns
+give the earliest of the 367 west registers (452.5 ps at SS, 346.9 ps at
+FF).
 
-.. list-table:: Top registers against each slice's mean, run r13_release (ps)
+.. list-table:: Top registers against each slice's mean, run r15_release (ps)
    :header-rows: 1
 
    * - slice
@@ -151,77 +154,84 @@ retiming registers of both sides. The west columns give the earliest of the
      - strip, earliest, FF
      - west, earliest, FF
    * - 0
-     - -30.6
-     - -48.4
-     - -51.1
-     - -9.1
-     - -22.1
-     - -29.0
+     - -16.7
+     - -38.1
+     - -41.0
+     - +4.3
+     - -11.1
+     - -18.4
    * - 1
-     - -48.9
-     - -71.6
-     - -69.5
-     - -29.1
-     - -48.1
-     - -41.2
+     - -46.1
+     - -70.3
+     - -55.8
+     - -26.1
+     - -47.2
+     - -27.2
    * - 2
-     - -36.4
-     - -63.0
-     - -57.2
-     - -18.9
-     - -38.0
-     - -34.0
+     - -45.7
+     - -71.8
+     - -47.0
+     - -25.6
+     - -44.5
+     - -22.7
    * - 3
-     - -32.7
-     - -57.9
-     - -52.8
-     - -18.5
-     - -38.4
-     - -34.3
+     - -45.0
+     - -66.6
+     - -46.7
+     - -28.7
+     - -46.7
+     - -27.4
    * - 4
-     - -25.7
-     - -48.3
-     - -51.0
-     - -4.7
-     - -21.6
-     - -28.9
+     - -18.9
+     - -44.2
+     - -40.8
+     - +2.4
+     - -17.0
+     - -18.3
    * - 5
-     - -48.8
-     - -66.3
-     - -69.5
-     - -29.4
-     - -43.6
-     - -41.1
+     - -47.3
+     - -66.1
+     - -55.6
+     - -26.9
+     - -43.8
+     - -27.0
 
-Slice 1 binds in both groups. The spread over the six placements is taken
-whole, since one constraint set serves them all:
+Slice 2 binds the strips at SS and slice 1 at FF. Slice 1 binds the west
+registers at SS and slice 3 at FF. The spread over the six placements is
+taken whole, since one constraint set serves them all:
 
-=====================================  ========  ========
-minimum input delay (ps)               SS        FF
-=====================================  ========  ========
-earliest strip register (slice 1)      -71.6     -48.1
-clock to output credited               +38.7     +21.8
-margin for slices 6 and 7              -10.0     -10.0
-copy ports and ``aps_ready``           -42.9     -36.3
-earliest west register (slice 1)       -69.5     -41.2
-clock to output credited               +38.7     +21.8
-margin for slices 6 and 7              -10.0     -10.0
-spine inputs                           -40.8     -29.4
-=====================================  ========  ========
+=============================================  ========  ========
+minimum input delay (ps)                       SS        FF
+=============================================  ========  ========
+earliest strip register (slice 2, slice 1)     -71.8     -47.2
+clock to output credited                       +38.7     +21.8
+margin for slices 6 and 7                      -10.0     -10.0
+copy ports and ``aps_ready``                   -43.1     -35.4
+earliest west register (slice 1, slice 3)      -55.8     -27.4
+clock to output credited                       +38.7     +21.8
+margin for slices 6 and 7                      -10.0     -10.0
+spine inputs                                   -27.1     -15.6
+=============================================  ========  ========
 
 The scan inputs have more room. A slice's ``scan_in`` from the slice before
 it in the chain changes no earlier than that slice's mean, because of the
-0 ps minimum on ``scan_out``, and the slices' means lie within 18.5 ps of
-each other at SS (12.3 ps at FF). ``scan_en``, and ``scan_in`` of slice 0,
+0 ps minimum on ``scan_out``, and the slices' means lie within 15.0 ps of
+each other at SS (9.1 ps at FF). ``scan_en``, and ``scan_in`` of slice 0,
 come from the top's ports, whose minimum of 0 counts from the mean over the
-top's registers (473.1 ps at SS and 361.2 ps at FF in the same report).
-Against slices 0 and 4 that gives -39.1 ps at SS with the margin, and
-against slice 1 -57.5 ps. Slices 1 to 3 and 5 lie at least 261 um of wire
-from the west edge, which takes far longer than the 12.5 ps missing.
+top's registers (465.2 ps at SS and 354.6 ps at FF in the same report).
+With the margin that gives -38.3 ps at SS against slice 0, -44.3 ps against
+slice 2 and -53.1 ps against slice 1. Slices 1 and 5 lie at least 261 um
+of wire from the west edge, which takes far longer than the 8.1 ps missing.
 
 Every input gets the lowest bound rounded down to 5 ps, -45 ps, in both
-modes. One figure serves both corners, since the timer takes one minimum
-for all of them, and SS binds.
+modes. The copy ports bind at -43.1 ps, 1.9 ps above it. One figure serves
+both corners, since the timer takes one minimum for all of them, and SS
+binds.
+
+The slice of run ``r15_release`` is laid out with these minimums on every
+input. Its sign-off timing gives +9.0 ps of hold at FF and +16.4 ps of
+setup at SS, and its hold buffers take 8,819 cells, 9.11% of its cell area
+against the specification's 10%.
 
 Clock latency window
 --------------------
@@ -236,41 +246,39 @@ bounds of the mean arrival at each slice's registers, at SS and at FF:
 - The slice's clock pin is reached early enough that its latest sink stays
   within the specification's 595 ps of insertion.
 
-On the release top the earliest register, facing slice 1, stays 12.1 ps
-inside the first bound at SS and 18.7 ps at FF. The latest strip register
-of slice 3 comes 34.1 ps after that slice's mean at SS and 28.6 ps at FF,
-outside the 20 ps, and the clock report does not tell which side it is on
-(see the misses below). ``make clock-report`` prints the insertion of each
-slice placement and of the top's registers facing it.
+On the release top the earliest register stays 11.9 ps inside the first
+bound at SS (facing slice 2) and 19.6 ps at FF (facing slice 1). At SS no
+strip register comes more than 12.7 ps after its slice's mean. At FF the
+latest strip registers of slices 0 and 4 come 28.5 ps and 21.3 ps after
+their slice's mean, outside the 20 ps, and the clock report does not tell
+which side they are on (see the misses below). ``make clock-report`` prints
+the insertion of each slice placement and of the top's registers facing it.
 
-The slice's own tree sets the last bound. The slice of run ``r13_release``
-is the routed slice of run ``r6_release``, byte for byte, and
-``make clock-report-slice`` gives, SRAM clock pins included:
+The slice's own tree sets the last bound. ``make clock-report-slice`` gives
+for the slice of run ``r15_release``, SRAM clock pins included:
 
 ==========================================  ========  ========
 figure                                      SS        FF
 ==========================================  ========  ========
-insertion, clock pin to latest sink         237.8 ps  169.1 ps
-skew over the slice's sinks                 52.8 ps   43.1 ps
-latest arrival allowed at the clock pin     357.2 ps  425.9 ps
+insertion, clock pin to latest sink         228.9 ps  159.9 ps
+skew over the slice's sinks                 59.4 ps   37.6 ps
+latest arrival allowed at the clock pin     366.1 ps  435.1 ps
 ==========================================  ========  ========
 
 The last row is 595 ps less the first. On the release top every slice's
-registers stay within 544.4 ps at SS and 410.1 ps at FF, so the last bound
+registers stay within 527.7 ps at SS and 394.1 ps at FF, so the last bound
 is met.
 
 Known misses at these budgets
 -----------------------------
 
-- The release slice was laid out and signed off against a minimum of 0 on
-  every input, and keeps +1.6 ps of hold at FF there. Against -45 ps the
-  same RTL was taken to global route only (run ``r14_slice_input_hold``):
-  hold buffers take 9.60% of the cell area, against 8.36% at 0 and the
-  specification's 10%, and the inputs keep +17.5 ps of hold at FF in the
-  flow's estimate. It has not been routed or signed off.
-- The latest strip register of slice 3 lies outside the window's 20 ps. Flat
-  timing covers the six built placements, with setup +11.6 ps at SS and
-  hold +1.6 ps at FF (+4.1 ps from top to slice), in run ``r13_release``.
+- The latest strip registers of slices 0 and 4 lie outside the window's
+  20 ps at FF. Flat timing covers the six built placements in run
+  ``r15_release``. Hold at FF keeps +1.9 ps, on the path from slice 4's
+  ``aps_data[37]`` to its strip register, and +45.8 ps from top to slice.
+  Setup at SS keeps +16.4 ps inside a slice and +201.2 ps from top to
+  slice. The top's own setup miss on ``aps4_ready`` is outside these
+  budgets (Araucaria-APS integration notes, Not signed off).
 - Slices 6 and 7 rest on the 10 ps margin alone until an eight-slice top is
   built and its clock report read.
 

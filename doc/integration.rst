@@ -8,11 +8,12 @@ the north edge, and two north sites empty. The block routes signals on M1 to
 M7 and takes its supply on M8 and M9. Ports and registers are specified in
 :doc:`interface`, and the slice's port budgets in :doc:`budgets`.
 
-Both levels end in SIGNOFF PASS in release 1.5, commit b658fe5, whose
-``make signoff`` run from a clean checkout is ``r13_release``. The block
-is still not signed off against every figure of the specification: the
-cell count stays open (see the last section). Figures in these notes come
-from ``r5_release`` unless a section names another run.
+Release 1.6 lays out both levels again at commit 5dce60b, and its
+``make signoff`` run from a clean checkout is ``r15_release``. The block is
+not signed off: neither level ends in SIGNOFF PASS in that run, and the top
+misses its hold-buffer share, one clock pin's slew, flat setup and flat skew
+(see the last section). Figures in these notes come from ``r5_release``
+unless a section names another run.
 
 Views
 -----
@@ -123,7 +124,7 @@ The chip's interface registers must be balanced against the clock arrival at
 the top's port registers, because every top port budget counts from the
 mean of that arrival. The specification allows at most 595 ps of insertion
 on ``core_clk`` and 714 ps on ``axi_clk``. The release top meets both at
-both corners:
+both corners (run ``r15_release``):
 
 .. list-table::
    :header-rows: 1
@@ -133,26 +134,27 @@ both corners:
      - FF
      - source
    * - ``core_clk``, latest sink
-     - 523.9
-     - 400.2
-     - ``make flat-clock``, run ``r5_release``
+     - 527.7
+     - 394.1
+     - ``make flat-clock``
    * - ``core_clk``, skew over all sinks
-     - 67.7
-     - 58.0
-     - ``make flat-clock``, run ``r5_release``
+     - 100.0
+     - 69.0
+     - ``make flat-clock``
    * - ``axi_clk``, latest sink
-     - 492.6
-     - 380.7
-     - ``make flat-clock``, run ``r5_release``
+     - 476.6
+     - 364.4
+     - ``make flat-clock``
 
-The earliest sink is the latest less the skew over all sinks, which meets
-the 100 ps limit at both corners. The reference
+The earliest sink is the latest less the skew over all sinks. The skew
+misses the 100 ps limit at SS, where ``make flat-clock`` fails it at
+100.0 ps, and meets it at FF. The reference
 register is the one that ``make flat-timing`` picks within 10 ps of the
 mean arrival at the top's registers, which the port budgets count from.
 The chip should balance its interface registers to it.
 ``make clock-report`` gives the insertion of every slice placement and every
-SRAM and register file clock pin at SS and FF, and its output on the routed
-top of run ``r7_top_hold`` is committed as ``doc/clock_report.txt``.
+SRAM and register file clock pin at SS and FF, and its output on the top
+of run ``r15_release`` is committed as ``doc/clock_report.txt``.
 
 Port budgets
 ------------
@@ -232,13 +234,13 @@ because the drops of the two levels add:
 level                       share      measured                          run
 ==========================  =========  ================================  ============================
 top, bumps to slice pins    1.5%       1.15% VDD, 1.37% VSS              ``r5_release``
-slice, pins to cells        0.5%       0.362% VDD, 0.356% VSS            ``r5_release``
+slice, pins to cells        0.5%       0.361% VDD, 0.356% VSS            ``r15_release``
 total                       2%         1.51% VDD, 1.73% VSS              both
 ==========================  =========  ================================  ============================
 
 Drop rests on the specification's SRAM powers (2.5 mW per 256x128, 1.0 mW
 per 256x32, 0.5 mW per register file) and is an estimate. Each slice draws
-75.9 mW in the bench's workload at TT (run ``r5_release``).
+77.3 mW in the bench's workload at TT (run ``r15_release``).
 
 The top's figures are read from the log of sign-off's ``ir`` check. In
 ``r1_release`` the top missed its share on VSS (1.79%) because slices
@@ -292,34 +294,56 @@ Abstract limits
 Not signed off
 --------------
 
-Both levels end in SIGNOFF PASS in one clean ``make signoff`` (run
-``r13_release``, release 1.5: the slice 29 checks, the top 30 with its
-record), and ``make flat-timing`` meets at SS and FF. One target
-stays open, in ``signoff/pending`` with its cause:
+In the clean ``make signoff`` of release 1.6 (run ``r15_release``) neither
+level ends in SIGNOFF PASS. These items miss:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
+   * - top hold buffers
+     - 3,228 cells, 10.94% of the top's cell area against 10%
+       (``make hold-share-top``, the ECOs' cells counted)
+   * - top clock slew
+     - 65.1 ps at TT against 60 ps on one of 4,223 clock pins
+       (``g_slice[3].g_present.u_retime.cfg_rdata[2]``, pin ``CLK``), in
+       func and shift, in sign-off's ``clocks`` check
+   * - flat setup at SS
+     - -11.7 ps from ``aps4_ready`` to slice 4's strip register
+       ``aps_data[45]``, a path inside the top (``make flat-timing``)
+   * - flat ``core_clk`` skew at SS
+     - 100.0 ps against 100 ps (``make flat-clock``)
+   * - slice mutants
+     - 25 of 30 caught, 83.3% against 85%. A second sign-off of the same
+       slice database, which recorded its figures, caught 90% and passed.
+       The slice's ``record`` check also failed in the run, against the
+       figures then recorded, those of the previous slice.
    * - cell count
-     - 324,418 routed at six slices against 208,000 planned (run
-       ``r5_release``); the best of three synthesis attempts gives
-       48,821 cells a slice at global route against 50,469 (run
-       ``r12_slice_cells``)
+     - 343,780 logic cells at six slices (54,035 a slice and 19,570 in
+       the top, taps and fillers left out) against 208,000 planned. The
+       best of three synthesis attempts gave 48,821 cells a slice at global
+       route (run ``r12_slice_cells``).
+
+The cell count is kept in ``signoff/pending`` with its cause.
 
 The ``aps*_ready`` ports, captured by the output strips' ``aps_data``
-enables, are the ports nearest their setup budget in flat timing:
-+11.6 ps at SS against the budget's 490 ps of input delay (setup slack
-moves one for one with the input delay), and hold at FF meets with 0 ps
-of minimum input delay. The top's hold buffers take 9.80% of its cell
-area (``make hold-share-top``, the ECOs' cells counted). Setup and hold
-meet at the top in every mode and corner (setup +45.9 ps at SS, hold
-+1.7 ps); flat, hold meets at both corners (+1.6 ps at FF) and insertion
-and skew meet (skew 99.1 ps at SS against 100 ps). The input-side strip registers
-are clocked 45 ps before their slice's port registers, so they are the
-earliest ``core_clk`` sinks. The slice's budgets give its inputs a minimum
-of -45 ps for that advance (:doc:`budgets`, Minimum input delays). The
-release slice was laid out and signed off with a minimum of 0 and keeps
-+1.6 ps of hold at FF there, short of the 10 ps margin its flow repairs
-to; only flat timing covers its inputs in the six built placements.
+enables, are the ports nearest their setup budget in flat timing. The
+path from ``aps4_ready`` misses by 11.7 ps at SS against the budget's
+490 ps of input delay (setup slack moves one for one with the input
+delay). Hold at FF meets with 0 ps of minimum input delay, since every path
+inside the top keeps at least +5.1 ps. SLVT cells make up 11.88% of the
+top's cells (limit 32%) and 7.36% of the slice's. Setup and hold meet at
+the top in every mode and corner in sign-off's ``slack`` check, which times
+the slices by their Liberty (setup +19.2 ps at SS, hold +1.6 ps at FF).
+Flat, hold meets at both corners (+1.9 ps at FF and +23.5 ps at SS) and
+insertion meets, but setup and skew miss at SS as listed above.
+
+The input-side strip registers are clocked 45 ps before their slice's port
+registers, so they are the earliest ``core_clk`` sinks. The slice's budgets
+give its inputs a minimum of -45 ps for that advance (:doc:`budgets`,
+Minimum input delays), and the clock report of run ``r15_release`` still
+supports it, with the copy ports binding at -43.1 ps at SS. The release
+slice is laid out against that minimum on every input. It keeps +9.0 ps of
+hold at FF and +16.4 ps of setup at SS, and its hold buffers take 8,819
+cells, 9.11% of its cell area.
