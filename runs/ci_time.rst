@@ -215,3 +215,15 @@ An eleventh dry run, at commit 86d078d after release 1.5 (records and
 documents since e4df91c), took 694 s of wall time in a fresh clone with an
 empty HOME and no flow run beside it: 18 steps passed, none failed. The
 slice's flow through placement took 608 s of it.
+
+A twelfth dry run, at commit 5dce60b with the mends of review rows P3 to P9,
+passed 18 steps, none failed, in a fresh clone with an empty HOME beside the
+release 1.6 ``make signoff`` run then in the slice's synthesis and
+placement. Its wall time was not recorded. The slice's flow through
+placement took 586 s and the top's bench, coverage and mutant step 613 s.
+
+A thirteenth dry run, at commit f975499 (bench cases for mutant survivors
+and a record since 5dce60b), took 1,471 s of wall time in a fresh clone with
+an empty HOME, run at lower priority beside the release's top ECO stages and
+the slice's follow-up sign-off runs: 18 steps passed, none failed. The
+slice's flow through placement took 1,397 s of it.

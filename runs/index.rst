@@ -460,6 +460,17 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - not routed
      - 51,735
      - 6,850.2
+   * - :doc:`r15_release`
+     - 5dce60b
+     - both (6 slices)
+     - release 1.6: clean make signoff, both levels to GDS, 14 of 19 steps passed; slice SIGNOFF PASS after bench cases for its survivors; top misses clock slew, hold-buffer share, flat setup and flat skew
+     - +19.2 (sign-off); -11.7 (flat)
+     - -12.3 (flat)
+     - +1.6 (sign-off); +1.9 (flat)
+     - 0
+     - 0 (sign-off drc passes)
+     - 19,570
+     - 2,905.6
 
 CI time
 -------
@@ -546,5 +557,17 @@ beside them.
      - 86d078d
      - three lanes, dry run of ``.ci/run``, machine otherwise idle
      - 694
+     - not recorded
+     - 18 passed, 0 failed
+   * - :doc:`ci_time`
+     - 5dce60b
+     - three lanes, dry run of ``.ci/run``, a ``make signoff`` run beside it
+     - not recorded
+     - not recorded
+     - 18 passed, 0 failed
+   * - :doc:`ci_time`
+     - f975499
+     - three lanes, dry run of ``.ci/run`` at lower priority, sign-off runs beside it
+     - 1,471
      - not recorded
      - 18 passed, 0 failed

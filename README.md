@@ -12,76 +12,84 @@ and the port retiming registers.
 
 ![aps_top routed](doc/images/aps_top_routed.png)
 
-The top routed at six slices (run `r10_top_port_eco`): slices 0 to 3 along the
+The top routed at six slices (run `r15_release`): slices 0 to 3 along the
 south edge, 4 and 5 mirrored along the north edge with the last two north
 sites empty, the keep-out in the spine, the retiming strips along both long
 edges and the west logic beside the pin.
 
 ## Status
 
-**Release 1.5** is commit b658fe5, run `r13_release`: one clean `make
-signoff` in a fresh clone, which ended `19 passed, 0 failed`. Both levels
-give **SIGNOFF PASS** in one whole run each (the slice 29 checks, the top
-30 with its record), and every own check passes: flat timing and flat
-clock at SS and FF, the clock report, the hold-buffer and SLVT shares, the
-floorplan check, the scan shift and scan input traces of both levels, the
-four-state check and the hand-off views. Both levels' layouts are byte for
-byte those of release 1.4 (`r11_release`), whose top failed only its
-record check on a stale figure.
+**Release 1.6** is run `r15_release`: a clean `make signoff` in a fresh
+clone at 5dce60b. Later commits add bench cases, documents and records
+only, so their flow inputs, and the layout, are those of 5dce60b. It
+brings the mends of review rows P3 to P9: the AXI side reset while both resets are low, the
+alignment join, stream start, backlog guard and calendar-slip rules, the
+latency at full rate, `OAM_TIMEOUT` and `SD_THRESHOLD` acting as in force,
+and the slice laid out against a minimum input delay of -45 ps, which the
+top's advanced strip registers call for.
 
-Flat timing meets setup at SS by +11.6 ps (`aps5_ready` into slice 5) and
-hold at FF by +1.6 ps, and flat skew at SS is 99.1 ps against 100 ps. The
-setup ECO at the input ports of run `r10_top_port_eco` moved the hold
-delay cells of the `aps*_ready` paths off the output strips' `aps_data`
-enables onto the gate pins whose hold needs them.
+The release is **not signed off**. Both levels were laid out again to GDS
+and every flow stage ended clean, but four targets are missed, each in
+`signoff/pending` with its figure and cause:
 
-The design is still **not signed off against every figure of the
-specification**: it routes about 324,000 cells at six slices against the
-planned 208,000 at eight. No check of `make signoff` measures this. It
-stays in `signoff/pending` with its cause, after three synthesis attempts
-that missed (run `r12_slice_cells`). Rows below name their run.
+- the top's hold buffers take 10.94% of its cell area (limit 10%);
+- one top register's clock pin has 65.1 ps of slew at TT (limit 60 ps), so
+  the top's sign-off `clocks` check fails;
+- flat setup at SS is -11.7 ps, on `aps4_ready` into slice 4's strip;
+- flat skew at SS is 100.0 ps against 100 ps.
+
+The slice gives **SIGNOFF PASS** in a whole run on the release layout,
+with the bench cases written for its mutant survivors and its record. The
+design also routes 343,780 cells at six slices against the planned 208,000 at eight, which no
+check of `make signoff` measures (`signoff/pending`, run
+`r12_slice_cells`). Release 1.5 (b658fe5, run `r13_release`) met every
+target but the cell count on the former RTL. Rows below name their run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (release runs `r6_release`, `r11_release` and `r13_release`) | `r13_release`, b658fe5 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed with the record check (release run); 29 with the record written in `r10_top_port_eco` | `r13_release`, b658fe5 |
-| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +30.7 ps | `r13_release`, b658fe5 |
-| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +1.6 ps (margin short) | `r13_release`, b658fe5 |
-| slice clock insertion and skew (`make clock-report-slice`) | 595 ps, 100 ps | 237.8 ps and 52.8 ps at SS, 169.1 ps and 43.1 ps at FF | `r5_release`, 7de15c6 |
-| static IR drop, slice share | at most 0.5% | 0.362% VDD, 0.356% VSS | `r5_release`, 7de15c6 |
-| slice outline | at most 26,000 um2 | 25,978 um2 | `r5_release`, 7de15c6 |
-| core_clk setup at SS, top, sign-off (extracted) | 941 ps | slack +45.9 ps; met in shift | `r13_release`, b658fe5 |
-| hold, top, sign-off (extracted) | no violation | +1.7 ps, worst over both modes and all corners | `r13_release`, b658fe5 |
-| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | WNS +11.6 ps, TNS 0 (`aps5_ready` into slice 5's `skid_valid`); -8.5 ps in `r7_top_hold` | `r13_release`, b658fe5 |
-| hold at FF, flat | no violation | +1.6 ps (inside slice 0); top to slice +4.1 ps; +20.9 ps at SS | `r13_release`, b658fe5 |
-| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 544.4 ps at SS, 410.1 ps at FF; axi_clk 473.8 ps at SS, 363.7 ps at FF | `r13_release`, b658fe5 |
-| skew over all core_clk sinks | at most 100 ps | 99.1 ps at SS, 72.4 ps at FF | `r13_release`, b658fe5 |
-| top clock slew, sign-off | 60 ps at TT | 57.2 ps | `r7_top_hold`, 892a084 |
-| top port skew, sign-off | 47.05 ps | 26.7 ps at SS (core_clk) | `r7_top_hold`, 892a084 |
-| static IR drop, top share, sign-off | at most 1.5% | 1.15% VDD, 1.37% VSS | `r7_top_hold`, 892a084 |
-| static IR drop, total | at most 2% per rail | 1.51% VDD, 1.73% VSS (top plus slice) | `r5_release`, 7de15c6 |
-| top outline | at most 366,000 um2 | 365,820 um2 (855.36 x 427.68 um), goals check passes | `r5_release`, 7de15c6 |
-| DRC, top | no class beyond a stock block's | the sign-off DRC check passes (3 of 3 items, 258 rules run) | `r7_top_hold`, 892a084 |
-| throughput per slice | at least 100 Gb/s | 103.06 Gb/s | bench `workload`, `r5_release` |
-| latency, later copy at zero skew | at most 12 cycles | 9 cycles | bench `workload`, `r5_release` |
-| hold buffers | at most 10% of cell area | slice 8.36%; top 9.80% (3,007 cells, 282.1 of 2,878.3 um2, the ECOs' cells counted) | `r13_release`, b658fe5 |
-| SLVT share of cells | at most 32% | slice 8.19%; top 12.18% | `r13_release`, b658fe5 |
-| slice utilization | 53% | 54.1% | `r5_release`, 7de15c6 |
-| cells routed, hold buffers included | about 208,000 | 324,418 at six slices (6 x 50,469 + 21,604) | `r5_release`, 7de15c6 |
-| CI time | about 20 minutes | 11 min 34 s, 18 steps passed (dry run of `.ci/run` in a fresh clone, empty HOME, machine otherwise idle); 15 min 21 s with a `make signoff` run beside it at e4df91c | dry run at 86d078d |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record compared (at f975499, on the release layout); the release run's own slice sign-off failed mutants (25 of 30, before the survivors' cases) and record | `r15_release`, 5dce60b |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed; `clocks` fails on one pin's slew, `record` on figures that moved with the layout | `r15_release`, 5dce60b |
+| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +16.4 ps | `r15_release`, 5dce60b |
+| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +9.0 ps, with every input's minimum at -45 ps | `r15_release`, 5dce60b |
+| slice clock insertion and skew (`make clock-report-slice`) | 595 ps, 100 ps | 228.9 ps and 59.4 ps at SS, 159.9 ps and 37.6 ps at FF | `r15_release`, 5dce60b |
+| static IR drop, slice share, sign-off | at most 0.5% | 0.361% | `r15_release`, 5dce60b |
+| slice outline | at most 26,000 um2 | 25,978 um2 | `r15_release`, 5dce60b |
+| core_clk setup at SS, top, sign-off (extracted) | 941 ps | slack +19.2 ps; met in shift | `r15_release`, 5dce60b |
+| hold, top, sign-off (extracted) | no violation | +1.6 ps, worst over both modes and all corners | `r15_release`, 5dce60b |
+| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | **WNS -11.7 ps**, TNS -12.3 ps (`aps4_ready` into slice 4's strip `aps_data[45]`, top only); inside a slice +16.4 ps | `r15_release`, 5dce60b |
+| hold, flat | no violation | +1.9 ps at FF (slice 4 into its strip); top to slice +45.8 ps; +23.5 ps at SS | `r15_release`, 5dce60b |
+| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 527.7 ps at SS, 394.1 ps at FF; axi_clk 476.6 ps at SS, 364.4 ps at FF | `r15_release`, 5dce60b |
+| skew over all core_clk sinks | at most 100 ps | **100.0 ps at SS**, 69.0 ps at FF | `r15_release`, 5dce60b |
+| top port skew, sign-off | 47.05 ps | 38.8 ps | `r15_release`, 5dce60b |
+| top clock slew, sign-off | 60 ps at TT | **65.1 ps** at one pin (`g_slice[3]` strip `cfg_rdata[2]`), 1 of 4,223 | `r15_release`, 5dce60b |
+| static IR drop, top share, sign-off | at most 1.5% | 1.18% VDD, 1.40% VSS | `r15_release`, 5dce60b |
+| static IR drop, total | at most 2% per rail | 1.54% VDD, 1.76% VSS (top plus slice) | `r15_release`, 5dce60b |
+| top outline | at most 366,000 um2 | 365,820 um2 (855.36 x 427.68 um), goals check passes | `r15_release`, 5dce60b |
+| DRC, top | no class beyond a stock block's | the sign-off DRC check passes (3 of 3 items) | `r15_release`, 5dce60b |
+| throughput per slice | at least 100 Gb/s | 103.06 Gb/s | bench `workload`, `r15_release` |
+| latency, later copy at zero skew | at most 12 cycles | 9 cycles, the worst of the 73.5% fill phase and the full-rate phase (13 on the former RTL at full rate) | bench `workload`, `r15_release` |
+| hold buffers | at most 10% of cell area | slice 9.11%; **top 10.94%** (3,228 cells, 317.8 of 2,905.6 um2, the ECOs' cells counted) | `r15_release`, 5dce60b |
+| SLVT share of cells | at most 32% | slice 7.36%; top 11.88% | `r15_release`, 5dce60b |
+| slice utilization | 53% | 55.3% | `r15_release`, 5dce60b |
+| cells routed, hold buffers included | about 208,000 | 343,780 at six slices (6 x 54,035 + 19,570) | `r15_release`, 5dce60b |
+| CI time | about 20 minutes | 24 min 31 s, 18 steps passed, at lower priority beside the release's sign-off runs (dry run of `.ci/run` in a fresh clone, empty HOME); 11 min 34 s on an idle machine at 86d078d | dry run at f975499 |
 
 Figures marked sign-off come from `signoff run` and stand in
 `runs/signoff.csv`; flat figures from `make flat-timing` and `make
 flat-clock` (`sta`, extracted parasitics of both levels, late derate on
 every clock path). Drop figures rest on the specification's SRAM powers and
 are estimates, as are timing figures on paths through the SRAMs, whose
-views are typical only. The slice keeps +1.6 ps of hold at FF where its
-flow repairs to 10 ps; the top repairs to 5 ps and keeps +1.7 ps.
+views are typical only. The slice keeps +9.0 ps of hold at FF where its
+flow repairs to 10 ps; the top repairs to 5 ps.
 
-The mutant check passes at both levels. The top's bench catches all 30
-mutants of its draw and all 20 in control logic. The slice's catches 28
-of 30 and 19 of 20 (runs `r11_release` and `r13_release`), and no short bench run reaches
-the three survivors:
+The release run's slice sign-off failed its mutant check (25 of 30, at
+least 85% needed) and its record check (the figures had moved with the new
+layout). Bench cases for the survivors followed (commits 97582e0, 7d5ec62,
+ad25374), and `signoff run --record` on the same layout at ad25374 gave
+SIGNOFF PASS with 28 checks; with the figures committed, a whole run at
+f975499 gave SIGNOFF PASS with 29 checks, the record compared. The slice's
+bench then catches 27 of 30 mutants and 19 of 20 in control logic. The
+top's catches 30 of 30 and 20 of 20. No bench run reaches these survivors:
 
 - The clock of one payload SRAM is inverted. In zero-delay simulation
   its reads then complete half a cycle earlier, and because it reads only
@@ -91,8 +99,17 @@ the three survivors:
   takes and clears it within a few cycles of the reset sweep's end, before
   any bus access can reach the slice. A trial bench that polled that
   register as its first access after a core reset did not catch it.
-- `ALIGN_ERRORS` loses its saturation, which needs 65,535 exits from the
-  aligned state.
+- Bit 2 of the working copy's start index is inverted where its distance to
+  the write index is taken. That moves the point at which the start index
+  is dragged behind the write index from 512 to 508 or 516 pairs, which
+  never decides a join, because a join also needs its pair within 440
+  pairs. After a return from silence it can hold a join back by up to four
+  pairs, and the interface bounds neither that delay nor the pair at which
+  the aligned state begins.
+- A join may start in the cycle in which a newer offset is taken (control
+  logic). That needs two different accepted offsets within one cycle while
+  one copy is forwarded alone; the join then starts a cycle early or late,
+  which the interface does not fix.
 
 The routed slice:
 
@@ -103,8 +120,9 @@ The routed slice:
 The slice synthesized to 42,104 cells and placed at 40,441 at its first
 placement (40,555 in `p4_slice_grid`), against the plan's estimate of 24,000.
 `NUM_SLICES` is the value in 6 to 8 whose placed total comes nearest 208,000,
-which is 6 (257,627 cells at the first placements, 258,287 now). The count is
-still about 24% over the plan's figure. Nothing was padded or removed to approach
+which is 6 (257,627 cells at the first placements). The RTL of release 1.6
+synthesizes to 45,672 cells a slice and places at 44,136 (run `r15_release`),
+280,149 in all with the top's 15,333, about 35% over the plan's figure. Nothing was padded or removed to approach
 it. At six slices the engine carries 600 Gb/s, and the top keeps four slice
 columns with the last two north sites empty.
 
@@ -121,16 +139,21 @@ release: the path ID verdict kept per slot and compared in every cycle
 (e0650ec, for the failing bench case `sf_path_id_slot_cfg`, review row P1),
 and `axi_clk` made by a clock gate in place of the divider register
 (9ec8725, for the removal and crossing hold misses and `axi_clk` insertion of
-p8d_top_route and the simulation race of review row P2).
+p8d_top_route and the simulation race of review row P2). Release 1.6 adds
+the mends of review rows P3 to P8, each for bench cases that fail on the
+former RTL: `axi_clk` running through a power-on reset (6269ce0, P3), the
+alignment join, stream start, backlog guard and slip rules (2360a74, P4 to
+P7), and `OAM_TIMEOUT` and `SD_THRESHOLD` acting as in force (d8d5031, P8).
+Row P9 changes the slice's constraints only (8803702).
 
 | level | logic cells | cell area | macro area | outline |
 |---|---|---|---|---|
 | `aps_slice` | 37,671 (synthesis, buffers and ties aside) | 6,692 um2 routed (`p4_slice_grid`) | 6,758.5 um2 (four 256x128, two 256x32, two 32x46, one 64x64) | 187.92 x 138.24 um, core 187.92 x 133.92 um at 53.9% |
 | `aps_top` at six slices | 14,957 placed (`p5_top_route`) | 2,332 um2 placed | 155,868 um2 (six slices) | 855.36 x 427.68 um |
 
-Coverage of the frozen RTL by the bench, from sign-off's coverage check at
-commit 5f17b70: 99.0% of lines and 96.4% of branches in the slice, 99.1% and
-97.2% over the top and its slices. CI runs this check at both levels.
+Coverage of the RTL by the bench, from sign-off's coverage check: 99.5% of
+lines and 97.2% of branches in the slice (at f975499), 99.5% and 97.7% over
+the top and its slices (at 5dce60b, run `r15_release`). CI runs this check at both levels.
 
 The slice core is sized for 53% utilization of cells and macros. The top is
 a 2:1 rectangle: a 60 um west region, four slice columns of 187.92 um with
@@ -167,7 +190,7 @@ Verilog, OpenROAD with its `sta` (flat timing) and KLayout. `make model` also ne
 | command | what it does |
 |---|---|
 | `make ci` | the test command (490 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on each, the own checks below and the hand-off views (4 h 47 min on 15 cores in run `r13_release`, with probe runs beside it in its first two hours; outside CI) |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on each, the own checks below and the hand-off views (4 h 36 min on 15 cores in run `r15_release`, with CI dry runs and follow-up sign-off runs beside it; outside CI) |
 | `make final-slice`, `make abstract-slice` | the slice through clock tree, routing and GDS (8 threads), and its LEF and Liberty views, one corner a session |
 | `make final-top` | the top through its clock trunk, routing, hold ECO, setup ECO by SLVT swaps, setup ECO at the input ports and GDS (8 threads), on the slice's views |
 | `make flat-timing`, `make flat-clock` | timing and clock insertion and skew across both levels with extracted parasitics, at SS and FF (`sta`) |
