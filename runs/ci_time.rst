@@ -227,3 +227,8 @@ and a record since 5dce60b), took 1,471 s of wall time in a fresh clone with
 an empty HOME, run at lower priority beside the release's top ECO stages and
 the slice's follow-up sign-off runs: 18 steps passed, none failed. The
 slice's flow through placement took 1,397 s of it.
+
+A fourteenth dry run, at commit 6b416c1 after release 1.6 (records and
+documents since f975499), took 481 s of wall time in a fresh clone with an
+empty HOME, beside one sign-off run of the top on four threads: 18 steps
+passed, none failed.

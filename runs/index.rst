@@ -571,3 +571,9 @@ beside them.
      - 1,471
      - not recorded
      - 18 passed, 0 failed
+   * - :doc:`ci_time`
+     - 6b416c1
+     - three lanes, dry run of ``.ci/run``, one sign-off run beside it
+     - 481
+     - not recorded
+     - 18 passed, 0 failed

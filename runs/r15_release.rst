@@ -159,9 +159,16 @@ On the same build, from a second clone sharing it:
   the figures written to ``runs/signoff.csv`` (commit f975499).
 - ``signoff run signoff/aps_slice.toml`` with that file: ``SIGNOFF PASS
   aps_slice: 29 passed``, the record compared.
+- ``signoff run signoff/aps_top.toml --only
+  design,size,bench,slack,power,exceptions,routing,constrained,sdc
+  --record`` at 6b416c1: the nine checks passed and the top's 13 figures
+  were written to ``runs/signoff.csv`` (setup +19.2 ps at SS, hold +1.6 ps
+  at FF). The top's ``clocks`` check still fails, so no whole top run was
+  repeated.
 
 CI dry runs of ``.ci/run`` in fresh clones with an empty HOME passed 18 of
-18 steps at 5dce60b and at f975499 (24 min 31 s, beside the sign-off runs).
+18 steps at 5dce60b, at f975499 (24 min 31 s, beside the sign-off runs) and
+at 6b416c1 (8 min 1 s, beside the top's record run only).
 
 Not checked by this run: the cell count against the plan's figure, which
 no check measures (``signoff/pending``).

@@ -14,19 +14,19 @@ aps_slice,setup_slack_ns,0.016412
 aps_slice,synth_cells,45672
 aps_slice,timed_endpoints,41379
 aps_slice,wire_length_um,330596
-aps_top,bench_cycles,10752
+aps_top,bench_cycles,19322
 aps_top,bench_latency_cycles,9
 aps_top,bench_slice_gbps,103.06
 aps_top,cell_area_um2,2878.28
 aps_top,core_area_um2,362125
 aps_top,die_area_um2,365820
-aps_top,excepted_endpoints,80
+aps_top,excepted_endpoints,78
 aps_top,exceptions,9
-aps_top,hold_slack_ns,0.001684
+aps_top,hold_slack_ns,0.001567
 aps_top,max_delays_ns,0.941
 aps_top,period_ns,0.941
-aps_top,power_mw,473.35
-aps_top,setup_slack_ns,0.045904
-aps_top,synth_cells,11760
-aps_top,timed_endpoints,27302
-aps_top,wire_length_um,281154
+aps_top,power_mw,482.186
+aps_top,setup_slack_ns,0.019216
+aps_top,synth_cells,11690
+aps_top,timed_endpoints,27301
+aps_top,wire_length_um,277711

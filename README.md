@@ -72,7 +72,7 @@ target but the cell count on the former RTL. Rows below name their run.
 | SLVT share of cells | at most 32% | slice 7.36%; top 11.88% | `r15_release`, 5dce60b |
 | slice utilization | 53% | 55.3% | `r15_release`, 5dce60b |
 | cells routed, hold buffers included | about 208,000 | 343,780 at six slices (6 x 54,035 + 19,570) | `r15_release`, 5dce60b |
-| CI time | about 20 minutes | 24 min 31 s, 18 steps passed, at lower priority beside the release's sign-off runs (dry run of `.ci/run` in a fresh clone, empty HOME); 11 min 34 s on an idle machine at 86d078d | dry run at f975499 |
+| CI time | about 20 minutes | 8 min 1 s, 18 steps passed (dry run of `.ci/run` in a fresh clone, empty HOME, one sign-off run beside it); 24 min 31 s at lower priority beside the release's sign-off runs at f975499 | dry run at 6b416c1 |
 
 Figures marked sign-off come from `signoff run` and stand in
 `runs/signoff.csv`; flat figures from `make flat-timing` and `make
