@@ -325,7 +325,9 @@ level ends in SIGNOFF PASS. These items miss:
        best of three synthesis attempts gave 48,821 cells a slice at global
        route (run ``r12_slice_cells``).
 
-The cell count is kept in ``signoff/pending`` with its cause.
+The top's four misses and the cell count are kept in ``signoff/pending``
+with their causes. The slice's follow-up run gives SIGNOFF PASS with 29
+checks, its record compared.
 
 The ``aps*_ready`` ports, captured by the output strips' ``aps_data``
 enables, are the ports nearest their setup budget in flat timing. The
