@@ -471,6 +471,17 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0 (sign-off drc passes)
      - 19,570
      - 2,905.6
+   * - :doc:`r16_top_output_advance`
+     - 6b416c1 (with ``TRUNK_OUTPUT_ADVANCE`` 20)
+     - aps_top (6 slices)
+     - trial to global route: output strips 20 ps early, hold buffers 9.55% against 10.30%
+     - -3.2 (global route)
+     - -3.2
+     - -31.6 (global route, left to the ECO)
+     - 0
+     - not routed
+     - 19,020
+     - 2,860.8
 
 CI time
 -------
