@@ -235,8 +235,6 @@ module aps_align (
   // OFFSET ACCEPTANCE
   logic        candidate_valid;
   logic [4:0]  candidate_slot;
-  logic [4:0]  candidate_group;
-  logic        candidate_enabled;
   logic [10:0] candidate_offset;
 
   wire agree0 = match_valid[0] & candidate_valid & (match_offset[0] == candidate_offset)
@@ -247,14 +245,64 @@ module aps_align (
   wire accept = agree0 | agree1;
   wire [10:0] accept_offset = agree0 ? match_offset[0] : match_offset[1];
 
-  // A group whose own skew differs shows its offset on its own slots only, so
-  // a new offset counts as a slip of the calendar only when slots of two
-  // groups agree on it. A disabled slot counts as a group of its own.
-  wire groups_differ0 = ~match_enabled[0] | ~candidate_enabled | (match_group[0] != candidate_group);
-  wire groups_differ1 = agree1_working
-                      ? (~match_enabled[1] | ~match_enabled[0] | (match_group[1] != match_group[0]))
-                      : (~match_enabled[1] | ~candidate_enabled | (match_group[1] != candidate_group));
-  wire accept_groups_differ = agree0 ? groups_differ0 : groups_differ1;
+  // CALENDAR SLIPS
+  // A group with its own skew gives another offset on its own slots while the
+  // other groups still agree with the offset in force. A copy that loses or
+  // gains whole calendar rounds gives the new offset on every slot. So a slip
+  // is a run of matches on one new offset, from slots of two groups or more,
+  // with no match on the offset in force, until a slot of the run matches
+  // again. Once a run holds two groups, other offsets leave it alone.
+  logic        run_valid;
+  logic [10:0] run_offset;
+  logic [4:0]  run_group;
+  logic        run_enabled;
+  logic        run_groups_differ;
+  logic [19:0] run_seen;
+
+  logic        run_valid_next;
+  logic [10:0] run_offset_next;
+  logic [4:0]  run_group_next;
+  logic        run_enabled_next;
+  logic        run_groups_differ_next;
+  logic [19:0] run_seen_next;
+  logic        slip_found;
+  logic [10:0] slip_offset;
+
+  always_comb begin
+    run_valid_next = run_valid;
+    run_offset_next = run_offset;
+    run_group_next = run_group;
+    run_enabled_next = run_enabled;
+    run_groups_differ_next = run_groups_differ;
+    run_seen_next = run_seen;
+    slip_found = 1'b0;
+    slip_offset = run_offset;
+    for (int c = 0; c < 2; c++) begin
+      if (match_valid[c]) begin
+        if (match_offset[c] == offset) begin
+          run_valid_next = 1'b0;
+        end else if (run_valid_next && match_offset[c] == run_offset_next) begin
+          if (run_seen_next[match_slot[c]]) begin
+            if (run_groups_differ_next && !slip_found) begin
+              slip_found = 1'b1;
+              slip_offset = run_offset_next;
+            end
+          end else begin
+            run_groups_differ_next = run_groups_differ_next | ~match_enabled[c] | ~run_enabled_next
+                                   | (match_group[c] != run_group_next);
+            run_seen_next[match_slot[c]] = 1'b1;
+          end
+        end else if (!run_valid_next || !run_groups_differ_next) begin
+          run_valid_next = 1'b1;
+          run_offset_next = match_offset[c];
+          run_group_next = match_group[c];
+          run_enabled_next = match_enabled[c];
+          run_groups_differ_next = 1'b0;
+          run_seen_next = 20'd1 << match_slot[c];
+        end
+      end
+    end
+  end
 
   // STREAM STARTS
   // Each copy's pairs below its start index belong to a stream that ended in
@@ -326,8 +374,9 @@ module aps_align (
   assign backlog[1] = pt_write_index - pt_pop_index;
 
   wire         mismatch = (mode == ModeAligned) & wk_head_valid & pt_head_valid & (wk_head_slot != pt_head_slot);
-  wire [10:0]  slip_step = accept_offset - offset;
-  wire         slip = (mode == ModeAligned) & accept & accept_groups_differ & (accept_offset != offset);
+  logic        slip;
+  logic        slip_to_protect;              // the new offset is lower
+  wire [10:0]  slip_step = slip_offset - offset;
   wire         single = (mode == ModeWorking) | (mode == ModeProtect);
   wire         take_offset = single & accept & ~join_start & ~joining & ~silent[0] & ~silent[1];
 
@@ -366,7 +415,7 @@ module aps_align (
         else if (mismatch)
           mode_next = ModeWorking;
         else if (slip)
-          mode_next = slip_step[10] ? ModeProtect : ModeWorking;
+          mode_next = slip_to_protect ? ModeProtect : ModeWorking;
       end
     endcase
   end
@@ -410,15 +459,30 @@ module aps_align (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n || mode != ModeAligned || slip) begin
+      run_valid <= 1'b0;
+      slip <= 1'b0;
+    end else begin
+      run_valid <= run_valid_next;
+      slip <= slip_found & ~mode_change;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slip_to_protect <= slip_step[10];
+    run_offset <= run_offset_next;
+    run_group <= run_group_next;
+    run_enabled <= run_enabled_next;
+    run_groups_differ <= run_groups_differ_next;
+    run_seen <= run_seen_next;
+  end
+
+  always_ff @(posedge clk) begin
     if (match_valid[1]) begin
       candidate_slot <= match_slot[1];
-      candidate_group <= match_group[1];
-      candidate_enabled <= match_enabled[1];
       candidate_offset <= match_offset[1];
     end else if (match_valid[0]) begin
       candidate_slot <= match_slot[0];
-      candidate_group <= match_group[0];
-      candidate_enabled <= match_enabled[0];
       candidate_offset <= match_offset[0];
     end
   end
