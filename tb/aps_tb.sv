@@ -1857,7 +1857,11 @@ module aps_tb;
   //                     by one of its pairs and by 100 ns, idle cycles placed differently, slot tags
   //                     that differ, on every slice each slot in a group of its own, offset on
   //                     either copy, then a group of two slots whose matches agree on an offset of
-  //                     their own while aligned, and BAS pairs tagged with the next slot while the
+  //                     their own while aligned, two groups whose BAS blocks come a pair of their
+  //                     slot late on the later copy, which must stay their alignment defect for
+  //                     20,000 cycles with group 0 held on the earlier copy by SF, beside a working
+  //                     copy that loses a calendar round at 73.5% fill with every group on
+  //                     protect, and BAS pairs tagged with the next slot while the
   //                     skew is beyond the buffer, then at full rate and zero skew a copy that loses a
   //                     calendar round of pairs, or one pair, on its line while the groups select
   //                     the other copy, the groups moved to it once re-aligned, and the latency of
@@ -1877,6 +1881,7 @@ module aps_tb;
   //                     cycles drain it
   //   silence_full_rate the last part of defects alone
   //   round_slips       the last part of skew alone
+  //   own_offset        the two groups with an offset of their own, from skew, alone
   //   protection        wait-to-restore at 5 and 12 minutes, non-revertive groups, commands and their
   //                     priorities, far-end requests, protocol failure, APS blocks on the working
   //                     copy, a signal fail shorter than the hold-off, on every slice a far-end SF
@@ -2275,6 +2280,7 @@ module aps_tb;
     end
     skew_every_slot();
     skew_group_offset();
+    skew_own_offset();
     skew_tags_beyond_buffer();
     skew_slips_and_full_rate();
   endtask
@@ -2377,6 +2383,130 @@ module aps_tb;
       expect_alarm(s, 2, 1, what);
       report_case($sformatf("group_offset_two_slots_%0d", s), slice_errors[s] == 0);
     end
+  endtask
+
+  // OWN OFFSET OF TWO GROUPS
+  // Every slot is a 1+1 group of its own, numbered as the slot. The later
+  // copy carries a wrong path ID on slot 0, so group 0 stays on or moves to
+  // the earlier copy, and from mid-round on it sends the BAS blocks of two
+  // other groups one pair of their slot late. Those two match a round late,
+  // one after the other and at the same offset, but the slots of the other
+  // groups match at the slice offset in between, so it is an alignment
+  // defect of the two groups and no slip. The slice must stay aligned, and
+  // every group must take its pairs from its selected copy. Even slices have
+  // protect later, odd ones working, and slices 3 and 4 run at full rate.
+  // The last slice has working lose a calendar round at 73.5% fill meanwhile,
+  // with every group on protect.
+  task automatic skew_own_offset();
+    int own_count;
+    int skew [5];
+    int first_group [5];
+    int second_group [5];
+    int later [NS];
+    int polls [NS];
+    int mode_polls [NS][4];
+    int pattern;
+    int slip_done;
+    bit armed [NS];
+    bit waiting;
+    longint deadline;
+    longint poll_start;
+    logic [31:0] status;
+    string what [NS];
+
+    skew = '{20, 95, 170, 130, 60};
+    first_group = '{5, 1, 9, 12, 3};
+    second_group = '{6, 14, 16, 19, 4};
+    own_count = slice_count - 1;
+    power_on_again();
+    plan_reset();
+    for (int s = 0; s < slice_count; s++)
+      for (int slot = 0; slot < slot_count; slot++)
+        plan_block(s, slot, slot, slot, group_of(0, 0, 1, 5, 0));
+    for (int s = 0; s < own_count; s++) begin
+      later[s] = s % 2 == 0 ? PROTECT : WORKING;
+      pattern = s % 5 < 3 ? PATTERN_RANDOM : PATTERN_FULL;
+      start_copy(s, WORKING, later[s] == WORKING ? skew[s % 5] : 0, pattern);
+      start_copy(s, PROTECT, later[s] == PROTECT ? skew[s % 5] : 0, pattern);
+      what[s] = $sformatf("%0s %0d cycles later at %0s, groups %0d and %0d a pair late on it",
+                          later[s] == WORKING ? "working" : "protect", skew[s % 5],
+                          pattern == PATTERN_FULL ? "full rate" : "73.5% fill", first_group[s % 5], second_group[s % 5]);
+    end
+    start_both(own_count, 0, 0);
+    bring_up(8000);
+    wait_cycles(300);
+
+    slip_done = 0;
+    fork
+      begin
+        skew_round_slip(own_count, WORKING, NUM_SLOTS, "round_slip_working_random_fill");
+        slip_done = 1;
+      end
+    join_none
+
+    // signal fail on the later copy
+    for (int s = 0; s < own_count; s++) begin
+      inject_path[s][later[s]][0] = 1;
+      take_defects(s, 0, later[s] == WORKING, later[s] == PROTECT, 0, 0, 1200);
+    end
+    wait_cycles(1000);
+    for (int s = 0; s < own_count; s++) begin
+      check_group_status(s, 0, {what[s], ", before the late BAS blocks"});
+      check_mode(s, MODE_ALIGNED, {what[s], ", before the late BAS blocks"});
+    end
+
+    // late BAS blocks from mid-round on
+    for (int s = 0; s < own_count; s++)
+      armed[s] = 0;
+    waiting = 1;
+    while (waiting) begin
+      waiting = 0;
+      for (int s = 0; s < own_count; s++)
+        if (!armed[s] && next_pair[s][later[s]] % (NUM_SLOTS * OAM_PERIOD) == 160) begin
+          lag[s][later[s]][first_group[s % 5]] = 1;
+          lag[s][later[s]][second_group[s % 5]] = 1;
+          exp_align_defect[s][first_group[s % 5]] = 1;
+          exp_align_defect[s][second_group[s % 5]] = 1;
+          armed[s] = 1;
+        end else if (!armed[s]) begin
+          waiting = 1;
+        end
+      if (waiting)
+        wait_cycles(1);
+    end
+
+    // STATUS every 100 cycles
+    for (int s = 0; s < own_count; s++) begin
+      polls[s] = 0;
+      for (int m = 0; m < 4; m++)
+        mode_polls[s][m] = 0;
+    end
+    deadline = cycle + 20000;
+    while (cycle < deadline) begin
+      poll_start = cycle;
+      for (int s = 0; s < own_count; s++) begin
+        read_slice(s, REG_STATUS, status);
+        if (status[1:0] !== MODE_ALIGNED && mode_polls[s][0] + mode_polls[s][1] + mode_polls[s][2] == 0)
+          fail(s, $sformatf("%0s: STATUS %08h at poll %0d, aligned expected", what[s], status, polls[s]));
+        polls[s]++;
+        mode_polls[s][status[1:0]]++;
+      end
+      wait_until(poll_start + 100);
+    end
+
+    for (int s = 0; s < own_count; s++) begin
+      $display("INFO slice %0d: %0s, STATUS mode 0, 1, 2, 3 in %0d, %0d, %0d, %0d of %0d polls", s, what[s],
+               mode_polls[s][0], mode_polls[s][1], mode_polls[s][2], mode_polls[s][3], polls[s]);
+      if (mode_polls[s][3] != polls[s])
+        fail(s, $sformatf("%0s: not aligned in %0d of %0d polls", what[s], polls[s] - mode_polls[s][3], polls[s]));
+      check_offset(s, what[s]);
+      expect_counter(s, REG_ALIGN_ERRORS, 32'd0, what[s]);
+      check_active_status(s, what[s]);
+      expect_alarm(s, 2, 1, what[s]);
+      report_case($sformatf("own_offset_two_groups_%0d", s), slice_errors[s] == 0);
+    end
+    while (!slip_done)
+      wait_cycles(1);
   endtask
 
   // A BAS pair tagged with the next slot lands in that slot's match entry,
@@ -2510,10 +2640,11 @@ module aps_tb;
     end
   endtask
 
-  // The pairs are lost halfway between two rounds of BAS blocks, and the
-  // lost copy comes back at the pair that the other copy carries then.
+  // The pairs are lost halfway between two rounds of BAS blocks, in as many
+  // cycles as pairs, and the copy then goes on at its own fill.
   task automatic skew_round_slip(int s, int lost, int pairs, string name);
     int resume;
+    int pattern;
     bit reached;
     string what;
     $display("INFO cycle %0d slice %0d: case %0s", cycle, s, name);
@@ -2530,16 +2661,21 @@ module aps_tb;
     what = $sformatf("%0s lost %0s", lost == WORKING ? "working" : "protect",
                      pairs == 1 ? "one pair" : $sformatf("%0d pairs", pairs));
     expect_mode(s, MODE_ALIGNED, 1500);
+    pattern = copy_pattern[s][lost];
     copy_pattern[s][lost] = PATTERN_SILENT;
     resume = next_pair[s][lost] + pairs;
     wait_cycles(pairs);
     skipped[s][lost] += resume - next_pair[s][lost];
     next_pair[s][lost] = resume;
-    copy_pattern[s][lost] = PATTERN_FULL;
+    copy_pattern[s][lost] = pattern;
     $display("INFO cycle %0d slice %0d: %0s, pairs %0d to %0d", cycle, s, what, resume - pairs, resume - 1);
 
     // re-aligned at the new offset
-    wait_cycles(1200);
+    // A slip is taken once a slot of the new offset matches again, a BAS
+    // round after its first match, so the wait is counted in pairs of the
+    // lost copy to span the same rounds at any fill.
+    while (next_pair[s][lost] < resume + 1200)
+      wait_cycles(1);
     wait_mode(s, MODE_ALIGNED, 4000, reached);
     expect_mode(s, MODE_ALIGNED, 0);
     check_offset(s, what);
@@ -5552,7 +5688,7 @@ module aps_tb;
       "protection": limit = 120000;
       "holdoff_maximum": limit = 700000;
       "bip_lock":   limit = 200000;
-      "skew":       limit = 90000;
+      "skew":       limit = 120000;
       "defects":    limit = 90000;
       default:      limit = 40000;
     endcase
@@ -5571,6 +5707,7 @@ module aps_tb;
       "defects":    run_defects();
       "silence_full_rate": silence_rounds();
       "round_slips": skew_slips_and_full_rate();
+      "own_offset": skew_own_offset();
       "protection": run_protection();
       "holdoff":    run_holdoff();
       "holdoff_maximum": run_holdoff_maximum();
