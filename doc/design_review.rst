@@ -381,7 +381,8 @@ Faults found after the RTL freeze are kept here in the same form. P1 showed
 in the bench's waveforms: the bring-up writes the slot table before the first
 BAS blocks arrive, which is why no earlier run showed it. P3 to P9 came from
 cases worked through the interface at a pair every cycle, large skew and
-overlapping resets, which no earlier bench run drove.
+overlapping resets, which no earlier bench run drove. P10 came from groups
+with offsets of their own beside a group in signal fail.
 
 .. list-table::
    :header-rows: 1
@@ -458,9 +459,9 @@ overlapping resets, which no earlier bench run drove.
        step, so the slice stayed aligned at the old offset with every group
        in alignment defect, and a group moved back to working took pairs one
        round off.
-     - Two consecutive matches from slots of different groups that agree on a
-       new offset are a slip. The copy that kept its pairs is forwarded alone
-       until the next join.
+     - Matches from slots of different groups that agree on a new offset
+       are a slip, under the rule of P10. The copy that kept its pairs is
+       forwarded alone until the next join.
      - bench ``skew`` (``round_slip_working``, ``round_slip_protect``,
        ``slip_one_pair_protect``)
    * - P7
@@ -491,3 +492,15 @@ overlapping resets, which no earlier bench run drove.
        arrival the top does not keep.
      - Every slice input has a minimum of -45 ps, derived in the budgets.
      - slice sign-off timing; flat timing
+   * - P10
+     - serious
+     - Two groups whose BAS blocks come one round late on the later copy,
+       while every other group agrees with the offset in force. Their two
+       matches were taken for a calendar slip, so the slice left the aligned
+       state about every 600 cycles and forwarded one copy alone, and a group
+       in signal fail on that copy got its pairs from it.
+     - A slip needs a run of matches on one new offset, from slots of two
+       groups or more, with no match on the offset in force, until a slot of
+       the run matches again (interface, Alignment).
+     - bench ``skew`` (``own_offset_two_groups_0`` to ``_4``,
+       ``round_slip_working_random_fill``)

@@ -406,14 +406,25 @@ can stay on one copy until idle input cycles let it drain.
 
 If the two copies present different slot tags at the same place, the working
 pair is forwarded, and the slice forwards the working copy alone until it
-re-aligns after two new agreeing matches. A copy that loses or gains whole
-calendar rounds keeps its slot tags in step, and shows as two consecutive
-matches, from slots of different groups, that agree on another offset (a
-disabled slot counts as a group of its own). The slice then forwards alone
-the copy that kept its pairs, which is protect when the new offset is lower,
-and re-aligns after two new agreeing matches. Pairs that the other copy's
-groups took since the loss are forwarded again from the surviving copy. A new
-offset seen on the slots of one group only is that group's alignment defect.
+re-aligns after two new agreeing matches.
+
+A copy that loses or gains whole calendar rounds keeps its slot tags in step,
+and from then on no match agrees with the offset in force. The slice takes
+this as a calendar slip when matches from slots of two groups or more agree
+on one new offset, no match in between agrees with the offset in force, and
+one of those slots then matches again on the new offset. A disabled slot
+counts as a group of its own, and once matches of two groups agree, matches
+on a third offset leave them standing. A slip is therefore found one BAS period of
+the first such slot after the loss. While other slots' matches still agree
+with the offset in force, a new offset is the alignment defect of the groups
+that show it, however many they are, and the slice stays aligned. After a
+slip the slice forwards alone the copy that kept its pairs, which is protect
+when the new offset is lower, and re-aligns after two new agreeing matches.
+Groups on the surviving copy lose and repeat nothing. Groups on the other copy
+have as many pairs forwarded again from the surviving copy as their copy
+lost, or as many skipped as it gained. Until the slip
+is found, a switch of a group between the copies is not hitless, and every
+group shows its alignment defect.
 
 ``ALIGN_ERRORS`` counts every exit from the aligned state. When the copy that is
 forwarded alone goes silent and the other copy is present, the slice forwards

@@ -122,10 +122,12 @@ match from another slot gives the same one. The mode machine has four states
   the aligned state for the surviving copy, and a backlog over 448 pairs for
   the copy with the backlog, whose head is the next pair. The surviving queue
   keeps its place, so no pair is lost (design review, second pass, case 1).
-- In the aligned state, an offset accepted from two consecutive matches of
-  slots in different groups that differs from the one in force is a slip of
-  whole calendar rounds. The sign of the change tells which copy lost pairs,
-  and the other one is forwarded alone until the next join.
+- In the aligned state, a run of matches on one new offset, from slots of
+  two groups or more, with no match on the offset in force, is a slip of
+  whole calendar rounds once a slot of the run matches again. A group with
+  its own skew never forms such a run while the other groups' matches agree.
+  The sign of the change tells which copy lost pairs, and the other one is
+  forwarded alone until the next join.
 - Each group's BAS matches are compared with the accepted offset; a group that
   differs raises its alignment defect.
 
