@@ -421,8 +421,9 @@ that show it, however many they are, and the slice stays aligned. After a
 slip the slice forwards alone the copy that kept its pairs, which is protect
 when the new offset is lower, and re-aligns after two new agreeing matches.
 Groups on the surviving copy lose and repeat nothing. Groups on the other copy
-have as many pairs forwarded again from the surviving copy as their copy
-lost, or as many skipped as it gained. Until the slip
+miss the pairs that its line lost, as it carried them, and once the slip is
+found have as many pairs forwarded again from the surviving copy. For a copy
+that gained pairs the same holds with the two reversed. Until the slip
 is found, a switch of a group between the copies is not hitless, and every
 group shows its alignment defect.
 
