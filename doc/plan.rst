@@ -301,7 +301,7 @@ of its own, and the tree builder works below the chain only: a slice's
 input-side and output-side strip registers, the spine registers nearest the
 column, the west logic and the clock gate of ``axi_clk``. A group is clocked one
 slice latency after its slice's pin, so that it meets the slice's port
-registers, less an advance for the strip: 10 ps for the output-side
+registers, less an advance for the strip: 20 ps for the output-side
 registers and 45 ps for the input-side ones (below). A feeder to a strip goes down the channel beside its slice, with
 a buffer at each end of the channel, because global routing takes no wire
 over a slice. No trunk, feeder or chain net is longer than a stage, except a

@@ -175,14 +175,48 @@ foreach violation [slew_violators $::env(REPORTS_DIR)/5_4_eco_slew_before.rpt] {
 # lose their wires and are routed again; until then this session times them
 # without wire parasitics, which makes the moved register launch a few ps
 # early, and the hold rounds below see that.
+# The tree builder also hangs registers on its inner nets, named
+# clknet_L_N_M_ROOT: in run r15_release one sat 91.9 um from its driver on
+# such a net and saw 65.1 ps at TT. Register sinks of inner nets are checked
+# the same way, and only leaves take moved sinks. Registers that drive a
+# port through at most three gates are left where they are, because a move
+# or a repeater shifts them in the port skew window.
+proc drives_port {inst {depth 3}} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    if {$depth == 0} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {[$load isInputSignal] && ![regexp {^S?DFF|^SDF} [[$load_inst getMaster] getName]]
+          && [drives_port $load_inst [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set leaf_reach 60.0
 set leaf_target_reach 30.0
 set leaf_fanout 20
 set leaf_drivers {}
 set leaf_groups {}
+set inner_groups {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![regexp {^clknet_(?:leaf_[0-9]+_|[0-9]+_[0-9]+__leaf_)(.+)$} $name -> group]} {
+  if {[regexp {^clknet_(?:leaf_[0-9]+_|[0-9]+_[0-9]+__leaf_)(.+)$} $name -> group]} {
+    set kind leaf
+  } elseif {[regexp {^clknet_[0-9]+_[0-9]+_[0-9]+_(.+)$} $name -> group]} {
+    set kind inner
+  } else {
     continue
   }
   set driver [$net getFirstOutput]
@@ -191,53 +225,67 @@ foreach net [$block getNets] {
   }
   lassign [$driver getAvgXY] found x y
   dict set leaf_drivers $name [list [expr {$x / double($scale)}] [expr {$y / double($scale)}]]
-  dict lappend leaf_groups $group $name
+  if {$kind eq "leaf"} {
+    dict lappend leaf_groups $group $name
+  } else {
+    dict lappend inner_groups $group $name
+  }
 }
 set moved_sinks 0
 set clock_nets {}
 set clock_repeat {}
-dict for {group names} $leaf_groups {
-  foreach name $names {
-    set net [$block findNet $name]
-    lassign [dict get $leaf_drivers $name] driver_x driver_y
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      set x [expr {$x / double($scale)}]
-      set y [expr {$y / double($scale)}]
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance <= $leaf_reach} {
-        continue
-      }
-      set best ""
-      set best_distance 0
-      foreach other $names {
-        if {$other eq $name} {
+foreach {kind groups} [list leaf $leaf_groups inner $inner_groups] {
+  dict for {group names} $groups {
+    set targets {}
+    if {[dict exists $leaf_groups $group]} {
+      set targets [dict get $leaf_groups $group]
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      lassign [dict get $leaf_drivers $name] driver_x driver_y
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
           continue
         }
-        lassign [dict get $leaf_drivers $other] other_x other_y
-        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-        set sinks [expr {[llength [[$block findNet $other] getITerms]] - 1}]
-        if {$other_distance <= $leaf_target_reach && $sinks < $leaf_fanout
-            && ($best eq "" || $other_distance < $best_distance)} {
-          set best $other
-          set best_distance $other_distance
+        if {$kind eq "inner" && (![regexp {^S?DFF|^SDF} [[[$iterm getInst] getMaster] getName]]
+                                 || [drives_port [$iterm getInst]])} {
+          continue
         }
+        lassign [$iterm getAvgXY] found x y
+        set x [expr {$x / double($scale)}]
+        set y [expr {$y / double($scale)}]
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= $leaf_reach} {
+          continue
+        }
+        set best ""
+        set best_distance 0
+        foreach other $targets {
+          if {$other eq $name} {
+            continue
+          }
+          lassign [dict get $leaf_drivers $other] other_x other_y
+          set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          set sinks [expr {[llength [[$block findNet $other] getITerms]] - 1}]
+          if {$other_distance <= $leaf_target_reach && $sinks < $leaf_fanout
+              && ($best eq "" || $other_distance < $best_distance)} {
+            set best $other
+            set best_distance $other_distance
+          }
+        }
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {$best eq ""} {
+          lappend clock_repeat [list $iterm $name $driver_x $driver_y $x $y $distance]
+          continue
+        }
+        $iterm disconnect
+        $iterm connect [$block findNet $best]
+        dict set clock_nets $name 1
+        dict set clock_nets $best 1
+        incr moved_sinks
+        puts [format "ECO clock: %s moved from %s (%.1f um) to %s (%.1f um)" \
+          $pin_name $name $distance $best $best_distance]
       }
-      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      if {$best eq ""} {
-        lappend clock_repeat [list $iterm $name $driver_x $driver_y $x $y $distance]
-        continue
-      }
-      $iterm disconnect
-      $iterm connect [$block findNet $best]
-      dict set clock_nets $name 1
-      dict set clock_nets $best 1
-      incr moved_sinks
-      puts [format "ECO clock: %s moved from %s (%.1f um) to %s (%.1f um)" \
-        $pin_name $name $distance $best $best_distance]
     }
   }
 }

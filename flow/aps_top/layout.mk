@@ -32,8 +32,10 @@ export TRUNK_AXI_ADVANCE = 0
 # slice's port registers. On a trial top the strips' groups came 13 to 19 ps
 # later at global route than at the tree stage, against 0 to 6 ps for the
 # slice pins, and the slice-to-strip hops then needed hold buffers at the
-# top (1,292 endpoints).
-export TRUNK_OUTPUT_ADVANCE = 10
+# top (1,292 endpoints). At 10 ps the hops still took 630 hold buffers at
+# global route, and at 20 ps 464, with the same setup (run
+# r16_top_output_advance).
+export TRUNK_OUTPUT_ADVANCE = 20
 # The input-side strip registers are clocked this many ps before their
 # slice's port registers. Input budgets count from the mean clock arrival
 # over all registers, and the hold check takes the early arrival of that
