@@ -672,6 +672,13 @@ module aps_tb;
   int     flip_budget     [NS][NUM_GROUPS];
   int     source_last     [NS][NUM_GROUPS];
   longint flip_time       [NS][NUM_GROUPS];   // first change of copy since armed, -1 armed
+  int     slip_pairs      [NS];              // pairs a slip may skip once and repeat once, 0 none
+  int     slip_skip_at    [NS];              // first pair lost on the line
+  int     slip_repeat_first [NS];            // expected pairs at which the repeat may come
+  int     slip_repeat_last [NS];
+  int     slip_skip_seen  [NS];              // expected pair at the skip, -1 not yet
+  int     slip_repeat_seen [NS];             // expected pair at the repeat, -1 not yet
+  longint slip_repeat_cycle [NS];
 
   function automatic int find_pair(int s, logic [131:0] data, logic [4:0] slot, output int copy);
     int n;
@@ -687,6 +694,39 @@ module aps_tb;
           copy = c;
           return n;
         end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit sent_as(int s, int n, logic [131:0] data, logic [4:0] slot);
+    int r;
+    if (n < 0)
+      return 0;
+    r = n & RING_MASK;
+    for (int c = 0; c < 2; c++)
+      if (sent_index[s][c][r] == n && sent_data[s][c][r] == data && sent_slot[s][c][r] == slot)
+        return 1;
+    return 0;
+  endfunction
+
+  // Pair to go on from when the selected pair is the one skip or the one
+  // repeat armed for a slip, else -1. Either must be exactly slip_pairs, the
+  // skip at the first pair lost and the repeat after it within its window.
+  function automatic int slip_allowance(int s, int n);
+    if (slip_pairs[s] == 0)
+      return -1;
+    if (slip_skip_seen[s] < 0) begin
+      if (n == slip_skip_at[s] && sent_as(s, n + slip_pairs[s], q_sel_data[s], q_sel_slot[s])) begin
+        slip_skip_seen[s] = n;
+        return n + slip_pairs[s];
+      end
+    end else if (slip_repeat_seen[s] < 0) begin
+      if (n >= slip_repeat_first[s] && n <= slip_repeat_last[s]
+          && sent_as(s, n - slip_pairs[s], q_sel_data[s], q_sel_slot[s])) begin
+        slip_repeat_seen[s] = n;
+        slip_repeat_cycle[s] = cycle;
+        return n - slip_pairs[s];
       end
     end
     return -1;
@@ -745,6 +785,17 @@ module aps_tb;
                && sent_slot[s][WORKING][r] == q_sel_slot[s];
     pt_match = sent_index[s][PROTECT][r] == n && sent_data[s][PROTECT][r] == q_sel_data[s]
                && sent_slot[s][PROTECT][r] == q_sel_slot[s];
+    if (!wk_match && !pt_match) begin
+      m = slip_allowance(s, n);
+      if (m >= 0) begin
+        n = m;
+        r = n & RING_MASK;
+        wk_match = sent_index[s][WORKING][r] == n && sent_data[s][WORKING][r] == q_sel_data[s]
+                   && sent_slot[s][WORKING][r] == q_sel_slot[s];
+        pt_match = sent_index[s][PROTECT][r] == n && sent_data[s][PROTECT][r] == q_sel_data[s]
+                   && sent_slot[s][PROTECT][r] == q_sel_slot[s];
+      end
+    end
     if (!wk_match && !pt_match) begin
       m = find_pair(s, q_sel_data[s], q_sel_slot[s], copy);
       if (m >= 0)
@@ -1119,6 +1170,7 @@ module aps_tb;
     exp_mode_until[s] = 0;
     restart_scoreboard(s, 0);
     sb_first[s] = 0;
+    slip_pairs[s] = 0;
     ready_mode[s] = READY_HIGH;
     aps_held[s] = 0;
     aps_held_data[s] = '0;
@@ -1865,7 +1917,9 @@ module aps_tb;
   //                     skew is beyond the buffer, then at full rate and zero skew a copy that loses a
   //                     calendar round of pairs, or one pair, on its line while the groups select
   //                     the other copy, the groups moved to it once re-aligned, and the latency of
-  //                     every pair
+  //                     every pair, then a round lost by the copy that every group selects (protect
+  //                     at full rate and 73.5% fill, working at full rate), which must cost exactly
+  //                     the lost pairs and one repeat of as many, before the groups move off it
   //   defects           loss of lock, BIP degrade, path ID mismatch, loss of OAM, OAM in the second
   //                     block, later and earlier copy silent, a slice that starts with one copy, and
   //                     with each slot in a group of its own, loss of lock, OAM timeout, OAM in the
@@ -2597,9 +2651,11 @@ module aps_tb;
   // every slot in a group of its own. On the first three slices one copy
   // loses pairs on its line while every group selects the other copy, and
   // the groups then move to the copy that lost them. A slip of 20 pairs keeps
-  // the slot tags in line, so only the BAS matches can show it. The other
-  // slices check the latency of every pair.
-  localparam int SLIP_CASES = 6;
+  // the slot tags in line, so only the BAS matches can show it. The next
+  // three slices check the latency of every pair. In a second round every
+  // group selects the copy that loses a round, which costs them the lost
+  // pairs and one repeat of as many, and then moves to the other copy.
+  localparam int SLIP_CASES = 9;
 
   task automatic skew_slips_and_full_rate();
     int count;
@@ -2611,9 +2667,9 @@ module aps_tb;
       for (int s = 0; s < count; s++) begin
         for (int slot = 0; slot < slot_count; slot++)
           plan_block(s, slot, slot, slot, group_of(0, 0, 1, 5, 0));
-        start_copy(s, WORKING, 0, PATTERN_FULL);
-        start_copy(s, PROTECT, 0, PATTERN_FULL);
-        if (first + s >= 3) begin
+        start_copy(s, WORKING, 0, first + s == 7 ? PATTERN_RANDOM : PATTERN_FULL);
+        start_copy(s, PROTECT, 0, first + s == 7 ? PATTERN_RANDOM : PATTERN_FULL);
+        if (first + s >= 3 && first + s < 6) begin
           latency_on[s] = 1;
           latency_limit[s] = 12;
         end
@@ -2630,6 +2686,9 @@ module aps_tb;
               0: skew_round_slip(slice, WORKING, NUM_SLOTS, "round_slip_working");
               1: skew_round_slip(slice, PROTECT, NUM_SLOTS, "round_slip_protect");
               2: skew_round_slip(slice, PROTECT, 1, "slip_one_pair_protect");
+              6: skew_round_slip(slice, PROTECT, NUM_SLOTS, "round_slip_protect_groups_on_protect", 1);
+              7: skew_round_slip(slice, PROTECT, NUM_SLOTS, "round_slip_protect_groups_on_protect_random_fill", 1);
+              8: skew_round_slip(slice, WORKING, NUM_SLOTS, "round_slip_working_groups_on_working", 1);
               default: skew_full_rate_latency(slice);
             endcase
             done++;
@@ -2642,13 +2701,16 @@ module aps_tb;
 
   // The pairs are lost halfway between two rounds of BAS blocks, in as many
   // cycles as pairs, and the copy then goes on at its own fill.
-  task automatic skew_round_slip(int s, int lost, int pairs, string name);
+  task automatic skew_round_slip(int s, int lost, int pairs, string name, bit on_lost = 0);
+    int held;
     int resume;
     int pattern;
     bit reached;
     string what;
+    string moved;
     $display("INFO cycle %0d slice %0d: case %0s", cycle, s, name);
-    if (lost == WORKING)
+    held = on_lost ? lost : 1 - lost;
+    if (held == PROTECT)
       for (int g = 0; g < group_count; g++)
         command_shared(s, g, CMD_FS);
     wait_cycles(SETTLE + 100);
@@ -2664,6 +2726,8 @@ module aps_tb;
     pattern = copy_pattern[s][lost];
     copy_pattern[s][lost] = PATTERN_SILENT;
     resume = next_pair[s][lost] + pairs;
+    if (on_lost)
+      arm_slip_cost(s, next_pair[s][lost], pairs);
     wait_cycles(pairs);
     skipped[s][lost] += resume - next_pair[s][lost];
     next_pair[s][lost] = resume;
@@ -2682,17 +2746,60 @@ module aps_tb;
     expect_counter(s, REG_ALIGN_ERRORS, 32'd1, {"ALIGN_ERRORS after ", what});
     check_active_status(s, what);
     expect_alarm(s, 2, 0, what);
+    if (on_lost)
+      check_slip_cost(s, what);
 
-    // every group to the copy that lost the pairs
+    // every group to the other copy
+    if (on_lost)
+      moved = $sformatf("groups moved to %0s after %0s", held == PROTECT ? "working" : "protect", what);
+    else
+      moved = {"groups moved to the copy that ", what};
     for (int g = 0; g < group_count; g++) begin
-      command_shared(s, g, lost == WORKING ? CMD_CLEAR : CMD_FS);
+      command_shared(s, g, held == PROTECT ? CMD_CLEAR : CMD_FS);
       wait_cycles(20 + test_random(20));
     end
     wait_cycles(SETTLE + 200);
-    check_active_status(s, {"groups moved to the copy that ", what});
-    check_offset(s, {"groups moved to the copy that ", what});
+    check_active_status(s, moved);
+    check_offset(s, moved);
     report_case(name, slice_errors[s] == 0);
   endtask
+
+  // Groups on the copy that lost the pairs miss them, and once the slip is
+  // found get as many again from the other copy. The first BAS round after
+  // the loss gives the first matches on the new offset, and the slip is
+  // taken when slot 0 matches again a round later, so the repeat must come
+  // among the BAS pairs of that second round.
+  function automatic void arm_slip_cost(int s, int first_lost, int pairs);
+    int round;
+    round = NUM_SLOTS * OAM_PERIOD;
+    slip_pairs[s] = pairs;
+    slip_skip_at[s] = first_lost;
+    slip_repeat_first[s] = (first_lost / round + 2) * round;
+    slip_repeat_last[s] = slip_repeat_first[s] + NUM_SLOTS;
+    slip_skip_seen[s] = -1;
+    slip_repeat_seen[s] = -1;
+    slip_repeat_cycle[s] = -1;
+  endfunction
+
+  function automatic void check_slip_cost(int s, string what);
+    int pairs;
+    pairs = slip_pairs[s];
+    slip_pairs[s] = 0;
+    if (slip_skip_seen[s] < 0) begin
+      fail(s, $sformatf("%0s: pairs %0d to %0d were not the one loss on the selected stream", what,
+                        slip_skip_at[s], slip_skip_at[s] + pairs - 1));
+      return;
+    end
+    $display("INFO slice %0d: %0s, selected stream missed pairs %0d to %0d", s, what,
+             slip_skip_seen[s], slip_skip_seen[s] + pairs - 1);
+    if (slip_repeat_seen[s] < 0) begin
+      fail(s, $sformatf("%0s: no repeat of %0d pairs at pairs %0d to %0d", what, pairs, slip_repeat_first[s],
+                        slip_repeat_last[s]));
+      return;
+    end
+    $display("INFO slice %0d: %0s, slip acted on at pair %0d in cycle %0d, pairs %0d to %0d forwarded twice", s,
+             what, slip_repeat_seen[s], slip_repeat_cycle[s], slip_repeat_seen[s] - pairs, slip_repeat_seen[s] - 1);
+  endfunction
 
   // Every pair is checked as it leaves, while groups switch both ways
   task automatic skew_full_rate_latency(int s);
