@@ -503,4 +503,6 @@ with offsets of their own beside a group in signal fail.
        groups or more, with no match on the offset in force, until a slot of
        the run matches again (interface, Alignment).
      - bench ``skew`` (``own_offset_two_groups_0`` to ``_4``,
-       ``round_slip_working_random_fill``)
+       ``round_slip_working_random_fill``,
+       ``round_slip_protect_groups_on_protect`` and its ``_random_fill``,
+       ``round_slip_working_groups_on_working``)

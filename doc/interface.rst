@@ -414,8 +414,8 @@ this as a calendar slip when matches from slots of two groups or more agree
 on one new offset, no match in between agrees with the offset in force, and
 one of those slots then matches again on the new offset. A disabled slot
 counts as a group of its own, and once matches of two groups agree, matches
-on a third offset leave them standing. A slip is therefore found one BAS period of
-the first such slot after the loss. While other slots' matches still agree
+on a third offset leave them standing. A slip is therefore found one BAS period
+after the first match that follows the loss. While other slots' matches still agree
 with the offset in force, a new offset is the alignment defect of the groups
 that show it, however many they are, and the slice stays aligned. After a
 slip the slice forwards alone the copy that kept its pairs, which is protect
