@@ -42,7 +42,7 @@ TOP_ECO_SCRIPTS = flow/aps_top/eco_extract.tcl flow/aps_top/eco_session.tcl flow
   flow/aps_top/eco_hold.tcl flow/aps_top/eco_open.tcl flow/aps_top/eco_close.tcl flow/aps_top/eco_route.tcl \
   flow/aps_top/eco_drc.tcl flow/aps_top/eco_report.tcl
 TOP_VT_SCRIPTS = flow/aps_top/eco_vt_pick.tcl flow/aps_top/eco_vt_apply.tcl
-TOP_PORT_SCRIPTS = flow/aps_top/eco_port_pick.tcl flow/aps_top/eco_port_apply.tcl
+TOP_PORT_SCRIPTS = flow/aps_top/eco_port_pick.tcl flow/aps_top/eco_port_apply.tcl flow/aps_top/eco_hold_recover.tcl
 
 SLICE_STAMPS = build/aps_slice/stamps
 $(call stage_key,$(SLICE_STAMPS)/synth.key,$(call content_hash,$(SLICE_SOURCES) $(SYNTH_SCRIPTS) $(wildcard constraints/aps_slice*.sdc) flow/aps_slice/config.mk) $(DONT_USE) $(sort $(SLICE_SOURCES)))
@@ -255,10 +255,11 @@ $(TOP_STAMPS)/vt.done: $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/vt.key
 # A session at the slow corner lists the delay-cell chains at those
 # endpoints and the steps down in size further up their paths; one at the
 # fast corner moves each chain onto the gate pins whose hold needs it, makes
-# the steps that hold allows and legalizes, as the hold ECO does. The ECO's
-# detailed route and DRC step follow where a cell changed, then extraction
-# and the tables. Run again, the stage finds no chain left at those
-# endpoints.
+# the steps that hold allows, steps the hold delay cells down in size where
+# their hold allows (eco_hold_recover.tcl) and legalizes, as the hold ECO
+# does. The ECO's detailed route and DRC step follow where a cell changed,
+# then extraction and the tables. Run again, the stage finds no chain left
+# at those endpoints and few cells to step.
 ECO_PORT_LIST = $(ECO_TABLES)/port_moves.tsv
 $(TOP_STAMPS)/port.done: $(TOP_STAMPS)/vt.done $(TOP_STAMPS)/port.key
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/aps_top/eco_port_pick.tcl RUN_LOG_NAME_STEM=5_6_port_pick \
