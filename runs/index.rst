@@ -482,6 +482,17 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - not routed
      - 19,020
      - 2,860.8
+   * - :doc:`r17_top_output_trial`
+     - d4d5591 (with ``TRUNK_OUTPUT_ADVANCE`` 20 and the clock pass of ffb065f)
+     - aps_top (6 slices)
+     - trial routed through the ECOs on the former slice: hold buffers 10.30%, flat setup +2.1 ps, flat skew 100.2 ps; not signed off
+     - +36.2 (ECO tables); +2.1 (flat)
+     - 0
+     - +1.2 (ECO tables); +1.7 (flat)
+     - 0
+     - 0 (router)
+     - 19,370
+     - 2,884.8
 
 CI time
 -------
