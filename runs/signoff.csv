@@ -2,18 +2,18 @@ name,figure,value
 aps_slice,bench_cycles,19322
 aps_slice,bench_latency_cycles,9
 aps_slice,bench_slice_gbps,103.06
-aps_slice,cell_area_um2,7061.5
+aps_slice,cell_area_um2,7140.32
 aps_slice,core_area_um2,25166.2
 aps_slice,die_area_um2,25978.1
 aps_slice,excepted_endpoints,0
 aps_slice,exceptions,1
-aps_slice,hold_slack_ns,0.008985
+aps_slice,hold_slack_ns,0.000198
 aps_slice,period_ns,0.941
-aps_slice,power_mw,77.3244
-aps_slice,setup_slack_ns,0.016412
-aps_slice,synth_cells,45672
-aps_slice,timed_endpoints,41379
-aps_slice,wire_length_um,330596
+aps_slice,power_mw,77.732
+aps_slice,setup_slack_ns,0.009162
+aps_slice,synth_cells,46454
+aps_slice,timed_endpoints,41554
+aps_slice,wire_length_um,341393
 aps_top,bench_cycles,19322
 aps_top,bench_latency_cycles,9
 aps_top,bench_slice_gbps,103.06
