@@ -599,3 +599,9 @@ beside them.
      - 481
      - not recorded
      - 18 passed, 0 failed
+   * - :doc:`ci_time`
+     - 66d8b23
+     - three lanes, dry run of ``.ci/run``, a top layout and a slice sign-off run beside it
+     - 569
+     - not recorded
+     - 18 passed, 0 failed
