@@ -302,7 +302,7 @@ input-side and output-side strip registers, the spine registers nearest the
 column, the west logic and the clock gate of ``axi_clk``. A group is clocked one
 slice latency after its slice's pin, so that it meets the slice's port
 registers, less an advance for the strip: 20 ps for the output-side
-registers and 35 ps for the input-side ones (below). A feeder to a strip goes down the channel beside its slice, with
+registers and 45 ps for the input-side ones (below). A feeder to a strip goes down the channel beside its slice, with
 a buffer at each end of the channel, because global routing takes no wire
 over a slice. No trunk, feeder or chain net is longer than a stage, except a
 channel crossing of about 145 um.
@@ -325,13 +325,10 @@ against the late arrival of the capturing register. With 5% derates a
 register at the mean is then about a tenth of the insertion delay, some
 35 ps at FF, short of hold before its hold time and the uncertainty, so
 that each copy-input bit needed two delay cells (run ``r5_release``). The
-input-side strip registers are clocked 35 ps before the slice's port
+input-side strip registers are clocked 45 ps before the slice's port
 registers at SS; since they are two fifths of the registers, the mean
-moves with them, and they stand about 20 ps before the mean. The hop from
-them into the slice keeps the slice's hold budget (Slice budgets, Port
-budgets). The advance was 45 ps up to release 1.6, which put the input
-strips 67 to 70 ps before the slices' register means at SS and the skew
-over all sinks at 100 ps.
+moves with them, and they stand about 25 ps before the mean. The hop from
+them into the slice had 57 to 77 ps of hold at FF, which pays for it.
 
 ``axi_clk`` comes from a clock gate on ``core_clk`` that passes every other
 pulse. The gate's chain is tuned so that the ``axi_clk`` registers, one gate

@@ -45,14 +45,11 @@ export TRUNK_OUTPUT_ADVANCE = 20
 # uncertainty (make input-hold-study on run r5_release: a median of 49.9 ps
 # of delay a bit, two delay cells). A register clocked earlier needs less.
 # The hop from it into its slice had 57 to 77 ps of hold at the fast corner
-# in that run, which pays for the advance. At 45 ps the input strips were
-# the earliest sinks of the die and stood 67 to 70 ps before the slices'
-# register means at SS in flat timing, so that the skew over all sinks
-# reached 100.0 ps (run r15_release) and 100.2 ps (run
-# r17_top_output_trial) against 100. At 35 ps they come 10 ps later, for
-# about 4 ps more hold on each copy input against the budgets' reference,
-# which moves with them.
-export TRUNK_INPUT_ADVANCE = 35
+# in that run, which pays for the advance. At 35 ps the hold buffers at
+# global route rose from 9.55% to 12.60% of cell area (978 more cells),
+# because most copy inputs then need a few ps more than one HB4xp67 gives
+# (run r18_release, its first attempt).
+export TRUNK_INPUT_ADVANCE = 45
 
 # HOLD MARGIN
 # The top repairs hold to 5 ps, the slice to 10. At the top the hold paths
