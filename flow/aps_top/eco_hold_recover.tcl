@@ -3,14 +3,19 @@
 # most delay per area, so that a copy input that needs 35 ps at FF takes one
 # and one that needs 45 ps takes two (run r17_top_output_trial: 2,074 cells
 # on 1,656 copy-input paths, a median need of 34.6 ps against 39.2 ps a
-# cell). In the port ECO's fast functional session, each delay cell then
-# steps down in size, HB4 to HB1, while the worst hold through its output
-# stays recover_guard above the margin. Only chains of delay cells that end
-# on register pins are stepped, and each step must leave every endpoint of
-# the chain the same margin in the tables of the shift mode and of the
-# typical corner, where the step's delay counts typical_scale times. Cells
-# that the port moves touched are left alone, since the tables predate them.
-set recover_guard 2.0
+# cell), and on the release layout it left copy inputs with two cells and
+# 58.7 ps of hold at global route. In the port ECO's fast functional session
+# each delay cell is removed where the worst hold through it stays
+# recover_guard above the margin without its delay, and is otherwise stepped
+# down in size, HB4 to HB1, while that holds. Only chains of delay cells and
+# buffers that end on register pins are touched, and each change must leave
+# every endpoint of the chain the same margin in the tables of the shift mode
+# and of the typical corner, where its delay counts typical_scale times.
+# Cells that the port moves touched are left alone, since the tables predate
+# them.
+set ::recover_margin $margin
+set ::recover_guard 2.0
+set recover_remove_guard 2.0
 set typical_scale 1.5
 set recover_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
@@ -32,7 +37,7 @@ proc recover_table {file} {
   }
   return $table
 }
-set recover_tables [list \
+set ::recover_tables [list \
   [list 1.0 [recover_table $::env(ECO_TABLE_DIR)/vt_shift_fast.tsv]] \
   [list $typical_scale [recover_table $::env(ECO_TABLE_DIR)/after_func_typical.tsv]] \
   [list $typical_scale [recover_table $::env(ECO_TABLE_DIR)/after_shift_typical.tsv]]]
@@ -57,7 +62,7 @@ proc recover_endpoints {inst} {
       continue
     }
     set load_inst [$load getInst]
-    if {[recover_delay_cell $load_inst]} {
+    if {[recover_delay_cell $load_inst] || [regexp {^BUFx[0-9]+f?_ASAP7_75t_} [[$load_inst getMaster] getName]]} {
       set further [recover_endpoints $load_inst]
       if {![llength $further]} {
         return {}
@@ -87,7 +92,43 @@ proc recover_through {name} {
   return $value
 }
 
+# The cell's own delay here, the larger of its rising and falling arcs.
+proc recover_cell_delay {name} {
+  set delays {}
+  foreach edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]] {
+    foreach property {delay_min_rise delay_min_fall} {
+      set value [get_property $edge $property]
+      if {[string is double -strict $value]} {
+        lappend delays $value
+      }
+    }
+  }
+  if {![llength $delays]} {
+    return ""
+  }
+  return [tcl::mathfunc::max {*}$delays]
+}
+
+# Whether a loss of hold leaves the margin here and in every table.
+proc recover_fits {slack loss endpoints} {
+  set floor [expr {$::recover_margin + $::recover_guard}]
+  if {$slack - $loss < $floor} {
+    return 0
+  }
+  foreach entry $::recover_tables {
+    lassign $entry scale table
+    foreach endpoint $endpoints {
+      if {[dict exists $table $endpoint] && [dict get $table $endpoint] ne ""
+          && [dict get $table $endpoint] - $scale * $loss < $floor} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set recovered 0
+set removed 0
 set recovered_area 0.0
 set recover_kept 0
 foreach inst [$block getInsts] {
@@ -100,8 +141,26 @@ foreach inst [$block getInsts] {
     continue
   }
   set before [recover_through $name]
-  if {$before eq "" || $before < $margin + $recover_guard} {
+  if {$before eq "" || $before < $::recover_margin + $::recover_guard} {
     continue
+  }
+  set own [recover_cell_delay $name]
+  if {$own ne "" && [recover_fits $before [expr {$own + $recover_remove_guard}] $endpoints]} {
+    set input_net [[[$inst findITerm A] getNet] getName]
+    set output_net [[[$inst findITerm Y] getNet] getName]
+    set area [recover_area [[$inst getMaster] getName]]
+    remove_buffers $name
+    if {[$block findInst $name] eq "NULL"} {
+      foreach net_name [list $input_net $output_net] {
+        if {[$block findNet $net_name] ne "NULL"} {
+          dict set clock_nets $net_name 1
+        }
+      }
+      set recovered_area [expr {$recovered_area + $area}]
+      incr removed
+      puts [format "ECO recover: %s removed, hold through it was %.1f ps, its delay %.1f ps" $name $before $own]
+      continue
+    }
   }
   regexp {^(HB[1-4]xp67)_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> type flavor
   set original [[$inst getMaster] getName]
@@ -112,17 +171,7 @@ foreach inst [$block getInsts] {
     set to [lindex $recover_cells [expr {$index - 1}]]_ASAP7_75t_$flavor
     replace_cell [get_cells $name] [get_lib_cells $to]
     set after [recover_through $name]
-    set loss [expr {$after eq "" ? 1e9 : $start - $after}]
-    set fits [expr {$after ne "" && $after >= $margin + $recover_guard}]
-    foreach entry $recover_tables {
-      lassign $entry scale table
-      foreach endpoint $endpoints {
-        if {$fits && [dict exists $table $endpoint] && [dict get $table $endpoint] ne ""
-            && [dict get $table $endpoint] - $scale * $loss < $margin + $recover_guard} {
-          set fits 0
-        }
-      }
-    }
+    set fits [expr {$after ne "" && [recover_fits $start [expr {$start - $after}] $endpoints]}]
     if {!$fits} {
       replace_cell [get_cells $name] [get_lib_cells $from]
       incr recover_kept
@@ -139,5 +188,5 @@ foreach inst [$block getInsts] {
       $name $original $final [recover_through $name] $before]
   }
 }
-puts [format "ECO recover: %d delay cells stepped down, %.1f um2 less, %d kept at a step, fast hold WNS %.1f ps" \
-  $recovered $recovered_area $recover_kept [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "ECO recover: %d delay cells removed, %d stepped down, %.1f um2 less, %d kept at a step, fast hold WNS %.1f ps" \
+  $removed $recovered $recovered_area $recover_kept [sta::time_sta_ui [sta::worst_slack_cmd min]]]
