@@ -3,21 +3,20 @@
 # most delay per area, so that a copy input that needs 35 ps at FF takes one
 # and one that needs 45 ps takes two (run r17_top_output_trial: 2,074 cells
 # on 1,656 copy-input paths, a median need of 34.6 ps against 39.2 ps a
-# cell), and on the release layout it left copy inputs with two cells and
+# cell). On the release layout it also left copy inputs with two cells and
 # 58.7 ps of hold at global route. In the port ECO's fast functional session
 # each delay cell is removed where the worst hold through it stays
-# recover_guard above the margin without its delay, and is otherwise stepped
+# recover_guard above the margin without its delay, and the rest are stepped
 # down in size, HB4 to HB1, while that holds. Only chains of delay cells and
 # buffers that end on register pins are touched, and each change must leave
 # every endpoint of the chain the same margin in the tables of the shift mode
 # and of the typical corner, where its delay counts typical_scale times.
-# Cells that the port moves touched are left alone, since the tables predate
-# them.
+# Cells that the port moves will touch are left alone.
 set ::recover_margin $margin
 set ::recover_guard 2.0
 set recover_remove_guard 2.0
 set typical_scale 1.5
-set recover_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set ::recover_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
 proc recover_table {file} {
   if {![file exists $file]} {
@@ -127,66 +126,117 @@ proc recover_fits {slack loss endpoints} {
   return 1
 }
 
-set recovered 0
-set removed 0
-set recovered_area 0.0
-set recover_kept 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![recover_delay_cell $inst] || [dict exists $resized $name] || [lsearch -exact $new_cells $name] >= 0} {
-    continue
-  }
-  set endpoints [recover_endpoints $inst]
-  if {![llength $endpoints]} {
-    continue
-  }
-  set before [recover_through $name]
-  if {$before eq "" || $before < $::recover_margin + $::recover_guard} {
-    continue
-  }
-  set own [recover_cell_delay $name]
-  if {$own ne "" && [recover_fits $before [expr {$own + $recover_remove_guard}] $endpoints]} {
-    set input_net [[[$inst findITerm A] getNet] getName]
-    set output_net [[[$inst findITerm Y] getNet] getName]
-    set area [recover_area [[$inst getMaster] getName]]
-    remove_buffers $name
-    if {[$block findInst $name] eq "NULL"} {
-      foreach net_name [list $input_net $output_net] {
-        if {[$block findNet $net_name] ne "NULL"} {
-          dict set clock_nets $net_name 1
-        }
-      }
-      set recovered_area [expr {$recovered_area + $area}]
-      incr removed
-      puts [format "ECO recover: %s removed, hold through it was %.1f ps, its delay %.1f ps" $name $before $own]
-      continue
-    }
-  }
-  regexp {^(HB[1-4]xp67)_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> type flavor
-  set original [[$inst getMaster] getName]
-  set index [lsearch $recover_cells $type]
-  set start $before
-  while {$index > 0} {
-    set from [[$inst getMaster] getName]
-    set to [lindex $recover_cells [expr {$index - 1}]]_ASAP7_75t_$flavor
-    replace_cell [get_cells $name] [get_lib_cells $to]
-    set after [recover_through $name]
-    set fits [expr {$after ne "" && [recover_fits $start [expr {$start - $after}] $endpoints]}]
-    if {!$fits} {
-      replace_cell [get_cells $name] [get_lib_cells $from]
-      incr recover_kept
-      break
-    }
-    incr index -1
-  }
-  set final [[$inst getMaster] getName]
-  if {$final ne $original} {
-    dict set resized $name 1
-    set recovered_area [expr {$recovered_area + [recover_area $original] - [recover_area $final]}]
-    incr recovered
-    puts [format "ECO recover: %s from %s to %s, hold through it %.1f ps (was %.1f)" \
-      $name $original $final [recover_through $name] $before]
+# Names that the port moves will touch, from the pick session's list.
+set recover_listed {}
+set channel [open $::env(ECO_PORT_LIST)]
+foreach line [split [read $channel] \n] {
+  set fields [split $line \t]
+  switch -- [lindex $fields 0] {
+    chain {foreach cell [split [lindex $fields end] ,] {dict set recover_listed $cell 1}}
+    step {dict set recover_listed [lindex $fields 3] 1}
   }
 }
-puts [format "ECO recover: %d delay cells removed, %d stepped down, %.1f um2 less, %d kept at a step, fast hold WNS %.1f ps" \
-  $removed $recovered $recovered_area $recover_kept [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $channel
+
+proc recover_candidates {block skip} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[recover_delay_cell $inst] && ![dict exists $skip $name]} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# REMOVAL
+# Runs ahead of the incremental global routing, which stops on a merged net
+# (GRT-0703). Both nets of a removed cell lose their wires, and the one
+# that remains is routed again.
+set ::recover_nets {}
+set removed 0
+set removed_area 0.0
+foreach name [recover_candidates $block $recover_listed] {
+  set inst [$block findInst $name]
+  set endpoints [recover_endpoints $inst]
+  set before [recover_through $name]
+  set own [recover_cell_delay $name]
+  if {![llength $endpoints] || $before eq "" || $own eq ""
+      || ![recover_fits $before [expr {$own + $recover_remove_guard}] $endpoints]} {
+    continue
+  }
+  set input_net [[[$inst findITerm A] getNet] getName]
+  set output_net [[[$inst findITerm Y] getNet] getName]
+  set area [recover_area [[$inst getMaster] getName]]
+  foreach net_name [list $input_net $output_net] {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  remove_buffers $name
+  if {[$block findInst $name] ne "NULL"} {
+    continue
+  }
+  foreach net_name [list $input_net $output_net] {
+    if {[$block findNet $net_name] ne "NULL"} {
+      lappend ::recover_nets $net_name
+    }
+  }
+  set removed_area [expr {$removed_area + $area}]
+  incr removed
+  puts [format "ECO recover: %s removed, hold through it was %.1f ps, its delay %.1f ps" $name $before $own]
+}
+puts [format "ECO recover: %d delay cells removed, %.1f um2 less, fast hold WNS %.1f ps" \
+  $removed $removed_area [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# STEPS DOWN
+# Called after the port moves, inside the incremental routing. The nets of
+# the removed cells join the nets to route again.
+proc recover_step_down {block resized_name new_cells_name clock_nets_name} {
+  upvar 1 $resized_name resized $new_cells_name new_cells $clock_nets_name clock_nets
+  foreach net_name $::recover_nets {
+    if {[$block findNet $net_name] ne "NULL"} {
+      dict set clock_nets $net_name 1
+    }
+  }
+  set recovered 0
+  set recovered_area 0.0
+  set kept 0
+  foreach name [recover_candidates $block $resized] {
+    if {[lsearch -exact $new_cells $name] >= 0} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set endpoints [recover_endpoints $inst]
+    set before [recover_through $name]
+    if {![llength $endpoints] || $before eq "" || $before < $::recover_margin + $::recover_guard} {
+      continue
+    }
+    regexp {^(HB[1-4]xp67)_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> type flavor
+    set original [[$inst getMaster] getName]
+    set index [lsearch $::recover_cells $type]
+    while {$index > 0} {
+      set from [[$inst getMaster] getName]
+      set to [lindex $::recover_cells [expr {$index - 1}]]_ASAP7_75t_$flavor
+      replace_cell [get_cells $name] [get_lib_cells $to]
+      set after [recover_through $name]
+      if {$after eq "" || ![recover_fits $before [expr {$before - $after}] $endpoints]} {
+        replace_cell [get_cells $name] [get_lib_cells $from]
+        incr kept
+        break
+      }
+      incr index -1
+    }
+    set final [[$inst getMaster] getName]
+    if {$final ne $original} {
+      dict set resized $name 1
+      set recovered_area [expr {$recovered_area + [recover_area $original] - [recover_area $final]}]
+      incr recovered
+      puts [format "ECO recover: %s from %s to %s, hold through it %.1f ps (was %.1f)" \
+        $name $original $final [recover_through $name] $before]
+    }
+  }
+  puts [format "ECO recover: %d delay cells stepped down, %.1f um2 less, %d kept at a step, fast hold WNS %.1f ps" \
+    $recovered $recovered_area $kept [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}

@@ -34,6 +34,7 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
+source $::env(PROJECT_DIR)/flow/aps_top/eco_hold_recover.tcl
 source $::env(PROJECT_DIR)/flow/aps_top/eco_open.tcl
 set new_cells {}
 set resized {}
@@ -197,5 +198,5 @@ dict for {pin value} $estimate {
 puts [format "ECO port: %d chains moved, %d delay cells added, %d steps down, %d endpoints estimated below the floor, fast hold WNS %.1f ps" \
   $moved $inserted $stepped $below [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-source $::env(PROJECT_DIR)/flow/aps_top/eco_hold_recover.tcl
+recover_step_down $block resized new_cells clock_nets
 source $::env(PROJECT_DIR)/flow/aps_top/eco_close.tcl
