@@ -92,5 +92,19 @@ extraction and the tables in both modes and all three corners):
     ECO 5_route func slow: 11902 endpoints, hold WNS 25.7 ps (0 below 0), setup WNS 39.4 ps (0 below 0), 0 electrical violations
     PASS hold buffers: 3027 cells, 266.6 of 2854.4 um2, 9.34% of cell area (limit 10%)
 
+The port stage was then run a third time from the same database, with the
+removal of delay cells whose hold allows it ahead of the incremental global
+routing (a removal inside it stopped the session on GRT-0703) and the
+step-down after the port moves:
+
+::
+
+    ECO recover: 162 delay cells removed, 16.5 um2 less, fast hold WNS 1.2 ps
+    ECO recover: 931 delay cells stepped down, 25.7 um2 less, 2149 kept at a step, fast hold WNS 1.2 ps
+    ECO DRC: 0 violations on 0 nets after the ECO's route
+    ECO 5_route func fast: 11902 endpoints, hold WNS 1.2 ps (0 below 0), setup WNS 186.9 ps (0 below 0), 0 electrical violations
+    ECO 5_route shift fast: 16109 endpoints, hold WNS 1.9 ps (0 below 0), setup WNS 4838.0 ps (0 below 0), 0 electrical violations
+    PASS hold buffers: 2865 cells, 254.8 of 2842.5 um2, 8.96% of cell area (limit 10%)
+
 Not checked: the trial's layout was not signed off, its final stage was
-not run again after the step-down, and its slice is the former one.
+not run again after the port stages, and its slice is the former one.
