@@ -132,11 +132,35 @@ proc slew_violators {file} {
   return $found
 }
 
+# This session times the fast corner, so pins that miss only at the slow
+# corner come from the slow table taken before the ECO: in run r18_release
+# one repeater's input behind a 139.9 um wire stood at 338.0 ps at SS
+# against 320 and met at FF.
+proc slow_violators {file} {
+  set found {}
+  set report [open $file]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> pin limit slew]} {
+      lappend found [list $pin $limit $slew]
+    }
+  }
+  close $report
+  return $found
+}
+
 set scale [$block getDbUnitsPerMicron]
 set new_cells {}
 set resized {}
 set repeaters 0
-foreach violation [slew_violators $::env(REPORTS_DIR)/5_4_eco_slew_before.rpt] {
+set violations [slew_violators $::env(REPORTS_DIR)/5_4_eco_slew_before.rpt]
+set violating_pins [lmap violation $violations {lindex $violation 0}]
+foreach violation [slow_violators $::env(ECO_TABLE_DIR)/before_func_slow.tsv.electrical] {
+  if {[lindex $violation 0] ni $violating_pins && [llength [get_pins -quiet [lindex $violation 0]]]} {
+    lappend violations $violation
+    lappend violating_pins [lindex $violation 0]
+  }
+}
+foreach violation $violations {
   lassign $violation pin_name limit slew
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   set net [$iterm getNet]
