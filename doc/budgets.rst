@@ -116,7 +116,7 @@ bit of the top needed about two delay cells of its own (Araucaria-APS plan,
 Distribution). The west registers, which drive the configuration bus, the
 ticks and the reset, are balanced on the mean of all slice pins, so they
 come early against the slices clocked latest (slices 1 and 5 at SS, and
-slices 1, 3 and 5, within 0.4 ps of each other, at FF). A minimum input
+slices 0, 3 and 4, within 0.4 ps of each other, at FF). A minimum input
 delay is therefore the earliest launch, counted from the slice's mean, plus
 what the hop adds for certain:
 
@@ -131,19 +131,20 @@ what the hop adds for certain:
   least one column from them.
 - A margin of 10 ps for slices 6 and 7, which no built top places. They
   would share the clock taps of columns 2 and 3 with slices 2 and 3. In the
-  built columns the north slice comes within 6.1 ps of the south slice, and
-  on either side of it: slice 5 comes later than slice 1, but the strip
-  registers of slice 4 come 6.1 ps earlier than those of slice 0 at SS
-  (5.9 ps at FF). The margin covers that with 3.9 ps to spare.
+  built columns the earliest strip register of slice 5 stays within 0.3 ps
+  of that of slice 1, and that of slice 4 comes 4.2 ps earlier than that of
+  slice 0 at SS (4.9 ps at FF). The margin covers that with 5.1 ps to
+  spare.
 
-The earliest launches are those of the release top (run ``r15_release``,
-laid out at commit 5dce60b, ``make clock-report``), from the late arrivals
-of the top's registers against the mean of each slice's registers. The
-strip columns hold the retiming registers of both sides. The west columns
-give the earliest of the 367 west registers (452.5 ps at SS, 346.9 ps at
-FF).
+The earliest launches are those of the release top (run ``r18_release``,
+laid out at commit @@COMMIT@@, ``make clock-report``), from the late
+arrivals of the top's registers against the mean of each slice's registers.
+The strip columns hold the retiming registers of both sides, the output
+side clocked ``TRUNK_OUTPUT_ADVANCE`` (20 ps) before the slice. The west
+columns give the earliest of the 367 west registers (457.9 ps at SS,
+347.5 ps at FF).
 
-.. list-table:: Top registers against each slice's mean, run r15_release (ps)
+.. list-table:: Top registers against each slice's mean, run r18_release (ps)
    :header-rows: 1
 
    * - slice
@@ -154,84 +155,92 @@ FF).
      - strip, earliest, FF
      - west, earliest, FF
    * - 0
-     - -16.7
-     - -38.1
-     - -41.0
-     - +4.3
-     - -11.1
-     - -18.4
-   * - 1
-     - -46.1
-     - -70.3
-     - -55.8
-     - -26.1
-     - -47.2
-     - -27.2
-   * - 2
-     - -45.7
-     - -71.8
+     - -31.7
+     - -47.9
      - -47.0
-     - -25.6
-     - -44.5
-     - -22.7
+     - -8.2
+     - -19.5
+     - -27.6
+   * - 1
+     - -51.7
+     - -71.6
+     - -48.9
+     - -31.4
+     - -47.7
+     - -25.3
+   * - 2
+     - -35.6
+     - -60.5
+     - -37.7
+     - -19.4
+     - -37.6
+     - -19.2
    * - 3
-     - -45.0
-     - -66.6
-     - -46.7
-     - -28.7
-     - -46.7
-     - -27.4
+     - -46.3
+     - -71.5
+     - -41.6
+     - -29.9
+     - -49.9
+     - -27.2
    * - 4
-     - -18.9
-     - -44.2
-     - -40.8
-     - +2.4
-     - -17.0
-     - -18.3
+     - -30.6
+     - -52.1
+     - -46.6
+     - -9.6
+     - -24.4
+     - -27.2
    * - 5
-     - -47.3
-     - -66.1
-     - -55.6
-     - -26.9
-     - -43.8
-     - -27.0
+     - -53.6
+     - -71.4
+     - -48.8
+     - -32.6
+     - -48.0
+     - -25.2
 
-Slice 2 binds the strips at SS and slice 1 at FF. Slice 1 binds the west
-registers at SS and slice 3 at FF. The spread over the six placements is
-taken whole, since one constraint set serves them all:
+Slice 1 binds the strips at SS, with slices 3 and 5 within 0.2 ps of it,
+and slice 3 at FF. Slice 1 binds the west registers at SS and slice 0 at
+FF. The spread over the six placements is taken whole, since one
+constraint set serves them all:
 
 =============================================  ========  ========
 minimum input delay (ps)                       SS        FF
 =============================================  ========  ========
-earliest strip register (slice 2, slice 1)     -71.8     -47.2
+earliest strip register (slice 1, slice 3)     -71.6     -49.9
 clock to output credited                       +38.7     +21.8
 margin for slices 6 and 7                      -10.0     -10.0
-copy ports and ``aps_ready``                   -43.1     -35.4
-earliest west register (slice 1, slice 3)      -55.8     -27.4
+copy ports and ``aps_ready``                   -42.9     -38.1
+earliest west register (slice 1, slice 0)      -48.9     -27.6
 clock to output credited                       +38.7     +21.8
 margin for slices 6 and 7                      -10.0     -10.0
-spine inputs                                   -27.1     -15.6
+spine inputs                                   -20.2     -15.8
 =============================================  ========  ========
 
-The scan inputs have more room. A slice's ``scan_in`` from the slice before
-it in the chain changes no earlier than that slice's mean, because of the
-0 ps minimum on ``scan_out``, and the slices' means lie within 15.0 ps of
-each other at SS (9.1 ps at FF). ``scan_en``, and ``scan_in`` of slice 0,
-come from the top's ports, whose minimum of 0 counts from the mean over the
-top's registers (465.2 ps at SS and 354.6 ps at FF in the same report).
-With the margin that gives -38.3 ps at SS against slice 0, -44.3 ps against
-slice 2 and -53.1 ps against slice 1. Slices 1 and 5 lie at least 261 um
-of wire from the west edge, which takes far longer than the 8.1 ps missing.
+A slice's ``scan_in`` from the slice before it in the chain changes no
+earlier than that slice's mean, because of the 0 ps minimum on
+``scan_out``, and the slices' means lie within 11.2 ps of each other at SS
+(8.4 ps at FF). ``scan_en``, and ``scan_in`` of slice 0, come from the
+top's ports, whose minimum of 0 counts from the mean over the top's
+registers (463.1 ps at SS and 352.1 ps at FF in the same report). With the
+margin that gives, at SS, -42.5 ps against slice 2, -46.4 ps against
+slice 3, -51.4 ps and -51.8 ps against slices 4 and 0, and -53.6 ps and
+-53.7 ps against slices 5 and 1. Slices 1, 3 and 5 lie at least 261 um of
+wire from the west edge, which takes far longer than the 8.7 ps missing.
+Slices 0 and 4 stand in the first column and miss by 6.8 ps and 6.4 ps. The
+port buffers, the ``scan_en`` tree and the wire to them were not measured,
+so these two are listed with the misses below.
 
 Every input gets the lowest bound rounded down to 5 ps, -45 ps, in both
-modes. The copy ports bind at -43.1 ps, 1.9 ps above it. One figure serves
+modes. The copy ports bind at -42.9 ps, 2.1 ps above it. One figure serves
 both corners, since the timer takes one minimum for all of them, and SS
 binds.
 
-The slice of run ``r15_release`` is laid out with these minimums on every
-input. Its sign-off timing gives +9.0 ps of hold at FF and +16.4 ps of
-setup at SS, and its hold buffers take 8,819 cells, 9.11% of its cell area
-against the specification's 10%.
+The slice of run ``r18_release`` is laid out with these minimums on every
+input. Its sign-off timing gives +9.2 ps of setup at SS and +0.2 ps of hold
+at FF, the hold on the input path from ``cfg_wdata[13]`` to
+``cfg_wdata_q[13]`` timed against the -45 ps minimum. Flat timing gives
++43.9 ps of hold at FF from top to slice, because the real launches come
+far later than the bound. The slice's hold buffers take 9,305 cells, 9.50%
+of its cell area against the specification's 10%.
 
 Clock latency window
 --------------------
@@ -246,39 +255,46 @@ bounds of the mean arrival at each slice's registers, at SS and at FF:
 - The slice's clock pin is reached early enough that its latest sink stays
   within the specification's 595 ps of insertion.
 
-On the release top the earliest register stays 11.9 ps inside the first
-bound at SS (facing slice 2) and 19.6 ps at FF (facing slice 1). At SS no
-strip register comes more than 12.7 ps after its slice's mean. At FF the
-latest strip registers of slices 0 and 4 come 28.5 ps and 21.3 ps after
-their slice's mean, outside the 20 ps, and the clock report does not tell
-which side they are on (see the misses below). ``make clock-report`` prints
-the insertion of each slice placement and of the top's registers facing it.
+On the release top the earliest register stays 12.1 ps inside the first
+bound at SS (facing slice 1) and 16.9 ps at FF (facing slice 3). At SS
+every strip register comes before its slice's mean, the latest 7.8 ps
+before it (slice 2). At FF the latest comes 5.9 ps after it (slice 2), and
+no west register comes more than 10.3 ps after any slice's mean. The
+output strips are clocked 20 ps before their slice, at the edge of the
+second bound, and the clock report does not tell them from the input
+strips (see the misses below). ``make clock-report`` prints the insertion
+of each slice placement and of the top's registers facing it.
 
 The slice's own tree sets the last bound. ``make clock-report-slice`` gives
-for the slice of run ``r15_release``, SRAM clock pins included:
+for the slice of run ``r18_release``, SRAM clock pins included:
 
 ==========================================  ========  ========
 figure                                      SS        FF
 ==========================================  ========  ========
-insertion, clock pin to latest sink         228.9 ps  159.9 ps
-skew over the slice's sinks                 59.4 ps   37.6 ps
-latest arrival allowed at the clock pin     366.1 ps  435.1 ps
+insertion, clock pin to latest sink         237.2 ps  168.9 ps
+skew over the slice's sinks                 63.3 ps   46.1 ps
+latest arrival allowed at the clock pin     357.8 ps  426.1 ps
 ==========================================  ========  ========
 
 The last row is 595 ps less the first. On the release top every slice's
-registers stay within 527.7 ps at SS and 394.1 ps at FF, so the last bound
+registers stay within 534.6 ps at SS and 403.9 ps at FF, so the last bound
 is met.
 
 Known misses at these budgets
 -----------------------------
 
-- The latest strip registers of slices 0 and 4 lie outside the window's
-  20 ps at FF. Flat timing covers the six built placements in run
-  ``r15_release``. Hold at FF keeps +1.9 ps, on the path from slice 4's
-  ``aps_data[37]`` to its strip register, and +45.8 ps from top to slice.
-  Setup at SS keeps +16.4 ps inside a slice and +201.2 ps from top to
-  slice. The top's own setup miss on ``aps4_ready`` is outside these
-  budgets (Araucaria-APS integration notes, Not signed off).
+- The scan inputs of slices 0 and 4 come 6.8 ps and 6.4 ps short of the
+  -45 ps at SS in the derivation above, and the delay that would cover
+  them was not measured.
+- The clock report does not place the output strips against the second
+  bound of the window. Flat timing covers the six built placements in run
+  ``r18_release``. Hold at FF keeps +2.6 ps, on the path from slice 4's
+  ``aps_data[26]`` to its strip register ``skid_data[26]``, +43.9 ps from
+  top to slice and +7.4 ps inside a slice, and hold at SS keeps +20.7 ps.
+  Setup at SS keeps +9.2 ps inside a slice, +240.8 ps from top to slice and
+  +246.5 ps from slice to top. The top's own setup miss from
+  ``aps3_ready`` is outside these budgets (Araucaria-APS integration notes,
+  Not signed off).
 - Slices 6 and 7 rest on the 10 ps margin alone until an eight-slice top is
   built and its clock report read.
 

@@ -8,12 +8,12 @@ the north edge, and two north sites empty. The block routes signals on M1 to
 M7 and takes its supply on M8 and M9. Ports and registers are specified in
 :doc:`interface`, and the slice's port budgets in :doc:`budgets`.
 
-Release 1.6 lays out both levels again at commit 5dce60b, and its
-``make signoff`` run from a clean checkout is ``r15_release``. The block is
-not signed off: neither level ends in SIGNOFF PASS in that run, and the top
-misses its hold-buffer share, one clock pin's slew, flat setup and flat skew
-(see the last section). Figures in these notes come from ``r5_release``
-unless a section names another run.
+Release 1.7 lays out both levels again at commit @@COMMIT@@, and its
+``make signoff`` run from a clean checkout is ``r18_release``. The block is
+not signed off. The slice ends in SIGNOFF PASS in that run, the top's
+sign-off gives @@TOPVERDICT@@, and flat timing misses setup at SS and flat
+clocking the skew limit at SS (see the last section). Figures in these
+notes come from ``r5_release`` unless a section names another run.
 
 Views
 -----
@@ -124,7 +124,7 @@ The chip's interface registers must be balanced against the clock arrival at
 the top's port registers, because every top port budget counts from the
 mean of that arrival. The specification allows at most 595 ps of insertion
 on ``core_clk`` and 714 ps on ``axi_clk``. The release top meets both at
-both corners (run ``r15_release``):
+both corners (run ``r18_release``):
 
 .. list-table::
    :header-rows: 1
@@ -134,27 +134,29 @@ both corners (run ``r15_release``):
      - FF
      - source
    * - ``core_clk``, latest sink
-     - 527.7
-     - 394.1
+     - 534.6
+     - 403.9
      - ``make flat-clock``
    * - ``core_clk``, skew over all sinks
-     - 100.0
-     - 69.0
+     - 106.6
+     - 79.2
      - ``make flat-clock``
    * - ``axi_clk``, latest sink
-     - 476.6
-     - 364.4
+     - 472.7
+     - 359.1
      - ``make flat-clock``
 
 The earliest sink is the latest less the skew over all sinks. The skew
-misses the 100 ps limit at SS, where ``make flat-clock`` fails it at
-100.0 ps, and meets it at FF. The reference
-register is the one that ``make flat-timing`` picks within 10 ps of the
-mean arrival at the top's registers, which the port budgets count from.
-The chip should balance its interface registers to it.
-``make clock-report`` gives the insertion of every slice placement and every
-SRAM and register file clock pin at SS and FF, and its output on the top
-of run ``r15_release`` is committed as ``doc/clock_report.txt``.
+misses the 100 ps limit at SS by 6.6 ps and meets it at FF. The port
+budgets count from the mean arrival at the top's own ``core_clk``
+registers, and the chip should balance its interface registers to that
+mean. ``make flat-timing`` takes its mean over the slices' registers as
+well, so in run ``r18_release`` its reference register lies 32.9 ps after
+the top's mean at SS and 17.0 ps at FF, and it times the ports that much
+later than the top's own sign-off does. ``make clock-report`` gives the insertion of every slice
+placement and every SRAM and register file clock pin at SS and FF, and its
+output on the top of run ``r18_release`` is committed as
+``doc/clock_report.txt``.
 
 Port budgets
 ------------
@@ -234,13 +236,13 @@ because the drops of the two levels add:
 level                       share      measured                          run
 ==========================  =========  ================================  ============================
 top, bumps to slice pins    1.5%       1.15% VDD, 1.37% VSS              ``r5_release``
-slice, pins to cells        0.5%       0.361% VDD, 0.356% VSS            ``r15_release``
-total                       2%         1.51% VDD, 1.73% VSS              both
+slice, pins to cells        0.5%       0.361% VDD, 0.397% VSS            ``r18_release``
+total                       2%         1.51% VDD, 1.77% VSS              both
 ==========================  =========  ================================  ============================
 
 Drop rests on the specification's SRAM powers (2.5 mW per 256x128, 1.0 mW
 per 256x32, 0.5 mW per register file) and is an estimate. Each slice draws
-77.3 mW in the bench's workload at TT (run ``r15_release``).
+77.7 mW in the bench's workload at TT (run ``r18_release``).
 
 The top's figures are read from the log of sign-off's ``ir`` check. In
 ``r1_release`` the top missed its share on VSS (1.79%) because slices
@@ -294,58 +296,74 @@ Abstract limits
 Not signed off
 --------------
 
-In the clean ``make signoff`` of release 1.6 (run ``r15_release``) neither
-level ends in SIGNOFF PASS. These items miss:
+In the clean ``make signoff`` of release 1.7 (run ``r18_release``) the
+slice ends in SIGNOFF PASS with 29 checks, its record compared. The top's
+sign-off gives @@TOPVERDICT@@. These items miss:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - top hold buffers
-     - 3,228 cells, 10.94% of the top's cell area against 10%
-       (``make hold-share-top``, the ECOs' cells counted)
-   * - top clock slew
-     - 65.1 ps at TT against 60 ps on one of 4,223 clock pins
-       (``g_slice[3].g_present.u_retime.cfg_rdata[2]``, pin ``CLK``), in
-       func and shift, in sign-off's ``clocks`` check
    * - flat setup at SS
-     - -11.7 ps from ``aps4_ready`` to slice 4's strip register
-       ``aps_data[45]``, a path inside the top (``make flat-timing``)
+     - -35.1 ps (TNS -422.1 ps) from ``aps3_ready`` to slice 3's strip
+       register ``aps_data[24]``, a path inside the top
+       (``make flat-timing``)
    * - flat ``core_clk`` skew at SS
-     - 100.0 ps against 100 ps (``make flat-clock``)
-   * - slice mutants
-     - 25 of 30 caught, 83.3% against 85%. A second sign-off of the same
-       slice database, which recorded its figures, caught 90% and passed.
-       The slice's ``record`` check also failed in the run, against the
-       figures then recorded, those of the previous slice.
+     - 106.6 ps against 100 ps, 79.2 ps at FF (``make flat-clock``)
    * - cell count
-     - 343,780 logic cells at six slices (54,035 a slice and 19,570 in
-       the top, taps and fillers left out) against 208,000 planned. The
-       best of three synthesis attempts gave 48,821 cells a slice at global
-       route (run ``r12_slice_cells``).
+     - 350,123 routed cells at six slices (55,021 a slice, hold buffers
+       included, taps and fillers left out) against 208,000 planned. The
+       slice has 46,454 cells after synthesis and 44,629 after placement.
+       The best of three synthesis attempts gave 48,821 cells a slice at
+       global route (run ``r12_slice_cells``).
 
-The top's four misses and the cell count are kept in ``signoff/pending``
-with their causes. The slice's follow-up run gives SIGNOFF PASS with 29
-checks, its record compared.
+The three misses are kept in ``signoff/pending`` with their causes.
 
 The ``aps*_ready`` ports, captured by the output strips' ``aps_data``
 enables, are the ports nearest their setup budget in flat timing. The
-path from ``aps4_ready`` misses by 11.7 ps at SS against the budget's
+path from ``aps3_ready`` misses by 35.1 ps at SS against the budget's
 490 ps of input delay (setup slack moves one for one with the input
-delay). Hold at FF meets with 0 ps of minimum input delay, since every path
-inside the top keeps at least +5.1 ps. SLVT cells make up 11.88% of the
-top's cells (limit 32%) and 7.36% of the slice's. Setup and hold meet at
-the top in every mode and corner in sign-off's ``slack`` check, which times
-the slices by their Liberty (setup +19.2 ps at SS, hold +1.6 ps at FF).
-Flat, hold meets at both corners (+1.9 ps at FF and +23.5 ps at SS) and
-insertion meets, but setup and skew miss at SS as listed above.
+delay). Two offsets take setup from these paths. The output strips are
+clocked 20 ps before their slice's port registers
+(``TRUNK_OUTPUT_ADVANCE``), and flat timing launches the ports from its
+own reference, 32.9 ps after the top's mean at SS. Hold on these inputs
+is checked at 0 ps of minimum input delay, and flat timing keeps at least
++5.0 ps at FF on every path inside the top.
+
+Sign-off's ``slack`` check times the slices by their Liberty and gives the
+top a worst setup slack of @@TOPSETUP@@ and a worst hold slack of
+@@TOPHOLD@@. Flat, hold meets at both corners (+2.6 ps at FF and +20.7 ps
+at SS) and insertion meets, but setup and skew miss at SS as listed above.
+Hold buffers and SLVT cells take these shares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - measured
+     - limit
+   * - top hold buffers
+     - 9.81% of cell area (3,393 cells, 281.6 of 2,870.4 um2)
+     - 10%
+   * - slice hold buffers
+     - 9.50% of cell area (9,305 cells, 678.3 of 7,140.3 um2)
+     - 10%
+   * - top SLVT cells
+     - @@TOPSLVT@@
+     - 32%
+   * - slice SLVT cells
+     - 8.06% (4,433 of 55,021 cells)
+     - 32%
 
 The input-side strip registers are clocked 45 ps before their slice's port
-registers, so they are the earliest ``core_clk`` sinks. The slice's budgets
-give its inputs a minimum of -45 ps for that advance (:doc:`budgets`,
-Minimum input delays), and the clock report of run ``r15_release`` still
-supports it, with the copy ports binding at -43.1 ps at SS. The release
-slice is laid out against that minimum on every input. It keeps +9.0 ps of
-hold at FF and +16.4 ps of setup at SS, and its hold buffers take 8,819
-cells, 9.11% of its cell area.
+registers (``TRUNK_INPUT_ADVANCE``), so they are the earliest ``core_clk``
+sinks. The slice's budgets give its inputs a minimum of -45 ps for that
+advance (:doc:`budgets`, Minimum input delays), and the clock report of run
+``r18_release`` still supports it for the copy ports, which bind at
+-42.9 ps at SS. The scan inputs of slices 0 and 4 are the exception
+(:doc:`budgets`, Known misses at these budgets). The release slice is laid out against that minimum on every input.
+It keeps +9.2 ps of setup at SS and +0.2 ps of hold at FF, the latter on
+``cfg_wdata[13]`` against the -45 ps bound, while flat timing, which
+launches from the real strip and west registers, keeps +43.9 ps from top
+to slice at FF.
