@@ -137,7 +137,7 @@ what the hop adds for certain:
   spare.
 
 The earliest launches are those of the release top (run ``r18_release``,
-laid out at commit @@COMMIT@@, ``make clock-report``), from the late
+laid out at commit 2307b04, ``make clock-report``), from the late
 arrivals of the top's registers against the mean of each slice's registers.
 The strip columns hold the retiming registers of both sides, the output
 side clocked ``TRUNK_OUTPUT_ADVANCE`` (20 ps) before the slice. The west

@@ -8,11 +8,11 @@ the north edge, and two north sites empty. The block routes signals on M1 to
 M7 and takes its supply on M8 and M9. Ports and registers are specified in
 :doc:`interface`, and the slice's port budgets in :doc:`budgets`.
 
-Release 1.7 lays out both levels again at commit @@COMMIT@@, and its
+Release 1.7 lays out both levels again at commit 2307b04, and its
 ``make signoff`` run from a clean checkout is ``r18_release``. The block is
 not signed off. The slice ends in SIGNOFF PASS in that run, the top's
-sign-off gives @@TOPVERDICT@@, and flat timing misses setup at SS and flat
-clocking the skew limit at SS (see the last section). Figures in these
+sign-off fails on one pin's slew and one clock pin's slew, and flat timing
+misses setup and the skew limit at SS (see the last section). Figures in these
 notes come from ``r5_release`` unless a section names another run.
 
 Views
@@ -298,13 +298,21 @@ Not signed off
 
 In the clean ``make signoff`` of release 1.7 (run ``r18_release``) the
 slice ends in SIGNOFF PASS with 29 checks, its record compared. The top's
-sign-off gives @@TOPVERDICT@@. These items miss:
+sign-off gives SIGNOFF FAIL with 28 checks passed, its record compared.
+These items miss:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
+   * - top slew, ``electrical``
+     - 338.0 ps at SS and 320.2 ps at TT against 320 ps on one pin
+       (``wire7619/A``, behind a 139.9 um wire from the repeater
+       ``wire7620``), in func and shift
+   * - top clock slew, ``clocks``
+     - 74.1 ps at TT against 60 ps on one of 4,223 clock pins
+       (``u_clk_div.axi_phase``, pin ``CLK``), in func and shift
    * - flat setup at SS
      - -35.1 ps (TNS -422.1 ps) from ``aps3_ready`` to slice 3's strip
        register ``aps_data[24]``, a path inside the top
@@ -312,13 +320,14 @@ sign-off gives @@TOPVERDICT@@. These items miss:
    * - flat ``core_clk`` skew at SS
      - 106.6 ps against 100 ps, 79.2 ps at FF (``make flat-clock``)
    * - cell count
-     - 350,123 routed cells at six slices (55,021 a slice, hold buffers
-       included, taps and fillers left out) against 208,000 planned. The
+     - 349,823 routed cells at six slices (55,021 a slice and 19,697 in
+       the top, hold buffers included, taps and fillers left out) against
+       208,000 planned. The
        slice has 46,454 cells after synthesis and 44,629 after placement.
        The best of three synthesis attempts gave 48,821 cells a slice at
        global route (run ``r12_slice_cells``).
 
-The three misses are kept in ``signoff/pending`` with their causes.
+The five misses are kept in ``signoff/pending`` with their causes.
 
 The ``aps*_ready`` ports, captured by the output strips' ``aps_data``
 enables, are the ports nearest their setup budget in flat timing. The
@@ -332,8 +341,8 @@ is checked at 0 ps of minimum input delay, and flat timing keeps at least
 +5.0 ps at FF on every path inside the top.
 
 Sign-off's ``slack`` check times the slices by their Liberty and gives the
-top a worst setup slack of @@TOPSETUP@@ and a worst hold slack of
-@@TOPHOLD@@. Flat, hold meets at both corners (+2.6 ps at FF and +20.7 ps
+top a worst setup slack of +1.8 ps at SS and a worst hold slack of
++3.7 ps at FF. Flat, hold meets at both corners (+2.6 ps at FF and +20.7 ps
 at SS) and insertion meets, but setup and skew miss at SS as listed above.
 Hold buffers and SLVT cells take these shares:
 
@@ -350,7 +359,7 @@ Hold buffers and SLVT cells take these shares:
      - 9.50% of cell area (9,305 cells, 678.3 of 7,140.3 um2)
      - 10%
    * - top SLVT cells
-     - @@TOPSLVT@@
+     - 11.66% (2,297 of 19,697 cells)
      - 32%
    * - slice SLVT cells
      - 8.06% (4,433 of 55,021 cells)

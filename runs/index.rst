@@ -493,6 +493,17 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0 (router)
      - 19,370
      - 2,884.8
+   * - :doc:`r18_release`
+     - 2307b04 (slice at 1fcb283)
+     - both (6 slices)
+     - release 1.7: make signoff, both levels to GDS; slice SIGNOFF PASS; top SIGNOFF FAIL on one pin's slew and one clock pin's slew; flat setup and flat skew miss; hold buffers 9.81%
+     - +1.8 (sign-off); -35.1 (flat)
+     - -422.1 (flat)
+     - +3.7 (sign-off); +2.6 (flat)
+     - 0
+     - 0 (sign-off drc passes)
+     - 19,697
+     - 2,870.4
 
 CI time
 -------

@@ -12,84 +12,83 @@ and the port retiming registers.
 
 ![aps_top routed](doc/images/aps_top_routed.png)
 
-The top routed at six slices (run `r15_release`): slices 0 to 3 along the
+The top routed at six slices (run `r18_release`): slices 0 to 3 along the
 south edge, 4 and 5 mirrored along the north edge with the last two north
 sites empty, the keep-out in the spine, the retiming strips along both long
 edges and the west logic beside the pin.
 
 ## Status
 
-**Release 1.6** is run `r15_release`: a clean `make signoff` in a fresh
-clone at 5dce60b. Later commits add bench cases, documents and records
-only, so their flow inputs, and the layout, are those of 5dce60b. It
-brings the mends of review rows P3 to P9: the AXI side reset while both resets are low, the
-alignment join, stream start, backlog guard and calendar-slip rules, the
-latency at full rate, `OAM_TIMEOUT` and `SD_THRESHOLD` acting as in force,
-and the slice laid out against a minimum input delay of -45 ps, which the
-top's advanced strip registers call for.
+**Release 1.7** is run `r18_release`: `make signoff` at 2307b04 in a fresh
+clone, the slice laid out from the same slice inputs at 1fcb283. It brings
+the calendar-slip rule of review row P10 (a slip needs a run of matches on
+one new offset from slots of two groups or more, with none on the offset in
+force, until a slot of the run matches again), and in the top's flow the
+output strips clocked 20 ps before their slice, the hold ECO's clock pass on
+the tree's inner nets, and the port ECO's removal and step-down of hold
+delay cells, which took the top's hold buffers from 12.5% at global route
+to 9.81%. Commit 554da61, after the release run, adds the hold ECO's slew
+repair at SS; a layout with it was started and not finished.
 
-The release is **not signed off**. Both levels were laid out again to GDS
-and every flow stage ended clean, but four targets are missed, each in
-`signoff/pending` with its figure and cause:
+The release is **not signed off**. The top's sign-off fails on two pins,
+and two of the project's own checks miss, each in `signoff/pending` with its
+figure and cause:
 
-- the top's hold buffers take 10.94% of its cell area (limit 10%);
-- one top register's clock pin has 65.1 ps of slew at TT (limit 60 ps), so
-  the top's sign-off `clocks` check fails;
-- flat setup at SS is -11.7 ps, on `aps4_ready` into slice 4's strip;
-- flat skew at SS is 100.0 ps against 100 ps.
+- one pin's slew is 338.0 ps at SS against 320 (`wire7619/A`, behind a
+  139.9 um wire), in the `electrical` check;
+- one clock pin's slew is 74.1 ps at TT against 60 (`u_clk_div.axi_phase`),
+  in the `clocks` check;
+- flat setup at SS is -35.1 ps, from `aps3_ready` into slice 3's strip;
+- flat skew at SS is 106.6 ps against 100 ps.
 
-The slice gives **SIGNOFF PASS** in a whole run on the release layout,
-with the bench cases written for its mutant survivors and its record. The
-design also routes 343,780 cells at six slices against the planned 208,000 at eight, which no
-check of `make signoff` measures (`signoff/pending`, run
-`r12_slice_cells`). Release 1.5 (b658fe5, run `r13_release`) met every
-target but the cell count on the former RTL. Rows below name their run.
+The slice gives **SIGNOFF PASS** with 29 checks, its record compared, in
+the release's `make signoff`. The design also routes 349,823 cells at six
+slices against the planned 208,000 at eight, which no check of `make
+signoff` measures (`signoff/pending`, run `r12_slice_cells`). Rows below
+name their run.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record compared (at f975499, on the release layout); the release run's own slice sign-off failed mutants (25 of 30, before the survivors' cases) and record | `r15_release`, 5dce60b |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed; `clocks` fails on one pin's slew, `record` on figures that moved with the layout | `r15_release`, 5dce60b |
-| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +16.4 ps | `r15_release`, 5dce60b |
-| hold at FF, slice, sign-off (extracted) | no violation, 10 ps kept | slack +9.0 ps, with every input's minimum at -45 ps | `r15_release`, 5dce60b |
-| slice clock insertion and skew (`make clock-report-slice`) | 595 ps, 100 ps | 228.9 ps and 59.4 ps at SS, 159.9 ps and 37.6 ps at FF | `r15_release`, 5dce60b |
-| static IR drop, slice share, sign-off | at most 0.5% | 0.361% | `r15_release`, 5dce60b |
-| slice outline | at most 26,000 um2 | 25,978 um2 | `r15_release`, 5dce60b |
-| core_clk setup at SS, top, sign-off (extracted) | 941 ps | slack +19.2 ps; met in shift | `r15_release`, 5dce60b |
-| hold, top, sign-off (extracted) | no violation | +1.6 ps, worst over both modes and all corners | `r15_release`, 5dce60b |
-| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | **WNS -11.7 ps**, TNS -12.3 ps (`aps4_ready` into slice 4's strip `aps_data[45]`, top only); inside a slice +16.4 ps | `r15_release`, 5dce60b |
-| hold, flat | no violation | +1.9 ps at FF (slice 4 into its strip); top to slice +45.8 ps; +23.5 ps at SS | `r15_release`, 5dce60b |
-| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 527.7 ps at SS, 394.1 ps at FF; axi_clk 476.6 ps at SS, 364.4 ps at FF | `r15_release`, 5dce60b |
-| skew over all core_clk sinks | at most 100 ps | **100.0 ps at SS**, 69.0 ps at FF | `r15_release`, 5dce60b |
-| top port skew, sign-off | 47.05 ps | 38.8 ps | `r15_release`, 5dce60b |
-| top clock slew, sign-off | 60 ps at TT | **65.1 ps** at one pin (`g_slice[3]` strip `cfg_rdata[2]`), 1 of 4,223 | `r15_release`, 5dce60b |
-| static IR drop, top share, sign-off | at most 1.5% | 1.18% VDD, 1.40% VSS | `r15_release`, 5dce60b |
-| static IR drop, total | at most 2% per rail | 1.54% VDD, 1.76% VSS (top plus slice) | `r15_release`, 5dce60b |
-| top outline | at most 366,000 um2 | 365,820 um2 (855.36 x 427.68 um), goals check passes | `r15_release`, 5dce60b |
-| DRC, top | no class beyond a stock block's | the sign-off DRC check passes (3 of 3 items) | `r15_release`, 5dce60b |
-| throughput per slice | at least 100 Gb/s | 103.06 Gb/s | bench `workload`, `r15_release` |
-| latency, later copy at zero skew | at most 12 cycles | 9 cycles, the worst of the 73.5% fill phase and the full-rate phase (13 on the former RTL at full rate) | bench `workload`, `r15_release` |
-| hold buffers | at most 10% of cell area | slice 9.11%; **top 10.94%** (3,228 cells, 317.8 of 2,905.6 um2, the ECOs' cells counted) | `r15_release`, 5dce60b |
-| SLVT share of cells | at most 32% | slice 7.36%; top 11.88% | `r15_release`, 5dce60b |
-| slice utilization | 53% | 55.3% | `r15_release`, 5dce60b |
-| cells routed, hold buffers included | about 208,000 | 343,780 at six slices (6 x 54,035 + 19,570) | `r15_release`, 5dce60b |
-| CI time | about 20 minutes | 8 min 1 s, 18 steps passed (dry run of `.ci/run` in a fresh clone, empty HOME, one sign-off run beside it); 24 min 31 s at lower priority beside the release's sign-off runs at f975499 | dry run at 6b416c1 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the record compared | `r18_release` |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed and the record compared; `electrical` fails on one pin's slew and `clocks` on one clock pin's slew | `r18_release` |
+| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +9.2 ps | `r18_release` |
+| hold at FF, slice, sign-off (extracted) | no violation | +0.2 ps, on `cfg_wdata[13]` against the -45 ps input minimum; +7.4 ps inside a slice in flat timing | `r18_release` |
+| slice clock insertion and skew (`make clock-report-slice`) | 595 ps, 100 ps | 237.2 ps and 63.3 ps at SS, 168.9 ps and 46.1 ps at FF | `r18_release` |
+| static IR drop, slice share, sign-off | at most 0.5% | 0.361% VDD, 0.397% VSS | `r18_release` |
+| slice outline | at most 26,000 um2 | 25,978 um2 | `r18_release` |
+| core_clk setup at SS, top, sign-off (extracted) | 941 ps | slack +1.8 ps; met in shift | `r18_release` |
+| hold, top, sign-off (extracted) | no violation | +3.7 ps, worst over both modes and all corners | `r18_release` |
+| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | **WNS -35.1 ps**, TNS -422.1 ps (`aps3_ready` into slice 3's strip `aps_data[24]`, top only); inside a slice +9.2 ps | `r18_release` |
+| hold, flat | no violation | +2.6 ps at FF (slice 4 into its strip); top to slice +43.9 ps; +20.7 ps at SS | `r18_release` |
+| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 534.6 ps at SS, 403.9 ps at FF; axi_clk 472.7 ps at SS, 359.1 ps at FF | `r18_release` |
+| skew over all core_clk sinks | at most 100 ps | **106.6 ps at SS**, 79.2 ps at FF | `r18_release` |
+| top port skew, sign-off | 47.05 ps | 33.8 ps | `r18_release` |
+| top clock slew, sign-off | 60 ps at TT | **74.1 ps** at one pin (`u_clk_div.axi_phase`), 1 of 4,223 | `r18_release` |
+| static IR drop, top share, sign-off | at most 1.5% | 1.18% VDD, 1.41% VSS | `r18_release` |
+| static IR drop, total | at most 2% per rail | 1.54% VDD, 1.81% VSS (top plus slice) | `r18_release` |
+| top outline | at most 366,000 um2 | 365,820 um2 (855.36 x 427.68 um), goals check passes | `r18_release` |
+| DRC, top | no class beyond a stock block's | the sign-off DRC check passes (3 of 3 items) | `r18_release` |
+| throughput per slice | at least 100 Gb/s | 103.06 Gb/s | bench `workload`, `r18_release` |
+| latency, later copy at zero skew | at most 12 cycles | 9 cycles, the worst of the 73.5% fill phase and the full-rate phase | bench `workload`, `r18_release` |
+| hold buffers | at most 10% of cell area | slice 9.50%; top 9.81% (3,393 cells, 281.6 of 2,870.4 um2, the ECOs' cells counted) | `r18_release` |
+| SLVT share of cells | at most 32% | slice 8.06%; top 11.66% | `r18_release` |
+| slice utilization | 53% | 55.7% (cells and macros over the core, sign-off placement) | `r18_release` |
+| cells routed, hold buffers included | about 208,000 | 349,823 at six slices (6 x 55,021 + 19,697) | `r18_release` |
+| CI time | about 20 minutes | 9 min 29 s, 18 steps passed (dry run of `.ci/run` in a fresh clone, empty HOME, a top layout and a slice sign-off run beside it) | dry run at 66d8b23 |
 
 Figures marked sign-off come from `signoff run` and stand in
 `runs/signoff.csv`; flat figures from `make flat-timing` and `make
 flat-clock` (`sta`, extracted parasitics of both levels, late derate on
 every clock path). Drop figures rest on the specification's SRAM powers and
 are estimates, as are timing figures on paths through the SRAMs, whose
-views are typical only. The slice keeps +9.0 ps of hold at FF where its
-flow repairs to 10 ps; the top repairs to 5 ps.
+views are typical only. The slice's flow repairs hold to 10 ps and the top's
+to 5 ps. The slice's worst hold at sign-off, +0.2 ps, is an input path timed
+against the -45 ps minimum of its budgets; flat timing, where a top register
+drives that input, gives it +43.9 ps.
 
-The release run's slice sign-off failed its mutant check (25 of 30, at
-least 85% needed) and its record check (the figures had moved with the new
-layout). Bench cases for the survivors followed (commits 97582e0, 7d5ec62,
-ad25374), and `signoff run --record` on the same layout at ad25374 gave
-SIGNOFF PASS with 28 checks; with the figures committed, a whole run at
-f975499 gave SIGNOFF PASS with 29 checks, the record compared. The slice's
-bench then catches 27 of 30 mutants and 19 of 20 in control logic. The
-top's catches 30 of 30 and 20 of 20. No bench run reaches these survivors:
+The slice's bench catches 27 of 30 mutants and 19 of 20 in control logic
+(sign-off's mutant check in the release run), and the top's 30 of 30 and 20
+of 20. No bench run reaches these survivors:
 
 - The clock of one payload SRAM is inverted. In zero-delay simulation
   its reads then complete half a cycle earlier, and because it reads only
@@ -120,9 +119,10 @@ The routed slice:
 The slice synthesized to 42,104 cells and placed at 40,441 at its first
 placement (40,555 in `p4_slice_grid`), against the plan's estimate of 24,000.
 `NUM_SLICES` is the value in 6 to 8 whose placed total comes nearest 208,000,
-which is 6 (257,627 cells at the first placements). The RTL of release 1.6
-synthesizes to 45,672 cells a slice and places at 44,136 (run `r15_release`),
-280,149 in all with the top's 15,333, about 35% over the plan's figure. Nothing was padded or removed to approach
+which is 6 (257,627 cells at the first placements). The RTL of release 1.7
+synthesizes to 46,454 cells a slice and places at 44,629 (run `r18_release`),
+283,094 in all with the top's 15,320, about 36% over the plan's figure.
+Nothing was padded or removed to approach
 it. At six slices the engine carries 600 Gb/s, and the top keeps four slice
 columns with the last two north sites empty.
 
@@ -134,8 +134,8 @@ The outline below follows from the measured areas and is fixed with the RTL.
 Two changes have landed since, each on a flat timing report of run
 `p7_top_decap`: one write-bus register set kept per slice (492aeca, -315.4 ps
 on the merged set) and the core reset taken through one register per slice
-column (96e86e2, -204.7 ps to the far strip). Two more landed for this
-release: the path ID verdict kept per slot and compared in every cycle
+column (96e86e2, -204.7 ps to the far strip). Two more landed for release
+1.5: the path ID verdict kept per slot and compared in every cycle
 (e0650ec, for the failing bench case `sf_path_id_slot_cfg`, review row P1),
 and `axi_clk` made by a clock gate in place of the divider register
 (9ec8725, for the removal and crossing hold misses and `axi_clk` insertion of
@@ -144,16 +144,18 @@ the mends of review rows P3 to P8, each for bench cases that fail on the
 former RTL: `axi_clk` running through a power-on reset (6269ce0, P3), the
 alignment join, stream start, backlog guard and slip rules (2360a74, P4 to
 P7), and `OAM_TIMEOUT` and `SD_THRESHOLD` acting as in force (d8d5031, P8).
-Row P9 changes the slice's constraints only (8803702).
+Row P9 changes the slice's constraints only (8803702). Release 1.7 adds the
+calendar-slip rule of review row P10 (1fcb283), for the bench cases
+`own_offset_two_groups_0` to `_4`, which fail on the former RTL.
 
 | level | logic cells | cell area | macro area | outline |
 |---|---|---|---|---|
 | `aps_slice` | 37,671 (synthesis, buffers and ties aside) | 6,692 um2 routed (`p4_slice_grid`) | 6,758.5 um2 (four 256x128, two 256x32, two 32x46, one 64x64) | 187.92 x 138.24 um, core 187.92 x 133.92 um at 53.9% |
 | `aps_top` at six slices | 14,957 placed (`p5_top_route`) | 2,332 um2 placed | 155,868 um2 (six slices) | 855.36 x 427.68 um |
 
-Coverage of the RTL by the bench, from sign-off's coverage check: 99.5% of
-lines and 97.2% of branches in the slice (at f975499), 99.5% and 97.7% over
-the top and its slices (at 5dce60b, run `r15_release`). CI runs this check at both levels.
+Coverage of the RTL by the bench, from sign-off's coverage check in run
+`r18_release`: 99.5% of lines and 96.8% of branches in the slice, 99.5% and 97.4%
+over the top and its slices. CI runs this check at both levels.
 
 The slice core is sized for 53% utilization of cells and macros. The top is
 a 2:1 rectangle: a 60 um west region, four slice columns of 187.92 um with
@@ -189,10 +191,10 @@ Verilog, OpenROAD with its `sta` (flat timing) and KLayout. `make model` also ne
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (490 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on each, the own checks below and the hand-off views (4 h 36 min on 15 cores in run `r15_release`, with CI dry runs and follow-up sign-off runs beside it; outside CI) |
+| `make ci` | the test command (569 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on each, the own checks below and the hand-off views (4 h 36 min on 15 cores in run `r15_release`; outside CI) |
 | `make final-slice`, `make abstract-slice` | the slice through clock tree, routing and GDS (8 threads), and its LEF and Liberty views, one corner a session |
-| `make final-top` | the top through its clock trunk, routing, hold ECO, setup ECO by SLVT swaps, setup ECO at the input ports and GDS (8 threads), on the slice's views |
+| `make final-top` | the top through its clock trunk, routing, hold ECO, setup ECO by SLVT swaps, setup ECO at the input ports with the removal and step-down of hold delay cells, and GDS (8 threads), on the slice's views |
 | `make flat-timing`, `make flat-clock` | timing and clock insertion and skew across both levels with extracted parasitics, at SS and FF (`sta`) |
 | `make clock-report` | the clock report for integration: insertion by slice placement and by macro clock pin, skew and `axi_clk` insertion at SS and FF, in `build/flat/clock_report.txt` |
 | `make views` | both levels to GDS, then the hand-off views in `build/views`: GDS, the slice's LEF and Liberty, netlists, SPEF and SDC by mode at SS, TT and FF |
