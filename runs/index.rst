@@ -616,3 +616,9 @@ beside them.
      - 569
      - not recorded
      - 18 passed, 0 failed
+   * - :doc:`ci_time`
+     - d016eae
+     - three lanes, dry run of ``.ci/run``, the release's sign-off lanes beside it
+     - 540
+     - not recorded
+     - 18 passed, 0 failed

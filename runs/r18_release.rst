@@ -71,6 +71,9 @@ The summary of ``make signoff`` at 2307b04:
     FAIL  signoff-top (3053 s)       SIGNOFF FAIL aps_top (not signed off): 28 passed; failed: electrical; open: clocks
     FAIL  flat-timing (453 s)
     FAIL  flat-clock (300 s)
+    PASS  clock-report (316 s), views (375 s)
+    signoff: 16 passed, 3 failed
+    signoff: failed steps: signoff-top flat-timing flat-clock
 
 Slice. Synthesis 46,454 cells, 44,629 placed, 55,021 routed with 9,305
 hold buffers (9.50%); no overflow, no router violation. Sign-off: setup
@@ -166,7 +169,12 @@ Diagnosis
   before), the slice's own tree being 8.3 ps longer (237.2 against
   228.9 ps), and slice 3's input strip at 428.0 ps.
 
+The clock report of the run is committed (its first line names the run);
+a second run of the same script on the same build beside the lanes gave
+the same report.
+
+CI dry runs of ``.ci/run`` in fresh clones with an empty HOME passed 18 of
+18 steps at 66d8b23 (569 s) and at d016eae (540 s), each beside flow runs.
+
 Not checked by this run: the cell count against the plan's figure, which
-no check measures (``signoff/pending``). The views and the clock report of
-the lanes were still running when these figures were taken; the committed
-clock report was made by the same script on the same build.
+no check measures (``signoff/pending``).
