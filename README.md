@@ -76,8 +76,10 @@ name their run.
 | cells routed, hold buffers included | about 208,000 | 349,823 at six slices (6 x 55,021 + 19,697) | `r18_release` |
 | CI time | about 20 minutes | 9 min 0 s, 18 steps passed (dry run of `.ci/run` in a fresh clone, empty HOME, the release's sign-off lanes beside it) | dry run at d016eae |
 
-Figures marked sign-off come from `signoff run` and stand in
-`runs/signoff.csv`; flat figures from `make flat-timing` and `make
+Figures marked sign-off come from `signoff run`. `runs/signoff.csv` holds
+the figures that its record check compares: the slice's of this release,
+and the top's of release 1.6, which the release run's top figures match
+within the check's 2%. Flat figures from `make flat-timing` and `make
 flat-clock` (`sta`, extracted parasitics of both levels, late derate on
 every clock path). Drop figures rest on the specification's SRAM powers and
 are estimates, as are timing figures on paths through the SRAMs, whose
