@@ -79,7 +79,7 @@ name their run.
 Figures marked sign-off come from `signoff run`. `runs/signoff.csv` holds
 the figures that its record check compares: the slice's of this release,
 and the top's of release 1.6, which the release run's top figures match
-within the check's 2%. Flat figures from `make flat-timing` and `make
+within the check's 2%. Flat figures come from `make flat-timing` and `make
 flat-clock` (`sta`, extracted parasitics of both levels, late derate on
 every clock path). Drop figures rest on the specification's SRAM powers and
 are estimates, as are timing figures on paths through the SRAMs, whose
