@@ -42,7 +42,8 @@ TOP_ECO_SCRIPTS = flow/aps_top/eco_extract.tcl flow/aps_top/eco_session.tcl flow
   flow/aps_top/eco_hold.tcl flow/aps_top/eco_open.tcl flow/aps_top/eco_close.tcl flow/aps_top/eco_route.tcl \
   flow/aps_top/eco_drc.tcl flow/aps_top/eco_report.tcl
 TOP_VT_SCRIPTS = flow/aps_top/eco_vt_pick.tcl flow/aps_top/eco_vt_apply.tcl
-TOP_PORT_SCRIPTS = flow/aps_top/eco_port_pick.tcl flow/aps_top/eco_port_apply.tcl flow/aps_top/eco_hold_recover.tcl
+TOP_PORT_SCRIPTS = flow/aps_top/eco_port_pick.tcl flow/aps_top/eco_port_apply.tcl flow/aps_top/eco_hold_recover.tcl \
+  flow/aps_top/eco_port_clock.tcl
 
 SLICE_STAMPS = build/aps_slice/stamps
 $(call stage_key,$(SLICE_STAMPS)/synth.key,$(call content_hash,$(SLICE_SOURCES) $(SYNTH_SCRIPTS) $(wildcard constraints/aps_slice*.sdc) flow/aps_slice/config.mk) $(DONT_USE) $(sort $(SLICE_SOURCES)))

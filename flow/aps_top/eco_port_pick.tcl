@@ -14,10 +14,12 @@ set block [ord::get_db_block]
 # cannot pay for them. This session, at the slow corner, lists for each such
 # endpoint (a) the chain of delay cells between the endpoint and the gate
 # that drives it, with the chain's delay here and the gate pin that the
-# worst setup path enters, and (b) each step down in size of a delay cell
-# further up that path, with the slack that the step gains here. The next
+# worst setup path enters, and (b) each step down the delay cell ladder
+# (eco_ladder.tcl) of a delay cell further up that path, with the slack that
+# the step gains here. The next
 # session, at the fast corner, moves each chain onto the gate pins whose hold
-# needs it and makes the steps that hold allows.
+# needs it and makes the steps that hold allows. The same session lists the
+# clock changes of eco_port_clock.tcl.
 set port_floor 45.0
 set delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
@@ -94,7 +96,18 @@ dict for {pin slack} $short {
         break
       }
     }
-    puts $list [join [list chain $pin [format %.2f $slack] $gate_name $entry [format %.2f $chain_delay] [join $chain ,]] \t]
+    # The worst setup at this corner through each of the gate's inputs,
+    # chain included, so that the move can keep the chain off an input
+    # that the floor cannot pay for and estimate the endpoint after it.
+    set setups {}
+    foreach input [get_pins -of_objects [get_cells $gate_name] -filter "direction == input"] {
+      set through [lindex [find_timing_paths -through $input -to [get_pins $pin] -path_delay max] 0]
+      if {$through ne ""} {
+        lappend setups "[get_full_name $input]=[format %.2f [get_property $through slack]]"
+      }
+    }
+    puts $list [join [list chain $pin [format %.2f $slack] $gate_name $entry [format %.2f $chain_delay] \
+      [join $setups ,] [join $chain ,]] \t]
     incr chains
   }
   # (b) Steps down in size of the delay cells further up the worst path.
@@ -124,5 +137,6 @@ dict for {pin slack} $short {
     replace_cell [get_cells $name] [get_lib_cells $master]
   }
 }
+source $::env(PROJECT_DIR)/flow/aps_top/eco_port_clock.tcl
 close $list
 puts "ECO port: [dict size $short] endpoints from input ports below $port_floor ps of setup at SS, $chains chains at their endpoints, $steps steps measured"
