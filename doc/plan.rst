@@ -330,6 +330,20 @@ registers at SS; since they are two fifths of the registers, the mean
 moves with them, and they stand about 25 ps before the mean. The hop from
 them into the slice had 57 to 77 ps of hold at FF, which pays for it.
 
+The advance makes the input-side strips the earliest sinks of the die, and
+the skew over both levels is taken from them to the slices' latest
+registers. After routing, the top's port ECO therefore moves every top
+register later that would start that skew within 3 ps of the 100 ps: the
+driver of its leaf takes RVT in place of SLVT, which keeps the cell's site
+and wires and adds about 15 ps at SS and 5 ps at FF; a register on any
+other net gets a buffer of its own. The data pins of the registers so moved
+keep their hold margin with delay cells where they need them. The same ECO
+gives a clock repeater to any top register whose clock pin slews by more
+than 56 ps at SS, since the hold ECO's clock pass leaves registers that
+reach a port within three gates (``flow/aps_top/eco_port_clock.tcl``).
+The swapped leaf drivers are the only clock buffers of the top that are not
+SLVT.
+
 ``axi_clk`` comes from a clock gate on ``core_clk`` that passes every other
 pulse. The gate's chain is tuned so that the ``axi_clk`` registers, one gate
 and a small tree after it, come at the mean of the ``core_clk`` window, so

@@ -196,7 +196,7 @@ Verilog, OpenROAD with its `sta` (flat timing) and KLayout. `make model` also ne
 | `make ci` | the test command (540 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on each, the own checks below and the hand-off views (4 h 36 min on 15 cores in run `r15_release`; outside CI) |
 | `make final-slice`, `make abstract-slice` | the slice through clock tree, routing and GDS (8 threads), and its LEF and Liberty views, one corner a session |
-| `make final-top` | the top through its clock trunk, routing, hold ECO, setup ECO by SLVT swaps, setup ECO at the input ports with the removal and step-down of hold delay cells, and GDS (8 threads), on the slice's views |
+| `make final-top` | the top through its clock trunk, routing, hold ECO, setup ECO by SLVT swaps, setup ECO at the input ports with the removal of hold delay cells and their step-down in size and threshold voltage, the clock trims that keep the flat skew and the clock repeaters that keep the clock slew, and GDS (8 threads), on the slice's views |
 | `make flat-timing`, `make flat-clock` | timing and clock insertion and skew across both levels with extracted parasitics, at SS and FF (`sta`) |
 | `make clock-report` | the clock report for integration: insertion by slice placement and by macro clock pin, skew and `axi_clk` insertion at SS and FF, in `build/flat/clock_report.txt` |
 | `make views` | both levels to GDS, then the hand-off views in `build/views`: GDS, the slice's LEF and Liberty, netlists, SPEF and SDC by mode at SS, TT and FF |
