@@ -24,8 +24,12 @@ slice_checks() {
 }
 
 # TOP CHECKS
-# The own checks read the routed top and take a few threads, so they run
-# beside its sign-off, which is mostly the rule deck and the drop analysis.
+# The own checks read the routed top and take a few threads, so the light
+# ones run beside its sign-off, which is mostly the rule deck and the drop
+# analysis. The checks across both levels load all six slices flat and
+# follow the sign-off: run r19_release lost the top's sign-off twice to the
+# kernel's memory killer (a process of 11.2 and of 12.9 GB) with them, the
+# slice's sign-off and the scan simulations beside it on 47 GB.
 top_signoff() {
   step signoff-top signoff_pass signoff run signoff/aps_top.toml
 }
@@ -36,6 +40,9 @@ top_checks() {
   step floorplan-top make check-floorplan-top CHECK_STAGE=6_final
   step scan-top make scan-sim-top
   step scan-inputs-top make scan-inputs-top
+}
+
+flat_checks() {
   step flat-timing make flat-timing
   step flat-clock make flat-clock
   step clock-report make clock-report
@@ -47,6 +54,7 @@ top() {
   lane signoff-top top_signoff
   lane top-checks top_checks
   join_lanes
+  flat_checks
 }
 
 # LAYOUT
