@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 mkdir -p build/signoff_all
 STEP_LOGS=build/signoff_all
 source scripts/steps.sh
+slice_signoff_ended=$STEP_LOGS/signoff-slice.ended
+rm -f "$slice_signoff_ended"
 
 signoff_pass() {
   # Only SIGNOFF PASS counts here.
@@ -16,6 +18,7 @@ signoff_pass() {
 # They read only the routed slice, so they run beside the top's layout.
 slice_checks() {
   step signoff-slice signoff_pass signoff run signoff/aps_slice.toml
+  touch "$slice_signoff_ended"
   step clock-slice make clock-report-slice
   step hold-share-slice make hold-share-slice
   step vt-share-slice make vt-share-slice
@@ -26,10 +29,13 @@ slice_checks() {
 # TOP CHECKS
 # The own checks read the routed top and take a few threads, so the light
 # ones run beside its sign-off, which is mostly the rule deck and the drop
-# analysis. The checks across both levels load all six slices flat and
-# follow the sign-off: run r19_release lost the top's sign-off twice to the
-# kernel's memory killer (a process of 11.2 and of 12.9 GB) with them, the
-# slice's sign-off and the scan simulations beside it on 47 GB.
+# analysis. The top's sign-off waits for the slice's: with every layout
+# stage up to date, run r19_release lost the top's sign-off three times to
+# the kernel's memory killer (a process of 11.2 to 12.9 GB) with the
+# slice's sign-off and the scan simulations beside it on 47 GB. The checks
+# across both levels, which load all six slices flat, follow it, to keep
+# them off that peak as well. The wait ends after four hours in any case,
+# so that a lost slice lane cannot hold the run.
 top_signoff() {
   step signoff-top signoff_pass signoff run signoff/aps_top.toml
 }
@@ -49,8 +55,17 @@ flat_checks() {
   step views make views
 }
 
+wait_for_slice_signoff() {
+  local waited=0
+  while [[ ! -e $slice_signoff_ended ]] && ((waited < 14400)); do
+    sleep 20
+    waited=$((waited + 20))
+  done
+}
+
 top() {
   step top make final-top
+  wait_for_slice_signoff
   lane signoff-top top_signoff
   lane top-checks top_checks
   join_lanes
