@@ -131,20 +131,22 @@ what the hop adds for certain:
   least one column from them.
 - A margin of 10 ps for slices 6 and 7, which no built top places. They
   would share the clock taps of columns 2 and 3 with slices 2 and 3. In the
-  built columns the earliest strip register of slice 5 stays within 0.3 ps
-  of that of slice 1, and that of slice 4 comes 4.2 ps earlier than that of
+  built columns the earliest strip register of slice 5 stays within 0.4 ps
+  of that of slice 1, and that of slice 4 comes 4.1 ps earlier than that of
   slice 0 at SS (4.9 ps at FF). The margin covers that with 5.1 ps to
   spare.
 
-The earliest launches are those of the release top (run ``r18_release``,
-laid out at commit 2307b04, ``make clock-report``), from the late
+The earliest launches are those of the release top (run ``r19_release``,
+its port ECO at commit 19ee896, ``make clock-report``), from the late
 arrivals of the top's registers against the mean of each slice's registers.
 The strip columns hold the retiming registers of both sides, the output
-side clocked ``TRUNK_OUTPUT_ADVANCE`` (20 ps) before the slice. The west
-columns give the earliest of the 367 west registers (457.9 ps at SS,
+side clocked ``TRUNK_OUTPUT_ADVANCE`` (20 ps) before the slice. The port
+ECO clocked the earliest input-side leaves about 15 ps later at SS to keep
+the skew over both levels (Araucaria-APS plan, Distribution). The west
+columns give the earliest of the 367 west registers (459.8 ps at SS,
 347.5 ps at FF).
 
-.. list-table:: Top registers against each slice's mean, run r18_release (ps)
+.. list-table:: Top registers against each slice's mean, run r19_release (ps)
    :header-rows: 1
 
    * - slice
@@ -157,62 +159,62 @@ columns give the earliest of the 367 west registers (457.9 ps at SS,
    * - 0
      - -31.7
      - -47.9
-     - -47.0
+     - -45.1
      - -8.2
      - -19.5
      - -27.6
    * - 1
-     - -51.7
-     - -71.6
-     - -48.9
-     - -31.4
-     - -47.7
+     - -50.6
+     - -67.9
+     - -47.0
+     - -31.0
+     - -45.2
      - -25.3
    * - 2
-     - -35.6
-     - -60.5
-     - -37.7
-     - -19.4
-     - -37.6
+     - -34.8
+     - -57.4
+     - -35.8
+     - -19.2
+     - -34.6
      - -19.2
    * - 3
-     - -46.3
-     - -71.5
-     - -41.6
-     - -29.9
-     - -49.9
+     - -39.1
+     - -57.0
+     - -39.7
+     - -27.2
+     - -44.9
      - -27.2
    * - 4
      - -30.6
-     - -52.1
-     - -46.6
+     - -52.0
+     - -44.7
      - -9.6
      - -24.4
      - -27.2
    * - 5
-     - -53.6
-     - -71.4
-     - -48.8
-     - -32.6
-     - -48.0
+     - -52.3
+     - -68.3
+     - -46.9
+     - -32.1
+     - -45.4
      - -25.2
 
-Slice 1 binds the strips at SS, with slices 3 and 5 within 0.2 ps of it,
-and slice 3 at FF. Slice 1 binds the west registers at SS and slice 0 at
-FF. The spread over the six placements is taken whole, since one
+Slice 5 binds the strips at both corners, with slice 1 within 0.4 ps of
+it. Slice 1 binds the west registers at SS, with slice 5 within 0.1 ps of
+it, and slice 0 at FF. The spread over the six placements is taken whole, since one
 constraint set serves them all:
 
 =============================================  ========  ========
 minimum input delay (ps)                       SS        FF
 =============================================  ========  ========
-earliest strip register (slice 1, slice 3)     -71.6     -49.9
+earliest strip register (slice 5, slice 5)     -68.3     -45.4
 clock to output credited                       +38.7     +21.8
 margin for slices 6 and 7                      -10.0     -10.0
-copy ports and ``aps_ready``                   -42.9     -38.1
-earliest west register (slice 1, slice 0)      -48.9     -27.6
+copy ports and ``aps_ready``                   -39.6     -33.6
+earliest west register (slice 1, slice 0)      -47.0     -27.6
 clock to output credited                       +38.7     +21.8
 margin for slices 6 and 7                      -10.0     -10.0
-spine inputs                                   -20.2     -15.8
+spine inputs                                   -18.3     -15.8
 =============================================  ========  ========
 
 A slice's ``scan_in`` from the slice before it in the chain changes no
@@ -220,24 +222,25 @@ earlier than that slice's mean, because of the 0 ps minimum on
 ``scan_out``, and the slices' means lie within 11.2 ps of each other at SS
 (8.4 ps at FF). ``scan_en``, and ``scan_in`` of slice 0, come from the
 top's ports, whose minimum of 0 counts from the mean over the top's
-registers (463.1 ps at SS and 352.1 ps at FF in the same report). With the
-margin that gives, at SS, -42.5 ps against slice 2, -46.4 ps against
-slice 3, -51.4 ps and -51.8 ps against slices 4 and 0, and -53.6 ps and
--53.7 ps against slices 5 and 1. Slices 1, 3 and 5 lie at least 261 um of
-wire from the west edge, which takes far longer than the 8.7 ps missing.
-Slices 0 and 4 stand in the first column and miss by 6.8 ps and 6.4 ps. The
+registers (464.5 ps at SS and 352.5 ps at FF in the same report). With the
+margin that gives, at SS, -41.1 ps against slice 2, -45.0 ps against
+slice 3, -50.0 ps and -50.4 ps against slices 4 and 0, and -52.2 ps and
+-52.3 ps against slices 5 and 1. Slices 1 and 5 lie at least 261 um of
+wire from the west edge, which takes far longer than the 7.3 ps missing.
+Slices 0 and 4 stand in the first column and miss by 5.4 ps and 5.0 ps. The
 port buffers, the ``scan_en`` tree and the wire to them were not measured,
 so these two are listed with the misses below.
 
 Every input gets the lowest bound rounded down to 5 ps, -45 ps, in both
-modes. The copy ports bind at -42.9 ps, 2.1 ps above it. One figure serves
+modes. The copy ports bind at -39.6 ps, 5.4 ps above it. One figure serves
 both corners, since the timer takes one minimum for all of them, and SS
 binds.
 
-The slice of run ``r18_release`` is laid out with these minimums on every
-input. Its sign-off timing gives +9.2 ps of setup at SS and +0.2 ps of hold
-at FF, the hold on the input path from ``cfg_wdata[13]`` to
-``cfg_wdata_q[13]`` timed against the -45 ps minimum. Flat timing gives
+The slice of run ``r18_release``, kept in run ``r19_release``, is laid out
+with these minimums on every input. Its sign-off timing gives +9.2 ps of
+setup at SS and +0.2 ps of hold at FF, the hold on the input path from
+``cfg_wdata[13]`` to ``cfg_wdata_q[13]`` timed against the -45 ps minimum.
+Flat timing gives
 +43.9 ps of hold at FF from top to slice, because the real launches come
 far later than the bound. The slice's hold buffers take 9,305 cells, 9.50%
 of its cell area against the specification's 10%.
@@ -255,18 +258,19 @@ bounds of the mean arrival at each slice's registers, at SS and at FF:
 - The slice's clock pin is reached early enough that its latest sink stays
   within the specification's 595 ps of insertion.
 
-On the release top the earliest register stays 12.1 ps inside the first
-bound at SS (facing slice 1) and 16.9 ps at FF (facing slice 3). At SS
-every strip register comes before its slice's mean, the latest 7.8 ps
-before it (slice 2). At FF the latest comes 5.9 ps after it (slice 2), and
-no west register comes more than 10.3 ps after any slice's mean. The
+On the release top the earliest register stays 15.4 ps inside the first
+bound at SS and 21.4 ps at FF (both facing slice 5). At SS every strip
+register comes before its slice's mean, the latest 7.8 ps before it
+(slice 2). At FF the latest comes 5.9 ps after it (slice 2), and no west
+register comes more than 4.2 ps after any slice's mean. The
 output strips are clocked 20 ps before their slice, at the edge of the
 second bound, and the clock report does not tell them from the input
 strips (see the misses below). ``make clock-report`` prints the insertion
 of each slice placement and of the top's registers facing it.
 
 The slice's own tree sets the last bound. ``make clock-report-slice`` gives
-for the slice of run ``r18_release``, SRAM clock pins included:
+for the slice of run ``r19_release`` (that of ``r18_release``), SRAM clock
+pins included:
 
 ==========================================  ========  ========
 figure                                      SS        FF
@@ -283,18 +287,18 @@ is met.
 Known misses at these budgets
 -----------------------------
 
-- The scan inputs of slices 0 and 4 come 6.8 ps and 6.4 ps short of the
+- The scan inputs of slices 0 and 4 come 5.4 ps and 5.0 ps short of the
   -45 ps at SS in the derivation above, and the delay that would cover
   them was not measured.
 - The clock report does not place the output strips against the second
   bound of the window. Flat timing covers the six built placements in run
-  ``r18_release``. Hold at FF keeps +2.6 ps, on the path from slice 4's
+  ``r19_release``. Hold at FF keeps +2.6 ps, on the path from slice 4's
   ``aps_data[26]`` to its strip register ``skid_data[26]``, +43.9 ps from
   top to slice and +7.4 ps inside a slice, and hold at SS keeps +20.7 ps.
   Setup at SS keeps +9.2 ps inside a slice, +240.8 ps from top to slice and
-  +246.5 ps from slice to top. The top's own setup miss from
-  ``aps3_ready`` is outside these budgets (Araucaria-APS integration notes,
-  Not signed off).
+  +246.5 ps from slice to top. The flat setup miss from ``aps0_ready``
+  lies inside the top and outside these budgets (Araucaria-APS integration
+  notes, Not signed off).
 - Slices 6 and 7 rest on the 10 ps margin alone until an eight-slice top is
   built and its clock report read.
 

@@ -8,11 +8,12 @@ the north edge, and two north sites empty. The block routes signals on M1 to
 M7 and takes its supply on M8 and M9. Ports and registers are specified in
 :doc:`interface`, and the slice's port budgets in :doc:`budgets`.
 
-Release 1.7 lays out both levels again at commit 2307b04, and its
-``make signoff`` run from a clean checkout is ``r18_release``. The block is
-not signed off. The slice ends in SIGNOFF PASS in that run, the top's
-sign-off fails on one pin's slew and one clock pin's slew, and flat timing
-misses setup and the skew limit at SS (see the last section). Figures in these
+Release 1.8 keeps the slice and the top's layout up to its SLVT stage from
+release 1.7 (run ``r18_release``, commit 2307b04) and runs the top's port
+and final stages again with the port ECO of commit 19ee896; its ``make
+signoff`` run, on the build of release 1.7, is ``r19_release``. Both levels
+end in SIGNOFF PASS in that run. The block is not signed off as a whole:
+flat timing misses setup at SS (see the last section). Figures in these
 notes come from ``r5_release`` unless a section names another run.
 
 Views
@@ -124,7 +125,7 @@ The chip's interface registers must be balanced against the clock arrival at
 the top's port registers, because every top port budget counts from the
 mean of that arrival. The specification allows at most 595 ps of insertion
 on ``core_clk`` and 714 ps on ``axi_clk``. The release top meets both at
-both corners (run ``r18_release``):
+both corners (run ``r19_release``):
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +139,8 @@ both corners (run ``r18_release``):
      - 403.9
      - ``make flat-clock``
    * - ``core_clk``, skew over all sinks
-     - 106.6
-     - 79.2
+     - 96.4
+     - 76.5
      - ``make flat-clock``
    * - ``axi_clk``, latest sink
      - 472.7
@@ -147,15 +148,17 @@ both corners (run ``r18_release``):
      - ``make flat-clock``
 
 The earliest sink is the latest less the skew over all sinks. The skew
-misses the 100 ps limit at SS by 6.6 ps and meets it at FF. The port
+meets the 100 ps limit at both corners, 3.6 ps inside it at SS, because
+the port ECO clocks the earliest top registers later (Araucaria-APS plan,
+Distribution). The port
 budgets count from the mean arrival at the top's own ``core_clk``
 registers, and the chip should balance its interface registers to that
 mean. ``make flat-timing`` takes its mean over the slices' registers as
-well, so in run ``r18_release`` its reference register lies 32.9 ps after
-the top's mean at SS and 17.0 ps at FF, and it times the ports that much
+well, so in run ``r19_release`` its reference register lies 31.7 ps after
+the top's mean at SS and 16.6 ps at FF, and it times the ports that much
 later than the top's own sign-off does. ``make clock-report`` gives the insertion of every slice
 placement and every SRAM and register file clock pin at SS and FF, and its
-output on the top of run ``r18_release`` is committed as
+output on the top of run ``r19_release`` is committed as
 ``doc/clock_report.txt``.
 
 Port budgets
@@ -235,14 +238,14 @@ because the drops of the two levels add:
 ==========================  =========  ================================  ============================
 level                       share      measured                          run
 ==========================  =========  ================================  ============================
-top, bumps to slice pins    1.5%       1.15% VDD, 1.37% VSS              ``r5_release``
-slice, pins to cells        0.5%       0.361% VDD, 0.397% VSS            ``r18_release``
-total                       2%         1.51% VDD, 1.77% VSS              both
+top, bumps to slice pins    1.5%       1.18% VDD, 1.41% VSS              ``r19_release``
+slice, pins to cells        0.5%       0.361% VDD, 0.397% VSS            ``r19_release``
+total                       2%         1.54% VDD, 1.81% VSS              ``r19_release``
 ==========================  =========  ================================  ============================
 
 Drop rests on the specification's SRAM powers (2.5 mW per 256x128, 1.0 mW
 per 256x32, 0.5 mW per register file) and is an estimate. Each slice draws
-77.7 mW in the bench's workload at TT (run ``r18_release``).
+77.7 mW in the bench's workload at TT (run ``r19_release``).
 
 The top's figures are read from the log of sign-off's ``ir`` check. In
 ``r1_release`` the top missed its share on VSS (1.79%) because slices
@@ -296,54 +299,50 @@ Abstract limits
 Not signed off
 --------------
 
-In the clean ``make signoff`` of release 1.7 (run ``r18_release``) the
-slice ends in SIGNOFF PASS with 29 checks, its record compared. The top's
-sign-off gives SIGNOFF FAIL with 28 checks passed, its record compared.
-These items miss:
+In the ``make signoff`` of release 1.8 (run ``r19_release``) the slice ends
+in SIGNOFF PASS with 29 checks and the top with 30, each with its record
+compared. These items miss:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - top slew, ``electrical``
-     - 338.0 ps at SS and 320.2 ps at TT against 320 ps on one pin
-       (``wire7619/A``, behind a 139.9 um wire from the repeater
-       ``wire7620``), in func and shift
-   * - top clock slew, ``clocks``
-     - 74.1 ps at TT against 60 ps on one of 4,223 clock pins
-       (``u_clk_div.axi_phase``, pin ``CLK``), in func and shift
    * - flat setup at SS
-     - -35.1 ps (TNS -422.1 ps) from ``aps3_ready`` to slice 3's strip
-       register ``aps_data[24]``, a path inside the top
+     - -19.9 ps (TNS -375.5 ps) from ``aps0_ready`` to slice 0's strip
+       register ``aps_data[36]``, a path inside the top
        (``make flat-timing``)
-   * - flat ``core_clk`` skew at SS
-     - 106.6 ps against 100 ps, 79.2 ps at FF (``make flat-clock``)
    * - cell count
-     - 349,823 routed cells at six slices (55,021 a slice and 19,697 in
+     - 349,841 routed cells at six slices (55,021 a slice and 19,715 in
        the top, hold buffers included, taps and fillers left out) against
        208,000 planned. The
        slice has 46,454 cells after synthesis and 44,629 after placement.
        The best of three synthesis attempts gave 48,821 cells a slice at
        global route (run ``r12_slice_cells``).
 
-The five misses are kept in ``signoff/pending`` with their causes.
+Both misses are kept in ``signoff/pending`` with their causes.
 
 The ``aps*_ready`` ports, captured by the output strips' ``aps_data``
-enables, are the ports nearest their setup budget in flat timing. The
-path from ``aps3_ready`` misses by 35.1 ps at SS against the budget's
-490 ps of input delay (setup slack moves one for one with the input
-delay). Two offsets take setup from these paths. The output strips are
-clocked 20 ps before their slice's port registers
-(``TRUNK_OUTPUT_ADVANCE``), and flat timing launches the ports from its
-own reference, 32.9 ps after the top's mean at SS. Hold on these inputs
-is checked at 0 ps of minimum input delay, and flat timing keeps at least
-+5.0 ps at FF on every path inside the top.
+enables, are the ports nearest their setup budget. The path from
+``aps0_ready`` misses by 19.9 ps at SS in flat timing against the
+budget's 490 ps of input delay (setup slack moves one for one with the
+input delay), and meets the top's own sign-off with +16.6 ps. Flat timing
+launches the ports from its own reference, 31.7 ps after the top's mean at
+SS, and the output strips are clocked 20 ps before their slice's port
+registers (``TRUNK_OUTPUT_ADVANCE``). The same paths are checked for hold at
+0 ps of minimum input delay: at FF they need 65 to 85 ps from the port to
+the register, which delay cells give, and those cost two to four and a
+half times their FF delay at SS. In the port stage's table 34 enables
+stand below 37 ps of setup at SS at the top. Hold on these inputs meets in
+flat timing, which keeps at least +5.2 ps at FF on every path inside the
+top. Against flat timing's reference, the miss closes for a chip whose
+``aps*_ready`` arrive by 470 ps after it, the budget's 490 ps less 20 ps.
 
 Sign-off's ``slack`` check times the slices by their Liberty and gives the
-top a worst setup slack of +1.8 ps at SS and a worst hold slack of
-+3.7 ps at FF. Flat, hold meets at both corners (+2.6 ps at FF and +20.7 ps
-at SS) and insertion meets, but setup and skew miss at SS as listed above.
+top a worst setup slack of +16.6 ps at SS and a worst hold slack of
++4.3 ps at FF. Flat, hold meets at both corners (+2.6 ps at FF and +20.7 ps
+at SS), and insertion and skew meet, but setup misses at SS as listed
+above.
 Hold buffers and SLVT cells take these shares:
 
 .. list-table::
@@ -353,13 +352,13 @@ Hold buffers and SLVT cells take these shares:
      - measured
      - limit
    * - top hold buffers
-     - 9.81% of cell area (3,393 cells, 281.6 of 2,870.4 um2)
+     - 9.88% of cell area (3,407 cells, 283.9 of 2,873.2 um2)
      - 10%
    * - slice hold buffers
      - 9.50% of cell area (9,305 cells, 678.3 of 7,140.3 um2)
      - 10%
    * - top SLVT cells
-     - 11.66% (2,297 of 19,697 cells)
+     - 11.53% (2,274 of 19,715 cells)
      - 32%
    * - slice SLVT cells
      - 8.06% (4,433 of 55,021 cells)
@@ -369,8 +368,8 @@ The input-side strip registers are clocked 45 ps before their slice's port
 registers (``TRUNK_INPUT_ADVANCE``), so they are the earliest ``core_clk``
 sinks. The slice's budgets give its inputs a minimum of -45 ps for that
 advance (:doc:`budgets`, Minimum input delays), and the clock report of run
-``r18_release`` still supports it for the copy ports, which bind at
--42.9 ps at SS. The scan inputs of slices 0 and 4 are the exception
+``r19_release`` supports it for the copy ports, which bind at -39.6 ps at
+SS. The scan inputs of slices 0 and 4 are the exception
 (:doc:`budgets`, Known misses at these budgets). The release slice is laid out against that minimum on every input.
 It keeps +9.2 ps of setup at SS and +0.2 ps of hold at FF, the latter on
 ``cfg_wdata[13]`` against the -45 ps bound, while flat timing, which

@@ -504,6 +504,17 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 0 (sign-off drc passes)
      - 19,697
      - 2,870.4
+   * - :doc:`r19_release`
+     - c3953aa (slice and top to the SLVT stage of r18_release, hold ECO of 554da61, port ECO of 19ee896)
+     - both (6 slices)
+     - release 1.8: make signoff on the build of r18_release; slice and top SIGNOFF PASS; flat setup misses; flat skew 96.4 ps; hold buffers 9.88%
+     - +16.6 (sign-off); -19.9 (flat)
+     - -375.5 (flat)
+     - +4.3 (sign-off); +2.6 (flat)
+     - 0
+     - 0 (sign-off drc passes)
+     - 19,715
+     - 2,873.2
 
 CI time
 -------

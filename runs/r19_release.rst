@@ -24,13 +24,18 @@ On fifteen cores, from the build of :doc:`r18_release`:
   of the second start, whose stage key the build holds.
 - Beside it and after it, the two trials below, each on a copy of the
   build at the end of the SLVT stage.
-- ``make signoff`` at 274a6fb from 03:38, alone on the machine: every
+- ``make signoff`` at c3953aa from 04:10, alone on the machine: every
   layout stage found up to date, sign-off of both levels and the own checks.
 
-A first ``make signoff`` of the first trial's layout ran beside the second
-trial's detailed routing. Its top sign-off ended 631 s in, when the kernel
-killed a python3 process of 11.2 GB for want of memory, and that run was
-dropped.
+Three earlier ``make signoff`` runs lost the top's sign-off to the kernel's
+memory killer, each about ten minutes in, with the slice's sign-off and the
+scan simulations beside it (every layout stage being up to date, nothing
+held the lanes apart): one of the first trial's layout beside the second
+trial's detailed routing (a python3 process of 11.2 GB killed), and two of
+the release layout, at 274a6fb (12.9 GB) and at 4d049c3 (11.9 GB), alone
+on the machine. Each was stopped and dropped. Commit 4d049c3 moved the
+checks across both levels after the top's sign-off, and c3953aa makes the
+top's sign-off wait for the slice's.
 
 Port stage
 ----------
@@ -67,7 +72,75 @@ tables after the stage, at SS and FF:
 Results
 -------
 
-RESULTS
+The summary of ``make signoff`` at c3953aa, 04:10 to 05:30:
+
+::
+
+    PASS  slice, xcheck, top (every layout stage up to date)
+    PASS  signoff-slice (1027 s)     SIGNOFF PASS aps_slice: 29 passed
+    PASS  clock-slice, hold-share-slice, vt-share-slice, scan-slice (124 s), scan-inputs-slice
+    PASS  hold-share-top, vt-share-top, floorplan-top, scan-top (2042 s), scan-inputs-top
+    PASS  signoff-top (2514 s)       SIGNOFF PASS aps_top: 30 passed
+    FAIL  flat-timing (306 s)
+    PASS  flat-clock (260 s), clock-report (292 s), views (313 s)
+    signoff: 18 passed, 1 failed
+    signoff: failed steps: flat-timing
+
+Slice: the figures of :doc:`r18_release` again (setup +9.2 ps at SS, hold
++0.2 ps at FF, drop 0.361% VDD and 0.397% VSS, mutants 27 of 30 and 19 of
+20, coverage 99.5% and 96.8%, insertion 237.2 and 168.9 ps, skew 63.3 and
+46.1 ps, hold buffers 9.50%, SLVT 8.06%), its record compared.
+
+Top: every check passed and the record compared (18 of 18 items against
+the top's rows of release 1.6). Setup +16.6 ps at SS (``aps0_ready`` to
+slice 0's ``aps_data[36]``), hold +5.2 ps at FF in func and +4.3 ps in
+shift, drop 1.18% VDD and 1.41% VSS, port skew 29.8 ps against 47.05 ps,
+clock slew 47.6 ps at TT at the worst of 4,223 clock pins, worst slew
+292.7 ps at SS against 320 ps, DRC and LVS, mutants 30 of 30 and 20 of 20,
+coverage 99.5% and 97.4%. Own checks of the top and across both levels:
+
+::
+
+    PASS hold buffers: 3407 cells, 283.9 of 2873.2 um2, 9.88% of cell area (limit 10%)
+    PASS SLVT: 2274 of 19715 cells (LVT 8863, RVT 8578), 11.53% (limit 32%)
+    FAIL setup slow: WNS -19.9 ps        (TNS -375.5 ps; aps0_ready to slice 0's aps_data[36])
+    PASS flat_timing fast                (hold +2.6 ps, slice 4 into its strip; top to slice +43.9 ps)
+    PASS skew slow: 96.4 ps (limit 100 ps)
+    PASS skew fast: 76.5 ps (limit 100 ps)
+    PASS insertion slow: 534.6 ps, fast: 403.9 ps; axi_clk 472.7 ps and 359.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - :doc:`r18_release`
+     - this run
+   * - top sign-off
+     - FAIL (electrical, clocks)
+     - PASS, 30 checks
+   * - top slew at SS
+     - 338.0 ps on one pin
+     - 292.7 ps at the worst pin
+   * - top clock slew at TT
+     - 74.1 ps (``u_clk_div.axi_phase``)
+     - 47.6 ps; that pin has a repeater
+   * - top setup, hold (sign-off)
+     - +1.8 ps, +3.7 ps
+     - +16.6 ps, +4.3 ps
+   * - top port skew (sign-off)
+     - 33.8 ps
+     - 29.8 ps
+   * - top hold buffers
+     - 9.81%
+     - 9.88%
+   * - flat setup at SS
+     - -35.1 ps, TNS -422.1 ps
+     - -19.9 ps, TNS -375.5 ps
+   * - flat skew at SS
+     - 106.6 ps
+     - 96.4 ps
+
+The clock report of the run is committed, its first line naming the run.
 
 Trials
 ------

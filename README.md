@@ -12,74 +12,73 @@ and the port retiming registers.
 
 ![aps_top routed](doc/images/aps_top_routed.png)
 
-The top routed at six slices (run `r18_release`): slices 0 to 3 along the
+The top routed at six slices (run `r19_release`): slices 0 to 3 along the
 south edge, 4 and 5 mirrored along the north edge with the last two north
 sites empty, the keep-out in the spine, the retiming strips along both long
 edges and the west logic beside the pin.
 
 ## Status
 
-**Release 1.7** is run `r18_release`: `make signoff` at 2307b04 in a fresh
-clone, the slice laid out from the same slice inputs at 1fcb283. It brings
-the calendar-slip rule of review row P10 (a slip needs a run of matches on
-one new offset from slots of two groups or more, with none on the offset in
-force, until a slot of the run matches again), and in the top's flow the
-output strips clocked 20 ps before their slice, the hold ECO's clock pass on
-the tree's inner nets, and the port ECO's removal and step-down of hold
-delay cells, which took the top's hold buffers from 12.5% at global route
-to 9.81%. Commit 554da61, after the release run, adds the hold ECO's slew
-repair at SS; a layout with it was started and not finished.
+**Release 1.8** is run `r19_release`: `make signoff` at c3953aa. The RTL,
+the slice and the top up to its SLVT stage are those of release 1.7 (run
+`r18_release`, the slice at 1fcb283, the top's hold ECO with the slew
+repair at SS of 554da61); the build of that run was copied, and the top's
+port and final stages were run again with the port ECO of 19ee896. That
+ECO keeps a moved chain of delay cells off a gate pin whose own setup is
+short, clocks the earliest top registers later where they would start the
+skew over both levels within 3 ps of its limit (26 leaf drivers from SLVT
+to RVT, in place), and gives the clock pins that slew above 56 ps at SS a
+repeater.
 
-The release is **not signed off**. The top's sign-off fails on two pins,
-and two of the project's own checks miss, each in `signoff/pending` with its
+Both levels give **SIGNOFF PASS** in that run: the slice with 29 checks
+and the top with 30, each with its record compared. The block is still
+**not signed off as a whole**, because one of the project's own checks
+misses and one figure is off the plan, each in `signoff/pending` with its
 figure and cause:
 
-- one pin's slew is 338.0 ps at SS against 320 (`wire7619/A`, behind a
-  139.9 um wire), in the `electrical` check;
-- one clock pin's slew is 74.1 ps at TT against 60 (`u_clk_div.axi_phase`),
-  in the `clocks` check;
-- flat setup at SS is -35.1 ps, from `aps3_ready` into slice 3's strip;
-- flat skew at SS is 106.6 ps against 100 ps.
+- flat setup at SS is -19.9 ps (TNS -375.5 ps), from `aps0_ready` into
+  slice 0's output strip; the top's own sign-off meets the same path with
+  +16.6 ps against the mean of the top's registers, and flat timing's
+  reference lies 31.7 ps later;
+- the design routes 349,841 cells at six slices against the planned
+  208,000 at eight, which no check of `make signoff` measures (run
+  `r12_slice_cells`).
 
-The slice gives **SIGNOFF PASS** with 29 checks, its record compared, in
-the release's `make signoff`. The design also routes 349,823 cells at six
-slices against the planned 208,000 at eight, which no check of `make
-signoff` measures (`signoff/pending`, run `r12_slice_cells`). Rows below
-name their run.
+Rows below name their run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the record compared | `r18_release` |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed and the record compared; `electrical` fails on one pin's slew and `clocks` on one clock pin's slew | `r18_release` |
-| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +9.2 ps | `r18_release` |
-| hold at FF, slice, sign-off (extracted) | no violation | +0.2 ps, on `cfg_wdata[13]` against the -45 ps input minimum; +7.4 ps inside a slice in flat timing | `r18_release` |
-| slice clock insertion and skew (`make clock-report-slice`) | 595 ps, 100 ps | 237.2 ps and 63.3 ps at SS, 168.9 ps and 46.1 ps at FF | `r18_release` |
-| static IR drop, slice share, sign-off | at most 0.5% | 0.361% VDD, 0.397% VSS | `r18_release` |
-| slice outline | at most 26,000 um2 | 25,978 um2 | `r18_release` |
-| core_clk setup at SS, top, sign-off (extracted) | 941 ps | slack +1.8 ps; met in shift | `r18_release` |
-| hold, top, sign-off (extracted) | no violation | +3.7 ps, worst over both modes and all corners | `r18_release` |
-| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | **WNS -35.1 ps**, TNS -422.1 ps (`aps3_ready` into slice 3's strip `aps_data[24]`, top only); inside a slice +9.2 ps | `r18_release` |
-| hold, flat | no violation | +2.6 ps at FF (slice 4 into its strip); top to slice +43.9 ps; +20.7 ps at SS | `r18_release` |
-| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 534.6 ps at SS, 403.9 ps at FF; axi_clk 472.7 ps at SS, 359.1 ps at FF | `r18_release` |
-| skew over all core_clk sinks | at most 100 ps | **106.6 ps at SS**, 79.2 ps at FF | `r18_release` |
-| top port skew, sign-off | 47.05 ps | 33.8 ps | `r18_release` |
-| top clock slew, sign-off | 60 ps at TT | **74.1 ps** at one pin (`u_clk_div.axi_phase`), 1 of 4,223 | `r18_release` |
-| static IR drop, top share, sign-off | at most 1.5% | 1.18% VDD, 1.41% VSS | `r18_release` |
-| static IR drop, total | at most 2% per rail | 1.54% VDD, 1.81% VSS (top plus slice) | `r18_release` |
-| top outline | at most 366,000 um2 | 365,820 um2 (855.36 x 427.68 um), goals check passes | `r18_release` |
-| DRC, top | no class beyond a stock block's | the sign-off DRC check passes (3 of 3 items) | `r18_release` |
-| throughput per slice | at least 100 Gb/s | 103.06 Gb/s | bench `workload`, `r18_release` |
-| latency, later copy at zero skew | at most 12 cycles | 9 cycles, the worst of the 73.5% fill phase and the full-rate phase | bench `workload`, `r18_release` |
-| hold buffers | at most 10% of cell area | slice 9.50%; top 9.81% (3,393 cells, 281.6 of 2,870.4 um2, the ECOs' cells counted) | `r18_release` |
-| SLVT share of cells | at most 32% | slice 8.06%; top 11.66% | `r18_release` |
-| slice utilization | 53% | 55.7% (cells and macros over the core, sign-off placement) | `r18_release` |
-| cells routed, hold buffers included | about 208,000 | 349,823 at six slices (6 x 55,021 + 19,697) | `r18_release` |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the record compared | `r19_release` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the record compared | `r19_release` |
+| core_clk setup at SS, slice, sign-off (extracted) | 941 ps | slack +9.2 ps | `r19_release` |
+| hold at FF, slice, sign-off (extracted) | no violation | +0.2 ps, on `cfg_wdata[13]` against the -45 ps input minimum; +7.4 ps inside a slice in flat timing | `r19_release` |
+| slice clock insertion and skew (`make clock-report-slice`) | 595 ps, 100 ps | 237.2 ps and 63.3 ps at SS, 168.9 ps and 46.1 ps at FF | `r19_release` |
+| static IR drop, slice share, sign-off | at most 0.5% | 0.361% VDD, 0.397% VSS | `r19_release` |
+| slice outline | at most 26,000 um2 | 25,978 um2 | `r19_release` |
+| core_clk setup at SS, top, sign-off (extracted) | 941 ps | slack +16.6 ps (`aps0_ready` into slice 0's strip `aps_data[36]`); met in shift | `r19_release` |
+| hold, top, sign-off (extracted) | no violation | +4.3 ps, worst over both modes and all corners (`axi_wdata[9]` in shift at FF); +5.2 ps in func | `r19_release` |
+| core_clk setup at SS, flat (`make flat-timing`) | 941 ps | **WNS -19.9 ps**, TNS -375.5 ps (`aps0_ready` into slice 0's strip `aps_data[36]`, top only); inside a slice +9.2 ps | `r19_release` |
+| hold, flat | no violation | +2.6 ps at FF (slice 4 into its strip); top to slice +43.9 ps; +20.7 ps at SS | `r19_release` |
+| insertion delay (`make flat-clock`) | at most 595 ps (714 ps axi_clk) | 534.6 ps at SS, 403.9 ps at FF; axi_clk 472.7 ps at SS, 359.1 ps at FF | `r19_release` |
+| skew over all core_clk sinks | at most 100 ps | 96.4 ps at SS, 76.5 ps at FF | `r19_release` |
+| top port skew, sign-off | 47.05 ps | 29.8 ps | `r19_release` |
+| top clock slew, sign-off | 60 ps at TT | 47.6 ps, the worst of 4,223 clock pins | `r19_release` |
+| static IR drop, top share, sign-off | at most 1.5% | 1.18% VDD, 1.41% VSS | `r19_release` |
+| static IR drop, total | at most 2% per rail | 1.54% VDD, 1.81% VSS (top plus slice) | `r19_release` |
+| top outline | at most 366,000 um2 | 365,820 um2 (855.36 x 427.68 um), goals check passes | `r19_release` |
+| DRC, top | no class beyond a stock block's | the sign-off DRC check passes (3 of 3 items) | `r19_release` |
+| throughput per slice | at least 100 Gb/s | 103.06 Gb/s | bench `workload`, `r19_release` |
+| latency, later copy at zero skew | at most 12 cycles | 9 cycles, the worst of the 73.5% fill phase and the full-rate phase | bench `workload`, `r19_release` |
+| hold buffers | at most 10% of cell area | slice 9.50%; top 9.88% (3,407 cells, 283.9 of 2,873.2 um2, the ECOs' cells counted) | `r19_release` |
+| SLVT share of cells | at most 32% | slice 8.06%; top 11.53% | `r19_release` |
+| slice utilization | 53% | 55.7% (cells and macros over the core, sign-off placement) | `r19_release` |
+| cells routed, hold buffers included | about 208,000 | 349,841 at six slices (6 x 55,021 + 19,715) | `r19_release` |
 | CI time | about 20 minutes | 9 min 0 s, 18 steps passed (dry run of `.ci/run` in a fresh clone, empty HOME, the release's sign-off lanes beside it) | dry run at d016eae |
 
 Figures marked sign-off come from `signoff run`. `runs/signoff.csv` holds
-the figures that its record check compares: the slice's of this release,
-and the top's of release 1.6, which the release run's top figures match
-within the check's 2%. Flat figures come from `make flat-timing` and `make
+the figures that its record check compares: the slice's of release 1.7,
+whose slice this release keeps, and the top's of release 1.6, which the
+release run's top figures match within the check's 2%. Flat figures come from `make flat-timing` and `make
 flat-clock` (`sta`, extracted parasitics of both levels, late derate on
 every clock path). Drop figures rest on the specification's SRAM powers and
 are estimates, as are timing figures on paths through the SRAMs, whose
@@ -156,7 +155,7 @@ calendar-slip rule of review row P10 (1fcb283), for the bench cases
 | `aps_top` at six slices | 14,957 placed (`p5_top_route`) | 2,332 um2 placed | 155,868 um2 (six slices) | 855.36 x 427.68 um |
 
 Coverage of the RTL by the bench, from sign-off's coverage check in run
-`r18_release`: 99.5% of lines and 96.8% of branches in the slice, 99.5% and 97.4%
+`r19_release`: 99.5% of lines and 96.8% of branches in the slice, 99.5% and 97.4%
 over the top and its slices. CI runs this check at both levels.
 
 The slice core is sized for 53% utilization of cells and macros. The top is
