@@ -633,3 +633,9 @@ beside them.
      - 540
      - not recorded
      - 18 passed, 0 failed
+   * - :doc:`ci_time`
+     - d95ed3f
+     - three lanes, dry run of ``.ci/run`` with an empty HOME and no environment but ``PATH``, machine otherwise idle
+     - 497
+     - not recorded
+     - 18 passed, 0 failed

@@ -182,4 +182,9 @@ Diagnosis
 CI
 --
 
-CIRESULT
+A dry run of ``.ci/run`` in a fresh clone of d95ed3f, with an empty HOME
+and no environment but ``PATH``, passed 18 of 18 steps in 497 s on the
+otherwise idle machine.
+
+Not checked by this run: the cell count against the plan's figure, which
+no check measures (``signoff/pending``).

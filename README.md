@@ -73,7 +73,7 @@ Rows below name their run.
 | SLVT share of cells | at most 32% | slice 8.06%; top 11.53% | `r19_release` |
 | slice utilization | 53% | 55.7% (cells and macros over the core, sign-off placement) | `r19_release` |
 | cells routed, hold buffers included | about 208,000 | 349,841 at six slices (6 x 55,021 + 19,715) | `r19_release` |
-| CI time | about 20 minutes | 9 min 0 s, 18 steps passed (dry run of `.ci/run` in a fresh clone, empty HOME, the release's sign-off lanes beside it) | dry run at d016eae |
+| CI time | about 20 minutes | 8 min 17 s, 18 steps passed (dry run of `.ci/run` in a fresh clone, empty HOME and no environment but `PATH`, machine otherwise idle) | dry run at d95ed3f |
 
 Figures marked sign-off come from `signoff run`. `runs/signoff.csv` holds
 the figures that its record check compares: the slice's of release 1.7,
@@ -192,7 +192,7 @@ Verilog, OpenROAD with its `sta` (flat timing) and KLayout. `make model` also ne
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (540 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
+| `make ci` | the test command (497 s in the last dry run, run `ci_time`): lock, unit tests, four-state check, budget check, bench, coverage and mutants through `signoff`, the slice through placement, the floorplan check and `signoff --early` on both levels, in lanes side by side |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on each, the own checks below and the hand-off views (4 h 36 min on 15 cores in run `r15_release`; outside CI) |
 | `make final-slice`, `make abstract-slice` | the slice through clock tree, routing and GDS (8 threads), and its LEF and Liberty views, one corner a session |
 | `make final-top` | the top through its clock trunk, routing, hold ECO, setup ECO by SLVT swaps, setup ECO at the input ports with the removal of hold delay cells and their step-down in size and threshold voltage, the clock trims that keep the flat skew and the clock repeaters that keep the clock slew, and GDS (8 threads), on the slice's views |
