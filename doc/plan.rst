@@ -336,7 +336,7 @@ registers. After routing, the top's port ECO therefore moves every top
 register later that would start that skew within 3 ps of the 100 ps: the
 driver of its leaf takes RVT in place of SLVT, which keeps the cell's site
 and wires and adds about 15 ps at SS and 5 ps at FF; a register on any
-other net gets a buffer of its own. The data pins of the registers so moved
+other net, or still early after its leaf's swap, gets a buffer of its own. The data pins of the registers so moved
 keep their hold margin with delay cells where they need them. The same ECO
 gives a clock repeater to any top register whose clock pin slews by more
 than 56 ps at SS, since the hold ECO's clock pass leaves registers that

@@ -44,7 +44,9 @@ The pick session at SS estimated the latest slice register at 534.6 ps
 (slice pin 297.3 ps, view 218.5 ps), the same as flat timing measured in
 :doc:`r18_release`, and set the trim floor at 437.6 ps. It listed 26 leaf
 drivers for RVT (419 sinks; the earliest of slice 3's input strip from
-427.8 to 442.8 ps as timed there), one sink on a buffer of its own, and
+427.8 to 442.8 ps as timed there), and in the script's second round
+(``eco_port_clock.tcl``, Second round) one sink that stayed 0.02 ps below
+the floor after the swaps on a buffer of its own (437.6 to 462.1 ps), and
 clock repeaters for ``u_clk_div.axi_phase`` (77.3 ps of slew at SS; its
 arrival from 466.2 to 467.5 ps) and ``u_core_rst.sync_stage[1]`` (56.3 ps;
 457.5 to 467.4 ps). The apply session:
@@ -178,6 +180,22 @@ Diagnosis
   flat timing's reference lies a further 31.7 ps later at SS. The worst, slice 0's
   ``aps_data[36]``, runs through ``hold10775`` and a BUFx3 with 19 loads
   (60.3 and 67.7 ps at SS).
+
+Weaknesses
+----------
+
+- ``eco_port_clock.tcl`` runs its search for trims twice: after the new
+  code stands the script's first version, with the same settings and the
+  estimate once more (its Second round). The release layout ran it so, and
+  folding the two into one procedure changes the port stage's key, so it
+  waits for the next layout of the top.
+- The trim floor rests on a 7.9 ps gap between the slice view's clock tree
+  path and flat timing, measured in :doc:`r18_release`; ``make flat-clock``
+  checks the result (96.4 ps), not the estimate.
+- The port ECO holds the data pins of the registers that its clock changes
+  move later to the margin in its fast functional session only, not in the
+  shift mode or at TT; the tables after the stage and sign-off met hold in
+  both modes at every corner.
 
 CI
 --

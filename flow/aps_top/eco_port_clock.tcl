@@ -17,12 +17,14 @@
 # below the limit are moved later. Where their net is a leaf of the tree,
 # its driver takes the first of swap_flavors' threshold voltages that lifts
 # the earliest of them to the floor, in place, so that no wire changes: a
-# buffer of their own added some 26 ps there, where about 10 were wanted,
-# and the input strips' hold on the copy ports would have paid for it.
+# buffer of their own added some 26 ps there, where about 10 were wanted
+# (a trial pick on the SLVT stage's database of run r19_release), and the
+# input strips' hold on the copy ports would have paid for it.
 # Elsewhere they are split off their net onto a buffer of their own at
 # their centroid, the fastest of trim_cells that lifts the earliest of them
 # to the floor, as timed here (the new nets carry no parasitics in this
-# session).
+# session). A second round (below) takes the sinks that are still below
+# the floor after the swaps onto buffers of their own.
 #
 # (b) Repeat. A top register's clock pin whose slew at this corner passes
 # clock_slew_floor gets a clock repeater half-way from its driver. The
@@ -155,6 +157,15 @@ dict for {net_name pins} $early {
   incr trims
 }
 
+# SECOND ROUND
+# What follows, up to the repeaters, is the script's first version, kept as
+# the release layout ran it (run r19_release): it sets the same figures,
+# estimates the latest slice register again, and moves the sinks that are
+# still below the floor after the first round's swaps onto a buffer of
+# their own, whatever their net (in that run one register, 0.02 ps below
+# the floor). Folding the two rounds into one procedure changes the port
+# stage's key, so it waits for the next layout of the top.
+#
 # (b) Repeat. A top register's clock pin whose slew at this corner passes
 # clock_slew_floor gets a clock repeater half-way from its driver. The
 # hold ECO's clock pass leaves registers that reach a port within three
