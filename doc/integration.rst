@@ -8,10 +8,12 @@ the north edge, and two north sites empty. The block routes signals on M1 to
 M7 and takes its supply on M8 and M9. Ports and registers are specified in
 :doc:`interface`, and the slice's port budgets in :doc:`budgets`.
 
-Release 1.8 keeps the slice and the top's layout up to its SLVT stage from
-release 1.7 (run ``r18_release``, commit 2307b04) and runs the top's port
-and final stages again with the port ECO of commit 19ee896; its ``make
-signoff`` run, on the build of release 1.7, is ``r19_release``. Both levels
+Release 1.8 keeps the slice and the top's layout up to its detailed route
+from release 1.7 (run ``r18_release``, commit 2307b04), takes the top's
+hold ECO and SLVT stage from that run's later layout at commit 554da61,
+and runs the top's port and final stages again with the port ECO of
+commit 19ee896; its ``make signoff`` run, on that build, is
+``r19_release``. Both levels
 end in SIGNOFF PASS in that run. The block is not signed off as a whole:
 flat timing misses setup at SS (see the last section). Figures in these
 notes come from ``r5_release`` unless a section names another run.

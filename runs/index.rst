@@ -505,7 +505,7 @@ not repaired. Area is standard-cell area without taps, macros apart.
      - 19,697
      - 2,870.4
    * - :doc:`r19_release`
-     - c3953aa (slice and top to the SLVT stage of r18_release, hold ECO of 554da61, port ECO of 19ee896)
+     - c3953aa (slice and top to detailed route of r18_release, hold ECO and SLVT stage at 554da61, port ECO of 19ee896)
      - both (6 slices)
      - release 1.8: make signoff on the build of r18_release; slice and top SIGNOFF PASS; flat setup misses; flat skew 96.4 ps; hold buffers 9.88%
      - +16.6 (sign-off); -19.9 (flat)

@@ -5,8 +5,10 @@ The top of :doc:`r18_release` finished with the ECO changes that its misses
 called for: the hold ECO's slew repair at SS (commit 554da61), and in the
 port ECO (commit 19ee896) a chain move that keeps off a gate pin whose own
 setup is short, clock trims for the flat skew and clock repeaters for the
-clock slew. The RTL, the slice and the top up to its SLVT stage are those of
-:doc:`r18_release`.
+clock slew. The RTL, the slice and the top up to its detailed route are
+those of :doc:`r18_release`, and the top's hold ECO and SLVT stage those
+of the layout at 554da61 that :doc:`r18_release` stopped in its port
+stage.
 
 How it ran
 ----------

@@ -20,10 +20,12 @@ edges and the west logic beside the pin.
 ## Status
 
 **Release 1.8** is run `r19_release`: `make signoff` at c3953aa. The RTL,
-the slice and the top up to its SLVT stage are those of release 1.7 (run
-`r18_release`, the slice at 1fcb283, the top's hold ECO with the slew
-repair at SS of 554da61); the build of that run was copied, and the top's
-port and final stages were run again with the port ECO of 19ee896. That
+the slice and the top up to its detailed route are those of release 1.7
+(run `r18_release`, the slice at 1fcb283). The top's hold ECO and SLVT
+stage are the ones that run made at 554da61, with the hold ECO's slew
+repair at SS, on a copy of its build before stopping it; on that build
+the top's port and final stages were run again with the port ECO of
+19ee896. That
 ECO keeps a moved chain of delay cells off a gate pin whose own setup is
 short, clocks the earliest top registers later where they would start the
 skew over both levels within 3 ps of its limit (26 leaf drivers from SLVT
