@@ -25,12 +25,11 @@ the slice and the top up to its detailed route are those of release 1.7
 stage are the ones that run made at 554da61, with the hold ECO's slew
 repair at SS, on a copy of its build before stopping it; on that build
 the top's port and final stages were run again with the port ECO of
-19ee896. That
-ECO keeps a moved chain of delay cells off a gate pin whose own setup is
-short, clocks the earliest top registers later where they would start the
-skew over both levels within 3 ps of its limit (26 leaf drivers from SLVT
-to RVT, in place), and gives the clock pins that slew above 56 ps at SS a
-repeater.
+19ee896. That ECO keeps a moved chain of delay cells off a gate pin whose
+own setup is short, clocks the earliest top registers later where they
+would start the skew over both levels within 3 ps of its limit (26 leaf
+drivers from SLVT to RVT, in place), and gives the clock pins that slew
+above 56 ps at SS a repeater.
 
 Both levels give **SIGNOFF PASS** in that run: the slice with 29 checks
 and the top with 30, each with its record compared. The block is still
