@@ -148,7 +148,8 @@ alignment join, stream start, backlog guard and slip rules (2360a74, P4 to
 P7), and `OAM_TIMEOUT` and `SD_THRESHOLD` acting as in force (d8d5031, P8).
 Row P9 changes the slice's constraints only (8803702). Release 1.7 adds the
 calendar-slip rule of review row P10 (1fcb283), for the bench cases
-`own_offset_two_groups_0` to `_4`, which fail on the former RTL.
+`own_offset_two_groups_0` to `_4`, which fail on the former RTL. Release
+1.8 changes no RTL.
 
 | level | logic cells | cell area | macro area | outline |
 |---|---|---|---|---|
