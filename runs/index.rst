@@ -639,3 +639,9 @@ beside them.
      - 497
      - not recorded
      - 18 passed, 0 failed
+   * - :doc:`ci_time`
+     - 72a4e97
+     - three lanes, dry run of ``.ci/run`` with an empty HOME and no environment but ``PATH``, machine otherwise idle
+     - 494
+     - not recorded
+     - 18 passed, 0 failed

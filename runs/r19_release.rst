@@ -204,7 +204,8 @@ CI
 
 A dry run of ``.ci/run`` in a fresh clone of d95ed3f, with an empty HOME
 and no environment but ``PATH``, passed 18 of 18 steps in 497 s on the
-otherwise idle machine.
+otherwise idle machine, and one of 72a4e97, after the documents of the
+release, 18 of 18 in 494 s.
 
 Not checked by this run: the cell count against the plan's figure, which
 no check measures (``signoff/pending``).
