@@ -181,7 +181,9 @@ Diagnosis
   half times their FF delay at SS, on paths that also carry the setup, and
   flat timing's reference lies a further 31.7 ps later at SS. The worst, slice 0's
   ``aps_data[36]``, runs through ``hold10775`` and a BUFx3 with 19 loads
-  (60.3 and 67.7 ps at SS).
+  (60.3 and 67.7 ps at SS). Buffering that fanout again, or giving the
+  hold of ``aps_data[38]`` to ``[45]`` delay of its own on their AOI21
+  pins with a setup test measured at SS for each pin, was not tried.
 
 Weaknesses
 ----------
